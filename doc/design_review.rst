@@ -1,0 +1,208 @@
+==========================
+Killdeer-ROB design review
+==========================
+
+The rows below come from a review of the plan by readers who had no part in
+it, done before design work started with only the specification and the plan
+to hand. They worked concrete cases through it and reported only faults they
+could show with a failing case. Rows DR-1 to DR-10 are those faults and rows
+DR-11 to DR-13 the smaller points raised with them. The fixed plan then went
+through a second review of the same kind, whose cases are rows SR-1 to SR-5.
+Every fix is in the Killdeer-ROB block plan and the interface document.
+
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - The window had no offset 128. With PSN 1000 expected and lost, and
+       1001 to 1127 received, the arrival of 1000 sets all 128 bits, no clear
+       bit is left to stop the advance, and the flow hangs. One packet at
+       offset 127 gave a range with no end, or a false range from offset 0
+       after the wrap.
+     - serious
+     - The advance searches offsets 0 to 128 with a constant clear bit at
+       128 (8-bit advance). The SACK edges pad a clear bit at both ends and
+       cover offsets 1 to 128 with 8-bit exclusive ends.
+     - ``review`` (head loss then 127 later packets, one packet at offset
+       127, both across the 2^24 wrap), ``window``, message model
+     - open
+   * - DR-2
+     - Flows 5 and 133 share word 5 in lanes 0 and 1. A masked write of flow 5
+       on the edge that reads flow 133 came back as X over the whole word in
+       the macro model, and no flow compare matched. About 6 headers in 1000
+       cycles were hit. The first header after the sweep read the contents
+       from before the sweep.
+     - serious
+     - The macro model returns X only on the bits that ``wmask_in`` enables.
+       Sweep slots match every header with the same ``flow[6:0]``.
+     - ``review`` (flows in other lanes of one word at 1 to 5 slots, flow
+       255 first after the sweep), gate-level runs from random memory
+       contents
+     - open
+   * - DR-3
+     - Single-beat packets at line rate hold a completion credit for 8 to 9
+       cycles against 8 entries, so the input fell to 750 to 857 headers in
+       1000 cycles.
+     - serious
+     - The completion queue leaves the input credit, and a last beat waits
+       while the queue is full. Credited queues are sized to their span from
+       E0 plus the two skid beats.
+     - ``workload`` figure ``hdr_per_kcycle`` with single-beat packets,
+       ``stalls`` (``cpl_ready`` stalls)
+     - open
+   * - DR-4
+     - Flows 7, 9, 11 and 7 in four consecutive slots. The first write of
+       flow 7 lands on the edge that latches its second read, and forwarding
+       at UPD covered only the two younger writes, so the second packet used
+       stale or X state and undid the first update.
+     - serious
+     - The write that lands on the read's own edge is patched in at RDQ from
+       the WB register, which holds the full 192-bit state.
+     - ``review`` (A, B, C, A and one flow at spacings 1 to 5), pipeline
+       model
+     - open
+   * - DR-5
+     - With ``ACK_EVERY`` of 2 and four back-to-back packets of one flow,
+       the count restarted at WB, two stages after the next packet had read
+       it. The flow got one ACK instead of two, and its count wrapped.
+     - serious
+     - The count, its compare and its restart sit in UPD inside the loop. WB
+       only passes the registered request on.
+     - ``review`` (``ACK_EVERY`` 2, four packets, two ACKs), ``window``
+     - open
+   * - DR-6
+     - The register clock was divided inside the block, and neither it nor
+       its phase reached the boundary. A peer dividing on its own lands on
+       the other phase after half of all resets and misses the 940 ps budget
+       by a whole core cycle.
+     - serious
+     - ``reg_clk`` enters on its own port, phase aligned upstream and
+       declared as a generated clock of ``clk``. The trees are balanced after
+       clock tree synthesis.
+     - Sign-off timing of ``axil_*`` in both modes, every bench run (clocks
+       aligned, AXI4-Lite in use)
+     - open
+   * - DR-7
+     - A sticky flag kept on ``reg_clk`` saw an overrun pulse only on every
+       second ``clk`` edge, and a clear lasting two ``clk`` cycles could erase
+       an overrun that arrived in its first cycle.
+     - serious
+     - Sticky bits live on ``clk`` with a clear strobe of one cycle, and an
+       event in that cycle wins.
+     - ``registers`` (duplicate swept across the clear), eco2 bench cases
+       (overrun on each phase, in the clear's cycle, clear while 0)
+     - open
+   * - DR-8
+     - Twelve 8.36 x 33.6 um tracker macros in two rows of six along one
+       spine need about 202 um of spine in a 180 um core.
+     - serious
+     - Four columns of three, each pair facing a spine, about 101 um by
+       70 um. The RDQ-to-UPD wire is counted in the loop budget.
+     - Floorplan and placement run with the congestion map and layout
+       picture
+     - open
+   * - DR-9
+     - With four finders the encoder makes one ACK every two cycles.
+       ``ACK_EVERY`` of 1, or the hole-fill bursts of eco1, then held the
+       input to 500 to 800 headers in 1000 cycles.
+     - serious
+     - ``N_EF`` is 8. The estimate of 30,000 cells before buffers stays
+       below 50,000, so 8 is also nearest the planned size.
+     - First synthesis cell count, ``workload`` figures ``ack_per_kcycle``
+       and ``hdr_per_kcycle`` at ``ACK_EVERY`` of 1
+     - open
+   * - DR-10
+     - The descriptor entered the output skid at E9 and left at E10, which
+       made 10 cycles, 11 with four finders and 12 with a registered request
+       queue.
+     - serious
+     - The descriptor is built and loaded at E8, the descriptor queue is
+       bypassed when empty, and latency is counted to the transfer edge. The
+       plan gives 9 cycles.
+     - ``workload`` figure ``ack_latency_cycles``
+     - open
+   * - DR-11
+     - A flow-init command written during the sweep had no defined outcome.
+     - minor
+     - The command waits for the end of the sweep.
+     - ``review`` (command during the sweep)
+     - open
+   * - DR-12
+     - A stalled ``ack_ready`` could overflow the ACK descriptor queue.
+     - minor
+     - The queue is part of the input credit.
+     - ``stalls`` (long ``ack_ready`` stalls at ``ACK_EVERY`` of 1)
+     - open
+   * - DR-13
+     - The register domain had no reset of its own.
+     - minor
+     - ``reg_rst_n`` with its own synchronizer on ``reg_clk``.
+     - ``resets``
+     - open
+   * - SR-1
+     - A core reset falls after the first beat of a three-beat packet. When
+       the MAC sends the remaining beats after the sweep, the block parses
+       the second beat's payload as a header and updates an arbitrary flow.
+     - serious
+     - Integration rule: the MAC discards the rest of a cut packet and
+       resumes with a first beat, and the DMA peer abandons a packet whose
+       ``dma_last`` it never saw.
+     - ``resets`` (core reset one to three beats into a packet with zero
+       payload)
+     - open
+   * - SR-2
+     - ``cpl_ready`` is low with seven of eight completion entries used, and
+       two accepted single-beat packets wait behind a low ``dma_ready``. When
+       ``dma_ready`` rises both last beats leave back to back into one free
+       entry, and a notice is lost.
+     - serious
+     - A completion entry is reserved when a last beat enters the DMA skid,
+       and a last beat waits while used plus reserved entries equal 8.
+     - ``stalls`` (completion queue filled to 4 to 12 notices, then two
+       packets behind a stalled ``dma_ready``)
+     - open
+   * - SR-3
+     - The plan called ``reg_clk`` phase aligned but gave no skew limit at
+       the ports. Skew between the two clock ports eats straight into the
+       8 ps hold and 28 ps setup uncertainty of every path between the
+       domains, and neither the block nor the chip checked it.
+     - serious
+     - A limit of 25 ps is stated, added to the uncertainty of every path
+       between the clocks, and handed to integration as a required check.
+     - Sign-off timing with the SDC, integration check of the port skew
+     - open
+   * - SR-4
+     - The plan did not say where a flow-init command enters the tracker.
+       Written straight into the macros, it races the forwarding paths, and
+       a packet of the same flow at UPD writes its old state back over the
+       new one.
+     - serious
+     - The command is an ordinary tracker slot in a cycle with
+       ``fab_tready`` low and is forwarded like a packet. Packets accepted
+       before it use the old state and packets after it the new state.
+     - ``review`` (command against packets in flight at line rate, during
+       the sweep, while busy), pipeline model
+     - open
+   * - SR-5
+     - With ``N_EF`` below 8 a full descriptor takes two encoder cycles,
+       while the tracker can raise one request per cycle and never stalls,
+       so requests would be lost.
+     - minor
+     - None built, because ``N_EF`` is 8. The plan states that fewer
+       finders need a request queue before the encoder, credited at E0.
+     - First synthesis cell count, ``workload`` figure ``ack_per_kcycle``
+     - open
+
+The first review also recomputed the window loop (about 26 gate levels), the
+pin counts on the west and east edges, the port and macro paths, the area at
+45 to 48%, static IR drop fed from the M7 pins and macro hold at FF, and found
+them sound. Those figures are estimates from reading and not from runs.
