@@ -1,42 +1,42 @@
 // Completion FIFO with reservation and the cpl_* port
 //
 // An entry is written when the last beat of an accepted packet enters the DMA skid,
-// and it becomes ready to send once that beat has been transferred on dma_*. Entries
-// stay in order, so a commit always belongs to the oldest written entry. The
-// placement side keeps its own count of entries and releases one when it moves on.
+// and it may leave once that beat has been transferred on dma_*. Entries stay in
+// packet order, so every commit belongs to the oldest uncommitted entry. The placement
+// side counts the entries in use, and we release one to it as it moves into the skid.
 module rob_cpl
   import rob_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
 
   // From placement
-  input  logic        cpl_reserve,
+  input  logic                cpl_reserve,
   input  logic [CPL_BITS-1:0] cpl_info,
-  input  logic        cpl_commit,
-  output logic        cpl_release,
+  input  logic                cpl_commit,
+  output logic                cpl_release,
 
   // Completion notices
-  output logic        cpl_valid,
-  input  logic        cpl_ready,
-  output logic [63:0] cpl_data,
+  output logic                cpl_valid,
+  input  logic                cpl_ready,
+  output logic [63:0]         cpl_data,
 
-  output logic        ev_cpl
+  output logic                ev_cpl
 );
 
-  logic [3:0]  write_pointer;
-  logic [3:0]  commit_pointer;
-  logic [3:0]  read_pointer;
+  logic [3:0]                         write_pointer;
+  logic [3:0]                         commit_pointer;
+  logic [3:0]                         read_pointer;
   logic [CPL_DEPTH-1:0][CPL_BITS-1:0] entries;
-  logic        pop;
-  logic        skid_ready;
-  logic [CPL_BITS-1:0] skid_info;
-  logic        status_placed;
+  logic                               pop;
+  logic                               skid_ready;
+  logic [CPL_BITS-1:0]                skid_info;
+  logic                               status_placed;
 
-  // Entry storage on gated clocks
+  // Entries on gated clocks
   for (genvar entry = 0; entry < CPL_DEPTH; entry++) begin : g_entry
-    logic        entry_clk;
+    logic                entry_clk;
     logic [CPL_BITS-1:0] entry_info;
 
     rob_clock_gate u_gate (
@@ -54,7 +54,7 @@ module rob_cpl
   end
 
   // Pointers
-  assign pop = (read_pointer != commit_pointer) && skid_ready;
+  assign pop = read_pointer != commit_pointer && skid_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,12 +76,13 @@ module rob_cpl
     end
   end
 
-  // Output skid, status 8'h01 carried as one bit
+  // Output skid, the status byte 8'h01 kept as one bit
   rob_skid #(
     .WIDTH (1 + CPL_BITS)
   ) u_cpl_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (read_pointer != commit_pointer),
     .in_ready  (skid_ready),
     .in_data   ({1'b1, entries[read_pointer[2:0]]}),
@@ -90,7 +91,9 @@ module rob_cpl
     .out_data  ({status_placed, skid_info})
   );
 
-  assign cpl_data = {7'd0, status_placed, skid_info[48:9], 7'd0, skid_info[8:0]};
+  assign cpl_data[63:56] = {7'd0, status_placed};
+  assign cpl_data[55:16] = skid_info[CPL_BITS-1:FLOW_BITS];
+  assign cpl_data[15:0] = {7'd0, skid_info[FLOW_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

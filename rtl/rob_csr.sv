@@ -1,12 +1,14 @@
 // AXI4-Lite register slave and configuration on reg_clk
 //
-// One write and one read are handled at a time, each address and data captured in
-// flops before use. Configuration lives here, while the counters and sticky bits are
-// read straight from their clk-domain flops, which is safe because reg_clk is clk/2
-// and phase aligned. A write-one-to-clear of STATUS is issued when its response is
-// accepted, and the clk side acts on it one clk cycle later, so that a read in flight
-// with that write still returns the bits before the clear.
-module rob_csr (
+// We take one write and one read at a time, each address and data registered before
+// use. Configuration lives here, while counters and sticky bits are read straight from
+// their clk-domain flops, which is safe because reg_clk is clk/2 and phase aligned.
+// A write-one-to-clear of STATUS is passed on when its response is accepted, and the
+// clk side applies it one clk cycle late, so that a read in flight with that write
+// still returns the bits before the clear.
+module rob_csr
+  import rob_pkg::*;
+(
   input  logic        reg_clk,
   input  logic        reg_rst_n,
 
@@ -57,18 +59,6 @@ module rob_csr (
   input  logic [31:0] count_ack,
   input  logic [31:0] count_cpl
 );
-
-  import rob_pkg::REG_CTRL;
-  import rob_pkg::REG_STATUS;
-  import rob_pkg::REG_INIT_PSN;
-  import rob_pkg::REG_INIT_CMD;
-  import rob_pkg::REG_COUNT_PKT;
-  import rob_pkg::REG_COUNT_ACCEPT;
-  import rob_pkg::REG_COUNT_DUP;
-  import rob_pkg::REG_COUNT_OVERRUN;
-  import rob_pkg::REG_COUNT_HOLEFILL;
-  import rob_pkg::REG_COUNT_ACK;
-  import rob_pkg::REG_COUNT_CPL;
 
   logic        awready_q;
   logic        wready_q;
@@ -208,7 +198,7 @@ module rob_csr (
       REG_COUNT_HOLEFILL: read_value = count_holefill;
       REG_COUNT_ACK:      read_value = count_ack;
       REG_COUNT_CPL:      read_value = count_cpl;
-      default:                  read_value = '0;
+      default:            read_value = '0;
     endcase
   end
 

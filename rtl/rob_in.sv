@@ -1,16 +1,14 @@
 // Fabric input port, credit accounting and flow-init slot insertion
 //
-// Every beat accepted on the fabric port is registered once (edge E0) and from there
-// goes to the staging write port of u_plc, and a first beat also goes to u_parse as
-// the header. Nothing behind that register stalls, so fab_tready is the only flow
-// control: it is computed one cycle ahead from credit counts that leave room for the
-// beat accepted on the deciding edge and the one after it. A flow-init command gets
-// its tracker slot in a cycle with fab_tready low, in place of a header.
+// Every beat accepted on the fabric port is registered once, at E0, and goes from that
+// register to the staging write port of u_plc, and a first beat also to u_parse as the
+// header. Nothing behind the port register stalls, so it is the only entry we need,
+// and fab_tready is set one cycle ahead from credit counts that keep room for the two
+// beats a registered ready can let in. A flow-init command takes the header position
+// of a cycle in which fab_tready is low.
 module rob_in
   import rob_pkg::*;
-#(
-  parameter int ACK_CREDITS = 16
-) (
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -51,7 +49,7 @@ module rob_in
   input  logic         ackq_free
 );
 
-  localparam int ACK_COUNT_BITS = $clog2(ACK_CREDITS + 1);
+  localparam int ACK_COUNT_BITS = $clog2(ACK_DEPTH + 1);
 
   logic                      tready_q;
   logic                      transfer;
@@ -107,15 +105,17 @@ module rob_in
     end
   end
 
-  // The staging credit also bounds the verdict FIFO, so that FIFO has no credit of its
-  // own. Every packet with a verdict waiting holds at least one staging beat, except a
-  // partly received newest packet, and that one is then the only packet waiting.
+  // The staging credit also bounds the verdict FIFO, which therefore has no credit of
+  // its own. Every packet with a verdict waiting holds at least one staging beat,
+  // except a partly received newest packet, and that one is then the only packet.
   assign credit_ok = (staging_used <= 7'(STAGING_DEPTH - 2))
-                     && (ack_used <= ACK_COUNT_BITS'(ACK_CREDITS - 2));
+                     && (ack_used <= ACK_COUNT_BITS'(ACK_DEPTH - 2));
 
   // Flow-init slot
   assign init_pending = init_req && !init_taken;
   assign init_insert = init_pending && !tready_q && !sweep_busy;
+
+  assign init_taken = in_init_valid;
 
   always_ff @(posedge clk) begin
     in_init_flow <= init_flow;
@@ -125,10 +125,8 @@ module rob_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_init_valid <= 1'b0;
-      init_taken <= 1'b0;
     end else begin
       in_init_valid <= init_insert;
-      init_taken <= init_insert;
     end
   end
 

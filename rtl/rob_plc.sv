@@ -11,6 +11,7 @@ module rob_plc
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Staging write stream
   input  logic                  stg_wr_valid,
@@ -49,10 +50,8 @@ module rob_plc
   logic [6:0]                 verdict_read_pointer;
   logic [BEAT_BYTES-1:0]      staging_keep;
 
-  logic [59:0]                borrow_run;
-  logic [57:0]                carry_run;
-  logic [5:0]                 borrow_count;
-  logic [5:0]                 carry_count;
+  logic [7:1]                 borrow_groups;
+  logic [7:1]                 carry_groups;
 
   logic                       beat_waiting;
   logic                       current_accept;
@@ -69,8 +68,12 @@ module rob_plc
   logic [BEAT_WORD-1:0]       read_beat;
   logic [BEAT_BYTES-1:0]      read_keep;
   logic [ADDR_BITS-1:0]       header_address;
-  logic [5:0]                 read_borrow_count;
-  logic [5:0]                 read_carry_count;
+  logic [7:1]                 read_borrow_groups;
+  logic [7:1]                 read_carry_groups;
+  logic                       low_carry;
+  logic [59:0]                borrow_mask;
+  logic [57:0]                carry_mask;
+  logic [57:0]                increment_mask;
   logic [ADDR_BITS-1:0]       first_address;
   logic [ADDR_BITS-1:0]       second_address;
   logic [ADDR_BITS-1:0]       next_address;
@@ -80,8 +83,7 @@ module rob_plc
   logic                       cpl_room;
   logic                       skid_ready;
 
-  // Prefix helpers
-  // Bit i of the result is set when bits i-1 to 0 of value are all set.
+  // Bit i is set when bits i-1 to 0 of value are all ones
   function automatic logic [63:0] ones_below(input logic [62:0] value);
     logic [63:0] result;
     result = {value, 1'b1};
@@ -91,23 +93,28 @@ module rob_plc
     return result;
   endfunction
 
-  // Length of a run of ones that starts at bit 0
-  function automatic logic [5:0] run_length(input logic [59:0] run);
-    logic [5:0] length;
-    length = '0;
-    for (int i = 0; i < 60; i++) begin
-      if (run[i] && (i == 59 || !run[i + 1])) begin
-        length = length | 6'(i + 1);
-      end
+  // Bit g is set when every group of eight bits below group g is zero
+  function automatic logic [7:1] zero_groups(input logic [55:0] value);
+    logic [6:0] group_zero;
+    logic [7:1] groups;
+    for (int g = 0; g < 7; g++) begin
+      group_zero[g] = value[8 * g +: 8] == 8'd0;
     end
-    return length;
+    groups[1] = group_zero[0];
+    for (int g = 2; g < 8; g++) begin
+      groups[g] = groups[g - 1] && group_zero[g - 1];
+    end
+    return groups;
   endfunction
 
-  // Bits below count set
-  function automatic logic [59:0] run_mask(input logic [5:0] count);
-    logic [59:0] mask;
-    for (int i = 0; i < 60; i++) begin
-      mask[i] = 6'(i) < count;
+  // Bit i is set when bits i-1 to 0 of value are zero, whole groups taken from the flags
+  function automatic logic [63:0] zero_below(input logic [62:0] value, input logic [7:1] groups);
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++) begin
+      mask[i] = i < 8 || groups[i / 8];
+      for (int j = i / 8 * 8; j < i; j++) begin
+        mask[i] = mask[i] && !value[j];
+      end
     end
     return mask;
   endfunction
@@ -127,17 +134,16 @@ module rob_plc
     end
   end
 
-  // The header lanes of a first beat never leave with keep set, so we store two run
-  // lengths of the host address there instead. They turn the read side's host - 16
-  // and host + 48 into a mask and an XOR, because a carry chain after the macro read
-  // does not fit in the cycle.
-  assign borrow_run = ones_below(~{3'd0, stg_wr_data[127:68]})[59:0];
-  assign carry_run = ones_below({5'd0, stg_wr_data[127:70]})[57:0];
-  assign borrow_count = run_length(borrow_run);
-  assign carry_count = stg_wr_data[69:68] == 2'b00 ? 6'd0 : run_length({2'd0, carry_run});
+  // The header lanes of a first beat never leave with keep set, so we store group flags
+  // of the host address there instead. They let the read side form host - 16 and
+  // host + 48 with a few gate levels, because a carry chain after the macro read does
+  // not fit in the cycle.
+  assign borrow_groups = zero_groups(stg_wr_data[123:68]);
+  assign carry_groups = zero_groups(~stg_wr_data[125:70]);
 
   assign staging_keep[BEAT_BYTES-1:HEADER_BYTES] = stg_wr_keep[BEAT_BYTES-1:HEADER_BYTES];
-  assign staging_keep[HEADER_BYTES-1:0] = stg_wr_first ? {4'd0, carry_count, borrow_count} : stg_wr_keep[HEADER_BYTES-1:0];
+  assign staging_keep[HEADER_BYTES-1:0] = stg_wr_first ? {2'd0, carry_groups, borrow_groups}
+                                                       : stg_wr_keep[HEADER_BYTES-1:0];
 
   rob_rf64x64 u_stg_0 (
     .clk          (clk),
@@ -254,7 +260,8 @@ module rob_plc
   end
 
   // Read side
-  assign beat_waiting = (write_pointer != read_pointer) && (verdict_write_pointer != verdict_read_pointer);
+  assign beat_waiting = write_pointer != read_pointer
+                        && verdict_write_pointer != verdict_read_pointer;
   assign current_accept = verdicts[verdict_read_pointer[5:0]];
   assign current_last = last_flags[read_pointer[5:0]];
 
@@ -302,27 +309,36 @@ module rob_plc
 
   // Beat addresses
   assign header_address = read_beat[127:64];
-  assign read_borrow_count = read_beat[BEAT_BITS + 5:BEAT_BITS];
-  assign read_carry_count = read_beat[BEAT_BITS + 11:BEAT_BITS + 6];
+  assign read_borrow_groups = read_beat[BEAT_BITS + 6:BEAT_BITS];
+  assign read_carry_groups = read_beat[BEAT_BITS + 13:BEAT_BITS + 7];
+  assign low_carry = header_address[5:4] != 2'b00;
 
   // Host address - 16 and + 48
-  assign first_address = {header_address[63:4] ^ run_mask(read_borrow_count), header_address[3:0]};
-  assign second_address = {header_address[63:6] ^ run_mask(read_carry_count)[57:0], header_address[5:4] + 2'd3, header_address[3:0]};
+  assign borrow_mask = 60'(zero_below({3'd0, header_address[63:4]}, read_borrow_groups));
+  assign carry_mask = 58'(zero_below(~{5'd0, header_address[63:6]}, read_carry_groups));
+
+  assign first_address[63:4] = header_address[63:4] ^ borrow_mask;
+  assign first_address[3:0] = header_address[3:0];
+  assign second_address[63:6] = header_address[63:6] ^ (carry_mask & {58{low_carry}});
+  assign second_address[5:0] = {header_address[5:4] + 2'd3, header_address[3:0]};
 
   assign beat_address = prefetch_first ? first_address : next_address;
+
+  assign increment_mask = 58'(ones_below({5'd0, next_address[63:6]}));
 
   always_ff @(posedge clk) begin
     if (prefetch_advance) begin
       if (prefetch_first) begin
         next_address <= second_address;
       end else begin
-        next_address <= {next_address[63:6] ^ ones_below({5'd0, next_address[63:6]})[57:0], next_address[5:0]};
+        next_address <= {next_address[63:6] ^ increment_mask, next_address[5:0]};
       end
     end
   end
 
+  // Header lanes of a first beat leave with keep clear
   assign read_keep[BEAT_BYTES-1:HEADER_BYTES] = read_beat[BEAT_WORD-1:BEAT_BITS + HEADER_BYTES];
-  assign read_keep[HEADER_BYTES-1:0] = prefetch_first ? '0 : read_beat[BEAT_BITS + HEADER_BYTES - 1:BEAT_BITS];
+  assign read_keep[HEADER_BYTES-1:0] = prefetch_first ? '0 : read_beat[BEAT_BITS +: HEADER_BYTES];
 
   // DMA skid
   rob_skid #(
@@ -330,6 +346,7 @@ module rob_plc
   ) u_dma_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (prefetch_valid && (!prefetch_last || cpl_room)),
     .in_ready  (skid_ready),
     .in_data   ({prefetch_last, beat_address, read_keep, read_beat[BEAT_BITS-1:0]}),

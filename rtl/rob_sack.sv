@@ -27,6 +27,9 @@ module rob_sack
 );
 
   localparam int RANGES = N_EF / 2;
+  localparam int BLOCK = 8;
+  localparam int BLOCKS = WINDOW / BLOCK;
+  localparam int COUNTED = WINDOW - BLOCK;
   localparam int DESC_BITS = FLOW_BITS + PSN_BITS + 4 + RANGES * 15;
 
   if (N_EF != 8) begin : gen_finder_check
@@ -38,9 +41,26 @@ module rob_sack
   logic [FLOW_BITS-1:0] edge_flow;
   logic [PSN_BITS-1:0]  edge_psn;
   logic [WINDOW-1:1]    edge_bits;
+  logic [BLOCKS-2:0][2:0] edge_block_starts;
   logic [2*WINDOW-1:0]  rotated;
+  logic [COUNTED-1:0]   ordered;
+  logic [BLOCKS-2:0][2:0] block_starts;
+  logic [COUNTED-1:0]   starts;
 
   assign rotated = {ack_req_bitmap, ack_req_bitmap} >> ack_req_psn[6:0];
+  assign ordered = {rotated[COUNTED-1:1], 1'b0};
+
+  // Run starts in each block of eight. A block holds four at most. RANK needs the
+  // counts of the blocks below each offset only, so the top block is not counted.
+  assign starts = ordered & ~{ordered[COUNTED-2:0], 1'b0};
+
+  always_comb begin
+    for (int b = 0; b < BLOCKS - 1; b++) begin
+      block_starts[b] = '0;
+      for (int j = 0; j < BLOCK; j++)
+        block_starts[b] = block_starts[b] + {2'b00, starts[b * BLOCK + j]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -53,6 +73,7 @@ module rob_sack
     edge_flow <= ack_req_flow;
     edge_psn <= ack_req_psn;
     edge_bits <= rotated[WINDOW-1:1];
+    edge_block_starts <= block_starts;
   end
 
   // Offset 0 is the expected PSN and always clear
@@ -60,12 +81,16 @@ module rob_sack
   assign unused_rotated = ^{rotated[2*WINDOW-1:WINDOW], rotated[0]};
 
   // RANK
-  logic [3:0] rank_code [1:WINDOW];
+  logic [WINDOW:1][3:0] rank_code;
   logic [2:0] range_count;
   logic       range_more;
 
-  rob_sack_rank u_rank (
+  rob_sack_rank #(
+    .BLOCK(BLOCK),
+    .BLOCKS(BLOCKS)
+  ) u_rank (
     .bits(edge_bits),
+    .block_starts(edge_block_starts),
     .rank_code,
     .range_count,
     .range_more
@@ -74,7 +99,7 @@ module rob_sack
   logic                 rank_valid;
   logic [FLOW_BITS-1:0] rank_flow;
   logic [PSN_BITS-1:0]  rank_psn;
-  logic [3:0]           rank_code_q [1:WINDOW];
+  logic [WINDOW:1][3:0] rank_code_q;
   logic [2:0]           rank_count;
   logic                 rank_more;
 
@@ -94,8 +119,8 @@ module rob_sack
   end
 
   // FIND
-  logic [6:0] range_start [RANGES];
-  logic [7:0] range_end [RANGES];
+  logic [RANGES-1:0][6:0] range_start;
+  logic [RANGES-1:0][7:0] range_end;
 
   always_comb begin
     for (int r = 0; r < RANGES; r++) begin

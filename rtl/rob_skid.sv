@@ -1,9 +1,15 @@
 // Two-entry skid buffer with a registered ready toward the producer
+//
+// The head entry drives the outputs and the spare entry catches the one transfer that
+// arrives while the head is stalled. Both data registers sit on clock gates rather than
+// load multiplexers, which keeps the consumer's ready off a wide select tree and
+// leaves it only the gate enable to reach.
 module rob_skid #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -17,40 +23,59 @@ module rob_skid #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             head_load;
+  logic             head_enable;
+  logic             spare_enable;
+  logic             head_clk;
+  logic             spare_clk;
 
   assign in_ready = !spare_valid;
   assign head_load = !out_valid || out_ready;
 
-  // Head entry drives the outputs and holds while out_valid is low
+  // Valid flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
-    end else if (head_load) begin
-      out_valid <= spare_valid || in_valid;
-      if (spare_valid) begin
-        out_data <= spare_data;
-      end else if (in_valid) begin
-        out_data <= in_data;
-      end
-    end
-  end
-
-  // Spare entry catches the beat that arrives while the head is stalled
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       spare_valid <= 1'b0;
     end else if (head_load) begin
+      out_valid <= spare_valid || in_valid;
       spare_valid <= 1'b0;
     end else if (in_valid) begin
       spare_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare_data <= in_data;
+  // Head data, cleared in reset and held while out_valid is low
+  assign head_enable = !rst_n || (head_load && (spare_valid || in_valid));
+
+  rob_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (spare_valid) begin
+      out_data <= spare_data;
+    end else begin
+      out_data <= in_data;
     end
+  end
+
+  // Spare data
+  assign spare_enable = in_valid && !spare_valid;
+
+  rob_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_enable),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule

@@ -7,9 +7,8 @@ module rob_top
   input  logic         rst_n,
   input  logic         reg_rst_n,
 
-  // Scan
+  // Scan, chains stitched after synthesis
   input  logic         scan_en,
-  // Scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -147,9 +146,7 @@ module rob_top
   logic                 cpl_commit;
   logic                 cpl_release;
 
-  rob_in #(
-    .ACK_CREDITS (ACK_DEPTH)
-  ) u_in (
+  rob_in u_in (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .fab_tvalid      (fab_tvalid),
@@ -245,6 +242,7 @@ module rob_top
   rob_plc u_plc (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .stg_wr_valid (stg_wr_valid),
     .stg_wr_data  (stg_wr_data),
     .stg_wr_keep  (stg_wr_keep),

@@ -45,6 +45,8 @@ module rob_trk
 
   localparam int COUNT_BITS = 4;
   localparam int LANE_BITS = 16;
+  localparam int STATE_BITS = COUNT_BITS + PSN_BITS;
+  localparam int STATE_SHARE = STATE_BITS / 4;
 
   // RD stage
   logic                 rd_packet;
@@ -79,6 +81,7 @@ module rob_trk
   logic                  upd_overrun;
   logic                  upd_holefill;
   logic                  upd_ack;
+  logic                  upd_credit;
   logic [FLOW_BITS-1:0]  upd_flow;
   logic [WINDOW-1:0]     upd_bitmap;
   logic [PSN_BITS-1:0]   upd_expected;
@@ -108,7 +111,7 @@ module rob_trk
   logic              write_enable;
   logic [6:0]        write_addr;
   logic [63:0]       write_mask;
-  logic [63:0]       state_word;
+  logic [STATE_BITS-1:0] state_word;
   logic [63:0]       state_write [4];
   logic [63:0]       bitmap_write [8];
   logic [63:0]       state_read [4];
@@ -116,14 +119,15 @@ module rob_trk
 
   assign write_enable = upd_packet | upd_init | upd_sweep;
   assign write_addr = upd_flow[6:0];
-  assign state_word = {{(64 - COUNT_BITS - PSN_BITS){1'b0}}, upd_count, upd_expected};
+  assign state_word = {upd_count, upd_expected};
 
-  // A sweep slot clears all four lanes of its word
+  // A sweep slot clears all four lanes of its word. The 28 state bits are spread over the four
+  // state macros, seven to a lane, so that every macro carries part of the state.
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
       write_mask[lane*LANE_BITS +: LANE_BITS] = {LANE_BITS{upd_sweep || upd_flow[8:7] == 2'(lane)}};
     for (int m = 0; m < 4; m++)
-      state_write[m] = {4{state_word[m*LANE_BITS +: LANE_BITS]}};
+      state_write[m] = {4{{(LANE_BITS - STATE_SHARE){1'b0}}, state_word[m*STATE_SHARE +: STATE_SHARE]}};
     for (int m = 0; m < 8; m++)
       bitmap_write[m] = {4{upd_bitmap[m*LANE_BITS +: LANE_BITS]}};
   end
@@ -200,13 +204,15 @@ module rob_trk
 
   // Lane select
   logic [63:0]           state_lanes;
+  logic [STATE_BITS-1:0] read_state;
   logic [WINDOW-1:0]     read_bitmap;
   logic [PSN_BITS-1:0]   read_expected;
   logic [COUNT_BITS-1:0] read_count;
 
-  // The upper state lanes hold no field yet and read back as zero
+  // The upper bits of each state lane hold no field and read back as zero
   logic unused_state;
-  assign unused_state = ^state_lanes[63:COUNT_BITS+PSN_BITS];
+  assign unused_state = ^{state_lanes[63:48+STATE_SHARE], state_lanes[47:32+STATE_SHARE],
+                          state_lanes[31:16+STATE_SHARE], state_lanes[15:STATE_SHARE]};
 
   // Patch from the writes still in flight. The write three slots ahead lands on our read edge and
   // the one two slots ahead lands after it, so both come from the stage registers.
@@ -215,8 +221,10 @@ module rob_trk
       state_lanes[m*LANE_BITS +: LANE_BITS] = state_read[m][rd_flow[8:7]*LANE_BITS +: LANE_BITS];
     for (int m = 0; m < 8; m++)
       read_bitmap[m*LANE_BITS +: LANE_BITS] = bitmap_read[m][rd_flow[8:7]*LANE_BITS +: LANE_BITS];
-    read_expected = state_lanes[PSN_BITS-1:0];
-    read_count = state_lanes[PSN_BITS +: COUNT_BITS];
+    for (int m = 0; m < 4; m++)
+      read_state[m*STATE_SHARE +: STATE_SHARE] = state_lanes[m*LANE_BITS +: STATE_SHARE];
+    read_expected = read_state[PSN_BITS-1:0];
+    read_count = read_state[PSN_BITS +: COUNT_BITS];
     if (rd_match_3) begin
       read_bitmap = wb_bitmap;
       read_expected = wb_expected;
@@ -304,22 +312,28 @@ module rob_trk
     return result;
   endfunction
 
-  function automatic logic [6:0] first_index(input logic [WINDOW-1:0] reach);
-    logic [WINDOW-1:0] first;
-    logic [6:0]        index;
-    first = reach & ~(reach << 1);
-    index = '0;
+  // Lowest set bit by a tree of pairs, so that the index does not wait for the prefix
+  function automatic logic [6:0] first_index(input logic [WINDOW-1:0] value);
+    logic [WINDOW-1:0] found;
+    logic [6:0]        index [WINDOW];
+    found = value;
     for (int i = 0; i < WINDOW; i++)
-      index = index | (first[i] ? 7'(i) : 7'd0);
-    return index;
+      index[i] = '0;
+    for (int level = 0; level < 7; level++) begin
+      for (int node = 0; node < (WINDOW >> (level + 1)); node++) begin
+        index[node] = found[2*node] ? index[2*node] : index[2*node+1] | 7'(1 << level);
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return index[0];
   endfunction
 
   assign clear_above = ~bitmap_old & rdq_above;
   assign reach_above = prefix_or(clear_above);
   assign reach_all = prefix_or(~bitmap_old);
   assign wrap = ~reach_above[WINDOW-1];
-  assign first_above = first_index(reach_above);
-  assign first_all = first_index(reach_all);
+  assign first_above = first_index(clear_above);
+  assign first_all = first_index(~bitmap_old);
   assign keep = (~(rdq_above | rdq_psn_bit) | reach_above) & (reach_all | {WINDOW{~wrap}});
 
   // New state
@@ -362,6 +376,7 @@ module rob_trk
       upd_overrun <= 1'b0;
       upd_holefill <= 1'b0;
       upd_ack <= 1'b0;
+      upd_credit <= 1'b0;
     end else begin
       upd_packet <= rdq_packet;
       upd_init <= rdq_init;
@@ -371,6 +386,7 @@ module rob_trk
       upd_overrun <= rdq_packet & ~old_duplicate & ~in_window;
       upd_holefill <= rdq_packet & hole_fill;
       upd_ack <= rdq_packet & ack_raise;
+      upd_credit <= rdq_packet & ~ack_raise;
     end
   end
 
@@ -388,7 +404,7 @@ module rob_trk
   assign ev_dup = upd_dup;
   assign ev_overrun = upd_overrun;
   assign ev_holefill = upd_holefill;
-  assign ack_credit_free = upd_packet & ~upd_ack;
+  assign ack_credit_free = upd_credit;
 
   // WB
   always_ff @(posedge clk) begin

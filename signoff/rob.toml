@@ -33,3 +33,12 @@ reason = "scan chains are stitched by placement after synthesis; the RTL ties sc
 
 [power]
 workload = "test=workload"
+
+# Scan ports in func mode: held idle by scan_en, timed at the shift budget's 40% of their clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -686,6 +686,21 @@ module rob_tb;
     return (64'd1 << count) - 64'd1;
   endfunction
 
+  // Host addresses with long runs of zeros or ones, so that borrows and carries travel far
+  function automatic bit [63:0] host_address();
+    bit [63:0] value;
+    value = {random32(), random32()};
+    case (below(8))
+      0: value = value & ~(64'hFFFF_FFFF_FFFF_FFFF >> below(64));
+      1: value = value | (64'hFFFF_FFFF_FFFF_FFFF >> below(64));
+      2: value = value & (64'hFFFF_FFFF_FFFF_FFFF << below(64));
+      3: value = value | ~(64'hFFFF_FFFF_FFFF_FFFF << below(64));
+      4: value = 64'(below(64));
+      default: ;
+    endcase
+    return value;
+  endfunction
+
   task automatic queue_packet(input int flow, input bit [23:0] psn, input int beats, input int gap,
                               input bit zero_payload);
     fabric_beat_t item;
@@ -695,7 +710,7 @@ module rob_tb;
     fields[39:16] = psn;
     fields[55:40] = 16'(random32());
     fields[63:56] = 8'(random32());
-    fields[127:64] = {random32(), random32()};
+    fields[127:64] = host_address();
     for (int i = 0; i < beats; i++) begin
       item.data = zero_payload ? '0 : random_beat();
       if (i == 0)
@@ -1232,10 +1247,49 @@ module rob_tb;
       queue_single(101, 24'(below(128)));
     wait_quiet(1000);
 
-    // Runs spread over the whole window, on flows that never see their expected PSN
-    for (int i = 0; i < 400; i++)
-      queue_single(460 + below(40), 24'd1 + 24'(below(127)));
+    // Up to five runs spread over the whole window, on flows that never see their expected PSN
+    for (int flow = 384; flow < 512; flow++)
+      for (int i = 2 + below(3); i >= 0; i--)
+        queue_single(flow, 24'd1 + 24'(below(127)));
     wait_quiet(2000);
+
+    // Runs packed into one or two blocks of eight offsets
+    for (int flow = 301; flow < 384; flow++) begin
+      int center;
+      center = 1 + below(112);
+      for (int i = 1 + below(6); i >= 0; i--)
+        queue_single(flow, 24'(center + 2 * i));
+      if (chance(50))
+        queue_single(flow, 24'd1 + 24'(below(127)));
+    end
+    wait_quiet(2000);
+
+    // Advances of many lengths from many starting points
+    for (int i = 0; i < 18; i++) begin
+      int length;
+      int flow;
+      flow = 120 + i % 4;
+      length = i < 8 ? 1 << (i % 8) : 1 + below(127);
+      base = reference.epsn[flow];
+      for (int k = 1; k <= length; k++)
+        queue_single(flow, base + 24'(k));
+      queue_single(flow, base);
+      wait_quiet(1000);
+    end
+
+    // Expected PSNs with every bit used, in every lane of the state macros
+    for (int i = 0; i < 32; i++) begin
+      int flow;
+      flow = 128 * (i % 4) + 16 + i / 4;
+      base = 24'(random32());
+      flow_init(flow, base);
+      wait_init_idle();
+      queue_single(flow, base + 24'd1);
+      queue_single(flow, base);
+      queue_single(flow, base + 24'd3);
+      queue_single(flow, base + 24'd2);
+    end
+    wait_quiet(1000);
 
     // Class boundaries of d = psn - epsn
     flow_init(102, 24'd1000);
@@ -1287,6 +1341,14 @@ module rob_tb;
     for (int i = 0; i < 40; i++)
       queue_single(110 + i % 3, 24'(i / 3));
     wait_quiet(1000);
+
+    // Bursts of overruns and duplicates carry the low bits of their counters
+    for (int i = 0; i < 520; i++)
+      queue_single(113, reference.epsn[113] + 24'd200 + 24'(i));
+    queue_single(114, 24'd1);
+    for (int i = 0; i < 520; i++)
+      queue_single(114, 24'd1);
+    wait_quiet(2000);
 
     // Heavy duplicates, overruns and old duplicates in random traffic
     set_ack_every(3);
@@ -1414,6 +1476,17 @@ module rob_tb;
     check_register(INIT_PSN, 32'h0065_4321);
     axil_write(CTRL, 32'h0000_0301, 4'hF, 1, 0, ok_write);
     check_register(CTRL, 32'h0000_0301);
+    axil_write(INIT_PSN, 32'h0000_0E00, 4'hF, 3, 0, ok_write);
+    check_register(CTRL, 32'h0000_0301);
+    check_register(INIT_PSN, 32'h0000_0E00);
+    axil_write(CTRL, 32'h0000_0601, 4'hF, 0, 3, ok_write);
+    init_request = 1'b1;
+    init_request_flow = 256;
+    axil_write(INIT_CMD, 32'h0000_0100, 4'hF, 3, 0, ok_write);
+    init_request = 1'b0;
+    wait_init_idle();
+    queue_single(256, 24'h00_0E00);
+    check_register(CTRL, 32'h0000_0601);
 
     // Unmapped and read-only addresses
     for (int i = 0; i < 9; i++) begin
@@ -1447,8 +1520,16 @@ module rob_tb;
     set_ack_every(15);
     for (int i = 0; i < 32; i++)
       queue_single(62, 24'(i % 20));
+    for (int i = 0; i < 6; i++)
+      queue_single(63, 24'(i));
     wait_quiet(1000);
     check_registers();
+
+    // A count already past a lowered ACK_EVERY raises an ACK at the next arrival
+    set_ack_every(3);
+    queue_single(63, 24'd6);
+    queue_single(63, 24'd7);
+    wait_quiet(1000);
 
     // Sticky DUP_SEEN: a clear while 0, a set, a clear masked by wstrb, a clear
     set_ack_every(1);
@@ -1606,7 +1687,7 @@ module rob_tb;
     case_completion_stalls();
     case_ack_stalls();
 
-    for (int segment = 0; segment < 6; segment++) begin
+    for (int segment = 0; segment < 10; segment++) begin
       dma_ready_pct = percents[below(5)];
       ack_ready_pct = percents[below(5)];
       cpl_ready_pct = percents[below(5)];
@@ -1675,11 +1756,12 @@ module rob_tb;
 
     case_cut_packet();
 
-    for (int iteration = 0; iteration < 24; iteration++) begin
+    // Every reset against every kind of transfer at every clk offset
+    for (int iteration = 0; iteration < 96; iteration++) begin
       core = iteration % 3 != 1;
       regs = iteration % 3 != 0;
       operation = (iteration / 3) % 4;
-      offset = iteration % 8;
+      offset = iteration / 12;
 
       // A register reset must not change how the core runs, so ACK_EVERY is 4 around one
       wait_quiet(3000);
@@ -1748,6 +1830,17 @@ module rob_tb;
     cpl_ready_pct = 100;
     ack_ready_pct = 100;
 
+    // A long core reset shows SWEEP_BUSY and cleared counters while it lasts
+    @(negedge clk);
+    core_reset_level = 1'b0;
+    repeat (2) @(posedge clk);
+    check_register(STATUS, 32'h1);
+    check_register(COUNT_PKT, 32'h0);
+    @(negedge clk);
+    core_reset_level = 1'b1;
+    wait_core_ready(1'b0);
+    check_register(CTRL, reference.register(CTRL));
+
     // A register reset alone with no traffic restores CTRL and the core follows it
     set_ack_every(2);
     write_register(INIT_PSN, 32'h0000_1234);
@@ -1801,7 +1894,7 @@ module rob_tb;
       "review": watchdog_limit = 20000;
       "window": watchdog_limit = 20000;
       "registers": watchdog_limit = 20000;
-      "resets": watchdog_limit = 40000;
+      "resets": watchdog_limit = 80000;
       "stalls": watchdog_limit = 40000;
       default: ;
     endcase

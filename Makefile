@@ -1,0 +1,95 @@
+# Killdeer-ROB build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+export XDG_RUNTIME_DIR := /tmp/runtime-rob
+
+include flow/settings.mk
+-include tb/tb.mk
+-include model/model.mk
+-include scripts/checks.mk
+-include eco/eco.mk
+include ci.mk
+
+BUILD := build/flow
+export FLOW_DIR := flow
+export REPORT_DIR := $(BUILD)/reports
+export SDC := constraints/rob.sdc
+export RTL_FILES ?= $(shell scripts/design_files design.json)
+
+OPENROAD := openroad -no_init -no_splash -exit
+FLOW_SCRIPTS := flow/load.tcl $(SDC)
+OPENROAD_SETTINGS = $(THREADS) $(CORNERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)
+
+.PHONY: synth floorplan pdn global_place place cts ci-flow check-floorplan clean-flow FORCE
+
+synth: $(BUILD)/synth/rob.v
+floorplan: $(BUILD)/floorplan/rob.odb
+pdn: $(BUILD)/pdn/rob.odb
+global_place: $(BUILD)/global_place/rob.odb
+place: $(BUILD)/place/rob.odb
+cts: $(BUILD)/cts/rob.odb
+
+# Each stage reruns only when the hash of its inputs and settings changes
+$(BUILD)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D) $(REPORT_DIR)
+	@scripts/stamp $@ "$(strip $(STAGE_SETTINGS))" $(STAGE_INPUTS)
+
+$(BUILD)/synth/inputs.sha256: STAGE_SETTINGS = $(RTL_FILES) $(SYNTH_LIBS) $(MACRO_LIBS) $(DFF_LIB) $(DFF_DONT_USE) $(ABC_DONT_USE) $(ABC_DELAY_PS) $(ABC_LOAD_FF) $(DRIVER_CELL) $(TIEHI_CELL) $(TIELO_CELL)
+$(BUILD)/synth/inputs.sha256: STAGE_INPUTS = flow/synth.tcl $(RTL_FILES)
+$(BUILD)/synth/rob.v: $(BUILD)/synth/inputs.sha256
+	STAGE_DIR=$(@D) yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/rob.v
+$(BUILD)/floorplan/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  $(CORE_SIZE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(SITE) $(TAP_CELL) $(MACRO_HALO) \
+  $(STAGING_CHANNEL) $(TRACKER_WEST) $(TRACKER_SPINE) $(TRACKER_PAIR_GAP) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(PIN_DISTANCE)
+$(BUILD)/floorplan/inputs.sha256: STAGE_INPUTS = flow/floorplan.tcl $(FLOW_SCRIPTS) $(BUILD)/synth/rob.v
+$(BUILD)/floorplan/rob.odb: $(BUILD)/floorplan/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/synth/rob.v $(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/rob.odb
+$(BUILD)/pdn/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(POWER_NET) $(GROUND_NET) $(MACRO_HALO)
+$(BUILD)/pdn/inputs.sha256: STAGE_INPUTS = flow/pdn.tcl $(FLOW_SCRIPTS) $(BUILD)/floorplan/rob.odb
+$(BUILD)/pdn/rob.odb: $(BUILD)/pdn/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/floorplan/rob.odb $(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+
+$(BUILD)/global_place/inputs.sha256: $(BUILD)/pdn/rob.odb
+$(BUILD)/global_place/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(PLACE_DENSITY) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SCAN_CHAINS) $(PORT_BUFFER_CELL)
+$(BUILD)/global_place/inputs.sha256: STAGE_INPUTS = flow/global_place.tcl $(FLOW_SCRIPTS) $(BUILD)/pdn/rob.odb
+$(BUILD)/global_place/rob.odb: $(BUILD)/global_place/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/pdn/rob.odb $(OPENROAD) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/global_place/rob.odb
+$(BUILD)/place/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(SLVT_MAX_SHARE)
+$(BUILD)/place/inputs.sha256: STAGE_INPUTS = flow/place.tcl $(FLOW_SCRIPTS) $(BUILD)/global_place/rob.odb
+$(BUILD)/place/rob.odb: $(BUILD)/place/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/global_place/rob.odb $(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/rob.odb
+$(BUILD)/cts/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
+$(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
+$(BUILD)/cts/rob.odb: $(BUILD)/cts/inputs.sha256
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+
+# Floorplan and scan targets, at the floorplan and after stitching
+check-floorplan: $(BUILD)/floorplan/rob.odb $(BUILD)/global_place/rob.odb
+	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/floorplan/rob.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=global_place CHECK_DB=$(BUILD)/global_place/rob.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: global_place check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts $(REPORT_DIR)
+
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,76 @@
+# Stage reports at the slow corner
+proc write_stage_reports {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set prefix $::env(REPORT_DIR)/$stage
+
+  # Timing
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > ${prefix}_paths.txt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > ${prefix}_hold_paths.txt
+  set summary [open ${prefix}_summary.txt w]
+  puts $summary "stage $stage"
+  puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # Worst setup slack by unit
+  set units [open ${prefix}_units.txt w]
+  foreach unit {u_in u_parse u_trk u_sack u_plc u_cpl u_csr u_stat} {
+    set cells [get_cells -quiet $unit.*]
+    if {[llength $cells] == 0} {
+      puts $units [format "%-8s no cells" $unit]
+      continue
+    }
+    set paths [find_timing_paths -path_delay max -to $cells -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts $units [format "%-8s no constrained endpoint" $unit]
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $units [format "%-8s %8.1f ps  %s -> %s" $unit [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $units
+
+  # Cells, flavours and utilization
+  set counts [dict create R 0 L 0 SL 0]
+  set total 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set taps 0
+  set macros 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      incr macros
+      continue
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+      incr taps
+      set cell_area [expr {$cell_area + $area}]
+      continue
+    }
+    incr total
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  puts $summary "cells $total"
+  puts $summary "tap_cells $taps"
+  puts $summary "macros $macros"
+  puts $summary [format "core_um %.3f x %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+  puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  foreach flavour {R L SL} name {rvt lvt slvt} {
+    puts $summary [format "${name}_cells %d (%.1f%%)" [dict get $counts $flavour] \
+      [expr {100.0 * [dict get $counts $flavour] / max($total, 1)}]]
+  }
+  close $summary
+
+  # Picture
+  save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} ${prefix}_layout.png
+}

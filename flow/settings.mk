@@ -1,0 +1,82 @@
+# Flow settings by stage
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib \
+                     $(LIB_DIR)/fakeregfile_64x64.lib
+
+# Liberty of one corner and one flavour (R, L or SL)
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(2)VT_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)VT_$(1)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(2)VT_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)VT_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)VT_$(1)_nldm_220123.lib
+export SS_LIBS := $(call corner_libs,SS,R) $(call corner_libs,SS,L) $(call corner_libs,SS,SL)
+export FF_LIBS := $(call corner_libs,FF,R) $(call corner_libs,FF,L) $(call corner_libs,FF,SL)
+
+# Synthesis
+export SYNTH_LIBS := $(call corner_libs,SS,R) $(call corner_libs,SS,L)
+export DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export DFF_DONT_USE := DFFHQx4* DFFL* SDF* DHL* DLL* ICG*
+export ABC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*
+export ABC_DELAY_PS := 700
+export ABC_LOAD_FF := 3.9
+export DRIVER_CELL := BUFx4_ASAP7_75t_R
+export TIEHI_CELL := TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL := TIELOx1_ASAP7_75t_R L
+
+# Floorplan
+export CORE_UTILIZATION := 48
+export CORE_ASPECT := 1.2
+export CORE_MARGIN := 2.16
+# Frozen core in um (width height); empty sizes it from the netlist
+export CORE_SIZE :=
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+export MACRO_HALO := 1.0
+export STAGING_CHANNEL := 4.0
+export TRACKER_WEST := 20.0
+export TRACKER_SPINE := 12.0
+export TRACKER_PAIR_GAP := 8.0
+export PIN_LAYER_HORIZONTAL := M4
+export PIN_LAYER_VERTICAL := M5
+export PIN_DISTANCE := 0.18
+
+# Scan
+export SCAN_CHAINS := 16
+export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
+
+# Power grid
+export POWER_NET := VDD
+export GROUND_NET := VSS
+
+# Placement
+export PLACE_DENSITY := 0.62
+export SLVT_MAX_SHARE := 35
+export SETUP_MARGIN_PS := 0
+export MAX_UTILIZATION := 70
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export MIN_CLOCK_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.25
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*
+
+# Clock tree
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
+export CTS_BUFFERS := BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export BALANCE_BUFFER := BUFx4_ASAP7_75t_R
+export MACRO_TAP_BUFFER := BUFx8_ASAP7_75t_R
+export BALANCE_STEP_PS := 20
+export HOLD_MARGIN_PS := 10
+CTS_CORNERS := ss ff
+
+# OpenROAD
+export THREADS := 8
+export CORNERS := ss
