@@ -89,6 +89,9 @@ proc is_register {master} {
 proc register_name {name} {
   lindex [split [string trim $name "\\ "] "\$"] 0
 }
+# The lists are split on white space, not read as Tcl lists, so that their backslashes stay.
+set register_patterns [regexp -all -inline {\S+} $::env(ECO_REGISTERS)]
+set new_register_patterns [regexp -all -inline {\S+} $::env(ECO_NEW_REGISTERS)]
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[regexp "^($pattern)\$" [register_name $name]]} {
@@ -105,15 +108,15 @@ dict for {name master} $cell_master {
   }
   set db_inst [$block findInst [db_name $name]]
   if {$db_inst eq "NULL"} {
-    if {![matches_any $name $::env(ECO_NEW_REGISTERS)]} {
+    if {![matches_any $name $new_register_patterns]} {
       error "register $name is in the new netlist but not in the database"
     }
     lappend new_flops $name
-  } elseif {[matches_any $name $::env(ECO_REGISTERS)]} {
+  } elseif {[matches_any $name $register_patterns]} {
     lappend changed $name
   }
 }
-foreach pattern [concat $::env(ECO_REGISTERS) $::env(ECO_NEW_REGISTERS)] {
+foreach pattern [concat $register_patterns $new_register_patterns] {
   set found 0
   foreach name [concat $changed $new_flops] {
     incr found [matches_any $name [list $pattern]]
@@ -169,10 +172,6 @@ while {[llength $stack] > 0} {
   }
   if {[is_register $master] || [[[ord::get_db] findMaster $master] isBlock]} {
     dict set leaf_net $token [[[$block findInst [db_name $name]] findITerm $pin] getNet]
-    continue
-  }
-  if {[regexp {^TIE(HI|LO)} $master]} {
-    lappend cone_cells $name
     continue
   }
   lappend cone_cells $name

@@ -1,9 +1,9 @@
 // Two-entry skid buffer with a registered ready toward the producer
 //
 // The head entry drives the outputs and the spare entry catches the one transfer that
-// arrives while the head is stalled. Both data registers sit on clock gates rather than
-// load multiplexers, which keeps the consumer's ready off a wide select tree and
-// leaves it only the gate enable to reach.
+// arrives while the head is stalled. The head loads through a multiplexer on the free
+// clock, because a gate enable that waits for the consumer's ready arrives after the
+// early clock at the gate. The spare entry, whose enable is internal, sits on a clock gate.
 module rob_skid #(
   parameter int WIDTH = 64
 ) (
@@ -25,7 +25,6 @@ module rob_skid #(
   logic             head_load;
   logic             head_enable;
   logic             spare_enable;
-  logic             head_clk;
   logic             spare_clk;
 
   assign in_ready = !spare_valid;
@@ -45,22 +44,13 @@ module rob_skid #(
   end
 
   // Head data, cleared in reset and held while out_valid is low
-  assign head_enable = !rst_n || (head_load && (spare_valid || in_valid));
+  assign head_enable = head_load && (spare_valid || in_valid);
 
-  rob_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (spare_valid) begin
-      out_data <= spare_data;
-    end else begin
-      out_data <= in_data;
+    end else if (head_enable) begin
+      out_data <= spare_valid ? spare_data : in_data;
     end
   end
 

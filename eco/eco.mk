@@ -1,0 +1,98 @@
+# Late changes eco1 and eco2 on the routed base database
+
+ECO_REVISIONS := eco1 eco2
+ECO_SOURCES := $(shell find rtl tb -type f)
+
+# Patches by revision, applied in this order
+ECO_RTL_PATCHES_eco1 := eco/eco1_rtl.patch
+ECO_RTL_PATCHES_eco2 := eco/eco1_rtl.patch eco/eco2_rtl.patch
+ECO_TB_PATCHES_eco1 := eco/eco1_tb.patch
+ECO_TB_PATCHES_eco2 := eco/eco1_tb.patch eco/eco2_tb.patch
+
+# Each revision starts from the routed database of the one before
+ECO_START_eco1 := build/flow/final/rob.odb
+ECO_START_eco2 := build/eco1/final/rob.odb
+
+# Registers whose next state the patch changes, and new registers, as regular expressions on the
+# netlist's register names. The equivalence check of each revision proves these lists complete.
+ECO_REGISTERS_eco1 := u_trk\.upd_ack u_trk\.ack_credit_free u_trk\.state_word\[2[4-7]\]
+ECO_NEW_REGISTERS_eco1 :=
+ECO_REGISTERS_eco2 := u_csr\.axil_rdata\[17\]
+ECO_NEW_REGISTERS_eco2 := u_stat\.overrun_seen
+
+FILL_CELLS ?= FILLERxp5_ASAP7_75t_R
+
+.PHONY: eco eco-sources eco-designs $(ECO_REVISIONS) eco-place-test
+eco: $(ECO_REVISIONS)
+eco-sources: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/src/rtl.done build/$(revision)/src/tb.done)
+eco-designs: $(foreach revision,$(ECO_REVISIONS),designs/rob_$(revision).json)
+
+define eco_revision
+$(1): build/$(1)/final/rob.odb build/$(1)/final/rob.gds designs/rob_$(1).json
+
+# Patched copies of rtl/ and tb/
+build/$(1)/src/rtl.done: $(filter rtl/%,$(ECO_SOURCES)) $(ECO_RTL_PATCHES_$(1))
+	rm -rf build/$(1)/src/rtl
+	mkdir -p build/$(1)/src
+	cp -r rtl build/$(1)/src/
+	for patch in $(ECO_RTL_PATCHES_$(1)); do patch -d build/$(1)/src -p1 --forward --no-backup-if-mismatch < $$$$patch || exit 1; done
+	touch $$@
+
+build/$(1)/src/tb.done: $(filter tb/%,$(ECO_SOURCES)) $(ECO_TB_PATCHES_$(1))
+	rm -rf build/$(1)/src/tb
+	mkdir -p build/$(1)/src
+	cp -r tb build/$(1)/src/
+	for patch in $(ECO_TB_PATCHES_$(1)); do patch -d build/$(1)/src -p1 --forward --no-backup-if-mismatch < $$$$patch || exit 1; done
+	touch $$@
+
+# design.json with every rtl/ and tb/ path moved to the patched copies
+designs/rob_$(1).json: design.json build/$(1)/src/rtl.done build/$(1)/src/tb.done
+	mkdir -p designs
+	sed -e 's#"rtl/#"build/$(1)/src/rtl/#g' -e 's#"tb/#"build/$(1)/src/tb/#g' design.json > $$@
+
+# Synthesis of the patched RTL with the base script
+build/$(1)/synth/inputs.sha256: build/$(1)/src/rtl.done FORCE
+	@mkdir -p $$(@D) build/$(1)/reports
+	@scripts/stamp $$@ "$$(strip $$(ECO_SYNTH_SETTINGS))" flow/synth.tcl $$(addprefix build/$(1)/src/,$$(RTL_FILES))
+
+build/$(1)/synth/rob.v: build/$(1)/synth/inputs.sha256
+	STAGE_DIR=$$(@D) REPORT_DIR=build/$(1)/reports RTL_FILES="$$(addprefix build/$(1)/src/,$$(RTL_FILES))" \
+	  yosys -c flow/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+
+# ECO on the routed database
+build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
+	@mkdir -p $$(@D) build/$(1)/reports
+	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_REGISTERS_$(1)) $(ECO_NEW_REGISTERS_$(1)))" flow/eco.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
+
+build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
+	ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
+	  ECO_REGISTERS='$(ECO_REGISTERS_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' FILL_CELLS='$$(FILL_CELLS)' \
+	  REPORT_DIR=build/$(1)/reports $$(OPENROAD) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
+
+# GDS from the DEF and the kit's cell layouts. The fakeregfiles have no layout in the kit.
+build/$(1)/final/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) --reference-dir $$(abspath $$(@D))
+
+build/$(1)/final/rob.gds: build/$(1)/final/rob.odb build/$(1)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=rob_top -rd in_def=build/$(1)/final/rob.def \
+	  -rd in_files="$$(ECO_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$$@ \
+	  -rd tech_file=build/$(1)/final/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py > $$(@D)/gds.log 2>&1 \
+	  || (tail -20 $$(@D)/gds.log; exit 1)
+endef
+
+ECO_CELL_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+ECO_SYNTH_SETTINGS = $(RTL_FILES) $(SYNTH_LIBS) $(MACRO_LIBS) $(DFF_LIB) $(DFF_DONT_USE) $(ABC_DONT_USE) \
+  $(ABC_DELAY_PS) $(ABC_LOAD_FF) $(DRIVER_CELL) $(TIEHI_CELL) $(TIELO_CELL)
+ECO_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+  $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# Cone copy and placement alone, on the placed base as it stands, to size the patch before a routed base exists
+eco-place-test: build/eco1/synth/rob.v
+	mkdir -p build/eco1/place_test
+	ECO_NAME=eco1 ECO_NETLIST=build/eco1/synth/rob.v STAGE_INPUT=build/flow/place/rob.odb ECO_ROUTE=0 \
+	  ECO_REGISTERS='$(ECO_REGISTERS_eco1)' ECO_NEW_REGISTERS= \
+	  STAGE_DIR=build/eco1/place_test REPORT_DIR=build/eco1/place_test \
+	  $(OPENROAD) flow/eco.tcl > build/eco1/place_test/eco.log 2>&1 || (tail -20 build/eco1/place_test/eco.log; exit 1)
