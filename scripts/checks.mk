@@ -1,0 +1,20 @@
+# Own checks: four-state reset, scan shift and figures that signoff does not measure
+
+CHECKS_DIR := build/checks
+SCAN_DATABASE ?= build/flow/final/rob.odb
+FIGURES_DATABASE ?= build/flow/final/rob.odb
+
+.PHONY: four-state scan-shift own-figures
+
+four-state: build/flow/synth/rob.v
+	scripts/four_state_sim --out $(CHECKS_DIR)/four_state rtl
+	scripts/four_state_sim --out $(CHECKS_DIR)/four_state netlist build/flow/synth/rob.v
+
+scan-shift:
+	scripts/scan_shift_sim --out $(CHECKS_DIR)/scan_shift $(SCAN_DATABASE)
+
+own-figures:
+	@mkdir -p $(CHECKS_DIR)
+	@THREADS=4 STAGE_INPUT=$(FIGURES_DATABASE) openroad -no_init -no_splash -exit scripts/own_figures.tcl \
+	  > $(CHECKS_DIR)/own_figures.log 2>&1; status=$$?; \
+	  grep -E '^[a-z_]+ +[-0-9.]+$$|rror' $(CHECKS_DIR)/own_figures.log; exit $$status
