@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of ``signoff`` that decided something. The report
+excerpts beside this file are copied from ``build/flow/reports/``, which the flow's
+``flow/reports.tcl`` writes at every stage. Setup figures are at the SS corner, hold at the
+corner named. Areas are standard-cell area plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - d36a745
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,270
+     - ``r01_first_synthesis.rst``
+   * - R2
+     - b3b6e69
+     - detailed placement
+     - -0.9
+     - -1.4
+     - +14.4 (SS, ideal clocks)
+     - 0 (estimate)
+     - n/a
+     - 9,240 before placement buffers
+     - ``r02_placement.rst``
+   * - R3
+     - b3b6e69
+     - ``signoff --early`` on the placed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r03_early_signoff.rst``
+   * - R4
+     - b3b6e69
+     - clock tree (stopped in its report)
+     - -41.0
+     - -73
+     - +10 (SS and FF together)
+     - n/a
+     - n/a
+     - +3.5% hold buffers
+     - ``r04_first_clock_tree.rst``

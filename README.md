@@ -1,0 +1,72 @@
+# Killdeer-ROB
+
+Killdeer-ROB is the receive reorder and SACK engine for one 400G fabric port of an 800G NIC.
+It takes the fabric stream at one header and one 512-bit payload beat per cycle, tracks a
+128-PSN receive window for each of 512 flows, places accepted payload into host memory over
+the DMA stream, and returns SACK descriptors with the cumulative PSN and up to four ranges to
+the transmit scheduler. It is one flat ASAP7 block at 1.06 GHz with 21 fakeregfile macros,
+in SystemVerilog, with its own Yosys and OpenROAD flow.
+
+<img src="doc/images/layout.png" width="320" alt="Placed layout of rob: staging macros along the north edge, tracker macros in four columns near the south edge">
+
+The picture is the placed database of run R2 (`runs/runs.rst`).
+
+## Targets and results
+
+**The design is not signed off.** The base has been placed; clock tree, routing, GDS and the
+ECO revisions are open (see Status). Each figure names the run or check that produced it.
+
+| Target (specification) | Limit | Measured | From |
+|---|---|---|---|
+| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | -0.9 ps after placement, ideal clocks | R2, commit b3b6e69 |
+| Hold at SS and FF | >= 0 | not measured on a routed database | open |
+| Register clock | 530 MHz, clk/2, synchronous | constrained as a generated clock; crossings not yet signed off | constraints/rob.sdc |
+| Headers accepted per 1000 cycles | 1000 | 1000 | `signoff --only bench`, commit d36a745 |
+| Payload beats per 1000 cycles | 1000 | 1000 | same |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 (locked), 1000 planned | 1000 | same |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | same |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core, 48.1% at the floorplan | R2 |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | R2 |
+| Layers | M1 to M7 | grid M1, M2, M5, M6, M7; routing not run | R2 |
+| Static IR drop | 3% per rail | not measured | open |
+| SLVT share | <= 35% of cells | 1.9% after placement | R2 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 29,728 before buffers, 31,858 placed plus 4,845 taps | R1, R2 |
+| ECO size | <= 300 cells each | eco1 681 cells on the placed base (first version) | open |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches | `signoff --only coverage,mutants`, commit d36a745 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same |
+
+## Status
+
+Closed:
+- Full-size RTL with all 21 macros behind wrappers, `N_EF` of 8 (R1).
+- Self-checking testbench of seven runs with a packet-level reference model, passing under
+  `signoff`; coverage and mutants pass in CI.
+- Protocol models of the message exchange and of the tracker pipeline (`make model`).
+- Constraints for func and shift, flow through detailed placement, `signoff --early` passes (R3).
+- Own checks: four-state reset simulation (RTL and synthesized netlist), scan shift simulation
+  through 16 chains on the placed netlist, floorplan and scan target check.
+
+Open:
+- Clock tree, routing, GDS and a full `signoff run` of the base (R4 was the first tree).
+- Static IR drop, power, DRC, LVS and the hand-off views.
+- eco1 and eco2: patches, configurations and ECO scripts exist; the eco1 patch added 681
+  cells in its first form and is being restructured; no routed ECO database yet.
+- One surviving mutant in the SACK rank network (`rtl/rob_sack_rank.sv`) needs a better test.
+
+## Using the repository
+
+Tools: the machine's `signoff` command (sign-off), OpenROAD, Yosys with read_slang,
+Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW_HOME`
+(`/opt/orfs/flow`). `make model` needs Debian's `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with `check_floorplan`, and `signoff run --early` on the placed database |
+| `make sim` | The testbench runs in Verilator, locally |
+| `make place` | Synthesis, floorplan, grid, placement; each stage reruns when its inputs' content changes |
+| `make four-state`, `make scan-shift`, `make own-figures` | The project's own checks |
+| `make model` | The Murphi protocol models (outside CI) |
+
+Documents: `doc/plan.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports,
+formats, registers, ordering and resets), `doc/integration.rst`, `doc/design_review.rst`,
+`doc/verification.rst`, `doc/protocol_model.rst`. Runs and their records are in `runs/`.
