@@ -10,7 +10,12 @@ DR-11 to DR-13 the smaller points raised with them. The fixed plan then went
 through a second review of the same kind, whose cases are rows SR-1 to SR-5.
 Every fix is in the Killdeer-ROB block plan and the interface document.
 
-Bench runs are named by their ``+test`` argument.
+Bench runs are named by their ``+test`` argument. The status column gives
+what has run. Every bench run passes under ``signoff run --only
+lock,design,bench`` (1000 headers, 1000 beats and 1000 ACKs per 1000 cycles,
+ACK latency 9 cycles), as do the coverage and mutant checks and both protocol
+models (``make model``). The physical rows rest on the placement run R2. A row
+stays open until every run that covers it has passed.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +39,7 @@ Bench runs are named by their ``+test`` argument.
        cover offsets 1 to 128 with 8-bit exclusive ends.
      - ``review`` (head loss then 127 later packets, one packet at offset
        127, both across the 2^24 wrap), ``window``, message model
-     - open
+     - pass (bench, message model)
    * - DR-2
      - Flows 5 and 133 share word 5 in lanes 0 and 1. A masked write of flow 5
        on the edge that reads flow 133 came back as X over the whole word in
@@ -47,7 +52,7 @@ Bench runs are named by their ``+test`` argument.
      - ``review`` (flows in other lanes of one word at 1 to 5 slots, flow
        255 first after the sweep), gate-level runs from random memory
        contents
-     - open
+     - open: ``review`` passes, gate-level runs not yet run
    * - DR-3
      - Single-beat packets at line rate hold a completion credit for 8 to 9
        cycles against 8 entries, so the input fell to 750 to 857 headers in
@@ -55,10 +60,10 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - The completion queue leaves the input credit, and a last beat waits
        while the queue is full. Credited queues are sized to their span from
-       E0 plus the two skid beats.
+       E0 plus the two beats that a registered ready lets in.
      - ``workload`` figure ``hdr_per_kcycle`` with single-beat packets,
        ``stalls`` (``cpl_ready`` stalls)
-     - open
+     - pass (1000 headers)
    * - DR-4
      - Flows 7, 9, 11 and 7 in four consecutive slots. The first write of
        flow 7 lands on the edge that latches its second read, and forwarding
@@ -69,7 +74,7 @@ Bench runs are named by their ``+test`` argument.
        the WB register, which holds the full 192-bit state.
      - ``review`` (A, B, C, A and one flow at spacings 1 to 5), pipeline
        model
-     - open
+     - pass (bench, pipeline model)
    * - DR-5
      - With ``ACK_EVERY`` of 2 and four back-to-back packets of one flow,
        the count restarted at WB, two stages after the next packet had read
@@ -78,7 +83,7 @@ Bench runs are named by their ``+test`` argument.
      - The count, its compare and its restart sit in UPD inside the loop. WB
        only passes the registered request on.
      - ``review`` (``ACK_EVERY`` 2, four packets, two ACKs), ``window``
-     - open
+     - pass
    * - DR-6
      - The register clock was divided inside the block, and neither it nor
        its phase reached the boundary. A peer dividing on its own lands on
@@ -90,7 +95,7 @@ Bench runs are named by their ``+test`` argument.
        clock tree synthesis.
      - Sign-off timing of ``axil_*`` in both modes, every bench run (clocks
        aligned, AXI4-Lite in use)
-     - open
+     - open: bench passes, timing sign-off not yet run
    * - DR-7
      - A sticky flag kept on ``reg_clk`` saw an overrun pulse only on every
        second ``clk`` edge, and a clear lasting two ``clk`` cycles could erase
@@ -100,16 +105,16 @@ Bench runs are named by their ``+test`` argument.
        event in that cycle wins.
      - ``registers`` (duplicate swept across the clear), eco2 bench cases
        (overrun on each phase, in the clear's cycle, clear while 0)
-     - open
+     - open: ``registers`` passes, eco2 cases not yet run
    * - DR-8
      - Twelve 8.36 x 33.6 um tracker macros in two rows of six along one
        spine need about 202 um of spine in a 180 um core.
      - serious
-     - Four columns of three, each pair facing a spine, about 101 um by
-       70 um. The RDQ-to-UPD wire is counted in the loop budget.
+     - Four columns of three, each pair facing a 12 um spine, 100.8 um by
+       65.4 um in all. The RDQ-to-UPD wire is counted in the loop budget.
      - Floorplan and placement run with the congestion map and layout
        picture
-     - open
+     - pass at placement (run R2), routing not yet run
    * - DR-9
      - With four finders the encoder makes one ACK every two cycles.
        ``ACK_EVERY`` of 1, or the hole-fill bursts of eco1, then held the
@@ -119,7 +124,7 @@ Bench runs are named by their ``+test`` argument.
        below 50,000, so 8 is also nearest the planned size.
      - First synthesis cell count, ``workload`` figures ``ack_per_kcycle``
        and ``hdr_per_kcycle`` at ``ACK_EVERY`` of 1
-     - open
+     - pass (31,206 cells, 1000 ACKs)
    * - DR-10
      - The descriptor entered the output skid at E9 and left at E10, which
        made 10 cycles, 11 with four finders and 12 with a registered request
@@ -129,25 +134,25 @@ Bench runs are named by their ``+test`` argument.
        bypassed when empty, and latency is counted to the transfer edge. The
        plan gives 9 cycles.
      - ``workload`` figure ``ack_latency_cycles``
-     - open
+     - pass (9 cycles)
    * - DR-11
      - A flow-init command written during the sweep had no defined outcome.
      - minor
      - The command waits for the end of the sweep.
      - ``review`` (command during the sweep)
-     - open
+     - pass
    * - DR-12
      - A stalled ``ack_ready`` could overflow the ACK descriptor queue.
      - minor
      - The queue is part of the input credit.
      - ``stalls`` (long ``ack_ready`` stalls at ``ACK_EVERY`` of 1)
-     - open
+     - pass
    * - DR-13
      - The register domain had no reset of its own.
      - minor
      - ``reg_rst_n`` with its own synchronizer on ``reg_clk``.
      - ``resets``
-     - open
+     - pass
    * - SR-1
      - A core reset falls after the first beat of a three-beat packet. When
        the MAC sends the remaining beats after the sweep, the block parses
@@ -158,7 +163,7 @@ Bench runs are named by their ``+test`` argument.
        ``dma_last`` it never saw.
      - ``resets`` (core reset one to three beats into a packet with zero
        payload)
-     - open
+     - pass
    * - SR-2
      - ``cpl_ready`` is low with seven of eight completion entries used, and
        two accepted single-beat packets wait behind a low ``dma_ready``. When
@@ -169,7 +174,7 @@ Bench runs are named by their ``+test`` argument.
        and a last beat waits while used plus reserved entries equal 8.
      - ``stalls`` (completion queue filled to 4 to 12 notices, then two
        packets behind a stalled ``dma_ready``)
-     - open
+     - pass
    * - SR-3
      - The plan called ``reg_clk`` phase aligned but gave no skew limit at
        the ports. Skew between the two clock ports eats straight into the
@@ -179,7 +184,7 @@ Bench runs are named by their ``+test`` argument.
      - A limit of 25 ps is stated, added to the uncertainty of every path
        between the clocks, and handed to integration as a required check.
      - Sign-off timing with the SDC, integration check of the port skew
-     - open
+     - open: timing sign-off and the integration check not yet run
    * - SR-4
      - The plan did not say where a flow-init command enters the tracker.
        Written straight into the macros, it races the forwarding paths, and
@@ -191,7 +196,7 @@ Bench runs are named by their ``+test`` argument.
        before it use the old state and packets after it the new state.
      - ``review`` (command against packets in flight at line rate, during
        the sweep, while busy), pipeline model
-     - open
+     - pass (bench, pipeline model)
    * - SR-5
      - With ``N_EF`` below 8 a full descriptor takes two encoder cycles,
        while the tracker can raise one request per cycle and never stalls,
@@ -200,7 +205,13 @@ Bench runs are named by their ``+test`` argument.
      - None built, because ``N_EF`` is 8. The plan states that fewer
        finders need a request queue before the encoder, credited at E0.
      - First synthesis cell count, ``workload`` figure ``ack_per_kcycle``
-     - open
+     - pass (``N_EF`` is 8)
+
+The RTL later moved the forwarding of the write two slots ahead from UPD to
+RDQ, where it is taken from the UPD result register, and reads the tracker
+macros only for packet slots. The Killdeer-ROB block plan describes both. That
+change has had no review of its own, and the pipeline model has not been rerun
+in its form.
 
 The first review also recomputed the window loop (about 26 gate levels), the
 pin counts on the west and east edges, the port and macro paths, the area at

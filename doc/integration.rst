@@ -69,6 +69,21 @@ The transmit scheduler and the completion consumer must likewise accept that a
 descriptor or notice shown at the moment of the reset is withdrawn and never
 sent.
 
+Sender and fabric
+=================
+
+The block judges PSNs modulo 2^24 and has no ACK timer, which puts two rules
+on the sender and the fabric:
+
+- A copy of a packet, and a descriptor on the return path, must be gone before
+  its flow has advanced 2^23 PSNs past it. A packet that lags by exactly 2^23
+  is still dropped as an old duplicate, but beyond that the compare aliases.
+  It is then counted as an overrun, and within 128 of 2^24 it would be
+  accepted a second time. The block cannot detect this.
+- With ``ACK_EVERY`` of N, up to N - 1 arrivals of a flow stay unacknowledged
+  until more arrive. The sender must run a retransmission timeout. Its
+  duplicates count toward ``ACK_EVERY`` and raise the missing ACK.
+
 Port budgets
 ============
 
@@ -106,8 +121,10 @@ block's port registers. Every input is taken as driven by a
      - 940 ps
      - AXI4-Lite master
 
-``rst_n`` and ``reg_rst_n`` are asynchronous inputs. In shift mode every port
-gets 40% of the 10 ns period on each side.
+``rst_n`` and ``reg_rst_n`` are asynchronous inputs. In functional mode the
+scan ports get 40% of their own clock each way (377 ps on ``clk``, 754 ps for
+chain 15 on ``reg_clk``). In shift mode every port gets 40% of the 10 ns
+period on each side.
 
 Pins and outline
 ================
@@ -138,8 +155,11 @@ Pins and outline
      - 143
      - M5
 
-Pins are placed in bus order on their side. The outline is a rectangle 1.2
-times as tall as wide, planned at about 150 x 180 um and fixed at RTL freeze.
+Pins are placed in bus order on their side at a minimum pitch of 0.18 um, and
+the south pins sit east of the tracker macros. The outline is a rectangle 1.2
+times as tall as wide, sized from the synthesized netlist at 48% and fixed at
+RTL freeze. The latest placement ran with a core of 130.68 x 157.68 um (die
+135.0 x 162.0 um), and the committed RTL gives a core of 131.76 x 158.76 um.
 The block uses M1 to M7 and leaves everything above M7 to the chip.
 
 Power
@@ -158,8 +178,9 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched
 by placement. With ``scan_en`` high both clocks shift the chains. The
-registers on ``reg_clk`` form one chain of their own, so the chip's scan
-controller must clock that chain from ``reg_clk``. ``scan_en`` is also the
+registers on ``reg_clk`` form chain 15 on their own, so the chip's scan
+controller must clock that chain from ``reg_clk``. The four flops of the reset
+synchronizers are not on any chain. ``scan_en`` is also the
 test enable of every clock gate. The 21 macros are not on the chains.
 ``scan_en`` must be tied or driven low in functional operation.
 

@@ -270,6 +270,8 @@ Every arrival of a flow, whatever its class, counts toward its next ACK. When
 the count plus one reaches ``ACK_EVERY`` (an ``ACK_EVERY`` of 0 acts as 1), the
 packet raises an ACK and the count returns to 0. Otherwise the count plus one
 is kept. An ACK raised by a dropped packet reports the flow's unchanged state.
+No ACK is ever sent on a timer, so with ``ACK_EVERY`` of N up to N - 1
+arrivals of a flow stay unacknowledged until more arrive.
 
 Placement to host DMA
 =====================
@@ -343,7 +345,12 @@ example, flow 3 with ``epsn`` 1000 after PSNs 1002, 1003 and 1005 arrived
 gives a cumulative PSN of 1000, two ranges, range 0 from 2 to 4 and range 1
 from 5 to 6.
 
-Descriptors leave in the order of the packets that raised them.
+Descriptors leave in the order of the packets that raised them, so the
+cumulative PSN of a flow never moves backwards at ``ack_desc`` except after a
+flow-init. The return path may still reorder them, and the sender must compare
+the cumulative PSN modulo 2^24 with its own next PSN and ignore an older one.
+Bit 43 only says that ranges were left out. No loss may be read into offsets
+beyond the last reported range.
 
 Completion notices
 ==================
@@ -378,12 +385,13 @@ which its valid is low. A core reset is the only exception: it drops the
 valids at once and clears the data outputs to 0.
 
 The input is flow-controlled by credits. ``fab_tready`` falls whenever the
-staging buffer (64 beats), the verdict queue (64 packets) or the ACK
-descriptor queue could not take everything already in flight, so a stalled
-``dma_ready`` or ``ack_ready`` backs up to the fabric and nothing is lost.
-The completion queue (8 notices) is not part of the credit. When it is full,
-placement stops before the last beat of the next accepted packet, and the
-staging credit then stops the input.
+staging buffer (64 beats) or the ACK descriptor queue (12 descriptors) could
+not take everything already in flight, so a stalled ``dma_ready`` or
+``ack_ready`` backs up to the fabric and nothing is lost. The completion
+queue is not part of the credit. It holds 10 notices (8 queue entries and the
+two-entry output skid), counting every accepted packet whose last beat has
+entered the DMA output. When it is full, placement stops before the last beat
+of the next accepted packet, and the staging credit then stops the input.
 
 ``fab_tready`` is also low during a core reset and the sweep after it, while
 ``CTRL.ENABLE`` is 0, and for at least one cycle for each flow-init command.
@@ -415,10 +423,11 @@ descriptor waiting.
 Registers
 =========
 
-The registers are 32 bits wide at 12-bit byte addresses. Address bits 1:0 are
-ignored. ``axil_wstrb`` is honoured per byte, and a byte whose strobe is low
-keeps its value. Every response is OKAY (2'b00). Addresses not listed read 0
-and ignore writes, and read-only fields ignore writes.
+The registers are 32 bits wide at 12-bit byte addresses, and the address is
+decoded on all 12 bits. Addresses not listed read 0 and ignore writes, and
+this includes unaligned addresses (0x001, for example, reads 0). Read-only
+fields ignore writes. ``axil_wstrb`` is honoured per byte, and a byte whose
+strobe is low keeps its value. Every response is OKAY (2'b00).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -454,8 +463,8 @@ and ignore writes, and read-only fields ignore writes.
      - 1
      - ro
      - 0
-     - ``INIT_BUSY``, high from an accepted ``INIT_CMD`` write until the
-       command has been written back
+     - ``INIT_BUSY``, high from an accepted ``INIT_CMD`` write until shortly
+       after the command has taken effect
    * -
      -
      - 16
@@ -473,8 +482,9 @@ and ignore writes, and read-only fields ignore writes.
      - 8:0
      - rw
      - 0
-     - Writing starts a flow-init command for this flow. Reads the flow of
-       the last accepted command.
+     - Any write starts a flow-init command for this flow, whatever its
+       strobes. The strobes only select which bytes of the flow are taken.
+       Reads the flow of the last accepted command.
    * - 0x010
      - ``COUNT_PKT``
      - 31:0
@@ -527,7 +537,11 @@ Once 16 ``clk`` cycles have passed after the last transfer on any of the four
 streams, every counter includes every event.
 
 A write to ``STATUS`` with ``axil_wstrb[2]`` and ``axil_wdata[16]`` high clears
-``DUP_SEEN`` with a strobe that lasts exactly one ``clk`` cycle.
+``DUP_SEEN`` with a strobe that lasts exactly one ``clk`` cycle. The strobe is
+the ``clk`` cycle that starts one ``clk`` cycle after the ``reg_clk`` edge that
+completes the B handshake, so the bit reads cleared from the second ``clk``
+edge after that handshake. A duplicate whose event falls in the strobe's
+cycle wins.
 
 A change of ``CTRL`` takes effect for every header accepted 4 or more ``clk``
 cycles after ``axil_bvalid`` of its write is first high, and ``ENABLE`` of 0
@@ -556,9 +570,11 @@ judged on the old state and every header accepted after it on the new state.
 The command produces no DMA beat, no descriptor, no notice and no counter
 event.
 
-``INIT_BUSY`` reads 1 from the cycle after the write is accepted until the
-command has been written back. Outside a core reset and the sweep, it reads 0
-again within 16 ``clk`` cycles of ``axil_bvalid``. A write to ``INIT_CMD``
+``INIT_BUSY`` reads 1 from the edge at which ``axil_bvalid`` of the write
+rises until 2 to 4 ``clk`` cycles after the command has been written back into
+the tracker. Every header accepted once ``INIT_BUSY`` reads 0 is judged on the
+new state. Outside a core reset and the sweep, it reads 0 again within 16
+``clk`` cycles of ``axil_bvalid``. A write to ``INIT_CMD``
 while ``INIT_BUSY`` is 1 is ignored, changes nothing and gets an OKAY
 response. Software should wait for ``INIT_BUSY`` to read 0 before the next
 command.
@@ -603,9 +619,9 @@ correct and a testbench must accept both.
      - The bit stays 0.
    * - Read of ``STATUS`` while a write that clears ``DUP_SEEN`` is in
        progress
-     - A read accepted in the same cycle as the write or before its response
-       returns the value before the clear. A read accepted after
-       ``axil_bvalid`` returns the value after it.
+     - A read whose address is accepted on or before the ``reg_clk`` edge
+       that completes the write's B handshake returns the value before the
+       clear. A read accepted on a later edge returns the value after it.
    * - Read of any other register while a write to it is in progress
      - A read accepted after ``axil_bvalid`` returns the new value. Before
        that, the order is free.
@@ -618,9 +634,9 @@ correct and a testbench must accept both.
      - Descriptors queue. ``fab_tready`` falls before the queue could
        overflow. No descriptor is lost and the order is kept.
    * - ``cpl_ready`` held low
-     - Notices queue up to 8. Placement then stops before the next last beat
-       of an accepted packet, and the input stops by the staging credit. No
-       notice is lost.
+     - Notices queue up to 10. Placement then stops before the next last
+       beat of an accepted packet, and the input stops by the staging credit.
+       No notice is lost.
    * - ``dma_ready`` held low
      - Beats queue in the staging buffer and the input stops when it is full.
        ACKs and verdicts continue for headers already accepted.
@@ -661,8 +677,9 @@ leave the domain in an unknown state.
      - Both effects. The core starts from the swept state with the reset
        configuration.
 
-A flow-init command that has not been written back when ``rst_n`` is asserted
-is kept in the register domain and runs after the sweep.
+A flow-init command for which ``INIT_BUSY`` still reads 1 when ``rst_n`` is
+asserted is kept in the register domain and runs after the sweep, even if it
+had already taken effect before the reset.
 
 First access after a reset
 --------------------------
@@ -695,8 +712,9 @@ Scan
 ====
 
 With ``scan_en`` high both clocks shift the 16 chains from ``scan_in`` to
-``scan_out`` at up to 100 MHz. Every flip-flop is on a chain and the registers
-clocked by ``reg_clk`` form a chain of their own. The macros are not on the
+``scan_out`` at up to 100 MHz. Every flip-flop except the four of the reset
+synchronizers is on a chain, and the registers clocked by ``reg_clk`` form a
+chain of their own (``scan_in[15]`` to ``scan_out[15]``). The macros are not on the
 chains. ``scan_en`` must be low in functional operation.
 
 ECO revisions

@@ -27,22 +27,25 @@ Units
      - Work
    * - ``u_in``
      - ``rob_in``
-     - Input skid, credit accounting, first-beat tracking, flow-init slots
+     - Port register, credit counts, first-beat tracking, flow-init slots
    * - ``u_parse``
      - ``rob_parse``
-     - Header fields, flow compares for forwarding and sweep slots
+     - Header fields, slot selection (packet, init or sweep), flow compares
    * - ``u_trk``
      - ``rob_trk``
      - Window tracker with the four state and eight bitmap macros, sweep
+       counter
    * - ``u_sack``
      - ``rob_sack``
-     - SACK encoder, descriptor queue and ``ack_*`` port
+     - SACK encoder with ``u_rank`` (``rob_sack_rank``), descriptor queue
+       ``u_queue`` (``rob_sack_queue``) and the ``ack_*`` port
    * - ``u_plc``
      - ``rob_plc``
-     - Staging buffer (nine macros), verdict queue, DMA read side
+     - Staging buffer (nine macros), verdict FIFO, DMA read side, completion
+       entry count
    * - ``u_cpl``
      - ``rob_cpl``
-     - Completion queue with reservation, ``cpl_*`` port
+     - Completion FIFO, ``cpl_*`` port
    * - ``u_stat``
      - ``rob_stat``
      - Counters, sticky bits, flow-init and clear handshakes on ``clk``
@@ -52,7 +55,9 @@ Units
 
 Macros, clock gates and synchronizers sit behind the wrappers
 ``rob_rf128x64``, ``rob_rf64x64``, ``rob_clock_gate`` and
-``rob_reset_sync``. ``N_EF`` and the queue sizes are in ``rob_pkg``.
+``rob_reset_sync``. The DMA and completion ports use the two-entry skid
+``rob_skid``. ``N_EF`` and the queue sizes (``STAGING_DEPTH``,
+``VERDICT_DEPTH``, ``ACK_DEPTH``, ``CPL_DEPTH``) are in ``rob_pkg``.
 
 Pipeline
 ========
@@ -72,7 +77,8 @@ is handled entirely by the input credits.
    * - E0
      - IN
      - ``u_in``
-     - Beat leaves the input skid into the staging write register
+     - Beat registered in the port register, which is also the staging
+       write register
    * - E1
      - PARSE
      - ``u_parse``
@@ -80,16 +86,17 @@ is handled entirely by the input credits.
    * - E2
      - RD
      - ``u_trk``
-     - All twelve tracker macros latch read address ``flow[6:0]``
+     - The twelve tracker macros latch read address ``flow[6:0]``
    * - E3
      - RDQ
      - ``u_trk``
-     - Lane-selected read data registered, patched from the WB register
+     - Lane-selected read data registered, patched from the WB or UPD
+       register
    * - E4
      - UPD
      - ``u_trk``
-     - Forwarding, classification, bit set, advance, ACK count and trigger,
-       verdict
+     - Forwarding from the slot just ahead, classification, bit set,
+       advance, ACK count and trigger, verdict
    * - E5
      - WB
      - ``u_trk``
@@ -97,23 +104,23 @@ is handled entirely by the input credits.
    * - E6
      - EDGE
      - ``u_sack``
-     - Bitmap rotated to PSN order, edge vector
+     - Bitmap rotated to PSN order, run starts counted in blocks of eight
    * - E7
      - RANK
      - ``u_sack``
-     - Saturating prefix count of the edges
+     - Prefix count of run starts, rank code for every offset
    * - E8
      - FIND
      - ``u_sack``
-     - ``N_EF`` finders encode the ranges, descriptor loaded into the output
-       skid
+     - ``N_EF`` finders encode the ranges, descriptor loaded into the port
+       register
    * - E9
      -
      -
      - Descriptor transferred on ``ack_valid`` and ``ack_ready``
 
 An uncontended ACK therefore takes 9 cycles from E0 to its transfer, against
-the specification's 11. The descriptor queue behind the encoder is bypassed
+the specification's 11. The descriptor FIFO behind the encoder is bypassed
 when it is empty, so it adds nothing in the uncontended case. Any stage added
 on the bitmap path comes out of the two spare cycles.
 
@@ -126,100 +133,172 @@ packet's received bit, expected PSN and ACK count must reach the next packet
 of its flow in the following cycle, because the block takes back-to-back
 packets of one flow at line rate.
 
+Slots
+-----
+
+Everything that writes the tracker macros travels down the pipeline as a slot,
+so that one set of compares covers it. ``u_parse`` takes at most one slot per
+cycle from three sources: a packet header from ``u_in``, a flow-init slot from
+``u_in``, or a sweep slot while ``sweep_busy`` is high. The sweep counter
+(``sweep_busy``, ``sweep_addr``) sits in ``u_trk``. The macros are read only
+for packet slots. Init and sweep slots carry their new state with them
+(expected PSN ``INIT_PSN`` or 0, count 0, clear bitmap) and write it at WB.
+
 Forwarding and the one-cycle loop
 ---------------------------------
 
-The loop runs from the UPD result register through the forwarding
-multiplexer, classification, bit set, advance and ACK count back into the UPD
-result register. PARSE compares each header's flow with the three slots ahead
-of it, and the multiplexer selects are registered, so only data runs in the
-loop. The advance is a count of consecutive ones over 129 bits (offset 128 is
-a constant zero).
-
 Three writes can still be in flight when a packet's read address is latched at
-RD. The two younger ones are forwarded at UPD from the UPD result and WB
-registers. PARSE compares full flow numbers for these, since a flow sharing
-the word is a different flow.
+RD. PARSE compares each new slot with the slots at PARSE, RD and RDQ (one, two
+and three slots ahead), registers the three results, and the selects travel
+with the slot, so only data runs in the loop. The writes are then taken as
+follows:
 
-The RDQ patch
--------------
+- The write three slots ahead lands in the macros on the same edge that
+  latches the read, and the macro returns X on the bits that the write
+  enables. RDQ takes the state from the WB register, which holds the whole
+  state of its flow.
+- The write two slots ahead lands after the read. RDQ takes it from the UPD
+  result register, and this source wins over the WB register.
+- The write one slot ahead is forwarded at UPD from the UPD result register.
 
-The oldest of the three writes lands in the macros on the same edge that
-latches the read, and the macro returns X on the bits that the write enables.
-We patch that case at RDQ from the WB register, which holds the full 192-bit
-state of its flow. For example, with flows 7, 9, 11 and 7 in consecutive
-slots, the first update of flow 7 is written on the edge that latches the
-second read of flow 7, and the patch supplies it.
+UPD therefore has a 2:1 multiplexer in the loop (UPD result or RDQ data)
+instead of 3:1. The loop runs from the UPD result register through that
+multiplexer, classification, bit set, advance and ACK count back into the UPD
+result register. The advance is a search for the first clear bit above the
+packet's offset, with offset 128 as a constant clear bit.
 
-Sweep slots compare only ``flow[6:0]``, because a sweep write clears the
-whole word (all four lanes). This covers a header of flow 255 as the first
-slot after the sweep, which reads word 127 while the sweep is still writing
-it.
+For example, with flows 7, 9, 11 and 7 in consecutive slots, the first update
+of flow 7 is written on the edge that latches the second read of flow 7, and
+RDQ takes it from the WB register. With flows 7, 9, 7 the second packet takes
+the first one's state at RDQ from the UPD result register, and with 7, 7 it
+takes it at UPD.
+
+Packet and init slots compare the full 9-bit flow, because a flow that shares
+the word is a different flow (flows 5 and 133 both live in word 5). Sweep
+slots compare only ``flow[6:0]``, because a sweep write clears all four lanes
+of its word. A matching sweep slot supplies the cleared state (expected PSN 0,
+count 0, clear bitmap) to a reader in any lane. This covers a header of flow
+255 as the first slot after the sweep, which reads word 127 while the sweep is
+still writing it. ``sweep_busy`` falls once the last sweep slot has entered
+PARSE. An init slot is forwarded and patched exactly like a packet, with
+expected PSN ``INIT_PSN``, count 0 and a clear bitmap.
+
+A read on the edge of a write to another lane of the word returns clean data,
+because the write mask limits the X to the written lane. No patch is needed
+for it.
 
 ACK trigger
 -----------
 
 The per-flow count, its compare with ``ACK_EVERY`` and its restart sit in UPD,
-inside the loop. The request is registered with the UPD result, and WB only
-passes it on to the encoder. eco1 adds its hole-fill condition at the same
-place.
+inside the loop. ``ACK_EVERY`` less one is registered from ``CTRL`` before the
+compare. The request is registered with the UPD result, and WB only passes it
+on to the encoder. eco1 adds its hole-fill condition at the same place.
+
+The block has no ACK timer. With ``ACK_EVERY`` of N, up to N - 1 arrivals of a
+flow can stay unacknowledged until more arrive. The sender must therefore run
+a retransmission timeout, whose duplicates count toward ``ACK_EVERY`` and
+raise the missing ACK.
 
 SACK encoder
 ============
 
 The encoder takes the written-back bitmap and expected PSN of each request.
 EDGE rotates the bitmap so that offset 0 is the expected PSN, which is always
-clear, pads a clear bit below offset 0 and above offset 127, and forms
-``e[i] = b[i] ^ b[i-1]`` for offsets 1 to 128. RANK gives each edge its rank
-by a prefix count that saturates at 8. Finder k at FIND selects the edge of
-rank k, so eight finders encode four ranges in one pass. Range starts need
-7 bits and exclusive ends 8 bits.
+clear, and counts the run starts in each block of eight offsets. RANK pads a
+clear bit at offsets 0 and 128, marks every run start and run end, and counts
+the starts below each offset from the block counts and a count inside the
+block. The counts saturate at 5, one more than a descriptor carries. RANK
+stores a 4-bit code per offset, {valid, range, end}, which is the rank 1 to 8
+of the edge in another form, and invalid for edges of the fifth run and later.
+FIND has ``N_EF`` finders, one for each start and end of the four ranges, so
+the encoder makes one full descriptor per cycle. Range starts take 7 bits and
+exclusive ends 8 bits.
 
-With ``N_EF`` of 4 the encoder needs two passes for a full descriptor and
-makes one ACK every two cycles. Since the tracker never stalls, that would
-need a request queue in front of the encoder, credited at E0. We do not build
-it, because ``N_EF`` is 8. Any later change to fewer finders must add that
-queue and its credit first.
+``rob_sack`` stops elaboration when ``N_EF`` is not 8. With fewer finders a
+full descriptor would take two passes, and because the tracker never stalls,
+that needs a request queue in front of the encoder, credited at E0. We have
+not built it. A change to fewer finders must add that queue and its credit
+first.
+
+The descriptor FIFO holds 12 descriptors in all (``ACK_DEPTH``): 10 entries
+on clock gates, the skid register and the port register. A new descriptor
+goes straight to the port register when the FIFO and the skid are empty.
 
 Placement and credits
 =====================
 
 Nine 64x64 macros hold 64 beats of ``{keep, data}``, 64 bits in each macro.
 A 64-entry last-beat flag array in flip-flops marks the packet ends, and a
-64-entry verdict queue written at UPD tells the read side whether each packet
+64-entry verdict FIFO written at UPD tells the read side whether each packet
 is placed or dropped. The header stays in the stored first beat, so the read
 side takes the host address, flow, PSN and length from there. The read side
-prefetches one beat ahead of the DMA output skid because the macro read takes
-a cycle.
+prefetches one beat ahead of the DMA skid, using the macro's output register
+as the prefetch stage.
 
-``u_in`` withholds ``fab_tready`` when the staging buffer, the verdict queue
-or the ACK descriptor queue lacks room for everything in flight, counting the
-two beats of the input skid. The returns are ``stg_free`` and ``vf_free`` from
-``u_plc``, ``ack_credit_free`` from ``u_trk`` for a header that passed UPD
-without an ACK, and ``ackq_free`` from ``u_sack`` for a descriptor
-transferred on ``ack_*``.
+The host address needs a 64-bit subtract on the first beat and an add on the
+second, and a carry chain after the macro read does not fit in the cycle. The
+keep lanes of a first beat's header bytes always leave cleared, so we store
+the address's zero and one group flags in keep lanes 13 to 0 when the beat is
+written. The read side forms the host address minus 16 and plus 48 from them
+with a few gate levels.
 
-The completion queue is deliberately outside the credit. Single-beat packets
+The fabric side has no skid. Each beat is registered once in the port register
+at E0, and nothing behind it stalls. ``fab_tready`` is registered, so it is
+set a cycle ahead from two credit counts that keep room for the two beats a
+registered ready can still let in:
+
+- Staging beats, taken at E0 and returned by ``stg_free`` when the read side
+  passes a beat. ``fab_tready`` needs 62 or fewer in use.
+- ACK descriptors, taken by every header at E0. ``ack_credit_free`` returns it
+  at UPD for a header that raised no ACK, and ``ackq_free`` one cycle after a
+  descriptor has been transferred on ``ack_*``. A header that raises an ACK
+  holds its credit from E0 to E10. ``fab_tready`` needs 10 or fewer in use.
+  There is no spare credit, so the 12 descriptors of the FIFO are exactly
+  enough.
+
+The verdict FIFO has no credit of its own. Every packet with a verdict waiting
+holds at least one staging beat, so the staging credit bounds it.
+
+The completion FIFO is deliberately outside the credit. Single-beat packets
 at line rate would each hold a completion credit for 8 to 9 cycles against
 8 entries, and the input would drop to 750 to 857 headers in 1000 cycles.
-Instead ``u_plc`` reserves a completion entry when an accepted packet's last
-beat enters the DMA skid, and a last beat waits while occupied plus reserved
-entries equal 8. Without the reservation, two last beats leaving back to back
-into a queue with one free entry would lose a notice.
+Instead ``u_plc`` counts the completion entries in use. An entry is reserved
+when an accepted packet's last beat enters the DMA skid, and is released when
+its notice moves into the completion skid. A last beat waits while all 8
+entries are in use. Without the reservation, two last beats leaving back to
+back into a FIFO with one free entry would lose a notice.
 
 Status and completions
 ======================
 
 ``u_csr`` serves AXI4-Lite on ``reg_clk`` and holds ``CTRL``, ``INIT_PSN`` and
 ``INIT_CMD``. The counters and sticky bits live in ``u_stat`` on ``clk``,
-driven by one-cycle event pulses from ``u_trk``, ``u_sack`` and ``u_cpl``. A
-write-one-to-clear becomes a strobe of exactly one ``clk`` cycle, and an event
-in that cycle wins, so a duplicate that lands on either phase of ``reg_clk``
-is never lost. The flow-init request crosses as a four-phase handshake
-(``init_req``, ``init_taken``, ``init_done``).
+driven by one-cycle event pulses from ``u_trk``, ``u_sack`` and ``u_cpl``, and
+``u_csr`` reads them directly. A write-one-to-clear leaves ``u_csr`` as a
+``reg_clk`` pulse after the B handshake, and ``u_stat`` applies it in the
+pulse's second ``clk`` cycle only. The clear strobe therefore lasts exactly one
+``clk`` cycle, and a read in flight with the write still sees the bits before
+the clear. An event in the strobe's cycle wins, so a duplicate that lands on
+either phase of ``reg_clk`` is never lost. The flow-init request crosses as a
+four-phase handshake (``init_request`` and ``init_ack`` with ``u_csr``,
+``init_req``, ``init_taken`` and ``init_done`` with ``u_in`` and ``u_trk``).
+``u_stat`` acknowledges once every init slot that entered the tracker has been
+written back, so ``INIT_BUSY`` stays 1 for 2 to 4 ``clk`` cycles past the write-back.
 
 ``u_cpl`` sends one 64-bit notice for each accepted packet after its last beat
-has left, through its 8-entry queue and a two-entry skid.
+has left, through its 8-entry FIFO and a two-entry skid.
+
+Skids and clock gates
+---------------------
+
+The DMA and completion ports use ``rob_skid``, a head register that drives
+the port and a spare entry. The head loads through a multiplexer on the free
+clock, because a gate enable that waits for the consumer's ready arrives after
+the early clock at the gate. The spare entry, the 10 descriptor FIFO entries
+and the 8 completion FIFO entries sit on clock gates
+(``ICGx1_ASAP7_75t_R`` behind ``rob_clock_gate``) with ``scan_en`` as their
+test enable.
 
 Reset and initialization
 ========================
@@ -255,8 +334,8 @@ carries a 10% derate.
      - Contents
    * - ``u_trk/u_st_0`` to ``u_st_3``
      - fakeregfile_128x64
-     - Flow state (expected PSN, ACK count, flags), 16 bits of each flow in
-       each macro
+     - Flow state, 28 bits a flow (24-bit expected PSN and 4-bit ACK count),
+       7 bits of each flow in each macro
    * - ``u_trk/u_bm_0`` to ``u_bm_7``
      - fakeregfile_128x64
      - Received bitmap, macro m holding bits 16m+15 to 16m of each flow
@@ -268,8 +347,10 @@ A tracker word ``flow[6:0]`` holds four flows, one in each 16-bit lane, and
 ``flow[8:7]`` picks the lane. Flow 133, for example, lives in word 5, lane 1,
 next to flow 5 in lane 0. Writes use ``wmask_in`` to touch only their lane.
 Selecting 16 bits at each macro brings 128 bitmap bits and 64 state bits back
-to the tracker instead of 768. All twelve tracker macros are read in every
-cycle.
+to the tracker instead of 768. The 28 state bits are spread 7 to a lane over
+all four state macros, and the other 9 bits of each state lane are written as
+zero. All twelve tracker macros are read for every packet slot and never for
+init or sweep slots.
 
 Clocks
 ======
@@ -289,18 +370,19 @@ pins are tapped from the tree about 50 ps early. Their 50 ps hold is then met
 by skew instead of buffer chains, and the register-to-macro write paths pay for
 it in setup.
 
-Clock gates (``ICGx1_ASAP7_75t_R`` behind ``rob_clock_gate``) are used only
-on large storage written rarely, the descriptor and completion queue entries.
-Their test enable is ``scan_en``.
-
 Scan
 ====
 
-Scan insertion puts every flip-flop on 16 chains stitched by placement. The
-``reg_clk`` registers form one chain of their own and the other 15 hold the
-``clk`` registers. The macros are outside the chains, and no chain ends on the
-first stage of a synchronizer. Shift runs with ``scan_en`` high and both clocks
-at 10 ns.
+At floorplan every flip-flop becomes the scan flop of the same drive and
+flavour under the same name, 5,946 in all. The four flops of the two reset
+synchronizers have an asynchronous clear and no scan twin, so they stay
+plain and off the chains. After global placement the flops are stitched into
+16 chains. The ``reg_clk`` registers form one chain of their own
+(``scan_in[15]`` to ``scan_out[15]``), and the ``clk`` registers are cut into
+15 vertical strips, each chain running down one half of its strip and back up
+the other so that it starts and ends near the north pins. The macros are
+outside the chains. Shift runs with ``scan_en`` high and both clocks at
+10 ns.
 
 Floorplan
 =========
@@ -313,23 +395,31 @@ Floorplan
       |                                                              |
     W | u_in, u_parse    write bus  ->      read bus  ->    dma regs | E
       |                                                              |
-      | u_st_0,1 | spine | u_bm_0..3    u_st_2,3 | spine | u_bm_4..7 |
+      | st_0,st_1,bm_0 |spine| bm_1..3  st_2,st_3,bm_4 |spine| bm_5..7|
       | (four columns of three, pins facing the spines)      u_sack  |
       +--------------------------------------------------------------+
                south: ack_*, cpl_*
 
-The nine staging macros form a west-to-east row along the north edge. Their
-pins face west into channels that are kept free of cells, and the write bus
-from the input registers and the read bus to the DMA registers run along the
-row. Every vertical cut through that region carries the 576 bits of the two
-buses together, so pin access matters more than the length of the row.
+The nine staging macros form a west-to-east row along the north edge, 1 um
+below it and ending 8 um short of the east edge. Each macro has a 4 um pin
+channel on its west side, which is a hard placement blockage. The write bus
+from the port register and the read bus to the DMA skid run along the row.
+Every vertical cut through that region carries the 576 bits of the two buses
+together, so pin access matters more than the length of the row.
 
-The twelve tracker macros stand in four columns of three near the south edge.
-Each pair of columns faces a spine that holds the lane logic. The west column
-of each pair is mirrored so that its pins face east. The UPD logic sits at the
-north ends of the spines, and the SACK encoder between the spines and the
-south-east pins. Input registers are placed within 15 um of the west edge and
-the DMA output registers within 15 um of the east edge.
+The twelve tracker macros stand in four columns of three on the south edge,
+starting 20 um from the west edge. From west to east the columns hold
+``u_st_0``, ``u_st_1`` and ``u_bm_0``, then ``u_bm_1`` to ``u_bm_3``, then
+``u_st_2``, ``u_st_3`` and ``u_bm_4``, then ``u_bm_5`` to ``u_bm_7``. Each
+pair of columns faces a 12 um spine that holds the lane logic, and the two
+pairs stand 8 um apart. The west column of each pair is mirrored (``MY``) so
+that its pins face east into the spine. The UPD logic sits at the north ends
+of the spines, and the SACK encoder between the spines and the south-east
+pins. No placement region holds the port registers. The placer keeps them
+near their pins, which the port budgets below rely on.
+
+Pins are placed in bus order at a minimum pitch of 0.18 um. The south pins
+start 2 um east of the last tracker column.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -356,8 +446,8 @@ the DMA output registers within 15 um of the east edge.
      - 143
      - M5
 
-Keep-outs are the pin channels west of each staging macro and a halo around
-every macro. Signal routing uses M1 to M7.
+Keep-outs are the pin channels and a 1 um halo around every macro. Signal
+routing uses M2 to M7, and the clock tree M4 and above.
 
 The power grid has M1 and M2 rails along the rows, M5 and M6 straps over the
 core, and M7 straps that are the block's supply pins. The macros bring VDD and
@@ -371,88 +461,106 @@ Outline
 -------
 
 The outline is a rectangle 1.2 times as tall as wide at 48% starting
-utilization, fixed at RTL freeze from the synthesized netlist:
+utilization, sized by the floorplan script from the synthesized netlist after
+the scan flop swap and fixed at RTL freeze:
 
 ::
 
    core area = (standard-cell area + macro area) / 0.48
-   width     = sqrt(core area / 1.2)
-   height    = 1.2 * width
+   width     = sqrt(core area / 1.2), rounded up to 1.08 um (20 sites)
+   height    = 1.2 * width, rounded up to 1.08 um (4 rows)
 
 The macro area is fixed by the kit. A fakeregfile_128x64 is 8.36 x 33.6 um
 (280.9 um2) and a fakeregfile_64x64 is 8.36 x 28.0 um (234.1 um2), so the
 twelve tracker macros take 3,370.8 um2, the nine staging macros 2,106.7 um2,
 and all 21 together 5,477.5 um2.
 
-As a worked example with the estimate, 50,000 cells at an assumed average of
-0.15 um2 give 7,500 um2 of standard cells. The core area is then
-(7,500 + 5,477.5) / 0.48 = 27,036 um2, the width sqrt(27,036 / 1.2) = 150.1 um
-and the height 180.1 um. The macros fill 20% of that core and the cells 28%.
-Until synthesis gives the real figure we plan with about 150 x 180 um.
+The placement run R2 was sized from a netlist of 29,707 cells with
+4,302.9 um2 of standard cells. The core area is then
+(4,302.9 + 5,477.5) / 0.48 = 20,376 um2, the width sqrt(20,376 / 1.2) =
+130.31 um, rounded to 130.68 um, and the height 156.82 um, rounded to
+157.68 um. The die adds a 2.16 um margin on every side (135.0 x 162.0 um).
 
-Frozen outline: to be set at RTL freeze from run N.
+The first estimate was 150 x 180 um, from 50,000 cells at 0.15 um2 each. The
+outline is smaller because the script sizes it from the synthesized cells
+before placement buffers and taps (about 0.145 um2 each), not from the
+instance estimate. After placement the utilization is 49.2%.
 
-The height has to hold the staging row (28.0 um) and the tracker columns
-(3 x 33.6 = 100.8 um), which leaves about 51 um between them, before halos,
-for the bus band and the UPD logic. Across the width the four tracker columns
-take 4 x 8.36 = 33.4 um of the roughly 70 um planned for them, which leaves
-about 36 um for the two spines and their halos. Stacking the twelve macros in
-two rows of six along one spine instead would need about 202 um of spine in a
-180 um core.
+The committed RTL, whose skid heads load through a multiplexer, synthesizes
+to 31,206 cells and 4,428.7 um2 after the scan swap, which gives a core of
+131.76 x 158.76 um. The outline therefore moves by one step each way until it
+is frozen. The figures below use the outline of run R2, and the larger one
+changes none of them by more than 1 um.
+
+Macro stack
+-----------
+
+The height has to hold the tracker columns (3 x 33.6 = 100.8 um) and the
+staging row (28.0 um) with its 1 um gap to the north edge, which leaves
+157.68 - 100.8 - 28.0 - 1.0 = 27.9 um between them, or 25.9 um inside the
+halos, for the bus band and the UPD logic. Across the width the tracker block
+takes 4 x 8.36 + 2 x 12 + 8 = 65.4 um, from 20 um to 85.4 um. Stacking the
+twelve macros in two rows of six along one spine instead would need about
+202 um of spine.
 
 Staging row and bus band
 ------------------------
 
-Each staging macro has 208 signal pins on M4 along its west edge, and the
-macros block M1 to M4 over their whole area. Turning 208 wires onto the
-vertical layers M3 and M5 (36 and 48 nm pitch) takes about 4.3 um of tracks,
-so each channel needs at least about 5 um. Nine macros with such channels
-span about 120 um of the 150 um width.
+Nine macros with their channels span 9 x (8.36 + 4) = 111.2 um of the
+130.7 um width. Each staging macro has 208 signal pins on M4 along its west
+edge, and the macros block M1 to M4 over their whole area. A 4 um channel
+holds about 194 vertical tracks on M3 and M5 (36 and 48 nm pitch), a little
+short of 208, so some pins must be reached on M5 over the macro's own edge.
+Detailed routing has to confirm this pin access.
 
 A vertical cut south of the row carries about 600 wires (576 bus bits plus
 addresses and enables). On M4 and M6 together (48 and 64 nm pitch) that is
-16 um of tracks at full use, or about 33 um of band at half use, which fits in
-the 51 um between the row and the tracker columns.
+16.4 um of tracks at full use, so the 27.9 um band runs at about 60%. The
+global route of run R2 showed no overflow, with M3 the busiest layer at 37%.
 
 Pins against edge length
 ------------------------
 
+The south pins share their edge with the tracker block, so only the 45.4 um
+east of it counts.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 18 20 20
+   :widths: 14 18 12 26 14 16
 
    * - Edge
      - Length
      - Pins
-     - Tracks (48 nm)
-     - Tracks used
+     - Length at 0.18 um pitch
+     - Share
      - Mean spacing
    * - West
-     - 180 um
+     - 162.0 um
      - 579
-     - 3,750
-     - 15%
-     - 0.31 um
-   * - East
-     - 180 um
-     - 643
-     - 3,750
-     - 17%
+     - 104.2 um
+     - 64%
      - 0.28 um
+   * - East
+     - 162.0 um
+     - 643
+     - 115.7 um
+     - 71%
+     - 0.25 um
    * - South
-     - 150 um
+     - 45.4 um
      - 196
-     - 3,125
-     - 6%
-     - 0.77 um
+     - 35.3 um
+     - 78%
+     - 0.23 um
    * - North
-     - 150 um
+     - 135.0 um
      - 143
-     - 3,125
-     - 5%
-     - 1.05 um
+     - 25.7 um
+     - 19%
+     - 0.94 um
 
-The east edge is the densest and still uses about one track in six.
+The south edge is the tightest and still has about a fifth of its length in
+reserve.
 
 Window loop
 -----------
@@ -481,7 +589,9 @@ the following estimate for one cycle.
 
 The longest wire in the loop is the RDQ-to-UPD connection from the spines,
 which must stay under 60 um. Everything else in the loop is local to the UPD
-logic at the north ends of the spines.
+logic at the north ends of the spines. At placement (run R2) the loop is the
+worst path, from ``rdq_match_1`` through the forwarding select to the state
+write register, at -0.9 ps with ideal clocks.
 
 Macro paths
 -----------
@@ -540,6 +650,11 @@ because that peer sits just as far away.
 uncertainty, which has to cover the wire to the register and its setup, or its
 clock to output and the wire to the pin.
 
+The specification gives the scan ports a budget only for shift mode. In func
+mode we time them at 40% of their clock each way (377 ps for the 15 ``clk``
+chains, 754 ps for the ``reg_clk`` chain), because leaving them without
+delays would leave them unconstrained.
+
 Static IR drop
 --------------
 
@@ -554,7 +669,8 @@ Vt mix
 ------
 
 Synthesis maps to RVT and LVT cells. SLVT cells enter only in repair, and
-their share must stay at or below 35% of cells, about 17,500 at 50,000 cells.
+their share must stay at or below 35% of cells. After placement (run R2) it
+is 1.9% (595 cells).
 
 Queue sizes
 -----------
@@ -569,28 +685,67 @@ Queue sizes
    * - Staging buffer
      - 64 beats
      - About 10 beats cover the span from E0 to the staging read plus the two
-       skid beats at line rate. The rest rides out ``dma_ready`` stalls.
-   * - Verdict queue
+       beats a registered ready lets in. The rest rides out ``dma_ready``
+       stalls.
+   * - Verdict FIFO
      - 64 packets
-     - Every packet has a beat in staging until its verdict is read, so this
-       queue never fills before the staging buffer.
-   * - ACK descriptor queue
+     - Every packet with a verdict waiting holds a staging beat, so this
+       FIFO never fills before the staging buffer.
+   * - ACK descriptor FIFO
      - 12
-     - ``ACK_EVERY`` of 1 at one header per cycle needs the 9 cycles from E0
-       to the transfer, the credit return and the two skid beats. The count
-       includes the port and skid registers (``ACK_DEPTH`` in ``rob_pkg``).
-   * - Completion queue
+     - A header that raises an ACK holds its credit from E0 to E10, so
+       ``ACK_EVERY`` of 1 at one header per cycle keeps 10 credits in use,
+       and the registered ready lets two more headers in after the check.
+       The 12 are 10 FIFO entries, the skid register and the port register
+       (``ACK_DEPTH`` in ``rob_pkg``).
+   * - Completion FIFO
      - 8 notices
-     - Not credited, protected by the reservation.
+     - Not credited, protected by the reservation. The two-entry skid behind
+       it holds two more notices.
 
 Cell count and N_EF
 -------------------
 
-The estimate is 30,000 cells before buffers (tracker 6k, SACK encoder 15k,
-placement 4k, input 2k, status 3k) and about 50,000 after buffering, scan and
-repair. That fits with eight finders, which is also the most useful size
-because it gives one ACK per cycle. ``N_EF`` is therefore 8, and the first
-synthesis confirms the count.
+The plan estimated 30,000 cells before buffers (tracker 6k, SACK encoder 15k,
+placement 4k, input 2k, status 3k) against the specification's estimate of
+about 50,000 instances. The committed RTL synthesizes to 31,206 standard cells (``make synth``). The
+unit counts below include each macro as one cell.
+
+.. list-table:: Synthesized cells of the committed RTL
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - ``u_sack``
+     - 12,363
+     - 1,558.1
+   * - ``u_plc`` (with nine macros)
+     - 7,603
+     - 3,034.3
+   * - ``u_trk`` (with twelve macros)
+     - 6,195
+     - 4,029.0
+   * - ``u_cpl``
+     - 1,419
+     - 231.2
+   * - ``u_in``
+     - 1,320
+     - 217.9
+   * - ``u_stat`` and ``u_csr``
+     - 2,052
+     - 253.7
+   * - Others (``u_parse``, synchronizers, top)
+     - 275
+     - 37.1
+   * - Total, with the 21 macros
+     - 31,227
+     - 9,360.0
+
+Placement run R2, on the earlier netlist of 29,707 cells, ended with 31,858
+cells plus 4,845 tap cells. Eight finders give one full ACK per cycle, and
+four would take the count further from the estimate, so ``N_EF`` stays at 8.
 
 Late changes
 ============

@@ -92,7 +92,8 @@ on the other lane, which is how the macro model returns X. The memory also start
 use of pre-sweep contents is caught. PARSE compares the new slot with the three slots ahead on the
 full flow number, or on the word for a sweep slot, and the results travel with the slot. RDQ takes
 its data from the WB register when the slot three ahead matched. UPD takes the UPD result register,
-then the WB register, then the RDQ data.
+then the WB register, then the RDQ data. This is the forwarding of the plan as first written. The RTL
+differs, as described under What the models leave out.
 
 After reset one sweep slot enters, and then each edge takes an idle slot, a flow-init slot for
 either flow, or a header for either flow. A header's PSN is the flow's next expected PSN, one past
@@ -136,10 +137,17 @@ the overrun boundary. Header PSNs are chosen relative to the flow's state instea
 values. A core reset in mid-traffic, changes of ``ACK_EVERY``, the SACK encoder, placement, the
 counters and the credits are not modelled. The tracker never stalls, so the model has no stalls.
 
+The model forwards the write two slots ahead at UPD from the WB register, through a 3:1 multiplexer.
+The RTL takes that write one stage earlier, at RDQ from the UPD result register, which holds the same
+value one cycle before, and keeps a 2:1 multiplexer at UPD. The model also reads the macro for every
+slot, while the RTL reads it only for packet slots. Both changes leave the value that each slot sees
+the same, but the model has not been rerun in the RTL's form.
+
 Decisions
 ---------
 
-Writing the models forced the following decisions. Each is marked with where it belongs.
+Writing the models forced the following decisions. Each is marked with the document and section
+that states it.
 
 .. list-table:: Decisions made in the models
    :header-rows: 1
@@ -147,41 +155,43 @@ Writing the models forced the following decisions. Each is marked with where it 
 
    * - No.
      - Decision
-     - Belongs in
+     - Stated in
    * - M-1
      - A copy of a packet, or a descriptor on the return path, must be gone before its flow
        advances 2^23 PSNs past it. At a lag of exactly 2^23 the packet is still an old duplicate.
        Beyond that the modulo compare aliases it.
-     - Specification, window tracker, as a rule for the sender and fabric
+     - Killdeer-ROB integration notes, Sender and fabric
    * - M-2
      - The block sends no ACK on a timer. With ``ACK_EVERY`` of N up to N-1 arrivals stay
        unacknowledged until more arrive, so the sender needs a retransmission timeout. Its
        duplicates count and raise the missing ACK.
-     - Specification, ACK trigger, and the integration notes
+     - Killdeer-ROB block plan, ACK trigger, the interface document, Window and classification,
+       and the integration notes, Sender and fabric
    * - M-3
      - A packet at offset 128 or more is an overrun. It is dropped and counted and changes nothing
        but the ACK count, so the sender must send it again later.
-     - Specification, window tracker
+     - Killdeer-ROB interface, Window and classification
    * - M-4
      - Descriptors of one flow leave in order, so the cumulative PSN of a flow never moves
        backwards at ``ack_desc`` except after a flow-init. The sender compares it modulo 2^24 with
        its own next PSN and ignores an older one.
-     - Interface, ACK descriptor
+     - Killdeer-ROB interface, ACK descriptors
    * - M-5
      - The overflow flag only says that ranges were left out. No loss may be read into offsets
        beyond the last range.
-     - Interface, ACK descriptor
+     - Killdeer-ROB interface, ACK descriptors
    * - M-6
-     - UPD takes the UPD result register first, then the WB register, then the RDQ data.
-     - Plan, window tracking
+     - UPD takes the UPD result register first, then the WB register, then the RDQ data. In the
+       RTL the WB source moves to RDQ as the UPD result register, with the same priority.
+     - Killdeer-ROB block plan, Forwarding and the one-cycle loop
    * - M-7
      - A sweep slot that matches at RDQ or UPD supplies the cleared state, whichever lane the
        reader uses.
-     - Plan, window tracking
+     - Killdeer-ROB block plan, Forwarding and the one-cycle loop
    * - M-8
      - A flow-init slot compares on the full flow number and is forwarded and patched like a
        packet, with expected PSN ``INIT_PSN``, count 0 and a clear bitmap.
-     - Plan, window tracking
+     - Killdeer-ROB block plan, Forwarding and the one-cycle loop
 
 Counterexamples
 ---------------

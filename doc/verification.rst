@@ -101,28 +101,37 @@ Figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 20 20
+   :widths: 30 26 16 14 14
 
    * - FIGURE line
      - Printed by
      - Limit
      - Plan
+     - Measured
    * - ``hdr_per_kcycle``
      - ``workload``, single-beat window
      - 1000 or more
+     - 1000
      - 1000
    * - ``beat_per_kcycle``
      - ``workload``, lower of both windows
      - 1000 or more
      - 1000
+     - 1000
    * - ``ack_per_kcycle``
      - ``workload``, single-beat window
      - 500 or more
+     - 1000
      - 1000
    * - ``ack_latency_cycles``
      - ``workload``, worst descriptor
      - 11 or less
      - 9
+     - 9
+
+The measured figures come from ``signoff run signoff/rob.toml --only
+lock,design,bench`` on the RTL of the current commit, in which every run above
+passes.
 
 Sign-off takes the minimum of the first three and the maximum of the latency
 over every run that prints them, so only ``workload`` prints them. Every run
@@ -181,6 +190,15 @@ What is not covered
 - The bench runs both clocks exactly aligned. The 25 ps port skew is covered
   only by the timing constraints.
 - The counters are never driven to their 2^32 wrap.
+- No register access uses an unaligned address, so the 12-bit decode is not
+  exercised below bit 2.
+- The bench checks that ``INIT_BUSY`` falls within 16 cycles of the response,
+  not its exact timing, and it accepts any completion queue depth that loses
+  no notice.
+- The pipeline model was checked with the forwarding of the plan as first
+  written, not with the RTL's split between RDQ and UPD.
+- Gate-level runs, equivalence, crossings and timing sign-off have not run
+  yet.
 - The length field is only carried, never checked, so no run relates it to
   the beats.
 - Some bounds in the interface document are checked with looser limits. The
