@@ -132,9 +132,7 @@ module rob_tb;
       fail($sformatf("%s reads %h, expected %h", what, seen, expected));
   endfunction
 
-  //--------------------------------------------------------------------------
   // Fabric driver and core-side monitor
-  //--------------------------------------------------------------------------
 
   typedef struct {
     bit [511:0] data;
@@ -165,7 +163,6 @@ module rob_tb;
   longint dma_beats_total = 0;
   longint last_activity = 0;
   longint max_latency = 0;
-  longint tready_low_cycles = 0;
   realtime last_header_time = 0;
   longint release_cycle = 0;
 
@@ -325,8 +322,6 @@ module rob_tb;
         accepted = 1'b1;
         last_activity = cycle;
       end
-      if (fab_tready !== 1'b1)
-        tready_low_cycles++;
     end
 
     prev_live = rst_n;
@@ -363,9 +358,7 @@ module rob_tb;
     end
   end
 
-  //--------------------------------------------------------------------------
   // AXI4-Lite master and register-side monitor
-  //--------------------------------------------------------------------------
 
   int      bready_pct = 100;
   int      rready_pct = 100;
@@ -495,6 +488,9 @@ module rob_tb;
     endcase
   endfunction
 
+  // Tasks of the test thread drive inputs on the falling edge of clk. Verilator runs a
+  // non-blocking assignment under an initial block as a blocking one, which would race the
+  // design's flops on the rising edge.
   task automatic axil_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
                             input int aw_delay, input int w_delay, output bit ok);
     bit aw_done;
@@ -651,9 +647,7 @@ module rob_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Packets and traffic
-  //--------------------------------------------------------------------------
 
   typedef struct {
     int        flow;
@@ -797,9 +791,7 @@ module rob_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Waits
-  //--------------------------------------------------------------------------
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -883,9 +875,7 @@ module rob_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Flow-init
-  //--------------------------------------------------------------------------
 
   task automatic wait_init_idle();
     bit [31:0] status;
@@ -905,7 +895,15 @@ module rob_tb;
       write_register(INIT_PSN, {8'd0, psn});
     init_request = 1'b1;
     init_request_flow = flow;
-    axil_write(INIT_CMD, 32'(flow), 4'hF, 0, 0, ok);
+    fork
+      axil_write(INIT_CMD, 32'(flow), 4'hF, 0, 0, ok);
+      begin
+        @(posedge reg_clk);
+        read_register(STATUS, status);
+        if (!status[1])
+          fail("STATUS.INIT_BUSY 0 right after an INIT_CMD write");
+      end
+    join
     if (!ok)
       fail("INIT_CMD write not completed");
     init_request = 1'b0;
@@ -921,9 +919,7 @@ module rob_tb;
     write_register(CTRL, 32'h1 | (32'(every) << 8));
   endtask
 
-  //--------------------------------------------------------------------------
   // Workload: line rate, 512 flows, ACK_EVERY of 1, every output ready
-  //--------------------------------------------------------------------------
 
   task automatic measure_window(output longint beats, output longint headers, output longint acks,
                                 output bit saturated);
@@ -991,9 +987,7 @@ module rob_tb;
     $display("FIGURE ack_latency_cycles %0d", max_latency);
   endtask
 
-  //--------------------------------------------------------------------------
   // Design-review cases
-  //--------------------------------------------------------------------------
 
   // Back-to-back packets of one flow at spacings 1 to 5 (DR-4)
   task automatic case_same_flow_spacing();
@@ -1228,9 +1222,7 @@ module rob_tb;
     check_registers();
   endtask
 
-  //--------------------------------------------------------------------------
   // Window classes, SACK ranges and the ACK count rule
-  //--------------------------------------------------------------------------
 
   task automatic test_window();
     bit [23:0] base;
@@ -1264,6 +1256,42 @@ module rob_tb;
     end
     wait_quiet(2000);
 
+    for (int flow = 160; flow < 300; flow++) begin
+      int center;
+      int spacing;
+      center = chance(40) ? 1 + below(10) : 1 + below(100);
+      spacing = 2 + below(2);
+      for (int i = 1 + below(7); i >= 0; i--)
+        queue_single(flow, 24'(center + spacing * i));
+    end
+    wait_quiet(2000);
+
+    // Four or five runs split between the last block of eight offsets and the rest
+    for (int top = 1; top <= 4; top++) begin
+      for (int total = 4; total <= 5; total++) begin
+        int flow;
+        flow = 100 + 2 * top + total;
+        flow_init(flow, 24'(random32()) & 24'hFF_FF80);
+        wait_init_idle();
+        for (int k = 0; k < top; k++)
+          queue_single(flow, reference.init_psn + 24'd127 - 24'(2 * k));
+        for (int k = 0; k < total - top; k++)
+          queue_single(flow, reference.init_psn + 24'd1 + 24'(3 * k + below(3) * 20));
+      end
+    end
+    wait_quiet(2000);
+
+    // A duplicate at every bitmap index
+    flow_init(115, 24'd64);
+    wait_init_idle();
+    for (int i = 1; i < 128; i++) begin
+      queue_single(116, 24'(i));
+      queue_single(116, 24'(i));
+    end
+    queue_single(115, 24'd128);
+    queue_single(115, 24'd128);
+    wait_quiet(2000);
+
     // Advances of many lengths from many starting points
     for (int i = 0; i < 18; i++) begin
       int length;
@@ -1271,6 +1299,23 @@ module rob_tb;
       flow = 120 + i % 4;
       length = i < 8 ? 1 << (i % 8) : 1 + below(127);
       base = reference.epsn[flow];
+      for (int k = 1; k <= length; k++)
+        queue_single(flow, base + 24'(k));
+      queue_single(flow, base);
+      wait_quiet(1000);
+    end
+
+    // Advances that wrap around the bitmap and stop at many points
+    for (int i = 0; i < 48; i++) begin
+      int flow;
+      int stop;
+      int length;
+      flow = 124 + i % 4;
+      base = {17'(random32()), 7'd127 - 7'(below(8))};
+      stop = chance(30) ? int'(base[6:0]) - below(6) : below(121);
+      flow_init(flow, base);
+      wait_init_idle();
+      length = 128 - int'(base[6:0]) + stop - 1;
       for (int k = 1; k <= length; k++)
         queue_single(flow, base + 24'(k));
       queue_single(flow, base);
@@ -1366,9 +1411,7 @@ module rob_tb;
     $display("window: widest SACK %0d ranges", reference.max_ranges);
   endtask
 
-  //--------------------------------------------------------------------------
   // Registers
-  //--------------------------------------------------------------------------
 
   // Sticky DUP_SEEN against a W1C clear at offsets around the clear
   task automatic case_sticky_race();
@@ -1479,6 +1522,18 @@ module rob_tb;
     axil_write(INIT_PSN, 32'h0000_0E00, 4'hF, 3, 0, ok_write);
     check_register(CTRL, 32'h0000_0301);
     check_register(INIT_PSN, 32'h0000_0E00);
+    // W lines are ignored while wvalid is low, even with the address taken
+    @(negedge clk);
+    axil_wdata = 32'h0;
+    axil_wstrb = 4'hF;
+    fork
+      axil_write(CTRL, 32'h0000_0301, 4'hF, 0, 8, ok_write);
+      begin
+        repeat (4) @(posedge reg_clk);
+        axil_read(CTRL, 0, data, ok_read);
+        expect_equal("CTRL with its write address taken and no data", data, 32'h0000_0301);
+      end
+    join
     axil_write(CTRL, 32'h0000_0601, 4'hF, 0, 3, ok_write);
     init_request = 1'b1;
     init_request_flow = 256;
@@ -1607,9 +1662,7 @@ module rob_tb;
     rready_pct = 100;
   endtask
 
-  //--------------------------------------------------------------------------
   // Backpressure on every output
-  //--------------------------------------------------------------------------
 
   // cpl_ready low with the completion FIFO nearly full, two packets behind a stalled dma_ready
   task automatic case_completion_reservation();
@@ -1672,7 +1725,7 @@ module rob_tb;
                        count, reference.count_pkt, previous));
       previous = count;
     end
-    wait_quiet(3000);
+    wait_quiet(12000);
   endtask
 
   task automatic test_stalls();
@@ -1701,7 +1754,7 @@ module rob_tb;
       queue_traffic(150);
       if (segment % 2 == 1)
         case_counter_reads();
-      wait_quiet(6000);
+      wait_quiet(12000);
       check_registers();
     end
     dma_ready_pct = 100;
@@ -1710,9 +1763,7 @@ module rob_tb;
     ready_keep_pct = 0;
   endtask
 
-  //--------------------------------------------------------------------------
   // Resets in mid-traffic and across register transfers
-  //--------------------------------------------------------------------------
 
   // A core reset cuts a packet of zero payload, which must not be parsed as a header
   task automatic case_cut_packet();
@@ -1781,6 +1832,8 @@ module rob_tb;
       sender_sync();
       queue_traffic(40);
       wait_cycles(10 + below(30));
+      if (send_queue.size() < 16)
+        queue_traffic(8);
 
       // A transfer between the clocks, then the reset a few clk cycles into it
       fork
@@ -1830,6 +1883,22 @@ module rob_tb;
     cpl_ready_pct = 100;
     ack_ready_pct = 100;
 
+    // A second core reset, then a register reset, in the middle of the sweep
+    for (int second = 0; second < 2; second++) begin
+      wait_quiet(3000);
+      queue_traffic(20);
+      wait_cycles(5);
+      apply_reset(1'b1, 1'b0, 1'b0);
+      wait_cycles(30 + below(60));
+      apply_reset(second == 0, second == 1, 1'b0);
+      wait_core_ready(1'b0);
+      wait_quiet(3000);
+      sender_sync();
+      queue_traffic(30);
+      wait_quiet(3000);
+      check_registers();
+    end
+
     // A long core reset shows SWEEP_BUSY and cleared counters while it lasts
     @(negedge clk);
     core_reset_level = 1'b0;
@@ -1853,10 +1922,6 @@ module rob_tb;
     wait_quiet(1000);
     check_registers();
   endtask
-
-  //--------------------------------------------------------------------------
-  // Start-up and run selection
-  //--------------------------------------------------------------------------
 
   // Both resets from time zero, with junk offered on the inputs
   task automatic power_up();
@@ -1883,6 +1948,7 @@ module rob_tb;
     @(posedge clk);
   endtask
 
+  // Run selection
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -1892,7 +1958,7 @@ module rob_tb;
     case (test_name)
       "workload": watchdog_limit = 12000;
       "review": watchdog_limit = 20000;
-      "window": watchdog_limit = 20000;
+      "window": watchdog_limit = 30000;
       "registers": watchdog_limit = 20000;
       "resets": watchdog_limit = 80000;
       "stalls": watchdog_limit = 40000;
