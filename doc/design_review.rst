@@ -209,9 +209,10 @@ stays open until every run that covers it has passed.
 
 The RTL later moved the forwarding of the write two slots ahead from UPD to
 RDQ, where it is taken from the UPD result register, and reads the tracker
-macros only for packet slots. The Killdeer-ROB block plan describes both. That
-change has had no review of its own, and the pipeline model has not been rerun
-in its form.
+macros only for packet slots. The Killdeer-ROB block plan describes both. The
+pipeline model now follows that form and passes, with the sweep slots of
+other words included (Killdeer-ROB protocol models, Pipeline model). The
+change has had no review of its own.
 
 The first review also recomputed the window loop (about 26 gate levels), the
 pin counts on the west and east edges, the port and macro paths, the area at

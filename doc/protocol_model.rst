@@ -20,13 +20,13 @@ The models are not run in CI.
    ============  ==========  ============  =========
    Model         States      Rules fired   Run time
    ============  ==========  ============  =========
-   rob_messages  4,550,069   35,772,591    164 s
-   rob_pipeline  3,594,562   32,351,050    54 s
+   rob_messages  4,550,069   35,772,591    177 s
+   rob_pipeline  2,329,135   20,962,087    43 s
    ============  ==========  ============  =========
 
 The message model spends about 40 s exploring and the rest proving the liveness property from every
 state. With eco1's hole-fill ACK turned on (``HOLE_FILL_ACK`` set to true) both models pass with the
-same state counts, in 162 s and 55 s.
+same state counts. The message model took 162 s in that run and the pipeline model 42 s.
 
 Message model
 -------------
@@ -84,21 +84,48 @@ Pipeline model
 
 ``model/rob_pipeline.m`` steps the tracker one clock edge at a time through PARSE, RD, RDQ, UPD and
 WB. Flows f and f+128 sit in lanes 0 and 1 of one word. Each edge does what the RTL does on it:
-the macro latches the read address of the PARSE slot and the write of the UPD result, RDQ registers
-the lane of the read data, UPD classifies and updates, and WB holds the state just written.
+the macros latch the read address of a packet slot at PARSE and the write of the UPD result, RDQ
+registers the lane of the read data, UPD classifies and updates, and WB holds the state just
+written.
 
 A read on the edge of a write returns poison on the lane that the write enables and the stored value
 on the other lane, which is how the macro model returns X. The memory also starts as poison, so any
-use of pre-sweep contents is caught. PARSE compares the new slot with the three slots ahead on the
-full flow number, or on the word for a sweep slot, and the results travel with the slot. RDQ takes
-its data from the WB register when the slot three ahead matched. UPD takes the UPD result register,
-then the WB register, then the RDQ data. This is the forwarding of the plan as first written. The RTL
-differs, as described under What the models leave out.
+use of pre-sweep contents is caught.
 
-After reset one sweep slot enters, and then each edge takes an idle slot, a flow-init slot for
-either flow, or a header for either flow. A header's PSN is the flow's next expected PSN, one past
-it, or one behind it, as the flow stands after every slot ahead of it. That covers accepts that
-advance by one or by the whole window, accepts into a hole, duplicates and old duplicates.
+Forwarding follows ``rob_parse`` and ``rob_trk`` as built. As a slot enters PARSE it is compared
+with the slots at PARSE, RD and RDQ, which are one, two and three slots ahead, and the results
+travel with it. Packet and init slots match on the full flow number and sweep slots on the word
+(``flow[6:0]``). A packet then takes its state as follows.
+
+.. table:: Sources of a packet's state
+
+   =================  ===================  ===================================
+   Matched slot       Select               Source
+   =================  ===================  ===================================
+   One ahead          ``rdq_match_1``      UPD result register, at UPD
+   Two ahead          ``rd_match_2``       UPD result register, at RDQ
+   Three ahead        ``rd_match_3``       WB register, at RDQ
+   None                                    macro lane read at RD
+   =================  ===================  ===================================
+
+The younger write wins. At RDQ ``rd_match_2`` overrides ``rd_match_3``, and at UPD ``rdq_match_1``
+overrides whatever RDQ registered, so UPD has a 2:1 multiplexer. Init and sweep slots produce
+their state at UPD as a packet does (expected PSN ``INIT_PSN`` or 0, count 0, clear bitmap), so
+every source is a stage register, and a matching sweep slot hands the cleared state to either lane.
+For example, with headers of f, f+128 and f in consecutive slots, the second header of f reads the
+word one edge before the first one writes it and takes that state at RDQ from the UPD result
+register.
+
+After reset the sweep sends four slots, for words 0 to 3, and the start state picks which of them
+holds flows f and f+128. The first header can therefore follow the sweep slot of its own word, or
+of another word, one, two, three or more slots later. Each later edge takes an idle slot, a flow-init slot for either
+flow, or a header for either flow. A header's PSN is the flow's next expected PSN, one past it, or
+one behind it, as the flow stands after every slot ahead of it. That covers accepts that advance by
+one or by the whole window, accepts into a hole, duplicates and old duplicates.
+
+The model was first written to the plan as first drafted, in which the write two slots ahead was
+forwarded at UPD from the WB register through a 3:1 multiplexer and a single sweep slot stood for
+the whole sweep. That form reached 3,594,562 states and also passed.
 
 A sequential model of the window is updated in slot order. At UPD the model checks that the
 classification, the ACK request and the new state equal the sequential result, and that the value
@@ -114,13 +141,14 @@ that has no write pending.
    PSN space         4             2^24
    Window            2             128
    ``ACK_EVERY``     2             1 to 15
-   Sweep             1 slot        128 slots
+   Sweep             4 slots       128 slots
    Flow-init PSN     3             any
    ================  ============  ============
 
-Cover points confirm that each forwarding source (a packet, an init slot and a sweep slot in the UPD
-result register and in the WB register), each RDQ patch source, a read on the edge of a write to
-the other lane, a hole fill and an ACK request are all reached.
+Cover points confirm that each of the three forwarding sources in the table is reached with a
+packet, an init slot and a sweep slot in it. They also confirm that ``rd_match_2`` and ``rd_match_3`` are reached together,
+that a header follows a sweep slot of another word within three slots, and that a read lands on
+the edge of a write to the other lane. A hole fill and an ACK request are reached as well.
 
 What the models leave out
 -------------------------
@@ -130,18 +158,15 @@ retransmit any unacknowledged PSN at any time, which covers both SACK-driven and
 retransmission but no particular sender. Liveness is shown as "from every reachable state the sender
 can still finish", which is what fair delivery needs in a finite model.
 
-The pipeline model has one word, so it cannot tell a sweep slot of another word from one of its own.
-With a PSN space of 4 and a window of 2 no PSN lands beyond the window. This is acceptable because
+The pipeline model holds the state of one word. Other words appear only as sweep slots, which
+must not match. Headers and init slots of other words are left out, because they neither match nor
+write the modelled word. With a PSN space of 4 and a window of 2 no PSN lands beyond the window. This is acceptable because
 an overrun takes the same path through the pipeline as a duplicate, and the message model covers
 the overrun boundary. Header PSNs are chosen relative to the flow's state instead of from all
 values. A core reset in mid-traffic, changes of ``ACK_EVERY``, the SACK encoder, placement, the
 counters and the credits are not modelled. The tracker never stalls, so the model has no stalls.
-
-The model forwards the write two slots ahead at UPD from the WB register, through a 3:1 multiplexer.
-The RTL takes that write one stage earlier, at RDQ from the UPD result register, which holds the same
-value one cycle before, and keeps a 2:1 multiplexer at UPD. The model also reads the macro for every
-slot, while the RTL reads it only for packet slots. Both changes leave the value that each slot sees
-the same, but the model has not been rerun in the RTL's form.
+The RTL also computes the compares and the RDQ select for init and sweep slots and never uses
+them. The model leaves those fields undefined.
 
 Decisions
 ---------
@@ -181,12 +206,13 @@ that states it.
        beyond the last range.
      - Killdeer-ROB interface, ACK descriptors
    * - M-6
-     - UPD takes the UPD result register first, then the WB register, then the RDQ data. In the
-       RTL the WB source moves to RDQ as the UPD result register, with the same priority.
+     - RDQ takes the UPD result register for a match two slots ahead over the WB register for a
+       match three slots ahead, and UPD takes the UPD result register for a match one slot ahead
+       over the RDQ data. The younger write must always win.
      - Killdeer-ROB block plan, Forwarding and the one-cycle loop
    * - M-7
-     - A sweep slot that matches at RDQ or UPD supplies the cleared state, whichever lane the
-       reader uses.
+     - A sweep slot matches on ``flow[6:0]`` and supplies the cleared state at RDQ or UPD,
+       whichever lane the reader uses.
      - Killdeer-ROB block plan, Forwarding and the one-cycle loop
    * - M-8
      - A flow-init slot compares on the full flow number and is forwarded and patched like a
@@ -196,9 +222,9 @@ that states it.
 Counterexamples
 ---------------
 
-Neither model found a fault in the design as planned. To make sure that the checks can fail, each
-model was also run with one rule broken. Every broken variant failed, and each failing trace became
-a testbench case.
+Neither model found a fault in the design as planned, and the pipeline model finds none in the
+RTL's forwarding. To make sure that the checks can fail, each model was also run with one rule
+broken. Every broken variant failed, and each failing trace became a testbench case.
 
 .. list-table:: Broken variants and the testbench cases taken from them
    :header-rows: 1
@@ -207,10 +233,18 @@ a testbench case.
    * - Variant
      - Result
      - Testbench case
-   * - Pipeline with ``RDQ_PATCH`` set to false
+   * - Pipeline in the RTL's form with the ``rd_match_2`` source (UPD result register at RDQ)
+       removed
+     - "UPD used X from the macro" after eight edges. Our flows sit in word 2, the sweep covers
+       words 0 to 3, and a header of f+128 follows the last sweep slot. It reads word 2 before the
+       sweep slot two ahead has written it and uses the contents from before the sweep.
+     - First header after the sweep, as early as the input allows, for a flow of word 126 (for
+       example flow 254), and headers of one flow two slots apart with another flow between
+   * - Pipeline in the earlier form with the WB patch at RDQ turned off (``WB_PATCH`` false)
      - "UPD used X from the macro" after eight edges
      - Header of f, init of f+128, idle, header of f, then the same with f, g, h, f
-   * - Pipeline with ``FULL_FLOW_COMPARE`` set to false (compare on ``flow[6:0]`` only)
+   * - Pipeline in the earlier form with ``FULL_FLOW_COMPARE`` set to false (compare on
+       ``flow[6:0]`` only)
      - "ACK request differs from the sequential model" after seven edges
      - Headers of f+128 and f in consecutive slots, and two and three slots apart
    * - Messages with the loop that clears the bits passed removed
@@ -224,6 +258,7 @@ a testbench case.
      - Deadlock after a lost descriptor
      - ``ACK_EVERY`` of 4, two packets give no descriptor, two duplicates then give one
 
-Each variant was made by changing the named constant, or deleting the named loop, in a copy of the
-model under ``build/model/`` and running it with the same rumur and compiler options as
-``make model``. The variants are not kept in the repository.
+Each variant was made by changing the named constant, or deleting the named loop or select, in a
+copy of the model under ``build/`` and running it with the same rumur and compiler options as
+``make model``. The variants are not kept in the repository. The two variants of the earlier form
+were not rerun in the RTL's form.

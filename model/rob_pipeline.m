@@ -6,15 +6,17 @@ const
   HALF_SPACE: 2;          -- stands for 2^23, so no PSN lands beyond the window here
   WINDOW: 2;              -- stands for 128
   FLOWS: 2;               -- flows f and f+128, lanes 0 and 1 of one macro word
+  WORDS: 4;               -- sweep addresses, stands for 128
   INIT_PSN: 3;
   ACK_EVERY: 2;
   HOLE_FILL_ACK: false;   -- eco1 trigger
-  RDQ_PATCH: true;
+  WB_PATCH: true;
   FULL_FLOW_COMPARE: true;
 
 type
   psn_t: 0..PSN_SPACE-1;
   flow_t: scalarset(FLOWS);
+  word_t: 0..WORDS-1;
   advance_t: 0..WINDOW;
   class_t: enum { ACCEPT, DUPLICATE, OLD_DUPLICATE, OVERRUN };
   kind_t: enum { EMPTY, PACKET, INIT, SWEEP };
@@ -31,9 +33,11 @@ type
     value: state_t;
   end;
 
+  -- Packet and init slots always belong to our word, so only sweep slots carry flow[6:0] (word).
   slot_t: record
     kind: kind_t;
     flow: flow_t;
+    word: word_t;
     psn: psn_t;
     match: array [1..3] of boolean;
     data: lane_t;
@@ -42,6 +46,8 @@ type
 
 var
   sweeping: boolean;
+  sweep_addr: word_t;
+  own_word: word_t;
   swept: boolean;
 
   -- macros and their read data register
@@ -71,17 +77,22 @@ begin
   s.count := 0;
 end;
 
-function writes_flow(s: slot_t; flow: flow_t): boolean;
+function own_sweep(s: slot_t): boolean;
 begin
-  if s.kind = SWEEP then return true; end;
-  if s.kind = PACKET | s.kind = INIT then return s.flow = flow; end;
+  if s.kind = SWEEP then return s.word = own_word; end;
   return false;
 end;
 
--- the compare made at PARSE; sweep slots match on flow[6:0], so always here
+function writes_flow(s: slot_t; flow: flow_t): boolean;
+begin
+  if s.kind = PACKET | s.kind = INIT then return s.flow = flow; end;
+  return own_sweep(s);
+end;
+
+-- overwrites() of u_parse
 function slot_match(ahead: slot_t; flow: flow_t): boolean;
 begin
-  if ahead.kind = SWEEP then return true; end;
+  if ahead.kind = SWEEP then return ahead.word = own_word; end;
   if ahead.kind = PACKET | ahead.kind = INIT then
     if FULL_FLOW_COMPARE then return ahead.flow = flow; end;
     return true;
@@ -89,15 +100,12 @@ begin
   return false;
 end;
 
--- the state a forwarding or patch source holds for a flow
-function source_state(s: slot_t): state_t;
-var zero: state_t;
+function clean(value: state_t): lane_t;
+var l: lane_t;
 begin
-  if s.kind = SWEEP then
-    clear_state(zero, 0);
-    return zero;
-  end;
-  return s.result;
+  l.poison := false;
+  l.value := value;
+  return l;
 end;
 
 -- classification, bit set, advance and ACK count of one packet
@@ -148,7 +156,7 @@ var class: class_t;
 begin
   if slot.kind = PACKET & slot.flow = flow then update(s, slot.psn, class, advance, ack); end;
   if slot.kind = INIT & slot.flow = flow then clear_state(s, INIT_PSN); end;
-  if slot.kind = SWEEP then clear_state(s, 0); end;
+  if own_sweep(slot) then clear_state(s, 0); end;
 end;
 
 function view(flow: flow_t): state_t;
@@ -163,7 +171,7 @@ end;
 
 -- one clock edge with a new slot entering PARSE
 procedure clock(incoming: slot_t);
-var next_rd: slot_t;
+var next_parse: slot_t;
     next_rdq: slot_t;
     next_upd: slot_t;
     next_read: array [flow_t] of lane_t;
@@ -176,7 +184,7 @@ var next_rd: slot_t;
     ack: boolean;
     expected_ack: boolean;
 begin
-  -- UPD: forwarding, then the update checked against the sequential model
+  -- UPD: the slot just ahead from the UPD register, else the RDQ data
   next_upd := rdq;
   undefine next_upd.match;
   undefine next_upd.data;
@@ -186,14 +194,7 @@ begin
       cover "forward from UPD" upd.kind = PACKET;
       cover "forward sweep from UPD" upd.kind = SWEEP;
       cover "forward init from UPD" upd.kind = INIT;
-      input.poison := false;
-      input.value := source_state(upd);
-    elsif rdq.match[2] then
-      cover "forward from WB" wb.kind = PACKET;
-      cover "forward sweep from WB" wb.kind = SWEEP;
-      cover "forward init from WB" wb.kind = INIT;
-      input.poison := false;
-      input.value := source_state(wb);
+      input := clean(upd.result);
     else
       input := rdq.data;
     end;
@@ -213,28 +214,38 @@ begin
     clear_state(next_upd.result, INIT_PSN);
     reference[rdq.flow] := next_upd.result;
   elsif rdq.kind = SWEEP then
-    for f: flow_t do clear_state(reference[f], 0); end;
-    swept := true;
+    clear_state(next_upd.result, 0);
+    if own_sweep(rdq) then
+      for f: flow_t do clear_state(reference[f], 0); end;
+      swept := true;
+    end;
   end;
 
-  -- RDQ: lane select, patched from WB when its write landed on the read edge
+  -- RDQ: lane select, then the slot two ahead from the UPD register over the one three ahead
+  -- from the WB register, whose write lands on the read edge
   next_rdq := rd;
+  undefine next_rdq.match[2];
   undefine next_rdq.match[3];
   if rd.kind = PACKET then
     cover "read on the edge of a write to the other lane"
       !rd.match[3] & wb.kind = PACKET & !read_data[rd.flow].poison;
-    if RDQ_PATCH & rd.match[3] then
+    if rd.match[2] then
+      cover "patch from UPD" upd.kind = PACKET;
+      cover "patch sweep from UPD" upd.kind = SWEEP;
+      cover "patch init from UPD" upd.kind = INIT;
+      cover "patch from UPD over WB" rd.match[3];
+      next_rdq.data := clean(upd.result);
+    elsif WB_PATCH & rd.match[3] then
       cover "patch from WB" wb.kind = PACKET;
       cover "patch sweep from WB" wb.kind = SWEEP;
       cover "patch init from WB" wb.kind = INIT;
-      next_rdq.data.poison := false;
-      next_rdq.data.value := source_state(wb);
+      next_rdq.data := clean(wb.result);
     else
       next_rdq.data := read_data[rd.flow];
     end;
   end;
 
-  -- RD: read of the word, X on the lanes written on the same edge
+  -- RD: macros read only for packets, X on the lanes written on the same edge
   for f: flow_t do
     if parse.kind = PACKET then
       if writes_flow(upd, f) then
@@ -249,50 +260,58 @@ begin
   end;
 
   -- PARSE: compares against the three slots ahead
-  next_rd := parse;
-  if parse.kind = PACKET then
-    next_rd.match[1] := slot_match(rd, parse.flow);
-    next_rd.match[2] := slot_match(rdq, parse.flow);
-    next_rd.match[3] := slot_match(upd, parse.flow);
+  next_parse := incoming;
+  if incoming.kind = PACKET then
+    cover "sweep of another word ahead"
+      (parse.kind = SWEEP & !own_sweep(parse)) | (rd.kind = SWEEP & !own_sweep(rd))
+      | (rdq.kind = SWEEP & !own_sweep(rdq));
+    next_parse.match[1] := slot_match(parse, incoming.flow);
+    next_parse.match[2] := slot_match(rd, incoming.flow);
+    next_parse.match[3] := slot_match(rdq, incoming.flow);
   end;
 
   -- WB: masked write of the lanes that belong to the slot
   for f: flow_t do
     if writes_flow(upd, f) then
-      memory[f].poison := false;
-      memory[f].value := source_state(upd);
+      memory[f] := clean(upd.result);
     end;
   end;
 
   wb := upd;
   undefine wb.flow;
+  undefine wb.word;
   upd := next_upd;
   rdq := next_rdq;
-  rd := next_rd;
+  rd := parse;
   read_data := next_read;
-  parse := incoming;
-end;
+  parse := next_parse;
 
-procedure core_reset();
-begin
-  for f: flow_t do
-    undefine memory[f];
-    memory[f].poison := true;
-    undefine reference[f];
+  -- Forget our word once no sweep slot can still be compared or written, so that the states
+  -- after the sweep merge.
+  if !sweeping & parse.kind != SWEEP & rd.kind != SWEEP & rdq.kind != SWEEP & upd.kind != SWEEP then
+    undefine own_word;
   end;
-  undefine read_data;
-  empty_slot(parse);
-  empty_slot(rd);
-  empty_slot(rdq);
-  empty_slot(upd);
-  empty_slot(wb);
-  sweeping := true;
-  swept := false;
 end;
 
-startstate
-begin
-  core_reset();
+ruleset word: word_t do
+  startstate
+  begin
+    for f: flow_t do
+      undefine memory[f];
+      memory[f].poison := true;
+      undefine reference[f];
+    end;
+    undefine read_data;
+    empty_slot(parse);
+    empty_slot(rd);
+    empty_slot(rdq);
+    empty_slot(upd);
+    empty_slot(wb);
+    sweeping := true;
+    sweep_addr := 0;
+    own_word := word;
+    swept := false;
+  end;
 end;
 
 -- slot sources
@@ -303,8 +322,14 @@ var s: slot_t;
 begin
   empty_slot(s);
   s.kind := SWEEP;
+  s.word := sweep_addr;
+  if sweep_addr = WORDS-1 then
+    sweeping := false;
+    undefine sweep_addr;
+  else
+    sweep_addr := sweep_addr + 1;
+  end;
   clock(s);
-  sweeping := false;
 end;
 
 rule "idle slot"
