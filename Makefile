@@ -25,7 +25,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/load.tcl $(SDC)
 OPENROAD_SETTINGS = $(THREADS) $(CORNERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth floorplan pdn global_place place cts ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route route final gds views signoff ci-flow check-floorplan clean-flow FORCE
 
 synth: $(BUILD)/synth/rob.v
 floorplan: $(BUILD)/floorplan/rob.odb
@@ -33,6 +33,10 @@ pdn: $(BUILD)/pdn/rob.odb
 global_place: $(BUILD)/global_place/rob.odb
 place: $(BUILD)/place/rob.odb
 cts: $(BUILD)/cts/rob.odb
+global_route: $(BUILD)/global_route/rob.odb
+route: $(BUILD)/route/rob.odb
+final: $(BUILD)/final/rob.odb
+gds: $(BUILD)/final/rob.gds
 
 # Each stage reruns only when the hash of its inputs and settings changes
 $(BUILD)/%/inputs.sha256: FORCE
@@ -75,10 +79,70 @@ $(BUILD)/place/rob.odb: $(BUILD)/place/inputs.sha256
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/rob.odb
 $(BUILD)/cts/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
+  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
 $(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
 $(BUILD)/cts/rob.odb: $(BUILD)/cts/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+
+$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/rob.odb
+$(BUILD)/global_route/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
+$(BUILD)/global_route/inputs.sha256: STAGE_INPUTS = flow/global_route.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/rob.odb
+$(BUILD)/global_route/rob.odb: $(BUILD)/global_route/inputs.sha256
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/cts/rob.odb $(OPENROAD) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; exit 1)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/global_route/rob.odb
+$(BUILD)/route/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
+$(BUILD)/route/inputs.sha256: STAGE_INPUTS = flow/route.tcl $(FLOW_SCRIPTS) $(BUILD)/global_route/rob.odb
+$(BUILD)/route/rob.odb: $(BUILD)/route/inputs.sha256
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/global_route/rob.odb $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/rob.odb
+$(BUILD)/final/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(FILL_CELLS) $(RCX_RULES)
+$(BUILD)/final/inputs.sha256: STAGE_INPUTS = flow/final.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
+$(BUILD)/final/rob.odb: $(BUILD)/final/inputs.sha256
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+$(BUILD)/final/rob.def $(BUILD)/final/rob.v $(BUILD)/final/rob.spef: $(BUILD)/final/rob.odb
+
+# GDS from the DEF and the kit's cell layouts
+# The .lyt names its LEF files relative to the DEF, so it is generated beside it. The fakeregfiles have no layout in the kit.
+$(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(@D))
+
+$(BUILD)/final/rob.gds: $(BUILD)/final/rob.def $(BUILD)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=rob_top -rd in_def=$(BUILD)/final/rob.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+	  || (tail -20 $(@D)/gds.log; exit 1)
+
+# Hand-off views, one OpenROAD session a corner
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(VIEWS)/rob.lef $(VIEWS)/rob.v $(VIEWS)/rob.spef $(VIEWS)/rob_func.sdc $(VIEWS)/rob_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rob_$(corner).lib)
+VIEW_SESSION = STAGE_INPUT=$(BUILD)/final/rob.odb SPEF=$(BUILD)/final/rob.spef VIEWS_DIR=$(VIEWS) SDC=$(VIEWS)/rob_views.sdc
+views: $(VIEW_FILES)
+
+# write_timing_model counts an input's driving cell into every arc, so the views are written without one.
+$(VIEWS)/rob_views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/rob.v $(VIEWS)/rob.spef: $(VIEWS)/%: $(BUILD)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/rob_%.lib: $(BUILD)/final/rob.odb $(VIEWS)/rob_views.sdc flow/views.tcl
+	$(VIEW_SESSION) CORNERS=$* ROB_MODE=func $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
+
+$(VIEWS)/rob.lef $(VIEWS)/rob_func.sdc: $(VIEWS)/rob_ss.lib
+
+$(VIEWS)/rob_shift.sdc: $(BUILD)/final/rob.odb $(VIEWS)/rob_views.sdc flow/views.tcl
+	$(VIEW_SESSION) CORNERS=ss ROB_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/views_shift.log 2>&1 || (tail -20 $(VIEWS)/views_shift.log; exit 1)
+
+# Sign-off of the base from a clean checkout
+signoff: gds views
+	signoff run signoff/rob.toml --out build/signoff/rob
 
 # Floorplan and scan targets, at the floorplan and after stitching
 check-floorplan: $(BUILD)/floorplan/rob.odb $(BUILD)/global_place/rob.odb
@@ -88,7 +152,8 @@ check-floorplan: $(BUILD)/floorplan/rob.odb $(BUILD)/global_place/rob.odb
 ci-flow: global_place check-floorplan
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts $(REPORT_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts \
+	  $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(VIEWS) $(REPORT_DIR)
 
 FORCE:
 

@@ -195,8 +195,6 @@ What is not covered
 - The bench checks that ``INIT_BUSY`` falls within 16 cycles of the response,
   not its exact timing, and it accepts any completion queue depth that loses
   no notice.
-- The pipeline model was checked with the forwarding of the plan as first
-  written, not with the RTL's split between RDQ and UPD.
 - Gate-level runs, equivalence, crossings and timing sign-off have not run
   yet.
 - The length field is only carried, never checked, so no run relates it to

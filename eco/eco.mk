@@ -13,12 +13,20 @@ ECO_TB_PATCHES_eco2 := eco/eco1_tb.patch eco/eco2_tb.patch
 ECO_START_eco1 := build/flow/final/rob.odb
 ECO_START_eco2 := build/eco1/final/rob.odb
 
-# Registers whose next state the patch changes, and new registers, as regular expressions on the
-# netlist's register names. The equivalence check of each revision proves these lists complete.
-ECO_REGISTERS_eco1 := u_trk\.upd_ack u_trk\.ack_credit_free u_trk\.state_word\[2[4-7]\]
+# Registers and macros whose inputs the patch changes, and new registers, as regular expressions on the
+# RTL names of the netlist's registers and macros. The copy is stopped wherever the structure proves a net
+# equal to one of the database, and the equivalence check of each revision proves these lists complete.
+ECO_CHANGED_eco1 := u_trk\.upd_count\[[0-3]\] u_trk\.upd_credit u_trk\.rdq_count\[[0-3]\] u_trk\.wb_count\[[0-3]\] \
+  u_trk\.ack_req_valid u_in\.ack_used\[[0-3]\] u_trk\.u_st_3\.u_macro
 ECO_NEW_REGISTERS_eco1 :=
-ECO_REGISTERS_eco2 := u_csr\.axil_rdata\[17\]
+ECO_CHANGED_eco2 := u_csr\.axil_rdata\[17\]
 ECO_NEW_REGISTERS_eco2 := u_stat\.overrun_seen
+
+# Flops that Yosys names after another wire once the patch is in, new name first. In the base the UPD
+# count drives the state write word and the credit flop drives the credit port, and both lose that alias.
+ECO_RENAMED_eco1 := u_trk.upd_count[0]=u_trk.state_word[24] u_trk.upd_count[1]=u_trk.state_word[25] \
+  u_trk.upd_count[2]=u_trk.state_word[26] u_trk.upd_count[3]=u_trk.state_word[27] u_trk.upd_credit=u_trk.ack_credit_free
+ECO_RENAMED_eco2 := $(ECO_RENAMED_eco1)
 
 FILL_CELLS ?= FILLERxp5_ASAP7_75t_R
 
@@ -55,18 +63,21 @@ build/$(1)/synth/inputs.sha256: build/$(1)/src/rtl.done FORCE
 	@mkdir -p $$(@D) build/$(1)/reports
 	@scripts/stamp $$@ "$$(strip $$(ECO_SYNTH_SETTINGS))" flow/synth.tcl $$(addprefix build/$(1)/src/,$$(RTL_FILES))
 
+# Yosys runs in the copy so that the source paths, which name its internal cells and so set their order,
+# are the base's. The logic of every unchanged module then maps exactly as in the base netlist.
 build/$(1)/synth/rob.v: build/$(1)/synth/inputs.sha256
-	STAGE_DIR=$$(@D) REPORT_DIR=build/$(1)/reports RTL_FILES="$$(addprefix build/$(1)/src/,$$(RTL_FILES))" \
-	  yosys -c flow/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	cd build/$(1)/src && STAGE_DIR=../synth REPORT_DIR=../reports yosys -c $$(abspath flow/synth.tcl) \
+	  > ../synth/synth.log 2>&1 || (tail -20 ../synth/synth.log; exit 1)
 
 # ECO on the routed database
 build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
 	@mkdir -p $$(@D) build/$(1)/reports
-	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_REGISTERS_$(1)) $(ECO_NEW_REGISTERS_$(1)))" flow/eco.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
+	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
 
 build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
-	  ECO_REGISTERS='$(ECO_REGISTERS_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' FILL_CELLS='$$(FILL_CELLS)' \
+	  ECO_CHANGED='$(ECO_CHANGED_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' ECO_RENAMED='$(ECO_RENAMED_$(1))' \
+	  FILL_CELLS='$$(FILL_CELLS)' \
 	  REPORT_DIR=build/$(1)/reports $$(OPENROAD) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
 
 # GDS from the DEF and the kit's cell layouts. The fakeregfiles have no layout in the kit.
@@ -89,10 +100,18 @@ ECO_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
-# Cone copy and placement alone, on the placed base as it stands, to size the patch before a routed base exists
-eco-place-test: build/eco1/synth/rob.v
-	mkdir -p build/eco1/place_test
-	ECO_NAME=eco1 ECO_NETLIST=build/eco1/synth/rob.v STAGE_INPUT=build/flow/place/rob.odb ECO_ROUTE=0 \
-	  ECO_REGISTERS='$(ECO_REGISTERS_eco1)' ECO_NEW_REGISTERS= \
-	  STAGE_DIR=build/eco1/place_test REPORT_DIR=build/eco1/place_test \
-	  $(OPENROAD) flow/eco.tcl > build/eco1/place_test/eco.log 2>&1 || (tail -20 build/eco1/place_test/eco.log; exit 1)
+# Patch and placement alone on the placed base, to size each patch before a routed base exists
+ECO_PLACE_START_eco1 := build/flow/place/rob.odb
+ECO_PLACE_START_eco2 := build/eco1/place_test/rob.odb
+
+eco-place-test: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/place_test/rob.odb)
+
+define eco_place_test
+build/$(1)/place_test/rob.odb: build/$(1)/synth/rob.v $(ECO_PLACE_START_$(1)) flow/eco.tcl
+	mkdir -p $$(@D)
+	ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_PLACE_START_$(1)) STAGE_DIR=$$(@D) ECO_ROUTE=0 \
+	  ECO_CHANGED='$(ECO_CHANGED_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' ECO_RENAMED='$(ECO_RENAMED_$(1))' \
+	  REPORT_DIR=$$(@D) $$(OPENROAD) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_place_test,$(revision))))

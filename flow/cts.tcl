@@ -1,4 +1,4 @@
-# Clock trees, macro clock taps, reg_clk balance and functional repair
+# Clock trees, gated branch and macro taps, reg_clk balance and functional repair
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
@@ -8,25 +8,6 @@ set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 # The platform's clock wire estimate (51 ohm/um) is well above M5, where the trunks run.
 set_wire_rc -clock -layer M5
-
-# Clock port behind a net, through clock buffers, inverters and gates
-proc clock_of_net {net} {
-  foreach bterm [$net getBTerms] {
-    return [$bterm getName]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach pin {CLK A} {
-      set input [[$iterm getInst] findITerm $pin]
-      if {$input ne "NULL"} {
-        return [clock_of_net [$input getNet]]
-      }
-    }
-  }
-  error "no clock port behind net [$net getName]"
-}
 
 # Macro clock pins
 # The tree builder would put the 21 macros on a tree of their own, clocked well apart from the registers, so their clock pins are held off it and tapped from the register tree afterwards.
@@ -38,68 +19,217 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
-# Macro clock taps
-# Each macro gets a buffer of its own for its 50 fF of clock pins, fed from the input of the clock buffer that drives the nearest leaf buffer.
-# The macro then sees the edge one tree level ahead of the registers beside it.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  set drives_registers 0
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_registers 1
-      break
+# Tree queries
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  set input [[$inst findITerm A] getNet]
-  if {$drives_registers && [clock_of_net $input] eq "clk"} {
-    lappend leaves [list $inst {*}[$inst getLocation]]
+  return NULL
+}
+
+# Nets from this one up to the clock port, through clock buffers; a clock gate ends the walk
+proc ancestors {net} {
+  set chain [list $net]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    lappend chain $net
+  }
+  return $chain
+}
+
+proc is_gated {net} {
+  set top [lindex [ancestors $net] end]
+  expr {[llength [$top getBTerms]] == 0}
+}
+
+proc arrival_ps {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $times clk ss]]
+}
+
+# Arrival at the driver of a net, 0 on the port net
+proc net_arrival_ps {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0.0
+  }
+  set driver [driver_of $net]
+  return [arrival_ps [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+# Register clock pins below a net, through clock buffers
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    } elseif {([string match BUF* $master] || [string match INV* $master]) && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend pins {*}[registers_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc mean_ps {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival_ps $pin]}]
+  }
+  expr {$sum / max([llength $pins], 1)}
+}
+
+# Leaves of the free clk tree
+proc free_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![string match clkbuf_* [$inst getName]] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set feeds_registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_registers 1
+        break
+      }
+    }
+    if {!$feeds_registers || [is_gated $net]} {
+      continue
+    }
+    set top [lindex [ancestors $net] end]
+    if {[[lindex [$top getBTerms] 0] getName] eq "clk"} {
+      lappend leaves [list $inst {*}[$inst getLocation]]
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {leaves x y} {
+  set best {}
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Net on the path from the nearest leaf to the root whose arrival plus offset comes closest to the target.
+# Only nets driven within reach are taken, because a long branch off a trunk slows every register below that trunk.
+proc feed_for {leaves x y target offset reach} {
+  set leaf [nearest_leaf $leaves $x $y]
+  set best [[$leaf findITerm A] getNet]
+  set best_error 1e18
+  foreach net [lrange [ancestors [[$leaf findITerm Y] getNet]] 1 end] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+      break
+    }
+    set error [expr {abs([net_arrival_ps $net] + $offset - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+set leaves [free_leaves]
+set free_pins {}
+foreach leaf $leaves {
+  lappend free_pins {*}[registers_below [[[lindex $leaf 0] findITerm Y] getNet]]
+}
+set free_mean [mean_ps $free_pins]
+puts [format "Free clk tree: %d leaves, %d registers, mean arrival %.1f ps" [llength $leaves] [llength $free_pins] $free_mean]
+
+# Gated branches against the free tree
+# The builder balances the clock gates' subtrees against the register tree with its own delay buffers, so they are only measured here.
+set gate_report [open $::env(REPORT_DIR)/cts_gated_branches.txt w]
+set sorted [lsort -real [lmap pin $free_pins {arrival_ps $pin}]]
+puts $gate_report [format "free registers %d, min %.1f, mean %.1f, max %.1f ps" [llength $free_pins] \
+  [lindex $sorted 0] $free_mean [lindex $sorted end]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pins [registers_below [[$inst findITerm GCLK] getNet]]
+    puts $gate_report [format "%-44s registers %4d, mean %.1f ps" [$inst getName] [llength $pins] [mean_ps $pins]]
   }
 }
+close $gate_report
+
+# Macro clock taps
+# Each macro gets a buffer of its own for its 50 fF of clock pins, fed from the register tree so that the pins see the edge about 50 ps before the registers.
+# That early edge covers the macros' 50 ps hold, and the write paths into them pay for it in setup.
+set macro_target [expr {$free_mean - $::env(MACRO_CLOCK_LEAD_PS)}]
 set tap_master [[ord::get_db] findMaster $::env(MACRO_TAP_BUFFER)]
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   lassign [[$inst findITerm wclk] getAvgXY] found x y
-  set best {}
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf leaf_inst leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf_inst
-      set best_distance $distance
-    }
-  }
-  set feed [[$best findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
   set name [string map {. _} [$inst getName]]
   set tap [odb::dbInst_create $block $tap_master clock_tap_$name]
   set tap_net [odb::dbNet_create $block clock_tap_net_$name]
   $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $feed
+  [$tap findITerm A] connect [[[nearest_leaf $leaves $x $y] findITerm A] getNet]
   [$tap findITerm Y] connect $tap_net
   [$inst findITerm rclk] connect $tap_net
   [$inst findITerm wclk] connect $tap_net
   $tap setLocation [expr {max($x - 2000, [[$block getCoreArea] xMin])}] $y
   $tap setPlacementStatus PLACED
+  lappend macros [list $inst $tap $x $y]
 }
 estimate_parasitics -placement
-
-# Tree built: budgets now count from the mean register arrival
-set ::clock_tree_built 1
-source $::env(SDC)
-report_clock_latency -clocks {clk reg_clk} > $::env(REPORT_DIR)/cts_latency_before_balance.txt
+set reach [expr {$::env(MACRO_TAP_REACH_UM) * $dbu}]
+foreach macro $macros {
+  lassign $macro inst tap x y
+  set tap_input [$tap findITerm A]
+  set current [$tap_input getNet]
+  set arrival [arrival_ps [$inst getName]/wclk]
+  set error [expr {abs($arrival - $macro_target)}]
+  set offset [expr {$arrival - [net_arrival_ps $current]}]
+  set feed [feed_for $leaves $x $y $macro_target $offset $reach]
+  if {$feed eq $current} {
+    continue
+  }
+  $tap_input disconnect
+  $tap_input connect $feed
+  estimate_parasitics -placement
+  if {abs([arrival_ps [$inst getName]/wclk] - $macro_target) >= $error} {
+    $tap_input disconnect
+    $tap_input connect $current
+    estimate_parasitics -placement
+  }
+}
 
 # reg_clk root delay
 # reg_clk has a small tree, so buffers are added at its root until its mean register arrival is within half a buffer of clk's.
@@ -119,9 +249,15 @@ while {$clk_mean - $reg_mean > $::env(BALANCE_STEP_PS) / 2.0 && $added < 20} {
 }
 puts [format "reg_clk root: %d buffers, mean arrival clk %.1f ps, reg_clk %.1f ps" $added $clk_mean $reg_mean]
 detailed_placement
+estimate_parasitics -placement
+
+# Tree built: budgets now count from the mean register arrival
+set ::clock_tree_built 1
+source $::env(SDC)
+report_clock_latency -clocks {clk reg_clk} > $::env(REPORT_DIR)/cts_latency_before_repair.txt
+write_stage_reports cts_tree
 
 # Functional repair
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
@@ -129,16 +265,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-report_clock_latency -clocks {clk reg_clk} > $::env(REPORT_DIR)/cts_latency.txt
-set taps [open $::env(REPORT_DIR)/cts_macro_clocks.txt w]
-puts $taps [format "register mean arrival at ss: clk %.1f ps, reg_clk %.1f ps" [mean_clock_arrival clk ss] [mean_clock_arrival reg_clk ss]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [get_pins [$inst getName]/wclk]
-    puts $taps [format "%-24s wclk arrival %.1f ps" [$inst getName] [get_property $pin clock_arrival_max]]
-  }
-}
-close $taps
-report_clock_skew > $::env(REPORT_DIR)/cts_skew.txt
-write_stage_reports cts
 write_db $::env(STAGE_DIR)/rob.odb
+write_clock_reports cts
+write_stage_reports cts

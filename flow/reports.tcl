@@ -4,14 +4,18 @@ proc write_stage_reports {stage} {
   set dbu [$block getDbUnitsPerMicron]
   set prefix $::env(REPORT_DIR)/$stage
 
-  # Timing
-  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > ${prefix}_paths.txt
-  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > ${prefix}_hold_paths.txt
+  # Timing by corner
   set summary [open ${prefix}_summary.txt w]
   puts $summary "stage $stage"
-  puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  foreach corner $::env(CORNERS) {
+    set suffix [expr {[llength $::env(CORNERS)] > 1 ? "_$corner" : ""}]
+    report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+      > ${prefix}_paths$suffix.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > ${prefix}_hold_paths$suffix.txt
+    puts $summary [format "setup_wns_ps%s %.1f" $suffix [worst_slack -corner $corner -max]]
+    puts $summary [format "setup_tns_ps%s %.1f" $suffix [total_negative_slack -corner $corner -max]]
+    puts $summary [format "hold_wns_ps%s %.1f" $suffix [worst_slack -corner $corner -min]]
+  }
 
   # Worst setup slack by unit
   set units [open ${prefix}_units.txt w]
@@ -73,4 +77,52 @@ proc write_stage_reports {stage} {
 
   # Picture
   save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} ${prefix}_layout.png
+}
+
+# Clock insertion, skew and tree size
+proc write_clock_reports {stage} {
+  set block [ord::get_db_block]
+  set prefix $::env(REPORT_DIR)/$stage
+  report_clock_latency -clocks {clk reg_clk} > ${prefix}_latency.txt
+  report_clock_skew > ${prefix}_skew.txt
+
+  # Register arrival spread by clock and corner, macros apart
+  set clocks [open ${prefix}_clocks.txt w]
+  set macros [::clock_arrival::macros]
+  dict for {clock pins} [::clock_arrival::latencies $macros] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [sta::time_sta_ui $time]
+      }
+    }
+    dict for {corner values} $times {
+      set sorted [lsort -real $values]
+      puts $clocks [format "%-8s %-3s registers %5d  min %6.1f  mean %6.1f  max %6.1f  spread %6.1f ps" $clock $corner \
+        [llength $values] [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end] \
+        [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    }
+  }
+
+  # Macro clock pins against the registers
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set vertex [lindex [[get_pins [$inst getName]/wclk] vertices] 0]
+      set line [format "%-26s wclk" [$inst getName]]
+      dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+        append line [format "  %s %6.1f ps" $corner [sta::time_sta_ui $time]]
+      }
+      puts $clocks $line
+    }
+  }
+
+  # Clock buffers
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf_|clock_tap_|reg_clk_delay_)} [$inst getName]]} {
+      incr buffers
+    }
+  }
+  puts $clocks "clock_buffers $buffers"
+  close $clocks
 }

@@ -19,6 +19,7 @@ corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(2)VT_$(1)_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)VT_$(1)_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)VT_$(1)_nldm_220123.lib
 export SS_LIBS := $(call corner_libs,SS,R) $(call corner_libs,SS,L) $(call corner_libs,SS,SL)
+export TT_LIBS := $(call corner_libs,TT,R) $(call corner_libs,TT,L) $(call corner_libs,TT,SL)
 export FF_LIBS := $(call corner_libs,FF,R) $(call corner_libs,FF,L) $(call corner_libs,FF,SL)
 
 # Synthesis
@@ -37,7 +38,9 @@ export CORE_UTILIZATION := 48
 export CORE_ASPECT := 1.2
 export CORE_MARGIN := 2.16
 # Frozen core in um (width height); empty sizes it from the netlist
-export CORE_SIZE :=
+# Frozen at RTL freeze from the first placed netlist (48.1%). The later RTL edits moved the computed
+# outline to 131.76 x 158.76 um, where pdngen can't close the M2 rails under the staging row (PDN-0179).
+export CORE_SIZE := 130.680 157.680
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export MACRO_HALO := 1.0
@@ -69,13 +72,25 @@ export ROUTING_ADJUSTMENT := 0.25
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*
 
 # Clock tree
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_R
 export CTS_BUFFERS := BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export BALANCE_BUFFER := BUFx4_ASAP7_75t_R
 export MACRO_TAP_BUFFER := BUFx8_ASAP7_75t_R
 export BALANCE_STEP_PS := 20
-export HOLD_MARGIN_PS := 10
+export MACRO_CLOCK_LEAD_PS := 50
+export MACRO_TAP_REACH_UM := 30
+export HOLD_MARGIN_PS := 5
 CTS_CORNERS := ss ff
+
+# Routing and fill
+export FILL_CELLS := FILLERxp5_ASAP7_75t_R
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Hand-off views
+VIEW_CORNERS := ss tt ff
 
 # OpenROAD
 export THREADS := 8

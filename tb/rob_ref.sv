@@ -60,8 +60,6 @@ package rob_ref;
 
     // Outcome of the latest header
     verdict_t  last_verdict;
-    int        last_advance;
-    bit        last_ack;
 
     // Class totals since the start of the run
     int unsigned verdicts [4];
@@ -190,12 +188,10 @@ package rob_ref;
         default:
           count_overrun++;
       endcase
-      last_advance = advance;
 
       // ACK_EVERY of 0 acts as 1
       every = ack_every == 0 ? 1 : int'(ack_every);
-      last_ack = int'(ack_count[flow]) + 1 >= every;
-      if (last_ack) begin
+      if (int'(ack_count[flow]) + 1 >= every) begin
         ack_expected.push_back('{descriptor(flow), cycle});
         ack_count[flow] = '0;
       end else begin

@@ -1305,20 +1305,22 @@ module rob_tb;
       wait_quiet(1000);
     end
 
-    // Advances that wrap around the bitmap and stop at many points
-    for (int i = 0; i < 48; i++) begin
+    // Advances that wrap around the bitmap and stop at every index, each followed by five
+    // runs whose last one ends at a chosen offset
+    for (int stop = 0; stop < 128; stop++) begin
       int flow;
-      int stop;
-      int length;
-      flow = 124 + i % 4;
-      base = {17'(random32()), 7'd127 - 7'(below(8))};
-      stop = chance(30) ? int'(base[6:0]) - below(6) : below(121);
+      int last_end;
+      flow = 124 + stop % 4;
+      base = {17'(random32()), 7'd127};
       flow_init(flow, base);
       wait_init_idle();
-      length = 128 - int'(base[6:0]) + stop - 1;
-      for (int k = 1; k <= length; k++)
+      for (int k = 1; k <= stop; k++)
         queue_single(flow, base + 24'(k));
       queue_single(flow, base);
+      base = base + 24'(stop) + 24'd1;
+      last_end = 10 + stop % 118;
+      for (int k = 1; k <= 9; k += 2)
+        queue_single(flow, base + 24'(last_end - k));
       wait_quiet(1000);
     end
 
@@ -1958,7 +1960,7 @@ module rob_tb;
     case (test_name)
       "workload": watchdog_limit = 12000;
       "review": watchdog_limit = 20000;
-      "window": watchdog_limit = 30000;
+      "window": watchdog_limit = 60000;
       "registers": watchdog_limit = 20000;
       "resets": watchdog_limit = 80000;
       "stalls": watchdog_limit = 40000;
