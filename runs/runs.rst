@@ -20,24 +20,24 @@ corner named. Areas are standard-cell area plus macros.
      - Area (um2)
      - Record
    * - R1
-     - d36a745
+     - 66d8067
      - synthesis
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 9,270
+     - 9,360
      - ``r01_first_synthesis.rst``
    * - R2
-     - b3b6e69
+     - 66d8067
      - detailed placement
-     - -0.9
-     - -1.4
-     - +14.4 (SS, ideal clocks)
-     - 0 (estimate)
+     - +0.2
+     - 0.0
+     - +14.3 (SS, ideal clocks)
+     - 0 (global route)
      - n/a
-     - 9,240 before placement buffers
+     - 49.8% of the core
      - ``r02_placement.rst``
    * - R3
      - b3b6e69

@@ -18,22 +18,22 @@ ECO revisions are open (see Status). Each figure names the run or check that pro
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | -0.9 ps after placement, ideal clocks | R2, commit b3b6e69 |
+| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | +0.2 ps after placement, ideal clocks | R2, commit 66d8067 |
 | Hold at SS and FF | >= 0 | not measured on a routed database | open |
 | Register clock | 530 MHz, clk/2, synchronous | constrained as a generated clock; crossings not yet signed off | constraints/rob.sdc |
-| Headers accepted per 1000 cycles | 1000 | 1000 | `signoff --only bench`, commit d36a745 |
+| Headers accepted per 1000 cycles | 1000 | 1000 | `make ci` on a clean clone, commit 66d8067 |
 | Payload beats per 1000 cycles | 1000 | 1000 | same |
 | ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 (locked), 1000 planned | 1000 | same |
 | ACK latency, uncontended | <= 11 cycles | 9 cycles | same |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core, 48.1% at the floorplan | R2 |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core (frozen), 49.8% after placement | R2 |
 | Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | R2 |
 | Layers | M1 to M7 | grid M1, M2, M5, M6, M7; routing not run | R2 |
 | Static IR drop | 3% per rail | not measured | open |
-| SLVT share | <= 35% of cells | 1.9% after placement | R2 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 29,728 before buffers, 31,858 placed plus 4,845 taps | R1, R2 |
+| SLVT share | <= 35% of cells | 1.8% after placement | R2 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,227 before buffers, 33,240 placed plus 4,845 taps | R1, R2 |
 | ECO size | <= 300 cells each | eco1 681 cells on the placed base (first version) | open |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | `signoff --only coverage,mutants`, commit d36a745 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches | `make ci` on a clean clone, commit 66d8067 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | same |
 
 ## Status
 
@@ -51,7 +51,6 @@ Open:
 - Static IR drop, power, DRC, LVS and the hand-off views.
 - eco1 and eco2: patches, configurations and ECO scripts exist; the eco1 patch added 681
   cells in its first form and is being restructured; no routed ECO database yet.
-- One surviving mutant in the SACK rank network (`rtl/rob_sack_rank.sv`) needs a better test.
 
 ## Using the repository
 
