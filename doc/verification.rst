@@ -190,6 +190,10 @@ What is not covered
 - The bench runs both clocks exactly aligned. The 25 ps port skew is covered
   only by the timing constraints.
 - The counters are never driven to their 2^32 wrap.
+- The base bench checks a duplicate that meets the ``DUP_SEEN`` clear only for a
+  single change from clear to set, not for the exact cycle. A design in which the
+  clear wins would pass it. The eco2 bench checks the same race on ``OVERRUN``
+  cycle by cycle, and that check caught such a fault on the eco2 RTL.
 - No register access uses an unaligned address, so the 12-bit decode is not
   exercised below bit 2.
 - The bench checks that ``INIT_BUSY`` falls within 16 cycles of the response,
