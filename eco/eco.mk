@@ -16,7 +16,7 @@ ECO_START_eco2 := build/eco1/final/rob.odb
 # Registers and macros whose inputs the patch changes, and new registers, as regular expressions on the
 # RTL names of the netlist's registers and macros. The copy is stopped wherever the structure proves a net
 # equal to one of the database, and the equivalence check of each revision proves these lists complete.
-ECO_CHANGED_eco1 := u_trk\.upd_count\[[0-3]\] u_trk\.upd_credit u_trk\.rdq_count\[[0-3]\] u_trk\.wb_count\[[0-3]\] \
+ECO_CHANGED_eco1 := u_trk\.upd_count\[[0-3]\] u_trk\.upd_ack u_trk\.upd_credit u_trk\.rdq_count\[[0-3]\] u_trk\.wb_count\[[0-3]\] \
   u_trk\.ack_req_valid u_in\.ack_used\[[0-3]\] u_trk\.u_st_3\.u_macro
 ECO_NEW_REGISTERS_eco1 :=
 ECO_CHANGED_eco2 := u_csr\.axil_rdata\[17\]
@@ -28,7 +28,8 @@ ECO_RENAMED_eco1 := u_trk.upd_count[0]=u_trk.state_word[24] u_trk.upd_count[1]=u
   u_trk.upd_count[2]=u_trk.state_word[26] u_trk.upd_count[3]=u_trk.state_word[27] u_trk.upd_credit=u_trk.ack_credit_free
 ECO_RENAMED_eco2 := $(ECO_RENAMED_eco1)
 
-FILL_CELLS ?= FILLERxp5_ASAP7_75t_R
+# The rows take the implant of the cells beside them, so every flavour needs its own filler.
+ECO_FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour))
 
 .PHONY: eco eco-sources eco-designs $(ECO_REVISIONS) eco-place-test
 eco: $(ECO_REVISIONS)
@@ -72,12 +73,12 @@ build/$(1)/synth/rob.v: build/$(1)/synth/inputs.sha256
 # ECO on the routed database
 build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
 	@mkdir -p $$(@D) build/$(1)/reports
-	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
+	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
 
 build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
-	ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
+	CORNERS="$$(CTS_CORNERS)" ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
 	  ECO_CHANGED='$(ECO_CHANGED_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' ECO_RENAMED='$(ECO_RENAMED_$(1))' \
-	  FILL_CELLS='$$(FILL_CELLS)' \
+	  FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  REPORT_DIR=build/$(1)/reports $$(OPENROAD) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
 
 # GDS from the DEF and the kit's cell layouts. The fakeregfiles have no layout in the kit.

@@ -1,4 +1,5 @@
-# Functional ECO on a finished database: patch of the changed cones, placement of the new cells, incremental routing
+# Functional ECO on a finished database
+
 # A routed start has its clock tree, so the constraints propagate the clocks.
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set ::clock_tree_built $route
@@ -12,6 +13,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# The platform's clock wire estimate is well above M5, where the clock trunks run.
+set_wire_rc -clock -layer M5
 
 # Start places, and the fill taken out so that the patch can be placed
 set start_place [dict create]
@@ -101,17 +104,10 @@ set text [read $file]
 close $file
 
 set bus_range [dict create]
-set port_direction [dict create]
 set statements [split $text ";"]
 foreach statement $statements {
-  if {[regexp {^\s*(input|output|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+ |[\w$]+)\s*$} $statement -> kind msb lsb name]} {
-    set name [string trim $name]
-    if {$msb ne ""} {
-      dict set bus_range $name [list $msb $lsb]
-    }
-    if {$kind ne "wire"} {
-      dict set port_direction $name $kind
-    }
+  if {[regexp {^\s*(?:input|output|wire)\s+\[(\d+):(\d+)\]\s+(\\\S+ |[\w$]+)\s*$} $statement -> msb lsb name]} {
+    dict set bus_range [string trim $name] [list $msb $lsb]
   }
 }
 
@@ -245,15 +241,6 @@ foreach inst [$block getInsts] {
 # The lists are split on white space, not read as Tcl lists, so that their backslashes stay.
 set changed_patterns [regexp -all -inline {\S+} $::env(ECO_CHANGED)]
 set new_register_patterns [regexp -all -inline {\S+} $::env(ECO_NEW_REGISTERS)]
-proc matches_any_list {names pattern} {
-  foreach name $names {
-    if {[regexp "^($pattern)\$" $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[regexp "^($pattern)\$" $name]} {
@@ -300,7 +287,7 @@ if {[llength $missing] > 0} {
   }
   error "registers of the new netlist not in the database: $missing; database registers left over: $unused"
 }
-puts "Registers matched: [dict size $db_inst], new registers: [llength $new_flops]"
+puts "Registers and macros matched: [dict size $db_inst], new registers: [llength $new_flops]"
 
 # Net classes in the database
 # Two nets that differ only by buffers carry the same function, so a net's class is the net ahead of
@@ -425,28 +412,24 @@ proc net_class {bit} {
 interp recursionlimit {} 20000
 
 # Changed inputs
-# Every data input of a register or macro, and every output port, is compared by class. Only the
-# registers and macros that the revision names are patched. Any other input that the classes cannot
-# prove is counted and left to the equivalence check of the revision.
+# Every data input of a register or macro is compared by class. Only the registers and macros that the
+# revision names are patched. Any other input that the classes cannot prove is counted and left to the
+# equivalence check of the revision.
 set patched_pins {}
 set unproved {}
 dict for {name master} $cell_master {
-  if {![dict exists $db_inst $name] && $name ni $new_flops} {
+  if {![dict exists $db_inst $name]} {
     continue
   }
-  set declared [expr {[matches_any [register_name $name] $changed_patterns] || $name in $new_flops}]
+  set declared [matches_any [register_name $name] $changed_patterns]
   dict for {pin bit} [dict get $cell_pins $name] {
     set mterm [[[ord::get_db] findMaster $master] findMTerm $pin]
     if {[$mterm getIoType] eq "OUTPUT" || [is_clock_pin $pin]} {
       continue
     }
     set class [net_class $bit]
-    if {$name in $new_flops} {
-      set same 0
-    } else {
-      set net [[[dict get $db_inst $name] findITerm $pin] getNet]
-      set same [expr {$class ne "" && $net ne "NULL" && $class eq [db_net_class $net]}]
-    }
+    set net [[[dict get $db_inst $name] findITerm $pin] getNet]
+    set same [expr {$class ne "" && $net ne "NULL" && $class eq [db_net_class $net]}]
     if {$same} {
       continue
     }
@@ -461,8 +444,15 @@ set patched_registers [dict create]
 foreach entry $patched_pins {
   dict set patched_registers [register_name [lindex $entry 0]] 1
 }
+foreach name $new_flops {
+  dict set patched_registers [register_name $name] 1
+}
 foreach pattern [concat $changed_patterns $new_register_patterns] {
-  if {![matches_any_list [dict keys $patched_registers] $pattern]} {
+  set found 0
+  foreach name [dict keys $patched_registers] {
+    incr found [matches_any $name [list $pattern]]
+  }
+  if {$found == 0} {
     error "$pattern is named as changed, but no input of it differs from the database"
   }
 }
@@ -521,6 +511,12 @@ proc patch_net {bit} {
     error "net $bit of the new netlist has no driver and is not an input port"
   }
   lassign [dict get $net_driver $bit] name pin
+  # Buffers of the new netlist are left out, and repair buffers the patch for its real wires.
+  if {[is_buffer [dict get $cell_master $name]]} {
+    set net [patch_net [dict get $cell_pins $name A]]
+    dict set new_net $bit $net
+    return $net
+  }
   set master [[ord::get_db] findMaster [dict get $cell_master $name]]
   set inst [odb::dbInst_create $block $master ${eco}_cell_[incr count]]
   lappend added $inst
@@ -763,8 +759,8 @@ foreach inst $locked {
 
 # Repair of the patch
 # The copied gates keep the sizes that synthesis chose for short wires. Repair may size and buffer
-# them, and resize the old drivers that they now load, while every other cell and net is marked
-# do-not-touch so that the rest of the database stays as it was.
+# them and resize the old cells on their nets, while every other cell and net is marked do-not-touch
+# so that the rest of the database stays as it was.
 set free [dict create]
 foreach inst $added {
   dict set free [$inst getName] 1
@@ -775,10 +771,7 @@ foreach name [lsort -unique $touched_nets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && ![$master isBlock] && ![is_register [$master getName]]} {
-      dict set free [[$iterm getInst] getName] 1
-    }
+    dict set free [[$iterm getInst] getName] 1
   }
 }
 foreach inst [$block getInsts] {
@@ -795,11 +788,8 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-if {$route} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+# The new nets have no global route yet, so repair works on the placement estimate in both cases.
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 if {$route} {
@@ -853,7 +843,8 @@ if {$route} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/${eco}_route_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/${eco}_route_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
