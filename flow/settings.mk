@@ -83,7 +83,7 @@ export HOLD_MARGIN_PS := 5
 CTS_CORNERS := ss ff
 
 # Routing and fill
-export FILL_CELLS := FILLERxp5_ASAP7_75t_R
+export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
