@@ -9,12 +9,12 @@ check_placement -verbose
 # Row width against cell width at each row height
 set row_width [dict create]
 foreach row [$block getRows] {
-  dict incr row_width [[$row getBBox] yMin] [[$row getBBox] dx]
+  dict incr row_width [[$row getBBox] yMin] [[$row getBBox] getDX]
 }
 set cell_width [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
-    dict incr cell_width [[$inst getBBox] yMin] [[$inst getBBox] dx]
+    dict incr cell_width [[$inst getBBox] yMin] [[$inst getBBox] getDX]
   }
 }
 set gaps 0

@@ -59,3 +59,33 @@ corner named. Areas are standard-cell area plus macros.
      - n/a
      - +3.5% hold buffers
      - ``r04_first_clock_tree.rst``
+   * - R5
+     - 66d8067
+     - clock tree
+     - -2.2
+     - -4.4
+     - +3.1 (FF)
+     - n/a
+     - n/a
+     - 52.7% of the core
+     - ``r05_clock_tree.rst``
+   * - R6
+     - d9ee372
+     - global route and repair
+     - -7.1
+     - -8.7
+     - -1.8 (FF)
+     - 0
+     - n/a
+     - 53.1% of the core
+     - ``r06_global_route.rst``
+   * - R7
+     - d9ee372
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - 53.1% of the core
+     - ``r07_detailed_route.rst``

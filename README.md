@@ -13,13 +13,14 @@ The picture is the placed database of run R2 (`runs/runs.rst`).
 
 ## Targets and results
 
-**The design is not signed off.** The base has been placed; clock tree, routing, GDS and the
-ECO revisions are open (see Status). Each figure names the run or check that produced it.
+**The design is not signed off.** The base is routed with no router markers (R7); its GDS,
+extraction timing and a full `signoff run` are open, and so are the routed ECO revisions (see
+Status). Each figure names the run or check that produced it.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | +0.2 ps after placement, ideal clocks | R2, commit 66d8067 |
-| Hold at SS and FF | >= 0 | not measured on a routed database | open |
+| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | -7.1 ps at global route (+0.2 ps after placement, -2.2 ps after the tree) | R6 (R2, R5) |
+| Hold at SS and FF | >= 0 | -1.8 ps at FF at global route; not measured on the routed database | R6 |
 | Register clock | 530 MHz, clk/2, synchronous | constrained as a generated clock; crossings not yet signed off | constraints/rob.sdc |
 | Headers accepted per 1000 cycles | 1000 | 1000 | `make ci` on a clean clone, commit 66d8067 |
 | Payload beats per 1000 cycles | 1000 | 1000 | same |
@@ -27,11 +28,11 @@ ECO revisions are open (see Status). Each figure names the run or check that pro
 | ACK latency, uncontended | <= 11 cycles | 9 cycles | same |
 | Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core (frozen), 49.8% after placement | R2 |
 | Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | R2 |
-| Layers | M1 to M7 | grid M1, M2, M5, M6, M7; routing not run | R2 |
+| Layers | M1 to M7 | grid M1, M2, M5, M6, M7; signals routed M2 to M7, 0 router markers | R7 |
 | Static IR drop | 3% per rail | not measured | open |
-| SLVT share | <= 35% of cells | 1.8% after placement | R2 |
+| SLVT share | <= 35% of cells | 4.8% at global route | R6 |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 31,227 before buffers, 33,240 placed plus 4,845 taps | R1, R2 |
-| ECO size | <= 300 cells each | eco1 681 cells on the placed base (first version) | open |
+| ECO size | <= 300 cells each | eco1 75, eco2 16 cells added or moved, on the placed base; equiv and frozen pass there | ECO trial on the R2 database, commit 032428c |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches | `make ci` on a clean clone, commit 66d8067 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | same |
 
@@ -45,12 +46,18 @@ Closed:
 - Constraints for func and shift, flow through detailed placement, `signoff --early` passes (R3).
 - Own checks: four-state reset simulation (RTL and synthesized netlist), scan shift simulation
   through 16 chains on the placed netlist, floorplan and scan target check.
+- Clock tree (R5), global route (R6) and detailed route with 0 router markers (R7) of the base.
+- eco1 and eco2 as RTL and bench patches with their own configurations; on the placed base
+  they add 75 and 16 cells and pass equiv and frozen.
 
 Open:
-- Clock tree, routing, GDS and a full `signoff run` of the base (R4 was the first tree).
-- Static IR drop, power, DRC, LVS and the hand-off views.
-- eco1 and eco2: patches, configurations and ECO scripts exist; the eco1 patch added 681
-  cells in its first form and is being restructured; no routed ECO database yet.
+- Setup at global route is -7.1 ps (window loop) and hold -1.8 ps at FF (R6); the final timing
+  on extracted parasitics, the ECO-stage timing fix, and a full `signoff run` of the base, with
+  its pending list, have not run.
+- The macro clock pins do not lead the registers by 50 ps as planned (R5).
+- GDS, static IR drop, power, DRC, LVS and the hand-off views (`make views`) have not run.
+- eco1 and eco2 on the routed base, and their sign-off.
+- RTL freeze is not declared; the outline is frozen at 130.68 x 157.68 um (R2).
 
 ## Using the repository
 
@@ -62,7 +69,9 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with `check_floorplan`, and `signoff run --early` on the placed database |
 | `make sim` | The testbench runs in Verilator, locally |
-| `make place` | Synthesis, floorplan, grid, placement; each stage reruns when its inputs' content changes |
+| `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
+| `make signoff` | The views and `signoff run signoff/rob.toml` on the base (hours; outside CI) |
+| `make eco1`, `make eco2` | The ECO revisions on the routed base |
 | `make four-state`, `make scan-shift`, `make own-figures` | The project's own checks |
 | `make model` | The Murphi protocol models (outside CI) |
 
