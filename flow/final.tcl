@@ -9,7 +9,7 @@ check_placement -verbose
 # Row width against cell width at each row height
 set row_width [dict create]
 foreach row [$block getRows] {
-  dict incr row_width [[$row getBBox] yMin] [[$row getBBox] getDX]
+  dict incr row_width [[$row getBBox] yMin] [[$row getBBox] dx]
 }
 set cell_width [dict create]
 foreach inst [$block getInsts] {

@@ -12,7 +12,8 @@ The first ``make final`` then stopped in fill:
    [ERROR DPL-0050] No fillers found for LVTN.
 
 The rows take the implant of the cells beside them, so a row next to LVT cells needs the LVT
-filler. The flow now fills with the R, L and SL fillers. The second attempt stopped in our own
-row-fill check on a wrong method name (``dx`` for ``getDX``), which is fixed.
+filler. The flow now fills with the R, L and SL fillers. The next two attempts stopped in our own
+row-fill check, which mixed the methods of a row's rectangle (``dx``) and an instance's box
+(``getDX``). Both are fixed.
 
 Not run on this database yet: extraction timing, the GDS, and ``signoff run``.
