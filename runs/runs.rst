@@ -89,3 +89,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 router markers
      - 53.1% of the core
      - ``r07_detailed_route.rst``
+   * - R8
+     - fd9c20c
+     - fill, extraction, GDS
+     - +0.8
+     - 0.0
+     - -9.8 (SS), -7.1 (FF)
+     - 0
+     - 0 router markers
+     - 53.1% before fill
+     - ``r08_final.rst``

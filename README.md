@@ -9,18 +9,18 @@ in SystemVerilog, with its own Yosys and OpenROAD flow.
 
 <img src="doc/images/layout.png" width="320" alt="Placed layout of rob: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the placed database of run R2 (`runs/runs.rst`).
+The picture is the routed and filled database of run R8 (`runs/runs.rst`), wiring hidden.
 
 ## Targets and results
 
-**The design is not signed off.** The base is routed with no router markers (R7); its GDS,
-extraction timing and a full `signoff run` are open, and so are the routed ECO revisions (see
-Status). Each figure names the run or check that produced it.
+**The design is not signed off.** The base is routed with no router markers and streamed to
+GDS (R7, R8). Setup is met on extracted parasitics, hold is not, and a full `signoff run`, the
+pending list and the routed ECO revisions are open (see Status). Each figure names the run or check that produced it.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | -7.1 ps at global route (+0.2 ps after placement, -2.2 ps after the tree) | R6 (R2, R5) |
-| Hold at SS and FF | >= 0 | -1.8 ps at FF at global route; not measured on the routed database | R6 |
+| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | +0.8 ps on extracted parasitics (flow's own timing) | R8 |
+| Hold at SS and FF | >= 0 | -9.8 ps at SS and -7.1 ps at FF on extracted parasitics, on fabric input ports | R8 |
 | Register clock | 530 MHz, clk/2, synchronous | constrained as a generated clock; crossings not yet signed off | constraints/rob.sdc |
 | Headers accepted per 1000 cycles | 1000 | 1000 | `make ci` on a clean clone, commit 66d8067 |
 | Payload beats per 1000 cycles | 1000 | 1000 | same |
@@ -46,16 +46,17 @@ Closed:
 - Constraints for func and shift, flow through detailed placement, `signoff --early` passes (R3).
 - Own checks: four-state reset simulation (RTL and synthesized netlist), scan shift simulation
   through 16 chains on the placed netlist, floorplan and scan target check.
-- Clock tree (R5), global route (R6) and detailed route with 0 router markers (R7) of the base.
+- Clock tree (R5), global route (R6), detailed route with 0 router markers (R7), fill and GDS
+  (R8) of the base.
 - eco1 and eco2 as RTL and bench patches with their own configurations; on the placed base
   they add 75 and 16 cells and pass equiv and frozen.
 
 Open:
-- Setup at global route is -7.1 ps (window loop) and hold -1.8 ps at FF (R6); the final timing
-  on extracted parasitics, the ECO-stage timing fix, and a full `signoff run` of the base, with
-  its pending list, have not run.
+- Hold on extracted parasitics is -9.8 ps at SS and -7.1 ps at FF on the fabric input ports
+  (R8); the planned fix is a hold ECO stage on the routed database. A full `signoff run` of the
+  base, with its pending list, has not completed.
 - The macro clock pins do not lead the registers by 50 ps as planned (R5).
-- GDS, static IR drop, power, DRC, LVS and the hand-off views (`make views`) have not run.
+- Static IR drop, power, DRC, LVS and the hand-off views (`make views`) have not run.
 - eco1 and eco2 on the routed base, and their sign-off.
 - RTL freeze is not declared; the outline is frozen at 130.68 x 157.68 um (R2).
 
