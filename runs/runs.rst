@@ -99,3 +99,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 router markers
      - 53.1% before fill
      - ``r08_final.rst``
+   * - R9
+     - this record's commit
+     - ``signoff`` timing, layout and structure groups on R8
+     - +0.8
+     - 0.0
+     - -6.2 (SS), -5.0 (FF)
+     - 0
+     - 0 (signoff routing check)
+     - n/a
+     - ``r09_signoff_timing_layout.rst``

@@ -45,3 +45,24 @@ workload = "test=workload"
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
+
+# Reserved descriptor and completion fields, and AXI4-Lite responses that are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["ack_desc[9]", "ack_desc[10]", "ack_desc[11]", "ack_desc[12]", "ack_desc[13]", "ack_desc[14]", "ack_desc[15]",
+         "ack_desc[44]", "ack_desc[45]", "ack_desc[46]", "ack_desc[47]",
+         "ack_desc[55]", "ack_desc[71]", "ack_desc[87]", "ack_desc[103]",
+         "ack_desc[112]", "ack_desc[113]", "ack_desc[114]", "ack_desc[115]", "ack_desc[116]", "ack_desc[117]",
+         "ack_desc[118]", "ack_desc[119]", "ack_desc[120]", "ack_desc[121]", "ack_desc[122]", "ack_desc[123]",
+         "ack_desc[124]", "ack_desc[125]", "ack_desc[126]", "ack_desc[127]",
+         "cpl_data[9]", "cpl_data[10]", "cpl_data[11]", "cpl_data[12]", "cpl_data[13]", "cpl_data[14]", "cpl_data[15]",
+         "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]",
+         "axil_bresp", "axil_rresp"]
+reason = "the interface defines these descriptor and completion bits as zero, the completion status as 8'h01 with its upper bits zero, and every AXI4-Lite response as OKAY"
+
+# No register has a field in byte 3
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]",
+         "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "the register map has no field above bit 23, so write data byte 3 and its strobe are not used"

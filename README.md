@@ -14,13 +14,15 @@ The picture is the routed and filled database of run R8 (`runs/runs.rst`), wirin
 ## Targets and results
 
 **The design is not signed off.** The base is routed with no router markers and streamed to
-GDS (R7, R8). Setup is met on extracted parasitics, hold is not, and a full `signoff run`, the
-pending list and the routed ECO revisions are open (see Status). Each figure names the run or check that produced it.
+GDS (R7, R8). In `signoff`'s timing, layout and structure groups (R9) setup, routing, grid,
+macros and placement pass; hold misses by 6 ps on eight endpoints, and the scan-enable net and one
+clock pin break slew limits. These stand in `signoff/pending`. A full `signoff run` and the
+routed ECO revisions are open (see Status). Each figure names the run or check that produced it.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | +0.8 ps on extracted parasitics (flow's own timing) | R8 |
-| Hold at SS and FF | >= 0 | -9.8 ps at SS and -7.1 ps at FF on extracted parasitics, on fabric input ports | R8 |
+| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | +0.8 ps in both modes at SS, TT and FF, `signoff` timing on its own extraction | R9 |
+| Hold at SS and FF | >= 0 | -6.2 ps at SS and -5.0 ps at FF on 8 of 14,192 endpoints (fabric inputs, staging write data), in `signoff/pending` | R9 |
 | Register clock | 530 MHz, clk/2, synchronous | constrained as a generated clock; crossings not yet signed off | constraints/rob.sdc |
 | Headers accepted per 1000 cycles | 1000 | 1000 | `make ci` on a clean clone, commit 66d8067 |
 | Payload beats per 1000 cycles | 1000 | 1000 | same |
@@ -28,7 +30,7 @@ pending list and the routed ECO revisions are open (see Status). Each figure nam
 | ACK latency, uncontended | <= 11 cycles | 9 cycles | same |
 | Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core (frozen), 49.8% after placement | R2 |
 | Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | R2 |
-| Layers | M1 to M7 | grid M1, M2, M5, M6, M7; signals routed M2 to M7, 0 router markers | R7 |
+| Layers | M1 to M7 | grid M1, M2, M5, M6, M7; signals routed M2 to M7; `signoff` routing, grid, macros and placement pass | R9 |
 | Static IR drop | 3% per rail | not measured | open |
 | SLVT share | <= 35% of cells | 4.8% at global route | R6 |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 31,227 before buffers, 33,240 placed plus 4,845 taps | R1, R2 |
@@ -52,9 +54,11 @@ Closed:
   they add 75 and 16 cells and pass equiv and frozen.
 
 Open:
-- Hold on extracted parasitics is -9.8 ps at SS and -7.1 ps at FF on the fabric input ports
-  (R8); the planned fix is a hold ECO stage on the routed database. A full `signoff run` of the
-  base, with its pending list, has not completed.
+- Items in `signoff/pending` from R9: hold (-6.2 ps at SS, -5.0 ps at FF, 8 endpoints), the
+  unbuffered scan-enable net (slew), one clock pin's slew at TT. The planned fix is a hold and
+  buffering ECO stage on the routed database.
+- A full `signoff run` of the base: drc, lvs, power, ir, equiv, rtl, gatesim and crossings have
+  not run on the routed database.
 - The macro clock pins do not lead the registers by 50 ps as planned (R5).
 - Static IR drop, power, DRC, LVS and the hand-off views (`make views`) have not run.
 - eco1 and eco2 on the routed base, and their sign-off.
