@@ -14,7 +14,7 @@ Bench runs are named by their ``+test`` argument. The status column gives
 what has run. Every bench run passes under ``signoff run --only
 lock,design,bench`` (1000 headers, 1000 beats and 1000 ACKs per 1000 cycles,
 ACK latency 9 cycles), as do the coverage and mutant checks and both protocol
-models (``make model``). The physical rows rest on the placement run R2. A row
+models (``make model``). The physical rows rest on the placement run R2 and the routed database of runs R7 to R9. A row
 stays open until every run that covers it has passed.
 
 .. list-table::
@@ -114,7 +114,7 @@ stays open until every run that covers it has passed.
        65.4 um in all. The RDQ-to-UPD wire is counted in the loop budget.
      - Floorplan and placement run with the congestion map and layout
        picture
-     - pass at placement (run R2), routing not yet run
+     - pass: placed (R2) and routed with no router marker, open or short (R7, R9)
    * - DR-9
      - With four finders the encoder makes one ACK every two cycles.
        ``ACK_EVERY`` of 1, or the hole-fill bursts of eco1, then held the

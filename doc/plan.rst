@@ -511,7 +511,8 @@ Nine macros with their channels span 9 x (8.36 + 4) = 111.2 um of the
 edge, and the macros block M1 to M4 over their whole area. A 4 um channel
 holds about 194 vertical tracks on M3 and M5 (36 and 48 nm pitch), a little
 short of 208, so some pins must be reached on M5 over the macro's own edge.
-Detailed routing has to confirm this pin access.
+Detailed routing confirmed this pin access: run R7 ended with no router marker, and signoff's
+routing check found no open or short (R9).
 
 A vertical cut south of the row carries about 600 wires (576 bus bits plus
 addresses and enables). On M4 and M6 together (48 and 64 nm pitch) that is
