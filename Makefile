@@ -22,10 +22,12 @@ export SDC := constraints/rob.sdc
 export RTL_FILES ?= $(shell scripts/design_files design.json)
 
 OPENROAD := openroad -no_init -no_splash -exit
+# The stages time the func mode with scan_en free (see the constraints); the views hold it by case analysis.
+OPENROAD_STAGE := ROB_SCAN_EN_FREE=1 $(OPENROAD)
 FLOW_SCRIPTS := flow/load.tcl $(SDC)
 OPENROAD_SETTINGS = $(THREADS) $(CORNERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth floorplan pdn global_place place cts global_route route final gds views signoff ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route route closure final gds views signoff signoff-eco ci-flow check-floorplan clean-flow FORCE
 
 synth: $(BUILD)/synth/rob.v
 floorplan: $(BUILD)/floorplan/rob.odb
@@ -35,6 +37,7 @@ place: $(BUILD)/place/rob.odb
 cts: $(BUILD)/cts/rob.odb
 global_route: $(BUILD)/global_route/rob.odb
 route: $(BUILD)/route/rob.odb
+closure: $(BUILD)/closure/rob.odb
 final: $(BUILD)/final/rob.odb
 gds: $(BUILD)/final/rob.gds
 
@@ -54,54 +57,61 @@ $(BUILD)/floorplan/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_L
   $(STAGING_CHANNEL) $(TRACKER_WEST) $(TRACKER_SPINE) $(TRACKER_PAIR_GAP) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(PIN_DISTANCE)
 $(BUILD)/floorplan/inputs.sha256: STAGE_INPUTS = flow/floorplan.tcl $(FLOW_SCRIPTS) $(BUILD)/synth/rob.v
 $(BUILD)/floorplan/rob.odb: $(BUILD)/floorplan/inputs.sha256
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/synth/rob.v $(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/synth/rob.v $(OPENROAD_STAGE) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 
 $(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/rob.odb
 $(BUILD)/pdn/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(POWER_NET) $(GROUND_NET) $(MACRO_HALO)
 $(BUILD)/pdn/inputs.sha256: STAGE_INPUTS = flow/pdn.tcl $(FLOW_SCRIPTS) $(BUILD)/floorplan/rob.odb
 $(BUILD)/pdn/rob.odb: $(BUILD)/pdn/inputs.sha256
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/floorplan/rob.odb $(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/floorplan/rob.odb $(OPENROAD_STAGE) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
 
 $(BUILD)/global_place/inputs.sha256: $(BUILD)/pdn/rob.odb
 $(BUILD)/global_place/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(PLACE_DENSITY) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SCAN_CHAINS) $(PORT_BUFFER_CELL)
 $(BUILD)/global_place/inputs.sha256: STAGE_INPUTS = flow/global_place.tcl $(FLOW_SCRIPTS) $(BUILD)/pdn/rob.odb
 $(BUILD)/global_place/rob.odb: $(BUILD)/global_place/inputs.sha256
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/pdn/rob.odb $(OPENROAD) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/pdn/rob.odb $(OPENROAD_STAGE) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/global_place/rob.odb
 $(BUILD)/place/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(MAX_UTILIZATION) $(SLVT_MAX_SHARE)
 $(BUILD)/place/inputs.sha256: STAGE_INPUTS = flow/place.tcl $(FLOW_SCRIPTS) $(BUILD)/global_place/rob.odb
 $(BUILD)/place/rob.odb: $(BUILD)/place/inputs.sha256
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/global_place/rob.odb $(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/global_place/rob.odb $(OPENROAD_STAGE) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/rob.odb
 $(BUILD)/cts/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
-$(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
+  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
+$(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
 $(BUILD)/cts/rob.odb: $(BUILD)/cts/inputs.sha256
-	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD_STAGE) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
 
 $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/rob.odb
 $(BUILD)/global_route/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
-$(BUILD)/global_route/inputs.sha256: STAGE_INPUTS = flow/global_route.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/rob.odb
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
+$(BUILD)/global_route/inputs.sha256: STAGE_INPUTS = flow/global_route.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/rob.odb
 $(BUILD)/global_route/rob.odb: $(BUILD)/global_route/inputs.sha256
-	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/cts/rob.odb $(OPENROAD) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; exit 1)
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/cts/rob.odb $(OPENROAD_STAGE) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; exit 1)
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/global_route/rob.odb
 $(BUILD)/route/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)
 $(BUILD)/route/inputs.sha256: STAGE_INPUTS = flow/route.tcl $(FLOW_SCRIPTS) $(BUILD)/global_route/rob.odb
 $(BUILD)/route/rob.odb: $(BUILD)/route/inputs.sha256
-	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/global_route/rob.odb $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/global_route/rob.odb $(OPENROAD_STAGE) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/rob.odb
+$(BUILD)/closure/inputs.sha256: $(BUILD)/route/rob.odb
+$(BUILD)/closure/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
+$(BUILD)/closure/inputs.sha256: STAGE_INPUTS = flow/closure.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
+$(BUILD)/closure/rob.odb: $(BUILD)/closure/inputs.sha256
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD_STAGE) flow/closure.tcl > $(@D)/closure.log 2>&1 || (tail -20 $(@D)/closure.log; exit 1)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/closure/rob.odb
 $(BUILD)/final/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(FILL_CELLS) $(RCX_RULES)
-$(BUILD)/final/inputs.sha256: STAGE_INPUTS = flow/final.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
+$(BUILD)/final/inputs.sha256: STAGE_INPUTS = flow/final.tcl $(FLOW_SCRIPTS) $(BUILD)/closure/rob.odb
 $(BUILD)/final/rob.odb: $(BUILD)/final/inputs.sha256
-	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/closure/rob.odb $(OPENROAD_STAGE) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 $(BUILD)/final/rob.def $(BUILD)/final/rob.v $(BUILD)/final/rob.spef: $(BUILD)/final/rob.odb
 
 # GDS from the DEF and the kit's cell layouts
@@ -140,9 +150,20 @@ $(VIEWS)/rob.lef $(VIEWS)/rob_func.sdc: $(VIEWS)/rob_ss.lib
 $(VIEWS)/rob_shift.sdc: $(BUILD)/final/rob.odb $(VIEWS)/rob_views.sdc flow/views.tcl
 	$(VIEW_SESSION) CORNERS=ss ROB_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/views_shift.log 2>&1 || (tail -20 $(VIEWS)/views_shift.log; exit 1)
 
-# Sign-off of the base from a clean checkout
+# Sign-off of the base from a clean checkout, then the own checks on the final database
+# The own checks run whatever the verdict, and the target fails if signoff failed.
 signoff: gds views
-	signoff run signoff/rob.toml --out build/signoff/rob
+	@mkdir -p build/signoff; status=0; \
+	  signoff run signoff/rob.toml --out build/signoff/rob || status=$$?; \
+	  $(MAKE) --no-print-directory scan-shift own-figures || status=1; \
+	  exit $$status
+
+# Sign-off of the two ECO revisions on the routed base
+signoff-eco: eco1 eco2
+	@mkdir -p build/signoff; status=0; \
+	  signoff run signoff/rob_eco1.toml --out build/signoff/rob_eco1 || status=$$?; \
+	  signoff run signoff/rob_eco2.toml --out build/signoff/rob_eco2 || status=$$?; \
+	  exit $$status
 
 # Floorplan and scan targets, at the floorplan and after stitching
 check-floorplan: $(BUILD)/floorplan/rob.odb $(BUILD)/global_place/rob.odb
@@ -153,7 +174,7 @@ ci-flow: global_place check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place $(BUILD)/cts \
-	  $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(VIEWS) $(REPORT_DIR)
+	  $(BUILD)/global_route $(BUILD)/route $(BUILD)/closure $(BUILD)/final $(VIEWS) $(REPORT_DIR)
 
 FORCE:
 

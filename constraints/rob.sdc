@@ -42,7 +42,11 @@ set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks clk] -setup 53
 set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks clk] -hold 33
 
 # Scan enable
-if {$mode eq "func"} {
+# The flow's stages set ROB_SCAN_EN_FREE to 1 and leave scan_en free, so that repair buffers its net and
+# fixes hold on the shift paths; sign-off and the hand-off views hold it by case analysis.
+if {[info exists ::env(ROB_SCAN_EN_FREE)] && $::env(ROB_SCAN_EN_FREE)} {
+  # Free in the flow
+} elseif {$mode eq "func"} {
   # Functional mode holds scan_en low, which selects D on every scan flop and frees the clock gates.
   set_case_analysis 0 [get_ports scan_en]
 } else {
@@ -132,6 +136,12 @@ set_input_delay {*}$core -min 0 $inputs
 set_input_delay {*}$core -max $scan_budget $inputs
 set_output_delay {*}$core -min 0 $outputs
 set_output_delay {*}$core -max $scan_budget $outputs
+
+# Scan enable, where the flow leaves it free: timed like a scan input, so that its tree is built and held
+if {[info exists ::env(ROB_SCAN_EN_FREE)] && $::env(ROB_SCAN_EN_FREE)} {
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+}
 
 # AXI4-Lite, north
 set inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready axil_araddr[*] axil_arvalid axil_rready}]

@@ -79,7 +79,7 @@ build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	CORNERS="$$(CTS_CORNERS)" ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
 	  ECO_CHANGED='$(ECO_CHANGED_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' ECO_RENAMED='$(ECO_RENAMED_$(1))' \
 	  FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  REPORT_DIR=build/$(1)/reports $$(OPENROAD) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
+	  REPORT_DIR=build/$(1)/reports $$(OPENROAD_STAGE) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
 
 # GDS from the DEF and the kit's cell layouts. The fakeregfiles have no layout in the kit.
 build/$(1)/final/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -112,7 +112,7 @@ build/$(1)/place_test/rob.odb: build/$(1)/synth/rob.v $(ECO_PLACE_START_$(1)) fl
 	mkdir -p $$(@D)
 	ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_PLACE_START_$(1)) STAGE_DIR=$$(@D) ECO_ROUTE=0 \
 	  ECO_CHANGED='$(ECO_CHANGED_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' ECO_RENAMED='$(ECO_RENAMED_$(1))' \
-	  REPORT_DIR=$$(@D) $$(OPENROAD) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
+	  REPORT_DIR=$$(@D) $$(OPENROAD_STAGE) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_place_test,$(revision))))

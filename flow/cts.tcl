@@ -1,6 +1,7 @@
 # Clock trees, gated branch and macro taps, reg_clk balance and functional repair
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/clock_slew.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -139,30 +140,6 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
-# Net on the path from the nearest leaf to the root whose arrival plus offset comes closest to the target.
-# Only nets driven within reach are taken, because a long branch off a trunk slows every register below that trunk.
-proc feed_for {leaves x y target offset reach} {
-  set leaf [nearest_leaf $leaves $x $y]
-  set best [[$leaf findITerm A] getNet]
-  set best_error 1e18
-  foreach net [lrange [ancestors [[$leaf findITerm Y] getNet]] 1 end] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
-      break
-    }
-    set error [expr {abs([net_arrival_ps $net] + $offset - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  return $best
-}
-
 set leaves [free_leaves]
 set free_pins {}
 foreach leaf $leaves {
@@ -186,11 +163,55 @@ foreach inst [$block getInsts] {
 close $gate_report
 
 # Macro clock taps
-# Each macro gets a buffer of its own for its 50 fF of clock pins, fed from the register tree so that the pins see the edge about 50 ps before the registers.
+# Each macro gets a buffer of its own for its 50 fF of clock pins, beside those pins, fed from the register tree so that the pins see the edge about 50 ps before the registers.
 # That early edge covers the macros' 50 ps hold, and the write paths into them pay for it in setup.
+# The feed is the net on the path from the nearest free leaf up towards the root that brings the pins nearest that target, each candidate measured.
+# A feed driven beyond the reach gets a feeder buffer beside its driver, so that the trunk sees one input pin and a short stub and the feeder drives the long wire to the tap.
 set macro_target [expr {$free_mean - $::env(MACRO_CLOCK_LEAD_PS)}]
 set tap_master [[ord::get_db] findMaster $::env(MACRO_TAP_BUFFER)]
-set macros {}
+set reach [expr {$::env(MACRO_TAP_REACH_UM) * $dbu}]
+set core [$block getCoreArea]
+
+proc place_beside {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Tap input joined to a feed net, directly or through a feeder buffer; returns the feeder or NULL
+proc join_feed {tap feed name reach} {
+  set block [ord::get_db_block]
+  lassign [$tap getLocation] tap_x tap_y
+  lassign [[[driver_of $feed] getInst] getLocation] x y
+  [$tap findITerm A] disconnect
+  if {abs($x - $tap_x) + abs($y - $tap_y) <= $reach} {
+    [$tap findITerm A] connect $feed
+    return NULL
+  }
+  set feeder [odb::dbInst_create $block $::tap_master clock_feed_$name]
+  set net [odb::dbNet_create $block clock_feed_net_$name]
+  $net setSigType CLOCK
+  [$feeder findITerm A] connect $feed
+  [$feeder findITerm Y] connect $net
+  [$tap findITerm A] connect $net
+  place_beside $feeder $x $y
+  return $feeder
+}
+
+proc drop_feed {tap feeder} {
+  [$tap findITerm A] disconnect
+  if {$feeder ne "NULL"} {
+    set net [[$feeder findITerm Y] getNet]
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $net
+  }
+}
+
+set macro_report [open $::env(REPORT_DIR)/cts_macro_taps.txt w]
+puts $macro_report [format "target %.1f ps (free register mean %.1f ps less %s ps)" $macro_target $free_mean $::env(MACRO_CLOCK_LEAD_PS)]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -200,36 +221,41 @@ foreach inst [$block getInsts] {
   set tap [odb::dbInst_create $block $tap_master clock_tap_$name]
   set tap_net [odb::dbNet_create $block clock_tap_net_$name]
   $tap_net setSigType CLOCK
-  [$tap findITerm A] connect [[[nearest_leaf $leaves $x $y] findITerm A] getNet]
   [$tap findITerm Y] connect $tap_net
   [$inst findITerm rclk] connect $tap_net
   [$inst findITerm wclk] connect $tap_net
-  $tap setLocation [expr {max($x - 2000, [[$block getCoreArea] xMin])}] $y
-  $tap setPlacementStatus PLACED
-  lappend macros [list $inst $tap $x $y]
-}
-estimate_parasitics -placement
-set reach [expr {$::env(MACRO_TAP_REACH_UM) * $dbu}]
-foreach macro $macros {
-  lassign $macro inst tap x y
-  set tap_input [$tap findITerm A]
-  set current [$tap_input getNet]
-  set arrival [arrival_ps [$inst getName]/wclk]
-  set error [expr {abs($arrival - $macro_target)}]
-  set offset [expr {$arrival - [net_arrival_ps $current]}]
-  set feed [feed_for $leaves $x $y $macro_target $offset $reach]
-  if {$feed eq $current} {
-    continue
+  place_beside $tap [expr {$x - 2000}] $y
+
+  # Candidates from the leaf's input net upwards; the port net is left to the root buffer
+  set leaf [nearest_leaf $leaves $x $y]
+  set candidates {}
+  foreach net [lrange [ancestors [[$leaf findITerm Y] getNet]] 1 end] {
+    if {[llength [$net getBTerms]] == 0} {
+      lappend candidates $net
+    }
   }
-  $tap_input disconnect
-  $tap_input connect $feed
-  estimate_parasitics -placement
-  if {abs([arrival_ps [$inst getName]/wclk] - $macro_target) >= $error} {
-    $tap_input disconnect
-    $tap_input connect $current
+  set best {}
+  set best_error 1e18
+  foreach feed $candidates {
+    set feeder [join_feed $tap $feed $name $reach]
     estimate_parasitics -placement
+    set arrival [arrival_ps [$inst getName]/wclk]
+    drop_feed $tap $feeder
+    set error [expr {abs($arrival - $macro_target)}]
+    if {$error < $best_error} {
+      set best $feed
+      set best_error $error
+    }
+    # Nets further up only bring the edge earlier
+    if {$arrival < $macro_target} {
+      break
+    }
   }
+  join_feed $tap $best $name $reach
+  estimate_parasitics -placement
+  puts $macro_report [format "%-28s feed %-36s wclk %.1f ps" [$inst getName] [$best getName] [arrival_ps [$inst getName]/wclk]]
 }
+close $macro_report
 
 # reg_clk root delay
 # reg_clk has a small tree, so buffers are added at its root until its mean register arrival is within half a buffer of clk's.
@@ -261,6 +287,7 @@ write_stage_reports cts_tree
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+repair_clock_slew $::env(CLOCK_SLEW_PS) -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

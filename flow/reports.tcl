@@ -119,7 +119,7 @@ proc write_clock_reports {stage} {
   # Clock buffers
   set buffers 0
   foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf_|clock_tap_|reg_clk_delay_)} [$inst getName]]} {
+    if {[regexp {^(clkbuf_|clock_tap_|clock_feed_|reg_clk_delay_)} [$inst getName]]} {
       incr buffers
     }
   }
