@@ -158,8 +158,10 @@ Pins and outline
 Pins are placed in bus order on their side at a minimum pitch of 0.18 um, and
 the south pins sit east of the tracker macros. The outline is a rectangle 1.2
 times as tall as wide, sized from the synthesized netlist at 48% and fixed at
-RTL freeze. The latest placement ran with a core of 130.68 x 157.68 um (die
-135.0 x 162.0 um), and the committed RTL gives a core of 131.76 x 158.76 um.
+RTL freeze (tag ``rtl-freeze``). The outline is frozen at a core of
+130.68 x 157.68 um (die 135.0 x 162.0 um), 48.1% of the frozen RTL's
+synthesized area and 1.207 times as tall as wide; the plan, section Sizes and
+margins, gives the derivation.
 The block uses M1 to M7 and leaves everything above M7 to the chip.
 
 Power

@@ -486,11 +486,27 @@ outline is smaller because the script sizes it from the synthesized cells
 before placement buffers and taps (about 0.145 um2 each), not from the
 instance estimate. After placement the utilization is 49.2%.
 
-The committed RTL, whose skid heads load through a multiplexer, synthesizes
-to 31,206 cells and 4,428.7 um2 after the scan swap, which gives a core of
-131.76 x 158.76 um. The outline therefore moves by one step each way until it
-is frozen. The figures below use the outline of run R2, and the larger one
-changes none of them by more than 1 um.
+RTL freeze
+----------
+
+RTL freeze is declared at the tag ``rtl-freeze``. The frozen RTL synthesizes to
+31,227 cells with 4,428.7 um2 of standard cells after the scan swap and
+5,477.5 um2 of macros, 9,906.2 um2 in all (run R10, floorplan log). At 48%
+starting utilization in a rectangle 1.2 times as tall as wide this gives a
+core of 131.14 x 157.37 um, or 131.76 x 158.76 um rounded up to the site and
+row grid. On that core pdngen cannot close the M2 rails under the staging row
+(PDN-0179), so the outline is frozen one grid step smaller each way:
+
+::
+
+   core   130.68 x 157.68 um  (20,605.6 um2)
+   die    135.00 x 162.00 um
+   starting utilization  9,906.2 / 20,605.6 = 48.1%
+   height / width        1.207
+
+The figures below use this outline. Later RTL changes need a reason from a
+report, a review or a failing test, and each is listed with it in the runs
+table.
 
 Macro stack
 -----------
