@@ -27,7 +27,7 @@ OPENROAD_STAGE := ROB_SCAN_EN_FREE=1 $(OPENROAD)
 FLOW_SCRIPTS := flow/load.tcl $(SDC)
 OPENROAD_SETTINGS = $(THREADS) $(CORNERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth floorplan pdn global_place place cts global_route route closure final gds views signoff signoff-eco ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn global_place place cts global_route route closure final gds views signoff ci-flow check-floorplan clean-flow FORCE
 
 synth: $(BUILD)/synth/rob.v
 floorplan: $(BUILD)/floorplan/rob.odb
@@ -102,7 +102,7 @@ $(BUILD)/route/rob.odb: $(BUILD)/route/inputs.sha256
 
 $(BUILD)/closure/inputs.sha256: $(BUILD)/route/rob.odb
 $(BUILD)/closure/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_SETUP_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
 $(BUILD)/closure/inputs.sha256: STAGE_INPUTS = flow/closure.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
 $(BUILD)/closure/rob.odb: $(BUILD)/closure/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD_STAGE) flow/closure.tcl > $(@D)/closure.log 2>&1 || (tail -20 $(@D)/closure.log; exit 1)
@@ -150,19 +150,12 @@ $(VIEWS)/rob.lef $(VIEWS)/rob_func.sdc: $(VIEWS)/rob_ss.lib
 $(VIEWS)/rob_shift.sdc: $(BUILD)/final/rob.odb $(VIEWS)/rob_views.sdc flow/views.tcl
 	$(VIEW_SESSION) CORNERS=ss ROB_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/views_shift.log 2>&1 || (tail -20 $(VIEWS)/views_shift.log; exit 1)
 
-# Sign-off of the base from a clean checkout, then the own checks on the final database
-# The own checks run whatever the verdict, and the target fails if signoff failed.
-signoff: gds views
+# Sign-off of the base and both ECO revisions from a clean checkout, then the own checks on the final
+# database. Every run goes ahead whatever the verdicts before it, and the target fails if any failed.
+signoff: gds views eco1 eco2
 	@mkdir -p build/signoff; status=0; \
-	  signoff run signoff/rob.toml --out build/signoff/rob || status=$$?; \
+	  for name in rob rob_eco1 rob_eco2; do signoff run signoff/$$name.toml --out build/signoff/$$name || status=1; done; \
 	  $(MAKE) --no-print-directory scan-shift own-figures || status=1; \
-	  exit $$status
-
-# Sign-off of the two ECO revisions on the routed base
-signoff-eco: eco1 eco2
-	@mkdir -p build/signoff; status=0; \
-	  signoff run signoff/rob_eco1.toml --out build/signoff/rob_eco1 || status=$$?; \
-	  signoff run signoff/rob_eco2.toml --out build/signoff/rob_eco2 || status=$$?; \
 	  exit $$status
 
 # Floorplan and scan targets, at the floorplan and after stitching

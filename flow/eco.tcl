@@ -843,7 +843,7 @@ if {$route} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  detailed_route \
     -output_drc $reports/${eco}_route_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -79,11 +79,12 @@ export MACRO_TAP_BUFFER := BUFx8_ASAP7_75t_R
 export BALANCE_STEP_PS := 20
 export MACRO_CLOCK_LEAD_PS := 50
 export MACRO_TAP_REACH_UM := 30
-export HOLD_MARGIN_PS := 15
+export HOLD_MARGIN_PS := 5
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
 export CLOCK_SLEW_PS := 70
 # Hold margin of the closure ECO on extracted parasitics
 export CLOSURE_HOLD_MARGIN_PS := 3
+export CLOSURE_SETUP_MARGIN_PS := 3
 CTS_CORNERS := ss ff
 
 # Routing and fill

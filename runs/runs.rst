@@ -100,7 +100,7 @@ corner named. Areas are standard-cell area plus macros.
      - 53.1% before fill
      - ``r08_final.rst``
    * - R9
-     - this record's commit
+     - 2d5e0b1
      - ``signoff`` timing, layout and structure groups on R8
      - +0.8
      - 0.0
@@ -109,3 +109,23 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (signoff routing check)
      - n/a
      - ``r09_signoff_timing_layout.rst``
+   * - R10
+     - fdbe24f
+     - fill and extraction, closure stage skipped
+     - -8.0
+     - -93
+     - +1.1 (FF)
+     - 0
+     - 0 (router)
+     - 53.2% at global route
+     - ``r10_scan_enable_macro_taps.rst``
+   * - R11
+     - 4b138b4
+     - complete ``signoff run`` on the R10 database
+     - -8.0
+     - -39
+     - -1.7 (FF)
+     - n/a
+     - 0 judged (drc on 48 windows)
+     - 5,339 um2 of cells
+     - ``r11_first_complete_signoff.rst``

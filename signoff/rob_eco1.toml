@@ -64,3 +64,18 @@ what = "unread_input"
 names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]",
          "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
 reason = "the register map has no field above bit 23, so write data byte 3 and its strobe are not used"
+
+# Resets: asserted asynchronously, released through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.first_stage", "u_rst_sync.sync_reset_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released on clk through u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.first_stage", "u_reg_rst_sync.sync_reset_n"]
+modes = ["func"]
+reason = "reg_rst_n is asserted asynchronously and released through u_reg_rst_sync, whose clock reg_clk is generated from clk"
