@@ -370,6 +370,14 @@ pins are tapped from the tree about 50 ps early. Their 50 ps hold is then met
 by skew instead of buffer chains, and the register-to-macro write paths pay for
 it in setup.
 
+The tree builder would give the macros a tree of their own, so their clock pins
+are held off it. Each macro then gets a BUFx8 tap beside its clock pins. The
+tap is fed from the net, on the path from the nearest register leaf up towards
+the root, whose measured arrival at the pins comes nearest 50 ps before the
+register mean. Where that net is driven more than 30 um away, a feeder buffer
+sits beside its driver, so the trunk sees one input pin and the feeder drives
+the long wire. The staging macros end up fed from the first trunk levels.
+
 Scan
 ====
 
@@ -383,6 +391,11 @@ plain and off the chains. After global placement the flops are stitched into
 the other so that it starts and ends near the north pins. The macros are
 outside the chains. Shift runs with ``scan_en`` high and both clocks at
 10 ns.
+
+The flow's stages leave ``scan_en`` free and time it like a scan input, so
+placement repair builds its tree and hold repair covers the shift paths.
+Sign-off and the hand-off views hold it low in func and high in shift by case
+analysis.
 
 Floorplan
 =========
@@ -777,3 +790,16 @@ and read logic. Each ECO adds or moves at most 300 cells, with macros, pins,
 clock tree and power grid frozen. New flops join existing clock leaves and
 scan chains. Each revision is proved equivalent to its own RTL and signed off
 in the frozen outline.
+
+The ECO stage routes every signal net again after its edits, from new global
+routes. Incremental global routing on the routed database left guides that
+missed thousands of pins, and the detailed router then stopped on broken
+connectivity. Cells outside the patch keep their places, so an ECO costs one
+detailed route (about 25 minutes at 8 threads), but the wiring of untouched
+nets moves, and with it the timing of the window loop by up to 20 ps. Each
+ECO's configuration freezes the ports, pin places and order, the outline and
+the clock tree, and no routing layer.
+
+The base's own closure stage, between detailed routing and fill, only swaps
+threshold flavours on extracted parasitics (R, L and SL cells of one size share
+a footprint), so it changes no placement or wiring.

@@ -1,14 +1,10 @@
-# Closure ECO on the routed database: setup, hold, slew and clock-pin slew repaired on extracted parasitics
-# When nothing misses, the database passes through unchanged.
+# Closure on the routed database: threshold swaps for setup and hold on extracted parasitics
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/clock_slew.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 # Extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
@@ -30,68 +26,85 @@ proc misses {} {
   return [list $setup $hold $slew_pins $violators $cap]
 }
 lassign [misses] setup hold slew_pins slew_violators cap_violators
-set summary [open $::env(REPORT_DIR)/closure_summary.txt w]
+set summary [open $::env(REPORT_DIR)/closure_repair.txt w]
 puts $summary [format "before setup_wns_ps %.1f hold_wns_ps %.1f clock_pins_over %d slew_violations %d cap_violations %d" \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew_pins $slew_violators $cap_violators]
 write_stage_reports closure_before
 
-if {$setup < 0 || $hold < 0 || $slew_pins > 0 || $slew_violators > 0 || $cap_violators > 0} {
-  set start [dict create]
-  foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
+# Threshold swaps only
+# Every R, L and SL cell of one size shares its footprint and pins, so a swap needs no placement or
+# routing change. A rerouted repair moved the window loop by 20 ps either way, so nothing is rerouted here.
+if {$setup < 0 || $hold < 0} {
+  # The router's database callbacks crash on swapMaster unless an incremental session is open. It is never
+  # closed, because a swap leaves every wire as it is.
   global_route -start_incremental
-  repair_design
-  # Rebuffering reads the net's global route, which a routed database lacks for most nets (RSZ-0074), so setup is repaired by sizing and Vt swaps only.
-  repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN_PS) -sequence "sizeup,swap,vt_swap" -max_utilization $::env(MAX_UTILIZATION)
-  repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
-  repair_clock_slew $::env(CLOCK_SLEW_PS) {}
-
-  # New and resized cells are legalized with every other cell locked
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 3] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  set swaps 0
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN_PS) -sequence "vt_swap" -max_utilization $::env(MAX_UTILIZATION)
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
-  # Nets on every new, moved or resized cell lose their wires and are routed again
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name] || [dict get $start $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
+  # Hold: the cells of each failing path that are faster than R take R, while setup stays met
+  set setup_floor [expr {min([sta::worst_slack_cmd max], 0)}]
+  # Names are taken from all failing paths first, because a swap invalidates the path objects.
+  foreach corner $::env(CORNERS) {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {$name ni $names} {
+          lappend names $name
         }
       }
     }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour] || [string match *DFF* $master] || [string match SDF* $master]} {
+        continue
+      }
+      set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $slower
+      if {[sta::worst_slack_cmd max] < $setup_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        incr swaps
+      }
     }
   }
-  puts $summary "cells_added_or_changed [expr {[llength [$block getInsts]] - [dict size $start]}] nets_rerouted [dict size $touched]"
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $::env(REPORT_DIR)/closure_route_drc.rpt -verbose 1
-  extract_and_read after
   lassign [misses] setup hold slew_pins slew_violators cap_violators
-  puts $summary [format "after setup_wns_ps %.1f hold_wns_ps %.1f clock_pins_over %d slew_violations %d cap_violations %d" \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew_pins $slew_violators $cap_violators]
+  puts $summary [format "after setup_wns_ps %.1f hold_wns_ps %.1f clock_pins_over %d slew_violations %d cap_violations %d hold_swaps %d" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew_pins $slew_violators $cap_violators $swaps]
 } else {
   puts $summary "no repair needed"
 }
+close $summary
+
+# Wires back on swapped cells' nets
+# The router's incremental session takes the wires off every net of a swapped cell, although the pins stay
+# where they were, so those nets get their wires again from the routed database.
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $::env(STAGE_INPUT)
+set source [[$source_db getChip] getBlock]
+set restored 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set routed [$source findNet [$net getName]]
+  if {$routed eq "NULL" || [$routed getWire] eq "NULL"} {
+    continue
+  }
+  [odb::dbWire_create $net] append [$routed getWire]
+  incr restored
+}
+set summary [open $::env(REPORT_DIR)/closure_repair.txt a]
+puts $summary "nets_with_wires_restored $restored"
 close $summary
 
 write_db $::env(STAGE_DIR)/rob.odb

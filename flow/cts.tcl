@@ -234,21 +234,28 @@ foreach inst [$block getInsts] {
       lappend candidates $net
     }
   }
+  # Arrivals fall from the leaf upwards, so the first candidate ahead of the target is found by bisection
+  set arrivals [dict create]
+  set low 0
+  set high [expr {[llength $candidates] - 1}]
+  while {$low <= $high} {
+    set middle [expr {($low + $high) / 2}]
+    set feeder [join_feed $tap [lindex $candidates $middle] $name $reach]
+    estimate_parasitics -placement
+    dict set arrivals $middle [arrival_ps [$inst getName]/wclk]
+    drop_feed $tap $feeder
+    if {[dict get $arrivals $middle] < $macro_target} {
+      set high [expr {$middle - 1}]
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
   set best {}
   set best_error 1e18
-  foreach feed $candidates {
-    set feeder [join_feed $tap $feed $name $reach]
-    estimate_parasitics -placement
-    set arrival [arrival_ps [$inst getName]/wclk]
-    drop_feed $tap $feeder
-    set error [expr {abs($arrival - $macro_target)}]
-    if {$error < $best_error} {
-      set best $feed
-      set best_error $error
-    }
-    # Nets further up only bring the edge earlier
-    if {$arrival < $macro_target} {
-      break
+  dict for {index arrival} $arrivals {
+    if {abs($arrival - $macro_target) < $best_error} {
+      set best [lindex $candidates $index]
+      set best_error [expr {abs($arrival - $macro_target)}]
     }
   }
   join_feed $tap $best $name $reach

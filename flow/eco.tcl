@@ -30,7 +30,6 @@ foreach inst [$block getInsts] {
 }
 if {$route} {
   remove_fillers
-  global_route -start_incremental
 }
 
 # Cell kinds
@@ -834,17 +833,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Incremental routing
+# Routing
+# Incremental global routing from a routed database leaves guides that miss pins (DRT "pin not
+# visited"), so every signal net is routed again from new guides. Cells other than the patch stay put.
 if {$route} {
-  foreach name [lsort -unique $touched_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $reports/${eco}_route_drc.rpt -verbose 1
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${eco}_congestion.rpt
+  detailed_route -output_drc $reports/${eco}_route_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
