@@ -25,6 +25,11 @@ proc misses {} {
   set cap [sta::max_capacitance_violation_count]
   return [list $setup $hold $slew_pins $violators $cap]
 }
+set start_master [dict create]
+foreach inst [$block getInsts] {
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+}
+
 lassign [misses] setup hold slew_pins slew_violators cap_violators
 set summary [open $::env(REPORT_DIR)/closure_repair.txt w]
 puts $summary [format "before setup_wns_ps %.1f hold_wns_ps %.1f clock_pins_over %d slew_violations %d cap_violations %d" \
@@ -85,27 +90,17 @@ if {$setup < 0 || $hold < 0} {
 }
 close $summary
 
-# Wires back on swapped cells' nets
-# The router's incremental session takes the wires off every net of a swapped cell, although the pins stay
-# where they were, so those nets get their wires again from the routed database.
-set source_db [odb::dbDatabase_create]
-odb::read_db $source_db $::env(STAGE_INPUT)
-set source [[$source_db getChip] getBlock]
-set restored 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
+# Swap list
+# The router's incremental session, which the swaps need open to avoid a crash in its database
+# callbacks, takes the wires off every net of a swapped cell. So only the list is kept here, and
+# flow/closure_apply.tcl makes the same swaps on the routed database in a session of its own.
+set swap_file [open $::env(STAGE_DIR)/swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+    puts $swap_file [list $name [[$inst getMaster] getName]]
   }
-  set routed [$source findNet [$net getName]]
-  if {$routed eq "NULL" || [$routed getWire] eq "NULL"} {
-    continue
-  }
-  [odb::dbWire_create $net] append [$routed getWire]
-  incr restored
 }
-set summary [open $::env(REPORT_DIR)/closure_repair.txt a]
-puts $summary "nets_with_wires_restored $restored"
-close $summary
-
-write_db $::env(STAGE_DIR)/rob.odb
+close $swap_file
 write_stage_reports closure
+

@@ -129,3 +129,23 @@ corner named. Areas are standard-cell area plus macros.
      - 0 judged (drc on 48 windows)
      - 5,339 um2 of cells
      - ``r11_first_complete_signoff.rst``
+   * - R12
+     - this record's commit
+     - fill and extraction after the threshold-swap closure
+     - +0.8
+     - 0.0
+     - -2.4 (FF)
+     - 0
+     - 0 (router)
+     - 52.4% before fill
+     - ``r12_base_closure.rst``
+   * - R13
+     - this record's commit
+     - complete ``signoff run`` on R12
+     - +2.8
+     - 0.0
+     - -1.4 (SS), -2.4 (FF)
+     - 0
+     - 0 (routing and drc pass)
+     - 5,174 um2 of cells
+     - ``r13_signoff_base.rst``

@@ -1,0 +1,19 @@
+name,figure,value
+rob,bench_ack_latency_cycles,9
+rob,bench_ack_per_kcycle,1000
+rob,bench_beat_per_kcycle,1000
+rob,bench_cycles,3318
+rob,bench_hdr_per_kcycle,1000
+rob,cell_area_um2,5174.08
+rob,core_area_um2,20605.6
+rob,die_area_um2,21870
+rob,excepted_endpoints,16
+rob,exceptions,5
+rob,hold_slack_ns,-0.002378
+rob,max_delays_ns,2.829
+rob,period_ns,0.943
+rob,power_mw,210.904
+rob,setup_slack_ns,0.002792
+rob,synth_cells,31206
+rob,timed_endpoints,30082
+rob,wire_length_um,357079

@@ -9,60 +9,59 @@ in SystemVerilog, with its own Yosys and OpenROAD flow.
 
 <img src="doc/images/layout.png" width="320" alt="Placed layout of rob: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the routed and filled database of run R8 (`runs/runs.rst`), wiring hidden.
+The picture is the routed and filled base of run R12 (`runs/runs.rst`), wiring hidden.
 
 ## Targets and results
 
-**The design is not signed off.** The base is routed with no router markers and streamed to
-GDS (R7, R8). In `signoff`'s timing, layout and structure groups (R9) setup, routing, grid,
-macros and placement pass; hold misses by 6 ps on eight endpoints, and the scan-enable net and one
-clock pin break slew limits. These stand in `signoff/pending`. A full `signoff run` and the
-routed ECO revisions are open (see Status). Each figure names the run or check that produced it.
+**The design is not signed off.** The base is routed with no router markers, closed by threshold
+swaps and streamed to GDS (R12). A complete `signoff run` of it (R13) passes setup, DRC, LVS,
+routing, IR drop, equivalence and the gate-level runs, and leaves hold on 15 endpoints and the slew
+of one scan-enable branch open in `signoff/pending`. The ECO revisions have not been run on this base. Each figure names the
+run or check that produced it.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV, scan and uncertainty | WNS >= 0 at 943 ps | +0.8 ps in both modes at SS, TT and FF, `signoff` timing on its own extraction | R9 |
-| Hold at SS and FF | >= 0 | -6.2 ps at SS and -5.0 ps at FF on 8 of 14,192 endpoints (fabric inputs, staging write data), in `signoff/pending` | R9 |
-| Register clock | 530 MHz, clk/2, synchronous | constrained as a generated clock; crossings not yet signed off | constraints/rob.sdc |
-| Headers accepted per 1000 cycles | 1000 | 1000 | `make ci` on a clean clone, commit 66d8067 |
-| Payload beats per 1000 cycles | 1000 | 1000 | same |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 (locked), 1000 planned | 1000 | same |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | same |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core (frozen), 49.8% after placement | R2 |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | R2 |
-| Layers | M1 to M7 | grid M1, M2, M5, M6, M7; signals routed M2 to M7; `signoff` routing, grid, macros and placement pass | R9 |
-| Static IR drop | 3% per rail | not measured | open |
-| SLVT share | <= 35% of cells | 4.8% at global route | R6 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,227 before buffers, 33,240 placed plus 4,845 taps | R1, R2 |
-| ECO size | <= 300 cells each | eco1 75, eco2 16 cells added or moved, on the placed base; equiv and frozen pass there | ECO trial on the R2 database, commit 032428c |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | `make ci` on a clean clone, commit 66d8067 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | same |
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | +2.8 ps in both modes at SS, TT and FF on `signoff`'s extraction | R13 |
+| Hold at SS and FF | >= 0 | -2.4 ps at FF and -1.4 ps at SS on 15 of 14,192 endpoints (staging macro write data, fabric port flops), in `signoff/pending` | R13 |
+| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass | R13 |
+| Headers accepted per 1000 cycles | 1000 | 1000 | R13 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | R13 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R13 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | R13 (bench) |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core, 48.1% of the synthesized area, 1.207 (RTL freeze, tag `rtl-freeze`) | R12 |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | `make ci` |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R13 |
+| Static IR drop | 3% per rail | 1.42% (9.9 mV) worst rail, fed at the M7 pins; power 210.9 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R13 |
+| SLVT share | <= 35% of cells | 3.6% of cells | R12 (`make own-figures`) |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,227 after synthesis, 38,218 placed and routed plus 4,845 taps | R12 |
+| ECO size | <= 300 cells each | not run on this base; eco1 added 70 and moved 1 on the R10 database | R10 trial |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches, in CI | `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | R13 |
 
 ## Status
 
 Closed:
-- Full-size RTL with all 21 macros behind wrappers, `N_EF` of 8 (R1).
-- Self-checking testbench of seven runs with a packet-level reference model, passing under
-  `signoff`; coverage and mutants pass in CI.
+- Full-size RTL with all 21 macros behind wrappers, `N_EF` of 8. RTL freeze is declared at the tag
+  `rtl-freeze` with a core of 130.68 x 157.68 um (48.1% of the synthesized area, 1.207 times as
+  tall as wide).
+- Self-checking testbench of seven runs with a packet-level reference model; coverage and mutants
+  pass in CI.
 - Protocol models of the message exchange and of the tracker pipeline (`make model`).
-- Constraints for func and shift, flow through detailed placement, `signoff --early` passes (R3).
-- Own checks: four-state reset simulation (RTL and synthesized netlist), scan shift simulation
-  through 16 chains on the placed netlist, floorplan and scan target check.
-- Clock tree (R5), global route (R6), detailed route with 0 router markers (R7), fill and GDS
-  (R8) of the base.
-- eco1 and eco2 as RTL and bench patches with their own configurations; on the placed base
-  they add 75 and 16 cells and pass equiv and frozen.
+- Flow from synthesis to GDS: scan stitched into 16 chains with a buffered scan enable, a clock tree
+  with the macro clock pins fed ahead of the registers and the reg_clk root matched, global and
+  detailed routing with no overflow and no router markers, a threshold-swap closure stage, fill and
+  GDS (R12).
+- A complete `signoff run` of the base (R13); bench, equivalence, gate-level runs, crossings,
+  power, IR drop, placement, grid and macros pass.
+- Own checks: four-state reset simulation, scan shift simulation through the 16 chains and the
+  figures that `signoff` does not measure.
 
 Open:
-- Items in `signoff/pending` from R9: hold (-6.2 ps at SS, -5.0 ps at FF, 8 endpoints), the
-  unbuffered scan-enable net (slew), one clock pin's slew at TT. The planned fix is a hold and
-  buffering ECO stage on the routed database.
-- A full `signoff run` of the base: drc, lvs, power, ir, equiv, rtl, gatesim and crossings have
-  not run on the routed database.
-- The macro clock pins do not lead the registers by 50 ps as planned (R5).
-- Static IR drop, power, DRC, LVS and the hand-off views (`make views`) have not run.
-- eco1 and eco2 on the routed base, and their sign-off.
-- RTL freeze is not declared; the outline is frozen at 130.68 x 157.68 um (R2).
+- The items in `signoff/pending`, each with its figure.
+- eco1 and eco2 on the R12 base and their sign-off. The ECO stage now routes every net again,
+  which moves the base's timing by up to 20 ps, so an ECO's routing is the next work.
+- The register clock spread at SS is 95 ps against 58.5 ps in R5, and is not traced yet.
+- The scan-enable branch to the completion skid's spare entry, 332 ps against 320 ps at FF.
 
 ## Using the repository
 
@@ -75,7 +74,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with `check_floorplan`, and `signoff run --early` on the placed database |
 | `make sim` | The testbench runs in Verilator, locally |
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
-| `make signoff` | The views and `signoff run signoff/rob.toml` on the base (hours; outside CI) |
+| `make signoff` | GDS, views, both ECO revisions, `signoff run` on the base and both revisions, then the scan shift and figures scripts (hours; outside CI) |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
 | `make four-state`, `make scan-shift`, `make own-figures` | The project's own checks |
 | `make model` | The Murphi protocol models (outside CI) |
