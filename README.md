@@ -53,8 +53,10 @@ Closed:
   GDS (R12).
 - A complete `signoff run` of the base (R13); bench, equivalence, gate-level runs, crossings,
   power, IR drop, placement, grid and macros pass.
-- Own checks: four-state reset simulation, scan shift simulation through the 16 chains and the
-  figures that `signoff` does not measure.
+- Own checks: four-state reset simulation, scan shift simulation through the 16 chains on the
+  final netlist, and the figures that `signoff` does not measure.
+- Hand-off views of the R12 base (`make views`): LEF, netlist, SPEF, func and shift SDC, and
+  Liberty at SS, TT and FF, each corner written in a session of its own.
 
 Open:
 - The items in `signoff/pending`, each with its figure.
