@@ -53,7 +53,9 @@ FF on signoff's own extraction. It took 11 minutes and wrote ``runs/signoff.csv`
      - all pass
 
 The clock slew row in ``signoff/pending`` was stale, since the clock-pin slew now passes, so it was
-removed, and the verdict with the new pending list is open. A first run on this database, before the
+removed. A second run of the clocks, slack and electrical groups with the new pending list
+(``--only``) gave clocks 16 of 16 and left slack and electrical open, so every item that fails in R13
+now stands in ``signoff/pending``. A first run on this database, before the
 closure stage wrote a swap list instead of a database, found 156 open nets and thousands of routing
 markers (R12 gives the cause). The hold misses and the scan-enable branch stand in
 ``signoff/pending``. DRC ran on a sample of 48 windows, as the command does by default, so the rest
