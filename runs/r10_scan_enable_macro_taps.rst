@@ -53,3 +53,7 @@ stage, which repairs on extracted parasitics.
 The first closure stage on this database stopped in setup repair with RSZ-0074, because
 rebuffering reads global routes that the routed database does not have for every net. Setup is
 now repaired there by sizing and Vt swaps only.
+
+The ECO stage was tried on this database after fill, as a measure of its cost: eco1 added 70 cells,
+removed 55 dead ones, moved 1 and resized 3, and its full reroute ended with 0 router markers.
+Its timing was read only on global-route parasitics (-138.4 ps at SS), and it was not signed off.
