@@ -36,7 +36,7 @@ slack.
      - +0.2
      - ACK request to EDGE stage
 
-The issue's target for this stage is -47 ps, 5% of the period. Global routing after placement
+We set the target for this stage at -47 ps, 5% of the period. Global routing after placement
 (``r02_place_congestion.txt``) shows no overflow on any layer and 39.7% use of M3, the busiest.
 The core was frozen at this outline: the synthesized area of a later RTL gave 131.76 x
 158.76 um, where the grid could not close its M2 rails under the staging row (PDN-0179). Not checked here: hold with a real tree,
