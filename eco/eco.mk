@@ -73,7 +73,7 @@ build/$(1)/synth/rob.v: build/$(1)/synth/inputs.sha256
 # ECO on the routed database
 build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
 	@mkdir -p $$(@D) build/$(1)/reports
-	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
+	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl flow/reroute.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
 
 build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	CORNERS="$$(CTS_CORNERS)" ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \

@@ -1,4 +1,4 @@
-# Closure swaps applied to the routed database
+# Closure swaps applied to the database of the closure ECO
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 

@@ -5,6 +5,7 @@ set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set ::clock_tree_built $route
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 
 set eco $::env(ECO_NAME)
 set reports $::env(REPORT_DIR)
@@ -834,16 +835,12 @@ foreach inst [$block getInsts] {
 }
 
 # Routing
-# Incremental global routing from a routed database leaves guides that miss pins (DRT "pin not
-# visited"), so every signal net is routed again from new guides. Cells other than the patch stay put.
+# Every signal net is routed again (see flow/reroute.tcl). The nets that the patch left alone keep the
+# base's guides, and cells other than the patch stay put.
 if {$route} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 50 -congestion_report_file $reports/${eco}_congestion.rpt
-  detailed_route -output_drc $reports/${eco}_route_drc.rpt -verbose 1
+  lassign [reroute_keeping_guides [lsort -unique $touched_nets] $reports/${eco}_congestion.rpt \
+    $reports/${eco}_route_drc.rpt] kept markers
+  puts "Router DRC markers: $markers"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

@@ -85,6 +85,8 @@ export CLOCK_SLEW_PS := 70
 # Hold margin of the closure ECO on extracted parasitics
 export CLOSURE_HOLD_MARGIN_PS := 3
 export CLOSURE_SETUP_MARGIN_PS := 3
+# Slew and capacitance margin of the closure ECO's repair, in percent of the Liberty limits
+export CLOSURE_SLEW_MARGIN := 10
 CTS_CORNERS := ss ff
 
 # Routing and fill
