@@ -102,7 +102,7 @@ $(BUILD)/route/rob.odb: $(BUILD)/route/inputs.sha256
 
 $(BUILD)/closure/inputs.sha256: $(BUILD)/route/rob.odb
 $(BUILD)/closure/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_SLEW_MARGIN) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_ECO_SETUP_MARGIN_PS) $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_SLEW_MARGIN) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
 $(BUILD)/closure/inputs.sha256: STAGE_INPUTS = flow/closure.tcl flow/closure_apply.tcl flow/closure_eco.tcl flow/reroute.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
 $(BUILD)/closure/rob.odb: $(BUILD)/closure/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 || (tail -20 $(@D)/closure_eco.log; exit 1)
@@ -153,10 +153,22 @@ $(VIEWS)/rob_shift.sdc: $(BUILD)/final/rob.odb $(VIEWS)/rob_views.sdc flow/views
 	$(VIEW_SESSION) CORNERS=ss ROB_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/views_shift.log 2>&1 || (tail -20 $(VIEWS)/views_shift.log; exit 1)
 
 # Sign-off of the base and both ECO revisions from a clean checkout, then the own checks on the final
-# database. Every run goes ahead whatever the verdicts before it, and the target fails if any failed.
-signoff: gds views eco1 eco2
-	@mkdir -p build/signoff; status=0; \
-	  for name in rob rob_eco1 rob_eco2; do signoff run signoff/$$name.toml --out build/signoff/$$name || status=1; done; \
+# database. Each run goes ahead whatever the verdicts of the others, and the target fails if any
+# failed. With -j2 the base's run goes on beside the ECO stages.
+SIGNOFF_DESIGNS := rob rob_eco1 rob_eco2
+.PHONY: $(addprefix signoff-,$(SIGNOFF_DESIGNS))
+signoff-rob: gds views
+signoff-rob_eco1: eco1
+signoff-rob_eco2: eco2
+$(addprefix signoff-,$(SIGNOFF_DESIGNS)):
+	@mkdir -p build/signoff
+	signoff run signoff/$(@:signoff-%=%).toml --out build/signoff/$(@:signoff-%=%) > build/signoff/$(@:signoff-%=%).log 2>&1; \
+	  echo $$? > build/signoff/$(@:signoff-%=%).status; tail -60 build/signoff/$(@:signoff-%=%).log
+
+signoff: $(addprefix signoff-,$(SIGNOFF_DESIGNS))
+	@status=0; \
+	  for name in $(SIGNOFF_DESIGNS); do echo "$$name: signoff exit status $$(cat build/signoff/$$name.status)"; \
+	    [ "$$(cat build/signoff/$$name.status)" = 0 ] || status=1; done; \
 	  $(MAKE) --no-print-directory scan-shift own-figures || status=1; \
 	  exit $$status
 

@@ -791,15 +791,22 @@ clock tree and power grid frozen. New flops join existing clock leaves and
 scan chains. Each revision is proved equivalent to its own RTL and signed off
 in the frozen outline.
 
-The ECO stage routes every signal net again after its edits, from new global
-routes. Incremental global routing on the routed database left guides that
-missed thousands of pins, and the detailed router then stopped on broken
-connectivity. Cells outside the patch keep their places, so an ECO costs one
-detailed route (about 25 minutes at 8 threads), but the wiring of untouched
-nets moves, and with it the timing of the window loop by up to 20 ps. Each
-ECO's configuration freezes the ports, pin places and order, the outline and
-the clock tree, and no routing layer.
+The ECO stage routes every signal net again after its edits. The detailed
+router reads a routed database's own wires back with about 548,000 false M3
+markers at its small patches, so it can't route only the changed nets, and
+incremental global routing on the routed database left guides that missed
+thousands of pins. So every signal wire is taken off; the nets that the edit
+left alone keep the routed database's guides, and only the changed nets get
+new guides from a global route (``flow/reroute.tcl``). Cells outside the patch
+keep their places, so an ECO costs one detailed route (about 25 minutes at 8
+threads). A reroute from new guides for every net had moved the window loop by
+up to 20 ps. Each ECO's configuration freezes the ports, pin places and order,
+the outline and the clock tree, and no routing layer.
 
-The base's own closure stage, between detailed routing and fill, only swaps
-threshold flavours on extracted parasitics (R, L and SL cells of one size share
-a footprint), so it changes no placement or wiring.
+The base's own closure stage runs between detailed routing and fill, on
+extracted parasitics. It first repairs slew and capacitance with a 10% margin
+and hold with a 3 ps margin by sizing and buffers, legalizes only the new and
+resized cells and routes again in the same way as an ECO
+(``flow/closure_eco.tcl``). Then it repairs setup by threshold swaps alone (R,
+L and SL cells of one size share a footprint), which change no placement or
+wiring, and swaps cells on failing hold paths back to R where setup allows.

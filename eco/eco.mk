@@ -73,13 +73,19 @@ build/$(1)/synth/rob.v: build/$(1)/synth/inputs.sha256
 # ECO on the routed database
 build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
 	@mkdir -p $$(@D) build/$(1)/reports
-	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl flow/reroute.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
+	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl flow/reroute.tcl flow/closure.tcl flow/closure_apply.tcl flow/clock_slew.tcl flow/write_netlist.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
 
 build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	CORNERS="$$(CTS_CORNERS)" ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
 	  ECO_CHANGED='$(ECO_CHANGED_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' ECO_RENAMED='$(ECO_RENAMED_$(1))' \
 	  FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  REPORT_DIR=build/$(1)/reports $$(OPENROAD_STAGE) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
+	CORNERS="$$(CTS_CORNERS)" STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/eco.odb REPORT_DIR=build/$(1)/reports \
+	  $$(OPENROAD_STAGE) flow/closure.tcl > $$(@D)/closure.log 2>&1 || (tail -20 $$(@D)/closure.log; exit 1)
+	STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/eco.odb $$(OPENROAD_STAGE) flow/closure_apply.tcl > $$(@D)/closure_apply.log 2>&1 \
+	  || (tail -20 $$(@D)/closure_apply.log; exit 1)
+	STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/rob.odb $$(OPENROAD) flow/write_netlist.tcl > $$(@D)/write_netlist.log 2>&1 \
+	  || (tail -20 $$(@D)/write_netlist.log; exit 1)
 
 # GDS from the DEF and the kit's cell layouts. The fakeregfiles have no layout in the kit.
 build/$(1)/final/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -97,7 +103,8 @@ ECO_CELL_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 ECO_SYNTH_SETTINGS = $(RTL_FILES) $(SYNTH_LIBS) $(MACRO_LIBS) $(DFF_LIB) $(DFF_DONT_USE) $(ABC_DONT_USE) \
   $(ABC_DELAY_PS) $(ABC_LOAD_FF) $(DRIVER_CELL) $(TIEHI_CELL) $(TIELO_CELL)
 ECO_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-  $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION)
+  $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) \
+  $(CLOSURE_SETUP_MARGIN_PS) $(CLOCK_SLEW_PS) $(RCX_RULES)
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 

@@ -46,6 +46,22 @@ if {$setup < 0 || $hold < 0} {
   set swaps 0
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN_PS) -sequence "vt_swap" -max_utilization $::env(MAX_UTILIZATION)
+    # The swap move can also take a larger size of the cell (R14: one BUFx6f to BUFx12f, which then
+    # overlapped its neighbour), so every cell keeps its starting size in the flavour that repair chose.
+    foreach inst [$block getInsts] {
+      set start [dict get $start_master [$inst getName]]
+      set now [[$inst getMaster] getName]
+      if {$now eq $start || ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $start -> start_base]
+          || ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $now -> now_base now_flavour] || $now_base eq $start_base} {
+        continue
+      }
+      set kept [[ord::get_db] findMaster ${start_base}_ASAP7_75t_$now_flavour]
+      if {$kept eq "NULL"} {
+        set kept [[ord::get_db] findMaster $start]
+      }
+      $inst swapMaster $kept
+      puts "Closure: [$inst getName] kept at [$kept getName], not $now"
+    }
   }
 
   # Hold: the cells of each failing path that are faster than R take R, while setup stays met

@@ -1,4 +1,4 @@
-# Closure ECO on the routed database: hold delay cells and slew repair, then a reroute on kept guides
+# Closure ECO on the routed database: slew, setup and hold repair, then a reroute on kept guides
 # Runs after the threshold swaps. Cells other than the new and resized ones stay where they are.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 set setup_floor [expr {min([sta::worst_slack_cmd max], 0)}]
 set hold_start [sta::worst_slack_cmd min]
 set slew_start [sta::max_slew_violation_count]
-if {$hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MARGIN_PS)] && $slew_start == 0} {
+if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MARGIN_PS)] && $slew_start == 0} {
   puts $summary "no repair needed"
   close $summary
   write_db $::env(STAGE_DIR)/eco.odb
@@ -60,6 +60,8 @@ if {$hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MARGIN_PS)] && $slew_st
 
 # Slew: the drivers of failing nets take a stronger size, then repair buffers the rest
 repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN)
+# Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14)
+repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 # Hold: delay cells where setup has room for them
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 puts $summary "repaired (estimated wires on changed nets) [eco_figures]"

@@ -887,9 +887,8 @@ close $summary
 if {$route} {
   estimate_parasitics -global_routing
   write_stage_reports $eco
-  write_db $::env(STAGE_DIR)/rob.odb
-  write_def $::env(STAGE_DIR)/rob.def
-  write_verilog $::env(STAGE_DIR)/rob.v
+  # The revision's closure (threshold swaps, flow/closure.tcl) starts from this database.
+  write_db $::env(STAGE_DIR)/eco.odb
 } else {
   estimate_parasitics -placement
   write_stage_reports ${eco}_place

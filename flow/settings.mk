@@ -82,8 +82,11 @@ export MACRO_TAP_REACH_UM := 30
 export HOLD_MARGIN_PS := 5
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
 export CLOCK_SLEW_PS := 70
-# Hold margin of the closure ECO on extracted parasitics
-export CLOSURE_HOLD_MARGIN_PS := 3
+# Margins of the closure stage on extracted parasitics. The closure ECO's reroute moved the worst hold
+# path by 4.7 ps and the worst setup path by 7 ps (R14), so its repair keeps margins above both; the
+# threshold swaps after it, which move no wire, aim at 3 ps.
+export CLOSURE_HOLD_MARGIN_PS := 6
+export CLOSURE_ECO_SETUP_MARGIN_PS := 10
 export CLOSURE_SETUP_MARGIN_PS := 3
 # Slew and capacitance margin of the closure ECO's repair, in percent of the Liberty limits
 export CLOSURE_SLEW_MARGIN := 10
