@@ -119,6 +119,7 @@ $(BUILD)/final/rob.def $(BUILD)/final/rob.v $(BUILD)/final/rob.spef: $(BUILD)/fi
 # GDS from the DEF and the kit's cell layouts
 # The .lyt names its LEF files relative to the DEF, so it is generated beside it. The fakeregfiles have no layout in the kit.
 $(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(@D))
 

@@ -89,6 +89,7 @@ build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 
 # GDS from the DEF and the kit's cell layouts. The fakeregfiles have no layout in the kit.
 build/$(1)/final/klayout.lyt: $$(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $$(@D)
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 	  --lef-files $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) --reference-dir $$(abspath $$(@D))
 
