@@ -123,7 +123,8 @@ $(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(@D))
 
-$(BUILD)/final/rob.gds: $(BUILD)/final/rob.def $(BUILD)/final/klayout.lyt
+# The DEF has no recipe of its own, so the GDS also names the database, which make does see remade.
+$(BUILD)/final/rob.gds: $(BUILD)/final/rob.odb $(BUILD)/final/rob.def $(BUILD)/final/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=rob_top -rd in_def=$(BUILD)/final/rob.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
@@ -141,7 +142,7 @@ $(VIEWS)/rob_views.sdc: $(SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/rob.v $(VIEWS)/rob.spef: $(VIEWS)/%: $(BUILD)/final/%
+$(VIEWS)/rob.v $(VIEWS)/rob.spef: $(VIEWS)/%: $(BUILD)/final/% $(BUILD)/final/rob.odb
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -136,6 +136,13 @@ puts $summary "cells_added [expr {[llength [$block getInsts]] - [dict size $befo
 puts $summary "router_drc_markers $markers"
 flush $summary
 
+# The database is written ahead of extraction, which drops the router's patches (R14: 14,793 M2
+# minimum-area faults where it was written after).
+if {$markers > 0} {
+  error "closure ECO: $markers router DRC markers"
+}
+write_db $::env(STAGE_DIR)/eco.odb
+
 # Extracted again after the reroute
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/eco_after.spef
@@ -145,8 +152,4 @@ foreach corner $::env(CORNERS) {
 puts $summary "after [eco_figures]"
 flush $summary
 close $summary
-if {$markers > 0} {
-  error "closure ECO: $markers router DRC markers"
-}
-write_db $::env(STAGE_DIR)/eco.odb
 write_stage_reports closure_eco
