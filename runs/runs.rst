@@ -149,3 +149,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,174 um2 of cells
      - ``r13_signoff_base.rst``
+   * - R14
+     - 4940127, then 48560de and 429caee in the same clone
+     - clean-checkout rebuild to detailed route, two closure ECOs, ``signoff run`` of the second
+     - -5.4 (flow); signoff setup passes
+     - -5.4 (flow)
+     - -0.6 (SS, signoff)
+     - 0
+     - 0 (router); 14,793 M2 min-area faults in signoff (patches dropped)
+     - 52.4% before fill (R12)
+     - ``r14_closure_eco.rst``
