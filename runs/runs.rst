@@ -159,3 +159,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (router); 14,793 M2 min-area faults in signoff (patches dropped)
      - 52.4% before fill (R12)
      - ``r14_closure_eco.rst``
+   * - R15
+     - c8b077d
+     - ``make -j2 signoff`` from the closure stage in R14's clone
+     - +3.2 (signoff)
+     - 0.0
+     - -0.6 (SS, signoff), FF met
+     - 0
+     - 0 (routing and drc pass)
+     - 5,194 um2 of cells
+     - ``r15_clean_signoff.rst``

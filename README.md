@@ -9,34 +9,34 @@ in SystemVerilog, with its own Yosys and OpenROAD flow.
 
 <img src="doc/images/layout.png" width="320" alt="Placed layout of rob: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the routed and filled base of run R12 (`runs/runs.rst`), wiring hidden.
+The picture is the routed and filled base of run R15 (`runs/runs.rst`), wiring hidden.
 
 ## Targets and results
 
-**The design is not signed off.** The base is routed with no router markers, closed by threshold
-swaps and streamed to GDS (R12). A complete `signoff run` of it (R13) passes setup, DRC, LVS,
-routing, IR drop, equivalence and the gate-level runs, and leaves hold on 15 endpoints and the slew
-of one scan-enable branch open in `signoff/pending`. The ECO revisions have not been run on this base. Each figure names the
-run or check that produced it.
+**The design is not signed off.** R15 is `make -j2 signoff` in a clean clone: the base is routed
+with no router markers, closed by a closure ECO (slew, setup and hold repair with a reroute on the
+routed database's guides) and threshold swaps, and streamed to GDS. Its complete `signoff run`
+passes 27 groups, setup included (+3.2 ps), and leaves one item open in `signoff/pending`: hold at
+-0.6 ps at SS on one fabric port path. The ECO revisions have no sign-off on this base yet. Each figure names the run or check that produced it.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | +2.8 ps in both modes at SS, TT and FF on `signoff`'s extraction | R13 |
-| Hold at SS and FF | >= 0 | -2.4 ps at FF and -1.4 ps at SS on 15 of 14,192 endpoints (staging macro write data, fabric port flops), in `signoff/pending` | R13 |
-| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass | R13 |
-| Headers accepted per 1000 cycles | 1000 | 1000 | R13 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | R13 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R13 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | R13 (bench) |
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | +3.2 ps in both modes at SS, TT and FF on `signoff`'s extraction | R15 |
+| Hold at SS and FF | >= 0 | -0.6 ps at SS on 1 of 14,192 endpoints (`fab_tdata[131]` into its staging flop), in `signoff/pending`; FF met | R15 |
+| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass | R15 |
+| Headers accepted per 1000 cycles | 1000 | 1000 | R15 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | R15 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R15 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | R15 (bench) |
 | Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core, 48.1% of the synthesized area, 1.207 (RTL freeze, tag `rtl-freeze`) | R12 |
 | Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | `make ci` |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R13 |
-| Static IR drop | 3% per rail | 1.42% (9.9 mV) worst rail, fed at the M7 pins; power 210.9 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R13 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R15 |
+| Static IR drop | 3% per rail | 1.42% (9.93 mV) worst rail, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R15 |
 | SLVT share | <= 35% of cells | 3.6% of cells | R12 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,227 after synthesis, 38,218 placed and routed plus 4,845 taps | R12 |
-| ECO size | <= 300 cells each | not run on this base; eco1 added 70 and moved 1 on the R10 database | R10 trial |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R15 |
+| ECO size | <= 300 cells each | eco1 added 70, removed 54, moved 1 and resized 3 on the R12 database | R14 trial |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches, in CI | `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | R13 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% of each draw) | R15 |
 
 ## Status
 
@@ -49,21 +49,33 @@ Closed:
 - Protocol models of the message exchange and of the tracker pipeline (`make model`).
 - Flow from synthesis to GDS: scan stitched into 16 chains with a buffered scan enable, a clock tree
   with the macro clock pins fed ahead of the registers and the reg_clk root matched, global and
-  detailed routing with no overflow and no router markers, a threshold-swap closure stage, fill and
-  GDS (R12).
-- A complete `signoff run` of the base (R13); bench, equivalence, gate-level runs, crossings,
-  power, IR drop, placement, grid and macros pass.
+  detailed routing with no overflow and no router markers, a closure stage (a closure ECO that
+  repairs slew, setup and hold on extracted parasitics and routes again on the routed database's
+  guides, then threshold swaps), fill and GDS. In one clean clone, `make signoff` built synthesis
+  to detailed routing (R14), and `make -j2 signoff` at a later commit built the rest (R15); the
+  stage hashes showed the earlier stages' inputs unchanged, so they did not run again.
+- A complete `signoff run` of the base (R15): 27 groups pass, among them setup, DRC, LVS,
+  routing, electrical, IR drop, power, equivalence, crossings, gate-level runs, coverage and
+  mutants; slack is open on one hold endpoint.
 - Own checks: four-state reset simulation, scan shift simulation through the 16 chains on the
   final netlist, and the figures that `signoff` does not measure.
-- Hand-off views of the R12 base (`make views`): LEF, netlist, SPEF, func and shift SDC, and
+- Hand-off views of the base (`make views`): LEF, netlist, SPEF, func and shift SDC, and
   Liberty at SS, TT and FF, each corner written in a session of its own.
+- The register clock spread is traced (`scripts/clock_spread.tcl`, R14 on the R12 database):
+  57.3 ps from the first to the 99th percentile; the tails are the gated spare-entry and SACK
+  queue registers, hung on the macro tree, and tracker leaves eleven stages from the port.
 
 Open:
-- The items in `signoff/pending`, each with its figure.
-- eco1 and eco2 on the R12 base and their sign-off. The ECO stage now routes every net again,
-  which moves the base's timing by up to 20 ps, so an ECO's routing is the next work.
-- The register clock spread at SS is 95 ps against 58.5 ps in R5, and is not traced yet.
-- The scan-enable branch to the completion skid's spare entry, 332 ps against 320 ps at FF.
+- The items in `signoff/pending`, each with its figure: hold at -0.6 ps at SS from
+  `fab_tdata[131]`. Its input delay is referenced to the clock pin of `u_in.stg_wr_data[414]`,
+  which signoff's extraction puts 61 ps ahead of the capturing flop's clock; the flow's own
+  extraction read the worst SS hold as +1.7 ps, so its margin did not reach this path.
+- eco1 and eco2 on this base and their sign-off. Each now reroutes on the base's guides and ends
+  with the same threshold swaps; on the R12 base that took eco1 from -1.6 to +1.4 ps of setup (R14).
+- The gated registers on the macro tree, up to 35 ps ahead of the register tree's 1st percentile,
+  are not moved onto the register tree.
+- DRC ran on signoff's default sample of 48 of the die's 238 windows.
+- The hand-off views are not checked against a top.
 
 ## Using the repository
 
@@ -76,7 +88,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with `check_floorplan`, and `signoff run --early` on the placed database |
 | `make sim` | The testbench runs in Verilator, locally |
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
-| `make signoff` | GDS, views, both ECO revisions, `signoff run` on the base and both revisions, then the scan shift and figures scripts (hours; outside CI) |
+| `make -j2 signoff` | GDS, views, both ECO revisions, `signoff run` on the base and both revisions (the base's beside the ECO stages), then the scan shift and figures scripts (about 2.5 hours from a routed base; outside CI) |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
 | `make four-state`, `make scan-shift`, `make own-figures` | The project's own checks |
 | `make model` | The Murphi protocol models (outside CI) |
