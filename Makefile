@@ -102,7 +102,7 @@ $(BUILD)/route/rob.odb: $(BUILD)/route/inputs.sha256
 
 $(BUILD)/closure/inputs.sha256: $(BUILD)/route/rob.odb
 $(BUILD)/closure/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_ECO_SETUP_MARGIN_PS) $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_SLEW_MARGIN) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_ECO_SETUP_MARGIN_PS) $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS) $(CLOSURE_SLEW_MARGIN) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
 $(BUILD)/closure/inputs.sha256: STAGE_INPUTS = flow/closure.tcl flow/closure_apply.tcl flow/closure_eco.tcl flow/reroute.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
 $(BUILD)/closure/rob.odb: $(BUILD)/closure/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 || (tail -20 $(@D)/closure_eco.log; exit 1)

@@ -804,9 +804,12 @@ up to 20 ps. Each ECO's configuration freezes the ports, pin places and order,
 the outline and the clock tree, and no routing layer.
 
 The base's own closure stage runs between detailed routing and fill, on
-extracted parasitics. It first repairs slew and capacitance with a 10% margin
-and hold with a 3 ps margin by sizing and buffers, legalizes only the new and
-resized cells and routes again in the same way as an ECO
-(``flow/closure_eco.tcl``). Then it repairs setup by threshold swaps alone (R,
+extracted parasitics. It first repairs slew and capacitance with a 10% margin,
+setup with a 10 ps margin and hold with a 6 ps margin by sizing, cloning and
+buffers, legalizes only the new and resized cells and routes again in the
+same way as an ECO (``flow/closure_eco.tcl``); the margins cover the reroute,
+which moved the worst paths by 5 to 50 ps in R14. It writes its database
+before extracting, because extraction drops the router's patches. Then it repairs setup by threshold swaps alone (R,
 L and SL cells of one size share a footprint), which change no placement or
 wiring, and swaps cells on failing hold paths back to R where setup allows.
+Each ECO revision ends with the same threshold swaps after its reroute.

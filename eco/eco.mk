@@ -105,7 +105,7 @@ ECO_SYNTH_SETTINGS = $(RTL_FILES) $(SYNTH_LIBS) $(MACRO_LIBS) $(DFF_LIB) $(DFF_D
   $(ABC_DELAY_PS) $(ABC_LOAD_FF) $(DRIVER_CELL) $(TIEHI_CELL) $(TIELO_CELL)
 ECO_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) \
-  $(CLOSURE_SETUP_MARGIN_PS) $(CLOCK_SLEW_PS) $(RCX_RULES)
+  $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS) $(CLOCK_SLEW_PS) $(RCX_RULES)
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 

@@ -39,7 +39,10 @@ write_stage_reports closure_before
 # Threshold swaps only
 # Every R, L and SL cell of one size shares its footprint and pins, so a swap needs no placement or
 # routing change. A rerouted repair moved the window loop by 20 ps either way, so nothing is rerouted here.
-if {$setup < 0 || $hold < 0} {
+# Hold is judged with a margin, since signoff read a fabric port path 2.3 ps worse at SS than this
+# extraction did (R15).
+set hold_margin [sta::time_ui_sta $::env(CLOSURE_HOLD_SWAP_MARGIN_PS)]
+if {$setup < 0 || $hold < $hold_margin} {
   # The router's database callbacks crash on swapMaster unless an incremental session is open. It is never
   # closed, because a swap leaves every wire as it is.
   global_route -start_incremental
@@ -69,7 +72,7 @@ if {$setup < 0 || $hold < 0} {
   # Names are taken from all failing paths first, because a swap invalidates the path objects.
   foreach corner $::env(CORNERS) {
     set names {}
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(CLOSURE_HOLD_SWAP_MARGIN_PS) -group_path_count 50 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
         if {$name ni $names} {

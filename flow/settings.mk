@@ -88,6 +88,8 @@ export CLOCK_SLEW_PS := 70
 export CLOSURE_HOLD_MARGIN_PS := 6
 export CLOSURE_ECO_SETUP_MARGIN_PS := 10
 export CLOSURE_SETUP_MARGIN_PS := 3
+# Hold margin of the threshold swaps back to R
+export CLOSURE_HOLD_SWAP_MARGIN_PS := 3
 # Slew and capacitance margin of the closure ECO's repair, in percent of the Liberty limits
 export CLOSURE_SLEW_MARGIN := 10
 CTS_CORNERS := ss ff
