@@ -81,3 +81,12 @@ from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.first_stage", "u_reg_rst_sync.sync_reset_n"]
 modes = ["func"]
 reason = "reg_rst_n is asserted asynchronously and released through u_reg_rst_sync, whose clock reg_clk is generated from clk"
+
+# Scan ports in func mode: held idle by scan_en, timed at the shift budget's 40% of their clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
