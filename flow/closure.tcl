@@ -49,22 +49,6 @@ if {$setup < 0 || $hold < $hold_margin} {
   set swaps 0
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN_PS) -sequence "vt_swap" -max_utilization $::env(MAX_UTILIZATION)
-    # The swap move can also take a larger size of the cell (R14: one BUFx6f to BUFx12f, which then
-    # overlapped its neighbour), so every cell keeps its starting size in the flavour that repair chose.
-    foreach inst [$block getInsts] {
-      set start [dict get $start_master [$inst getName]]
-      set now [[$inst getMaster] getName]
-      if {$now eq $start || ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $start -> start_base]
-          || ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $now -> now_base now_flavour] || $now_base eq $start_base} {
-        continue
-      }
-      set kept [[ord::get_db] findMaster ${start_base}_ASAP7_75t_$now_flavour]
-      if {$kept eq "NULL"} {
-        set kept [[ord::get_db] findMaster $start]
-      }
-      $inst swapMaster $kept
-      puts "Closure: [$inst getName] kept at [$kept getName], not $now"
-    }
   }
 
   # Hold: the cells of each failing path that are faster than R take R, while setup stays met
@@ -109,6 +93,27 @@ if {$setup < 0 || $hold < $hold_margin} {
 }
 close $summary
 
+write_stage_reports closure
+
+# The swap move can also take a larger size of the cell (R14: one BUFx6f to BUFx12f, which then
+# overlapped its neighbour), so every cell keeps its starting size in the flavour that repair chose.
+# This comes last, after the figures: the timer's queries after such a size change stopped the run
+# with STA-2204 (R15, eco2). The final stage times the result again on its own extraction.
+foreach inst [$block getInsts] {
+  set start [dict get $start_master [$inst getName]]
+  set now [[$inst getMaster] getName]
+  if {$now eq $start || ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $start -> start_base]
+      || ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $now -> now_base now_flavour] || $now_base eq $start_base} {
+    continue
+  }
+  set kept [[ord::get_db] findMaster ${start_base}_ASAP7_75t_$now_flavour]
+  if {$kept eq "NULL"} {
+    set kept [[ord::get_db] findMaster $start]
+  }
+  $inst swapMaster $kept
+  puts "Closure: [$inst getName] kept at [$kept getName], not $now"
+}
+
 # Swap list
 # The router's incremental session, which the swaps need open to avoid a crash in its database
 # callbacks, takes the wires off every net of a swapped cell. So only the list is kept here, and
@@ -121,5 +126,3 @@ foreach inst [$block getInsts] {
   }
 }
 close $swap_file
-write_stage_reports closure
-
