@@ -76,3 +76,35 @@ signoff's timing, while the capturing flop ``u_in.stg_wr_data[131]`` is clocked 
 another leaf. The flow's own extraction read the worst SS hold as +1.7 ps, so the closure ECO's
 6 ps margin did not reach this path. Setup passed in signoff, where the flow's extraction read
 -5.4 ps on the ``dma_ready`` input path.
+
+ECO revisions
+-------------
+
+eco1 on the R15 base, ``eco1_patch.txt`` and its closure:
+
+.. code-block:: text
+
+   cells_added 70  cells_removed 54  cells_moved 1  cells_resized 3
+   Reroute: 166 changed nets on new guides, 39655 nets on the routed database's guides
+   (threshold swaps) before setup_wns_ps -11.9 hold_wns_ps 0.1 ... after setup_wns_ps -11.9
+
+``signoff run signoff/rob_eco1.toml`` (in the make run):
+
+.. code-block:: text
+
+   PASS  frozen, lvs, drc, routing, electrical, equiv, gatesim, ir, power, goals (5 of 5) ...
+   FAIL  slack        fail hold/func/SS and hold/shift/SS: -0.001632 ns, fab_tdata[131] to u_in.stg_wr_data[131]; 1 endpoint
+   FAIL  sdc          fail input_delay/func, output_delay/func: scan_in[*], scan_out[*]: no [[timing.port]] gives input_ns
+   ERROR record       runs/signoff.csv has no row for rob_eco1: run once with --record, and commit it
+   SIGNOFF FAIL rob_eco1 (not signed off): 26 passed; failed: slack, sdc, record
+
+Setup passed in signoff, where the flow read -11.9 ps. The hold miss is the base's, 1 ps worse. The
+sdc failure was the configuration's: rob_eco1.toml and rob_eco2.toml lacked the scan ports'
+func-mode budget that rob.toml has (fixed in 75412d5, and pulled into the clone before eco2's
+sign-off; ``flow/closure.tcl`` was held at c8b077d's content there, which eco2's stage hash had
+recorded).
+
+eco2 did not finish: its threshold swaps took back four size changes and the next timer query
+stopped with ``[ERROR STA-2204] get_property ... is not an object`` (``flow/closure.tcl``), so
+make stopped before eco2's GDS, its sign-off and the scan shift and figures scripts. Commit 86e2e83
+moves the size take-back after every timer query. eco2 has no sign-off on this base.

@@ -17,7 +17,7 @@ The picture is the routed and filled base of run R15 (`runs/runs.rst`), wiring h
 with no router markers, closed by a closure ECO (slew, setup and hold repair with a reroute on the
 routed database's guides) and threshold swaps, and streamed to GDS. Its complete `signoff run`
 passes 27 groups, setup included (+3.2 ps), and leaves one item open in `signoff/pending`: hold at
--0.6 ps at SS on one fabric port path. The ECO revisions have no sign-off on this base yet. Each figure names the run or check that produced it.
+-0.6 ps at SS on one fabric port path. eco1 on this base passes setup and every layout check and fails the same hold path (-1.6 ps) and two configuration items; eco2 stopped in its closure. Each figure names the run or check that produced it.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
@@ -34,7 +34,7 @@ passes 27 groups, setup included (+3.2 ps), and leaves one item open in `signoff
 | Static IR drop | 3% per rail | 1.42% (9.93 mV) worst rail, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R15 |
 | SLVT share | <= 35% of cells | 3.6% of cells | R12 (`make own-figures`) |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R15 |
-| ECO size | <= 300 cells each | eco1 added 70, removed 54, moved 1 and resized 3 on the R12 database | R14 trial |
+| ECO size | <= 300 cells each | eco1 added 70, removed 54, moved 1 and resized 3; its size goal passes. eco2 did not finish | R15 |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches, in CI | `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% of each draw) | R15 |
 
@@ -70,8 +70,10 @@ Open:
   `fab_tdata[131]`. Its input delay is referenced to the clock pin of `u_in.stg_wr_data[414]`,
   which signoff's extraction puts 61 ps ahead of the capturing flop's clock; the flow's own
   extraction read the worst SS hold as +1.7 ps, so its margin did not reach this path.
-- eco1 and eco2 on this base and their sign-off. Each now reroutes on the base's guides and ends
-  with the same threshold swaps; on the R12 base that took eco1 from -1.6 to +1.4 ps of setup (R14).
+- eco1's sign-off (R15): hold -1.6 ps at SS on the base's path, stands in `signoff/pending`; its
+  sdc items failed for a configuration gap since fixed, and its `record` row comes from a
+  `--record` run. eco2 stopped in its threshold swaps with STA-2204 (fixed in the flow since) and
+  has no GDS or sign-off; neither revision has run on the current flow.
 - The gated registers on the macro tree, up to 35 ps ahead of the register tree's 1st percentile,
   are not moved onto the register tree.
 - DRC ran on signoff's default sample of 48 of the die's 238 windows.
