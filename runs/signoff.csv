@@ -17,3 +17,22 @@ rob,setup_slack_ns,0.002792
 rob,synth_cells,31206
 rob,timed_endpoints,30082
 rob,wire_length_um,357079
+rob_eco1,bench_ack_latency_cycles,9
+rob_eco1,bench_ack_per_kcycle,1000
+rob_eco1,bench_beat_per_kcycle,1000
+rob_eco1,bench_cycles,4860
+rob_eco1,bench_hdr_per_kcycle,1000
+rob_eco1,cell_area_um2,5196.36
+rob_eco1,core_area_um2,20605.6
+rob_eco1,die_area_um2,21870
+rob_eco1,eco_cells,71
+rob_eco1,excepted_endpoints,16
+rob_eco1,exceptions,5
+rob_eco1,hold_slack_ns,-0.001632
+rob_eco1,max_delays_ns,2.829
+rob_eco1,period_ns,0.943
+rob_eco1,power_mw,211.23
+rob_eco1,setup_slack_ns,0.000322
+rob_eco1,synth_cells,31097
+rob_eco1,timed_endpoints,30082
+rob_eco1,wire_length_um,358895
