@@ -14,7 +14,7 @@ Bench runs are named by their ``+test`` argument. The status column gives
 what has run. Every bench run passes under ``signoff run --only
 lock,design,bench`` (1000 headers, 1000 beats and 1000 ACKs per 1000 cycles,
 ACK latency 9 cycles), as do the coverage and mutant checks and both protocol
-models (``make model``). The physical rows rest on the placement run R2, the routed database of runs R7 to R9 and the routed base of runs R12, R13 and R15. A row
+models (``make model``). The physical rows rest on the placement run R2, the routed database of runs R7 to R9 and the routed base of runs R12, R13, R15 and R16. A row
 stays open until every run that covers it has passed.
 
 .. list-table::
@@ -96,8 +96,8 @@ stays open until every run that covers it has passed.
        clock tree synthesis.
      - Sign-off timing of ``axil_*`` in both modes, every bench run (clocks
        aligned, AXI4-Lite in use)
-     - open: bench passes, and sign-off timing (R15) meets setup in both modes at every corner;
-       hold misses on 1 endpoint (-0.6 ps at SS) stand in ``signoff/pending``
+     - closed: bench passes, and sign-off timing (R16) meets setup and hold in both modes at every
+       corner
    * - DR-7
      - A sticky flag kept on ``reg_clk`` saw an overrun pulse only on every
        second ``clk`` edge, and a clear lasting two ``clk`` cycles could erase
@@ -186,8 +186,8 @@ stays open until every run that covers it has passed.
      - A limit of 25 ps is stated, added to the uncertainty of every path
        between the clocks, and handed to integration as a required check.
      - Sign-off timing with the SDC, integration check of the port skew
-     - open: sign-off timing with the 25 ps in the SDC (R15) meets setup and misses hold on 1
-       endpoint; the integration check belongs to the chip
+     - open: sign-off timing with the 25 ps in the SDC (R16) meets setup and hold; the integration
+       check belongs to the chip
    * - SR-4
      - The plan did not say where a flow-init command enters the tracker.
        Written straight into the macros, it races the forwarding paths, and

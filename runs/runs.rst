@@ -169,3 +169,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,194 um2 of cells
      - ``r15_clean_signoff.rst``
+   * - R16
+     - 5a1cab9, closure stage at 86e2e83
+     - closure onwards and ``signoff run`` of the base: SIGNOFF PASS
+     - +3.2 (signoff)
+     - 0.0
+     - +1.7 (signoff)
+     - 0
+     - 0 (routing and drc pass)
+     - 5,194 um2 of cells
+     - ``r16_base_signoff_pass.rst``

@@ -9,34 +9,35 @@ in SystemVerilog, with its own Yosys and OpenROAD flow.
 
 <img src="doc/images/layout.png" width="320" alt="Placed layout of rob: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the routed and filled base of run R15 (`runs/runs.rst`), wiring hidden.
+The picture is the routed and filled base of run R16 (`runs/runs.rst`), wiring hidden.
 
 ## Targets and results
 
-**The design is not signed off.** R15 is `make -j2 signoff` in a clean clone: the base is routed
-with no router markers, closed by a closure ECO (slew, setup and hold repair with a reroute on the
-routed database's guides) and threshold swaps, and streamed to GDS. Its complete `signoff run`
-passes 27 groups, setup included (+3.2 ps), and leaves one item open in `signoff/pending`: hold at
--0.6 ps at SS on one fabric port path. eco1 on this base passes setup and every layout check and fails the same hold path (-1.6 ps) and two configuration items; eco2 stopped in its closure. Each figure names the run or check that produced it.
+**The base is signed off** (`SIGNOFF PASS rob`, run R16): routed with no router markers, closed
+by a closure ECO (slew, setup and hold repair with a reroute on the routed database's guides) and
+threshold swaps with a 3 ps hold margin, and streamed to GDS; all 28 applicable groups pass, setup
++3.2 ps and hold +1.7 ps. The ECO revisions are not signed off: eco1 (R15, on the R15 base) passes
+all but one hold path, and eco2 stopped in its closure. Each figure names the run or check that
+produced it.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | +3.2 ps in both modes at SS, TT and FF on `signoff`'s extraction | R15 |
-| Hold at SS and FF | >= 0 | -0.6 ps at SS on 1 of 14,192 endpoints (`fab_tdata[131]` into its staging flop), in `signoff/pending`; FF met | R15 |
-| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass | R15 |
-| Headers accepted per 1000 cycles | 1000 | 1000 | R15 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | R15 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R15 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | R15 (bench) |
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | +3.2 ps in both modes at SS, TT and FF on `signoff`'s extraction | R16 |
+| Hold at SS and FF | >= 0 | +1.7 ps, both modes, every corner (R15 had -0.6 ps at SS on one port path) | R16 |
+| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass | R16 |
+| Headers accepted per 1000 cycles | 1000 | 1000 | R16 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | R16 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R16 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | R16 (bench) |
 | Outline | rectangle, height 1.2 x width, 48% starting utilization | 130.68 x 157.68 um core, 48.1% of the synthesized area, 1.207 (RTL freeze, tag `rtl-freeze`) | R12 |
 | Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | `make ci` |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R15 |
-| Static IR drop | 3% per rail | 1.42% (9.93 mV) worst rail, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R15 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R16 |
+| Static IR drop | 3% per rail | 1.42% (9.93 mV) worst rail, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R16 |
 | SLVT share | <= 35% of cells | 3.6% of cells | R12 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R15 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R16 |
 | ECO size | <= 300 cells each | eco1 added 70, removed 54, moved 1 and resized 3; its size goal passes. eco2 did not finish | R15 |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches, in CI | `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% of each draw) | R15 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% of each draw) | R16 |
 
 ## Status
 
@@ -54,9 +55,8 @@ Closed:
   guides, then threshold swaps), fill and GDS. In one clean clone, `make signoff` built synthesis
   to detailed routing (R14), and `make -j2 signoff` at a later commit built the rest (R15); the
   stage hashes showed the earlier stages' inputs unchanged, so they did not run again.
-- A complete `signoff run` of the base (R15): 27 groups pass, among them setup, DRC, LVS,
-  routing, electrical, IR drop, power, equivalence, crossings, gate-level runs, coverage and
-  mutants; slack is open on one hold endpoint.
+- Sign-off of the base: `SIGNOFF PASS rob` (R16), 28 groups, among them slack, DRC, LVS, routing,
+  electrical, IR drop, power, equivalence, crossings, gate-level runs, coverage and mutants.
 - Own checks: four-state reset simulation, scan shift simulation through the 16 chains on the
   final netlist, and the figures that `signoff` does not measure.
 - Hand-off views of the base (`make views`): LEF, netlist, SPEF, func and shift SDC, and
@@ -66,10 +66,11 @@ Closed:
   queue registers, hung on the macro tree, and tracker leaves eleven stages from the port.
 
 Open:
-- The items in `signoff/pending`, each with its figure: hold at -0.6 ps at SS from
-  `fab_tdata[131]`. Its input delay is referenced to the clock pin of `u_in.stg_wr_data[414]`,
-  which signoff's extraction puts 61 ps ahead of the capturing flop's clock; the flow's own
-  extraction read the worst SS hold as +1.7 ps, so its margin did not reach this path.
+- The items in `signoff/pending`, each with its figure: eco1's hold at -1.6 ps at SS from
+  `fab_tdata[131]`, the R15 base's path, which the base closes in R16.
+- R16 ran in a clone that reused R15's stages up to detailed routing, and its closure stage ran
+  a `flow/closure.tcl` one commit newer than its stage hash records; one `make -j2 signoff` from
+  an empty `build/` at the current commit has not been run.
 - eco1's sign-off (R15): hold -1.6 ps at SS on the base's path, stands in `signoff/pending`; its
   sdc items failed for a configuration gap since fixed, and its `record` row comes from a
   `--record` run. eco2 stopped in its threshold swaps with STA-2204 (fixed in the flow since) and
