@@ -1,10 +1,11 @@
-# Own checks: four-state reset, scan shift and figures that signoff does not measure
+# Own checks: four-state reset, scan shift, figures that signoff does not measure, hand-off views
 
 CHECKS_DIR := build/checks
 SCAN_DATABASE ?= build/flow/final/rob.odb
 FIGURES_DATABASE ?= build/flow/final/rob.odb
+VIEWS_DIR ?= build/flow/views
 
-.PHONY: four-state scan-shift own-figures
+.PHONY: four-state scan-shift own-figures check-views
 
 four-state: build/flow/synth/rob.v
 	scripts/four_state_sim --out $(CHECKS_DIR)/four_state rtl
@@ -17,4 +18,8 @@ own-figures:
 	@mkdir -p $(CHECKS_DIR)
 	@THREADS=4 STAGE_INPUT=$(FIGURES_DATABASE) openroad -no_init -no_splash -exit scripts/own_figures.tcl \
 	  > $(CHECKS_DIR)/own_figures.log 2>&1; status=$$?; \
-	  grep -E '^[a-z_]+ +[-0-9.]+$$|rror' $(CHECKS_DIR)/own_figures.log; exit $$status
+	  grep -E '^[a-z_]+ +[-0-9.]+$$|^OWN-FIGURES|rror' $(CHECKS_DIR)/own_figures.log; exit $$status
+
+check-views:
+	scripts/check_views $(VIEWS_DIR)
+

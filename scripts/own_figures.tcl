@@ -40,13 +40,30 @@ if {$cells == 0 || $macro_area == 0} {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 figure utilization_percent [format %.1f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
-figure slvt_share_percent [format %.1f [expr {100.0 * $slvt_cells / $cells}]]
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+figure slvt_share_percent [format %.1f $slvt_share]
+set misses {}
+if {$slvt_share > 35.0} {
+  lappend misses [format "slvt_share_percent %.2f is above 35" $slvt_share]
+}
 
 # Outline
+# The die is judged, because the top sees it as the block's outline. The core is set in whole sites and rows
+# inside a fixed margin, so the ratio may miss 1.2 by one row height plus 1.2 site widths over the width.
 set die [$block getDieArea]
+set aspect [expr {double([$die dy]) / [$die dx]}]
 figure die_width_um [format %.3f [expr {double([$die dx]) / $dbu}]]
 figure die_height_um [format %.3f [expr {double([$die dy]) / $dbu}]]
-figure aspect_ratio [format %.3f [expr {double([$die dy]) / [$die dx]}]]
+figure aspect_ratio [format %.3f $aspect]
+set rows [$block getRows]
+if {![llength $rows]} {
+  error "own_figures: no rows in $::env(STAGE_INPUT)"
+}
+set site [[lindex $rows 0] getSite]
+set aspect_tolerance [expr {([$site getHeight] + 1.2 * [$site getWidth]) / double([$die dx])}]
+if {abs($aspect - 1.2) > $aspect_tolerance} {
+  lappend misses [format "aspect_ratio %.4f is not 1.2 within %.4f" $aspect $aspect_tolerance]
+}
 
 # Clock tree present
 # Before the tree each clock port drives thousands of clock pins directly, and a propagated latency read then means nothing.
@@ -137,3 +154,13 @@ if {[llength $macro_arrivals] != 42} {
   error "own_figures: [llength $macro_arrivals] macro clock pins found, 42 expected"
 }
 figure macro_clock_lead_ps [format %.1f [expr {[mean $register_arrivals] - [mean $macro_arrivals]}]]
+
+# Verdicts
+foreach miss $misses {
+  puts "OWN-FIGURES FAIL: $miss"
+}
+if {[llength $misses]} {
+  exit 1
+}
+puts [format "OWN-FIGURES PASS: SLVT share %.1f%% (35%% at most), die aspect ratio %.4f (1.2 within %.4f)" \
+  $slvt_share $aspect $aspect_tolerance]
