@@ -172,15 +172,113 @@ Own scripts
 ===========
 
 Sign-off does not cover everything, so the project has short scripts of its
-own for the following:
+own. Each one ends with a PASS or FAIL line and exits non-zero on a miss. A
+check that cannot run (a missing tool, file or report section, an unreadable
+line, a crash or a time-out) fails in the same way.
 
-- A scan shift simulation that shifts a pattern through each of the 16 chains
-  and checks it at ``scan_out``, with the ``reg_clk`` chain on its own clock.
-- A four-state reset simulation in Icarus, in which no control output (the
-  valids and readies) is unknown once the resets have acted.
-- The targets that sign-off does not measure: the SLVT share (35% of cells at
-  most), the outline and its aspect ratio, and the cells added or moved by
-  each ECO (300 at most).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - What it checks
+     - Limit
+   * - ``make scan-shift``
+     - Shifts a pattern through each of the 16 chains of the final netlist
+       in Icarus and compares it at ``scan_out``, with the ``reg_clk`` chain
+       on its own clock.
+     - every bit of every chain
+   * - ``make four-state``
+     - Resets the RTL and the synthesized netlist in Icarus and watches the
+       control outputs (the valids and readies).
+     - none unknown once the resets have acted
+   * - ``make own-figures``
+     - Prints the utilization, outline and clock figures of a routed
+       database and judges the two targets that sign-off does not measure.
+     - SLVT at most 35% of cells, die height 1.2 times its width
+   * - ``make check-views``
+     - Compares the SS, TT and FF Liberty views of the hand-off.
+     - see below
+
+The outline is judged on the die, because that is what the top places. The
+core is set in whole rows (0.27 um) and sites (0.054 um) inside a fixed
+margin, so the die's ratio can miss 1.2 by one row height plus 1.2 site
+widths over the die width, which is 0.0025 at 135 um. The base's die is
+135 x 162 um and reads exactly 1.200, while its core (130.68 x 157.68 um)
+reads 1.207. The ECO size limit (300 cells added or moved) is a goal of each
+ECO's sign-off configuration, not an own script.
+
+The views check guards the way the timing views are written. A timing model
+written while a slower corner is loaded in the same session gets that
+corner's clock-to-output delays, which hides hold misses at the top, so the
+flow writes each corner in a session of its own. ``make check-views`` reads
+``rob_ss.lib``, ``rob_tt.lib`` and ``rob_ff.lib`` from ``VIEWS_DIR``
+(``build/flow/views`` by default) and requires the following:
+
+- ``nom_voltage`` is 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
+- Every clock-to-output arc (``rising_edge``) and clock tree path
+  (``max_clock_tree_path`` and ``min_clock_tree_path``) is in all three
+  views, with the same pins and load index.
+- Every entry of their ``cell_rise`` and ``cell_fall`` tables is strictly
+  smaller at FF than at TT, and at TT than at SS.
+
+We check the order on every entry rather than only the first, because the
+R16 views keep at least 46 ps between neighbouring corners on every entry.
+They have 849 arcs with 11,838 entries in each view.
+
+Negative cases
+--------------
+
+``make check-negatives`` runs each own check once on a copy of its input
+with one fault, written under ``build/checks/negatives``. A case passes only
+when its check fails with the expected message, because a check that fails
+for another reason (a crash, say) has not shown that it sees the fault. The
+target prints one line for each case and fails if any case does not pass.
+The inputs are set by make variables, so the target runs on any build:
+``FIGURES_DATABASE`` (routed database), ``FLOORPLAN_DATABASE`` (placed
+database, ``build/flow/global_place/rob.odb`` by default),
+``NEGATIVE_NETLIST`` (final netlist) and ``VIEWS_DIR``. It takes about 12
+minutes, most of them in the scan simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Bad input
+     - Expected failure
+   * - ``scan_shift_sim``
+     - Final netlist with ``scan_in[0]`` and ``scan_in[1]`` swapped
+     - ``scan_in[0]`` reaches ``scan_out[1]``
+   * - ``scan_shift_sim``
+     - Final netlist with the clock of one chain flop tied low, which the
+       chain tracing does not see
+     - wrong bits on that chain in the simulation
+   * - ``four_state_sim``
+     - RTL with the reset of ``axil_bvalid`` removed
+     - ``axil_bvalid`` unknown after reset
+   * - ``own_figures.tcl``
+     - Routed database with every second cell swapped to SLVT
+     - SLVT share above 35%
+   * - ``own_figures.tcl``
+     - Routed database with the die 5.4 um taller
+     - aspect ratio off 1.2
+   * - ``check_views``
+     - FF view replaced by the SS view
+     - FF ``nom_voltage``
+   * - ``check_views``
+     - FF view with the FF header and the SS arcs
+     - corner order
+   * - ``check_floorplan.tcl``
+     - Placed database with ``u_plc.u_stg_0`` moved 30 um south
+     - macro overlap and halo
+   * - ``check_floorplan.tcl``
+     - Placed database with ``fab_tvalid`` moved to the east edge
+     - pin side
+
+The floorplan check runs on the placed database as in CI, so its
+floorplan-stage items (utilization and core outline) and the four-state run
+on the netlist have no negative case.
 
 What is not covered
 ===================

@@ -5,7 +5,11 @@ SCAN_DATABASE ?= build/flow/final/rob.odb
 FIGURES_DATABASE ?= build/flow/final/rob.odb
 VIEWS_DIR ?= build/flow/views
 
-.PHONY: four-state scan-shift own-figures check-views
+# Inputs of the negative cases
+NEGATIVE_NETLIST ?= build/flow/final/rob.v
+FLOORPLAN_DATABASE ?= build/flow/global_place/rob.odb
+
+.PHONY: four-state scan-shift own-figures check-views check-negatives
 
 four-state: build/flow/synth/rob.v
 	scripts/four_state_sim --out $(CHECKS_DIR)/four_state rtl
@@ -23,3 +27,7 @@ own-figures:
 check-views:
 	scripts/check_views $(VIEWS_DIR)
 
+# Every own check on a copy of its input with one fault, where it must fail
+check-negatives:
+	scripts/check_negatives --out $(CHECKS_DIR)/negatives --figures-database $(FIGURES_DATABASE) \
+	  --floorplan-database $(FLOORPLAN_DATABASE) --netlist $(NEGATIVE_NETLIST) --views $(VIEWS_DIR)
