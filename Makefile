@@ -171,7 +171,7 @@ signoff: $(addprefix signoff-,$(SIGNOFF_DESIGNS))
 	@status=0; \
 	  for name in $(SIGNOFF_DESIGNS); do echo "$$name: signoff exit status $$(cat build/signoff/$$name.status)"; \
 	    [ "$$(cat build/signoff/$$name.status)" = 0 ] || status=1; done; \
-	  $(MAKE) --no-print-directory scan-shift own-figures || status=1; \
+	  $(MAKE) --no-print-directory scan-shift own-figures check-views || status=1; \
 	  exit $$status
 
 # Floorplan and scan targets, at the floorplan and after stitching
