@@ -165,7 +165,7 @@ chains of the plan.
 
 The full sign-off (``make signoff``) rebuilds each revision from a clean
 checkout and adds the gate-level runs on the synthesized and final netlists,
-equivalence, crossings, timing in both modes at SS and FF, the layout checks,
+equivalence, crossings, timing in both modes at SS, TT and FF, the layout checks,
 power and IR drop, and DRC and LVS.
 
 Own scripts
@@ -297,16 +297,15 @@ What is not covered
 - The bench checks that ``INIT_BUSY`` falls within 16 cycles of the response,
   not its exact timing, and it accepts any completion queue depth that loses
   no notice.
-- Gate-level runs, equivalence, crossings and timing sign-off have not run
-  yet.
 - The length field is only carried, never checked, so no run relates it to
   the beats.
 - Some bounds in the interface document are checked with looser limits. The
   bench allows up to 600 cycles for ``fab_tready`` after a core reset where
   the interface gives 140, and it does not time how soon a ``CTRL`` write or
   a flow-init command takes effect.
-- The ECO revisions need their own cases (hole-fill ACKs for eco1, and the
-  ``OVERRUN`` bit on each ``reg_clk`` phase, in the clear's cycle and cleared
-  while 0 for eco2), which come with their patches.
+- The base bench has no case for the ECO revisions' behaviour (hole-fill ACKs
+  for eco1, and the ``OVERRUN`` bit on each ``reg_clk`` phase, in the clear's
+  cycle and cleared while 0 for eco2). Those cases come with each revision's
+  bench patch and run in its sign-off.
 - Timing through the macros rests on the kit's typical-only Liberty, so those
   figures are estimates.
