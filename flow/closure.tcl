@@ -57,10 +57,13 @@ if {$setup < 0 || $hold < $hold_margin} {
   foreach corner $::env(CORNERS) {
     set names {}
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(CLOSURE_HOLD_SWAP_MARGIN_PS) -group_path_count 50 -endpoint_path_count 1] {
+      # A pin can give more than one cell here (eco2 stopped on it with STA-2204), so each is taken.
       foreach point [get_property $path points] {
-        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-        if {$name ni $names} {
-          lappend names $name
+        foreach cell [get_cells -of_objects [get_property $point pin]] {
+          set name [get_full_name $cell]
+          if {$name ni $names} {
+            lappend names $name
+          }
         }
       }
     }
