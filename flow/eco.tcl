@@ -540,7 +540,6 @@ proc patch_net {bit} {
 # New flops
 # Each takes the scan master of its size, so that it joins a chain like every other register. Its
 # output net exists before any cone is copied, because the cones can read it.
-set scan_enable [$block findNet scan_en]
 set new_flop_insts {}
 foreach name $new_flops {
   set master [dict get $cell_master $name]
@@ -553,7 +552,6 @@ foreach name $new_flops {
   set net [odb::dbNet_create $block [db_name $name]_QN]
   [$inst findITerm QN] connect $net
   dict set new_net [dict get $cell_pins $name QN] $net
-  [$inst findITerm SE] connect $scan_enable
   lappend touched_nets [$net getName]
 }
 foreach pair $new_flop_insts {
@@ -720,6 +718,10 @@ foreach pair $new_flop_insts {
     error "no flop on clock $domain for [$inst getName]"
   }
   [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+
+  # The scan enable comes from the neighbour's leaf of the buffered enable tree. On the port net
+  # itself, the new flop of eco2 missed hold by 66.8 ps in shift mode.
+  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   set chain_net [[$nearest findITerm QN] getNet]
   set next ""
   foreach iterm [$chain_net getITerms] {
@@ -734,7 +736,7 @@ foreach pair $new_flop_insts {
   $next disconnect
   $next connect [[$inst findITerm QN] getNet]
   [$inst findITerm SI] connect $chain_net
-  lappend touched_nets [[[$inst findITerm CLK] getNet] getName] [$chain_net getName]
+  lappend touched_nets [[[$inst findITerm CLK] getNet] getName] [[[$inst findITerm SE] getNet] getName] [$chain_net getName]
   puts "New flop [$inst getName]: clock net [[[$inst findITerm CLK] getNet] getName], after [$nearest getName] in its chain"
 }
 global_connect
