@@ -179,3 +179,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,194 um2 of cells
      - ``r16_base_signoff_pass.rst``
+   * - R17
+     - 4540458; eco2 again at 14b6d84
+     - ``make -j2 signoff`` from an empty ``build/``: base SIGNOFF PASS, eco1 and eco2 signed off after the fixes (``--record``)
+     - +3.2 (signoff); eco1 +3.6, eco2 +4.0
+     - 0.0
+     - +1.7 (signoff); eco1 +2.1, eco2 +2.1
+     - 0
+     - 0 (routing and drc pass, also on four more drc draws)
+     - 5,194 um2 of cells
+     - ``r17_clean_signoff.rst``

@@ -4,19 +4,19 @@ rob,bench_ack_per_kcycle,1000
 rob,bench_beat_per_kcycle,1000
 rob,bench_cycles,3318
 rob,bench_hdr_per_kcycle,1000
-rob,cell_area_um2,5174.08
+rob,cell_area_um2,5194.5
 rob,core_area_um2,20605.6
 rob,die_area_um2,21870
 rob,excepted_endpoints,16
 rob,exceptions,5
-rob,hold_slack_ns,-0.002378
+rob,hold_slack_ns,0.001706
 rob,max_delays_ns,2.829
 rob,period_ns,0.943
-rob,power_mw,210.904
-rob,setup_slack_ns,0.002792
+rob,power_mw,210.953
+rob,setup_slack_ns,0.003172
 rob,synth_cells,31206
 rob,timed_endpoints,30082
-rob,wire_length_um,357079
+rob,wire_length_um,357510
 rob_eco1,bench_ack_latency_cycles,9
 rob_eco1,bench_ack_per_kcycle,1000
 rob_eco1,bench_beat_per_kcycle,1000
@@ -28,11 +28,30 @@ rob_eco1,die_area_um2,21870
 rob_eco1,eco_cells,71
 rob_eco1,excepted_endpoints,16
 rob_eco1,exceptions,5
-rob_eco1,hold_slack_ns,-0.001632
+rob_eco1,hold_slack_ns,0.002116
 rob_eco1,max_delays_ns,2.829
 rob_eco1,period_ns,0.943
-rob_eco1,power_mw,211.23
-rob_eco1,setup_slack_ns,0.000322
+rob_eco1,power_mw,211.228
+rob_eco1,setup_slack_ns,0.003576
 rob_eco1,synth_cells,31097
 rob_eco1,timed_endpoints,30082
-rob_eco1,wire_length_um,358895
+rob_eco1,wire_length_um,358892
+rob_eco2,bench_ack_latency_cycles,9
+rob_eco2,bench_ack_per_kcycle,1000
+rob_eco2,bench_beat_per_kcycle,1000
+rob_eco2,bench_cycles,4860
+rob_eco2,bench_hdr_per_kcycle,1000
+rob_eco2,cell_area_um2,5197.51
+rob_eco2,core_area_um2,20605.6
+rob_eco2,die_area_um2,21870
+rob_eco2,eco_cells,16
+rob_eco2,excepted_endpoints,16
+rob_eco2,exceptions,5
+rob_eco2,hold_slack_ns,0.002075
+rob_eco2,max_delays_ns,2.829
+rob_eco2,period_ns,0.943
+rob_eco2,power_mw,211.232
+rob_eco2,setup_slack_ns,0.003983
+rob_eco2,synth_cells,31151
+rob_eco2,timed_endpoints,30086
+rob_eco2,wire_length_um,359488
