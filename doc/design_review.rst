@@ -96,8 +96,8 @@ stays open until every run that covers it has passed.
        clock tree synthesis.
      - Sign-off timing of ``axil_*`` in both modes, every bench run (clocks
        aligned, AXI4-Lite in use)
-     - closed: bench passes, and sign-off timing (R16) meets setup and hold in both modes at every
-       corner
+     - closed: bench passes, and sign-off timing (R16, R17, and both ECO revisions in R17) meets
+       setup and hold in both modes at every corner
    * - DR-7
      - A sticky flag kept on ``reg_clk`` saw an overrun pulse only on every
        second ``clk`` edge, and a clear lasting two ``clk`` cycles could erase
@@ -107,7 +107,8 @@ stays open until every run that covers it has passed.
        event in that cycle wins.
      - ``registers`` (duplicate swept across the clear), eco2 bench cases
        (overrun on each phase, in the clear's cycle, clear while 0)
-     - open: ``registers`` passes, eco2 cases not yet run
+     - pass: ``registers`` passes in every revision, and the eco2 bench cases pass in eco2's
+       sign-off (R17)
    * - DR-8
      - Twelve 8.36 x 33.6 um tracker macros in two rows of six along one
        spine need about 202 um of spine in a 180 um core.
