@@ -106,3 +106,10 @@ min = 500
 [[goal]]
 figure = "bench_max_ack_latency_cycles"   # FIGURE ack_latency_cycles: worst uncontended header-to-ACK latency
 max = 11
+
+# Outline, frozen at RTL freeze: a rectangle 1.2 times as tall as wide from 48% starting utilization,
+# die 135 x 162 um (core 130.68 x 157.68 um inside a 2.16 um margin).
+[[goal]]
+figure = "die_area_um2"
+min = 21869
+max = 21871
