@@ -125,31 +125,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Routing, with the guides of the routed database kept for every net that the ECO left alone
+# Guides of the routed database kept for every net that the ECO left alone. The detailed route runs in
+# flow/eco_route.tcl.
 set names {}
 foreach net $reroute {
   lappend names [$net getName]
 }
-lassign [reroute_keeping_guides $names $::env(REPORT_DIR)/closure_eco_congestion.rpt $::env(REPORT_DIR)/closure_eco_drc.rpt] \
-  kept markers
+set kept [unroute_keeping_guides $names $::env(REPORT_DIR)/closure_eco_congestion.rpt]
 puts $summary "cells_added [expr {[llength [$block getInsts]] - [dict size $before_place]}] cells_moved $moved nets_on_new_guides [llength $names] nets_on_kept_guides $kept"
-puts $summary "router_drc_markers $markers"
-flush $summary
-
-# The database is written ahead of extraction, which drops the router's patches (R14: 14,793 M2
-# minimum-area faults where it was written after).
-if {$markers > 0} {
-  error "closure ECO: $markers router DRC markers"
-}
-write_db $::env(STAGE_DIR)/eco.odb
-
-# Extracted again after the reroute
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/eco_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/eco_after.spef
-}
-puts $summary "after [eco_figures]"
-flush $summary
 close $summary
-write_stage_reports closure_eco
+write_db $::env(STAGE_DIR)/eco_guides.odb

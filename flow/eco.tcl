@@ -580,9 +580,11 @@ puts "Cone cells copied: $cone_cells"
 # Dead logic
 # The worklist holds names, because a destroyed object must not be touched again.
 set removed 0
+set removed_names {}
 set work {}
-foreach net [lsort -unique $old_nets] {
-  foreach iterm [$net getITerms] {
+# Nets are sorted by name: a list of database objects sorts by address, which changes from run to run.
+foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+  foreach iterm [[$block findNet $name] getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend work [[$iterm getInst] getName]
     }
@@ -619,6 +621,7 @@ while {[llength $work] > 0} {
       odb::dbNet_destroy $net
     }
   }
+  lappend removed_names [$inst getName]
   odb::dbInst_destroy $inst
   incr removed
   foreach net $inputs {
@@ -836,34 +839,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Routing
+# Guides for the reroute
 # Every signal net is routed again (see flow/reroute.tcl). The nets that the patch left alone keep the
 # base's guides, and cells other than the patch stay put.
 if {$route} {
-  lassign [reroute_keeping_guides [lsort -unique $touched_nets] $reports/${eco}_congestion.rpt \
-    $reports/${eco}_route_drc.rpt] kept markers
-  puts "Router DRC markers: $markers"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+  set kept [unroute_keeping_guides [lsort -unique $touched_nets] $reports/${eco}_congestion.rpt]
 }
 
 # Patch summary
-# Moved cells and refilled gaps are counted against the start database by name and place.
-set moved 0
-set fill_kept 0
-set fill_now 0
+# Moved cells are counted against the start database by name and place. The route stage adds the
+# router's markers and the fill.
+set moved_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[is_physical [[$inst getMaster] getName]] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    incr fill_now
-    if {[dict exists $start_place $name] && [dict get $start_place $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
-      incr fill_kept
+  if {![is_physical [[$inst getMaster] getName]] && [dict exists $start_place $name]
+      && [dict get $start_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    if {[$inst isBlock]} {
+      error "macro $name moved"
     }
-  } elseif {[dict exists $start_place $name] && [dict get $start_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
+    lappend moved_names $name
   }
 }
+set moved [llength $moved_names]
 set summary [open $reports/${eco}_patch.txt w]
 puts $summary "changed_inputs [llength $patched_pins]"
 puts $summary "unproved_inputs_left [llength $unproved]"
@@ -874,8 +871,6 @@ puts $summary "cells_removed $removed"
 puts $summary "cells_moved $moved"
 puts $summary "cells_resized $resized"
 puts $summary "fill_cells_before $fill_before"
-puts $summary "fill_cells_after $fill_now"
-puts $summary "fill_cells_kept $fill_kept"
 puts $summary "nets_touched [llength [lsort -unique $touched_nets]]"
 foreach entry $patched_pins {
   puts $summary "input [[dict get $db_inst [lindex $entry 0]] getName]/[lindex $entry 1]"
@@ -885,12 +880,22 @@ foreach inst $added {
 }
 close $summary
 
-# Views
+# Start cells that the patch removes or moves, and new clock sinks, for sign-off's frozen check
+set frozen [open $::env(STAGE_DIR)/frozen.toml w]
+puts $frozen "# Written by flow/eco.tcl for $eco"
+puts $frozen {[frozen]}
+puts $frozen "except = \[[join [lmap name [concat [lsort $removed_names] [lsort $moved_names] [lmap flop $new_flops {string cat [db_name $flop] *}]] {format {'%s'} $name}] {, }]\]"
+close $frozen
+
 if {$route} {
-  estimate_parasitics -global_routing
-  write_stage_reports $eco
-  # The revision's closure (threshold swaps, flow/closure.tcl) starts from this database.
-  write_db $::env(STAGE_DIR)/eco.odb
+  set fill [open $::env(STAGE_DIR)/fill_start.txt w]
+  dict for {name place} $start_place {
+    if {[regexp {^(FILLER|DECAP)} [dict get $start_master $name]]} {
+      puts $fill [list $name {*}$place]
+    }
+  }
+  close $fill
+  write_db $::env(STAGE_DIR)/eco_guides.odb
 } else {
   estimate_parasitics -placement
   write_stage_reports ${eco}_place

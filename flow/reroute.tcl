@@ -3,8 +3,9 @@
 # M3, at the router's small patches), so an ECO can't route only the nets that it changed. Every signal
 # wire is taken off and routed again instead. The nets that the ECO left alone keep the guides of the
 # routed database and so take nearly the same paths as before; the changed nets get new guides from a
-# global route of the whole design.
-proc reroute_keeping_guides {changed_names congestion_report drc_report} {
+# global route of the whole design. The detailed route itself runs in a session of its own
+# (flow/eco_route.tcl).
+proc unroute_keeping_guides {changed_names congestion_report} {
   set block [ord::get_db_block]
   set old_guides [dict create]
   foreach net [$block getNets] {
@@ -42,15 +43,5 @@ proc reroute_keeping_guides {changed_names congestion_report drc_report} {
     }
   }
   puts "Reroute: [dict size $changed] changed nets on new guides, $kept nets on the routed database's guides"
-
-  detailed_route -output_drc $drc_report -verbose 1
-  set markers 0
-  set drc [open $drc_report]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $drc
-  return [list $kept $markers]
+  return $kept
 }

@@ -1,5 +1,5 @@
 # Killdeer-ROB revision eco1: hole-fill ACK on the routed base
-include = "signoff/rob_eco1.limits.toml"
+include = ["signoff/rob_eco1.limits.toml", "build/eco1/final/frozen.toml"]
 design = "designs/rob_eco1.json"
 patience = 4
 
@@ -8,10 +8,12 @@ synth = "build/eco1/synth/rob.v"
 odb = "build/eco1/final/rob.odb"
 gds = "build/eco1/final/rob.gds"
 
-# Placement is bounded by the goal below instead of kept, because the cone copy removes the gates that it leaves dead
+# Macros and start cells keep their places. The ECO stage lists the start cells that it removes as dead
+# logic or moves after repair resizes them, and its new flops, in build/eco1/final/frozen.toml.
 [frozen]
 start = "build/flow/final/rob.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the patch removes the gates that it leaves dead, repair may resize a start cell on a changed net and the legalizer then shifts it, and a new flop joins an existing clock leaf; flow/eco.tcl never removes or moves a macro and stops if one moved"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 # Killdeer-ROB revision eco2: overrun flag on the routed eco1 database
-include = "signoff/rob_eco2.limits.toml"
+include = ["signoff/rob_eco2.limits.toml", "build/eco2/final/frozen.toml"]
 design = "designs/rob_eco2.json"
 patience = 4
 
@@ -8,12 +8,12 @@ synth = "build/eco2/synth/rob.v"
 odb = "build/eco2/final/rob.odb"
 gds = "build/eco2/final/rob.gds"
 
-# Placement is bounded by the goal below instead of kept, because the cone copy removes the gates that it leaves dead
+# Macros and start cells keep their places. The ECO stage lists the start cells that it removes as dead
+# logic or moves after repair resizes them, and its new flops, in build/eco2/final/frozen.toml.
 [frozen]
 start = "build/eco1/final/rob.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_stat.overrun_seen*"]
-reason = "the overrun flag is a new flop on an existing clk leaf and scan chain"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the patch removes the gates that it leaves dead, repair may resize a start cell on a changed net and the legalizer then shifts it, and a new flop joins an existing clock leaf; flow/eco.tcl never removes or moves a macro and stops if one moved"
 
 [[mode]]
 name = "func"
