@@ -502,7 +502,7 @@ instance estimate. After placement the utilization is 49.2%.
 RTL freeze
 ----------
 
-RTL freeze is declared at the tag ``rtl-freeze``. The frozen RTL synthesizes to
+RTL freeze is declared at commit 4b138b4 (tagged ``rtl-freeze`` where tags are kept); rtl/ and design.json have not changed since. The frozen RTL synthesizes to
 31,227 cells with 4,428.7 um2 of standard cells after the scan swap and
 5,477.5 um2 of macros, 9,906.2 um2 in all (run R10, floorplan log). At 48%
 starting utilization in a rectangle 1.2 times as tall as wide this gives a
@@ -777,6 +777,58 @@ Placement run R2, on the earlier netlist of 29,707 cells, ended with 31,858
 cells plus 4,845 tap cells. Eight finders give one full ACK per cycle, and
 four would take the count further from the estimate, so ``N_EF`` stays at 8.
 
+Closure margins
+---------------
+
+The threshold swaps of the closure stage and the final report time the layout
+the way sign-off does.
+They read the same extraction (the kit's ``rcx_patterns.rules`` with the via
+resistances of the platform's RC settings), the same Liberty, derates and
+uncertainty, and both SS and FF in one session. After reading the SPEF they
+source the SDC again and read the SPEF once more, so that each port budget
+counts from a reference register picked on extracted clock arrivals, and they
+hold ``scan_en`` low as sign-off's func mode does. The earlier stages still
+leave it free, which is where its tree is built and held.
+
+On R17's base the final report then reads the same figures as sign-off on the
+same endpoints. Register-to-register paths agree exactly. Port paths read up to
+0.3 ps more slack in setup and 0.1 ps more in hold, because one session picks
+one reference register for both corners where sign-off picks one per corner.
+Sign-off's shift mode was never worse than func in hold on any endpoint of the
+three R17 revisions, so func alone stands for both modes here.
+
+The threshold swaps are the last timing step before sign-off and move no wire,
+so their margins need to cover only that offset and the spread from one
+rebuild to the next. The ECO stage used to be that spread: eco1 on one base and
+netlist gave setup +2.1 and +3.6 ps and hold +1.5 and +2.1 ps in two
+checkouts, because its detailed route ran at the end of a long session and
+came out differently with the checkout's path. With the route in a session of
+its own, eco1 repeats byte for byte in two checkouts at different paths (R19),
+so the spread is now zero on the evidence we have. We keep 2 ps of it in the
+margins until the release run has repeated, and round up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Margin
+     - Offset
+     - Spread kept
+     - Setting
+   * - Setup of the swaps (``CLOSURE_SETUP_MARGIN_PS``)
+     - 0.3 ps
+     - 2 ps
+     - 3 ps
+   * - Hold of the swaps (``CLOSURE_HOLD_SWAP_MARGIN_PS``)
+     - 0.1 ps
+     - 2 ps
+     - 3 ps
+
+The closure ECO's margins (10 ps setup, 6 ps hold) are set by its reroute
+instead, which moved the worst hold path by 4.7 ps and the worst setup path by
+7 ps in R14. A swap can only slow a hold path down to R, so a port path whose
+cells are already R keeps the hold that the closure ECO left.
+
 Late changes
 ============
 
@@ -807,7 +859,8 @@ The base's own closure stage runs between detailed routing and fill, on
 extracted parasitics. It first repairs slew and capacitance with a 10% margin,
 setup with a 10 ps margin and hold with a 6 ps margin by sizing, cloning and
 buffers, legalizes only the new and resized cells and routes again in the
-same way as an ECO (``flow/closure_eco.tcl``); the margins cover the reroute,
+same way as an ECO (``flow/closure_eco.tcl``, with the detailed route in a
+session of its own, ``flow/eco_route.tcl``); the margins cover the reroute,
 which moved the worst paths by 5 to 50 ps in R14. It writes its database
 before extracting, because extraction drops the router's patches. Then it repairs setup by threshold swaps alone (R,
 L and SL cells of one size share a footprint), which change no placement or

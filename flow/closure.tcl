@@ -11,11 +11,10 @@ define_process_corner -ext_model_index 0 X
 proc extract_and_read {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(STAGE_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
-  }
+  read_extracted $::env(STAGE_DIR)/$name.spef
 }
 extract_and_read before
+hold_scan_enable
 
 proc misses {} {
   set setup [sta::worst_slack_cmd max]
@@ -39,8 +38,7 @@ write_stage_reports closure_before
 # Threshold swaps only
 # Every R, L and SL cell of one size shares its footprint and pins, so a swap needs no placement or
 # routing change. A rerouted repair moved the window loop by 20 ps either way, so nothing is rerouted here.
-# Hold is judged with a margin, since signoff read a fabric port path 2.3 ps worse at SS than this
-# extraction did (R15).
+# Both are judged with a margin, for the ECO stage's spread from run to run.
 set hold_margin [sta::time_ui_sta $::env(CLOSURE_HOLD_SWAP_MARGIN_PS)]
 if {$setup < 0 || $hold < $hold_margin} {
   # The router's database callbacks crash on swapMaster unless an incremental session is open. It is never

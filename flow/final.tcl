@@ -36,11 +36,8 @@ write_verilog $::env(STAGE_DIR)/rob.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/rob.spef
-set ::clock_tree_built 1
-source $::env(SDC)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/rob.spef
-}
+read_extracted $::env(STAGE_DIR)/rob.spef
+hold_scan_enable
 
 write_clock_reports final
 write_stage_reports final

@@ -126,3 +126,25 @@ proc write_clock_reports {stage} {
   puts $clocks "clock_buffers $buffers"
   close $clocks
 }
+
+# Extracted parasitics, read the way sign-off reads them
+# The SDC picks each port budget's reference register from the clock arrivals that it sees, so it is
+# sourced again once the SPEF is in. The SPEF is read once more, since a load set after an arrival was
+# asked for is timed wrongly until then.
+proc read_extracted {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(SDC)]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# scan_en held low, as in sign-off's func mode
+# The stages before routing leave it free to build and hold its tree. Held, it no longer times into the
+# clock gate and flop enables at the core period, which sign-off never does, and the SI checks stay.
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -83,12 +83,12 @@ export HOLD_MARGIN_PS := 5
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
 export CLOCK_SLEW_PS := 70
 # Margins of the closure stage on extracted parasitics. The closure ECO's reroute moved the worst hold
-# path by 4.7 ps and the worst setup path by 7 ps (R14), so its repair keeps margins above both; the
-# threshold swaps after it, which move no wire, aim at 3 ps.
+# path by 4.7 ps and the worst setup path by 7 ps (R14), so its repair keeps margins above both.
 export CLOSURE_HOLD_MARGIN_PS := 6
 export CLOSURE_ECO_SETUP_MARGIN_PS := 10
+# The threshold swaps move no wire, and their timing reads within 0.3 ps of sign-off's (R18). Their
+# margins cover that and the ECO stage's 2 ps spread from run to run, rounded up.
 export CLOSURE_SETUP_MARGIN_PS := 3
-# Hold margin of the threshold swaps back to R
 export CLOSURE_HOLD_SWAP_MARGIN_PS := 3
 # Slew and capacitance margin of the closure ECO's repair, in percent of the Liberty limits
 export CLOSURE_SLEW_MARGIN := 10
