@@ -24,7 +24,7 @@ export RTL_FILES ?= $(shell scripts/design_files design.json)
 OPENROAD := openroad -no_init -no_splash -exit
 # The stages time the func mode with scan_en free (see the constraints); the views hold it by case analysis.
 OPENROAD_STAGE := ROB_SCAN_EN_FREE=1 $(OPENROAD)
-FLOW_SCRIPTS := flow/load.tcl $(SDC)
+FLOW_SCRIPTS := flow/load.tcl flow/reports.tcl $(SDC)
 OPENROAD_SETTINGS = $(THREADS) $(CORNERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)
 
 .PHONY: synth floorplan pdn global_place place cts global_route route closure final gds views signoff ci-flow check-floorplan clean-flow FORCE
@@ -103,9 +103,14 @@ $(BUILD)/route/rob.odb: $(BUILD)/route/inputs.sha256
 $(BUILD)/closure/inputs.sha256: $(BUILD)/route/rob.odb
 $(BUILD)/closure/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_ECO_SETUP_MARGIN_PS) $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS) $(CLOSURE_SLEW_MARGIN) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION) $(RCX_RULES)
-$(BUILD)/closure/inputs.sha256: STAGE_INPUTS = flow/closure.tcl flow/closure_apply.tcl flow/closure_eco.tcl flow/reroute.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
+$(BUILD)/closure/inputs.sha256: STAGE_INPUTS = flow/closure.tcl flow/closure_apply.tcl flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
+# The closure ECO writes eco.odb itself when nothing needs repair, and else the guides for its reroute.
 $(BUILD)/closure/rob.odb: $(BUILD)/closure/inputs.sha256
+	rm -f $(@D)/eco.odb $(@D)/eco_guides.odb
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 || (tail -20 $(@D)/closure_eco.log; exit 1)
+	[ -f $(@D)/eco.odb ] || STAGE_INPUT=$(@D)/eco_guides.odb STAGE_OUTPUT=$(@D)/eco.odb ROUTE_DRC=$(REPORT_DIR)/closure_eco_drc.rpt \
+	  ROUTE_SUMMARY=$(REPORT_DIR)/closure_eco.txt ROUTE_CLEAN=1 $(OPENROAD_STAGE) flow/eco_route.tcl > $(@D)/eco_route.log 2>&1 \
+	  || (tail -20 $(@D)/eco_route.log; exit 1)
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/eco.odb $(OPENROAD_STAGE) flow/closure.tcl > $(@D)/closure.log 2>&1 || (tail -20 $(@D)/closure.log; exit 1)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/eco.odb $(OPENROAD_STAGE) flow/closure_apply.tcl > $(@D)/closure_apply.log 2>&1 || (tail -20 $(@D)/closure_apply.log; exit 1)
 
@@ -130,48 +135,93 @@ $(BUILD)/final/rob.gds: $(BUILD)/final/rob.odb $(BUILD)/final/rob.def $(BUILD)/f
 	  -rd tech_file=$(BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
 	  || (tail -20 $(@D)/gds.log; exit 1)
 
-# Hand-off views, one OpenROAD session a corner
+# Hand-off views of each revision, one OpenROAD session a corner
+REVISIONS := rob rob_eco1 rob_eco2
+revision_build = $(if $(filter rob,$(1)),$(BUILD),build/$(patsubst rob_%,%,$(1)))
+revision_design = $(if $(filter rob,$(1)),design.json,designs/$(1).json)
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(VIEWS)/rob.lef $(VIEWS)/rob.v $(VIEWS)/rob.spef $(VIEWS)/rob_func.sdc $(VIEWS)/rob_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rob_$(corner).lib)
-VIEW_SESSION = STAGE_INPUT=$(BUILD)/final/rob.odb SPEF=$(BUILD)/final/rob.spef VIEWS_DIR=$(VIEWS) SDC=$(VIEWS)/rob_views.sdc
-views: $(VIEW_FILES)
+VIEW_FILES := rob.lef rob.v rob.spef rob_func.sdc rob_shift.sdc $(foreach corner,$(VIEW_CORNERS),rob_$(corner).lib)
+views: views-rob
+
+revision_spef = $(call revision_build,$(1))/final/rob.spef
+
+define revision_views
+.PHONY: views-$(1)
+views-$(1): $(addprefix $(2)/views/,$(VIEW_FILES))
+$(2)/views/%: VIEW_SESSION = STAGE_INPUT=$(2)/final/rob.odb SPEF=$(3) VIEWS_DIR=$(2)/views SDC=$(2)/views/rob_views.sdc
 
 # write_timing_model counts an input's driving cell into every arc, so the views are written without one.
-$(VIEWS)/rob_views.sdc: $(SDC)
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+$(2)/views/rob_views.sdc: $(SDC)
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $$< > $$@
 
-$(VIEWS)/rob.v $(VIEWS)/rob.spef: $(VIEWS)/%: $(BUILD)/final/% $(BUILD)/final/rob.odb
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/views/rob.v: $(2)/final/rob.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final/rob.v $$@
 
-$(VIEWS)/rob_%.lib: $(BUILD)/final/rob.odb $(VIEWS)/rob_views.sdc flow/views.tcl
-	$(VIEW_SESSION) CORNERS=$* ROB_MODE=func $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
+$(2)/views/rob.spef: $(2)/final/rob.odb
+	@mkdir -p $$(@D)
+	cp $(3) $$@
 
-$(VIEWS)/rob.lef $(VIEWS)/rob_func.sdc: $(VIEWS)/rob_ss.lib
+$(2)/views/rob_%.lib: $(2)/final/rob.odb $(2)/views/rob_views.sdc flow/views.tcl
+	$$(VIEW_SESSION) CORNERS=$$* ROB_MODE=func $(OPENROAD) flow/views.tcl > $(2)/views/views_$$*.log 2>&1 \
+	  || (tail -20 $(2)/views/views_$$*.log; exit 1)
 
-$(VIEWS)/rob_shift.sdc: $(BUILD)/final/rob.odb $(VIEWS)/rob_views.sdc flow/views.tcl
-	$(VIEW_SESSION) CORNERS=ss ROB_MODE=shift $(OPENROAD) flow/views.tcl > $(VIEWS)/views_shift.log 2>&1 || (tail -20 $(VIEWS)/views_shift.log; exit 1)
+$(2)/views/rob.lef $(2)/views/rob_func.sdc: $(2)/views/rob_ss.lib
 
-# Sign-off of the base and both ECO revisions from a clean checkout, then the own checks on the final
-# database. Each run goes ahead whatever the verdicts of the others, and the target fails if any
-# failed. With -j2 the base's run goes on beside the ECO stages.
-SIGNOFF_DESIGNS := rob rob_eco1 rob_eco2
-.PHONY: $(addprefix signoff-,$(SIGNOFF_DESIGNS))
-signoff-rob: gds views
-signoff-rob_eco1: eco1
-signoff-rob_eco2: eco2
-$(addprefix signoff-,$(SIGNOFF_DESIGNS)):
+$(2)/views/rob_shift.sdc: $(2)/final/rob.odb $(2)/views/rob_views.sdc flow/views.tcl
+	$$(VIEW_SESSION) CORNERS=ss ROB_MODE=shift $(OPENROAD) flow/views.tcl > $(2)/views/views_shift.log 2>&1 \
+	  || (tail -20 $(2)/views/views_shift.log; exit 1)
+endef
+
+$(foreach name,$(REVISIONS),$(eval $(call revision_views,$(name),$(call revision_build,$(name)),$(call revision_spef,$(name)))))
+
+# Sign-off of the base and both ECO revisions from a clean checkout. Each run goes ahead whatever the
+# verdicts of the others. With -j2 the base's run goes on beside the ECO stages. SIGNOFF_FLAGS passes
+# --release or --record on.
+SIGNOFF_FLAGS ?=
+.PHONY: $(addprefix signoff-,$(REVISIONS))
+signoff-rob: gds views-rob
+signoff-rob_eco1: eco1 views-rob_eco1
+signoff-rob_eco2: eco2 views-rob_eco2
+$(addprefix signoff-,$(REVISIONS)):
 	@mkdir -p build/signoff
-	signoff run signoff/$(@:signoff-%=%).toml --out build/signoff/$(@:signoff-%=%) > build/signoff/$(@:signoff-%=%).log 2>&1; \
+	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) --out build/signoff/$(@:signoff-%=%) > build/signoff/$(@:signoff-%=%).log 2>&1; \
 	  echo $$? > build/signoff/$(@:signoff-%=%).status; tail -60 build/signoff/$(@:signoff-%=%).log
 
-signoff: $(addprefix signoff-,$(SIGNOFF_DESIGNS))
+# Own checks and hand-off of every revision
+include scripts/handoff.mk
+-include scripts/grid.mk
+$(foreach name,$(REVISIONS),$(eval $(call revision_checks,$(name),$(call revision_build,$(name)),$(call revision_design,$(name)))))
+$(foreach name,$(REVISIONS),$(eval $(call revision_handoff,$(name),$(call revision_build,$(name)))))
+
+# Own checks of each revision as soon as it is built, beside the sign-off runs, with their status kept
+# like the runs'. The nested make takes the final databases as they are (-o), so that it never restamps
+# a stage that the outer make is building.
+FINAL_DATABASES := $(foreach name,$(REVISIONS),$(call revision_build,$(name))/final/rob.odb)
+KEEP_FINAL := $(addprefix -o ,$(FINAL_DATABASES))
+OWN_CHECK_TARGETS_rob := own-checks-rob
+OWN_CHECK_TARGETS_rob_eco1 := own-checks-rob_eco1 check-power-grid-eco1
+OWN_CHECK_TARGETS_rob_eco2 := own-checks-rob_eco2 check-power-grid-eco2
+.PHONY: $(addprefix checked-,$(REVISIONS))
+checked-rob: gds views-rob
+checked-rob_eco1: eco1 views-rob_eco1
+checked-rob_eco2: eco2 views-rob_eco2
+$(addprefix checked-,$(REVISIONS)):
+	@mkdir -p $(CHECKS_DIR)/$(@:checked-%=%)
+	rm -f $(CHECKS_DIR)/$(@:checked-%=%)/*.log
+	$(MAKE) --no-print-directory --keep-going --output-sync=target $(KEEP_FINAL) $(OWN_CHECK_TARGETS_$(@:checked-%=%)); \
+	  echo $$? > $(CHECKS_DIR)/$(@:checked-%=%).status
+
+# The hand-off is built after every sign-off run, whatever its verdict, so that the record is
+# complete. The target fails if any run, check or folder failed.
+signoff: $(addprefix signoff-,$(REVISIONS)) $(addprefix checked-,$(REVISIONS))
 	@status=0; \
-	  for name in $(SIGNOFF_DESIGNS); do echo "$$name: signoff exit status $$(cat build/signoff/$$name.status)"; \
-	    [ "$$(cat build/signoff/$$name.status)" = 0 ] || status=1; done; \
-	  $(MAKE) --no-print-directory scan-shift own-figures check-views || status=1; \
+	  for name in $(REVISIONS); do echo "$$name: signoff exit status $$(cat build/signoff/$$name.status)," \
+	    "own checks exit status $$(cat $(CHECKS_DIR)/$$name.status)"; \
+	    [ "$$(cat build/signoff/$$name.status)" = 0 ] && [ "$$(cat $(CHECKS_DIR)/$$name.status)" = 0 ] || status=1; done; \
+	  $(MAKE) --no-print-directory --keep-going $(KEEP_FINAL) handoff || status=1; \
+	  $(MAKE) --no-print-directory own-checks-summary; \
 	  exit $$status
 
 # Floorplan and scan targets, at the floorplan and after stitching

@@ -176,29 +176,51 @@ own. Each one ends with a PASS or FAIL line and exits non-zero on a miss. A
 check that cannot run (a missing tool, file or report section, an unreadable
 line, a crash or a time-out) fails in the same way.
 
+Every check runs on each of the three revisions with that revision's own
+inputs. The base ``rob`` takes its RTL from ``design.json`` and its layout
+and views from ``build/flow``. The ECO revisions ``rob_eco1`` and
+``rob_eco2`` take the patched RTL listed in ``designs/rob_eco1.json`` and
+``designs/rob_eco2.json``, and their layout and views from ``build/eco1``
+and ``build/eco2``. A target named after the check and the revision (for
+example ``make scan-shift-rob_eco2``) runs one check, ``make
+own-checks-rob_eco2`` runs the four checks of that revision, and ``make
+own-checks`` runs all twelve. Each check writes its files, and a log of what
+it printed, under ``build/checks/REVISION``. The short targets ``make
+four-state``, ``make scan-shift``, ``make own-figures`` and ``make
+check-views`` run the base.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 50 28
 
-   * - Target
-     - What it checks
+   * - Check
+     - What it does
      - Limit
-   * - ``make scan-shift``
-     - Shifts a pattern through each of the 16 chains of the final netlist
-       in Icarus and compares it at ``scan_out``, with the ``reg_clk`` chain
-       on its own clock.
+   * - ``scan-shift``
+     - Writes the netlist of the final database, shifts a pattern through
+       each of its 16 chains in Icarus and compares it at ``scan_out``, with
+       the ``reg_clk`` chain on its own clock.
      - every bit of every chain
-   * - ``make four-state``
-     - Resets the RTL and the synthesized netlist in Icarus and watches the
+   * - ``four-state``
+     - Resets the RTL and the final netlist in Icarus and watches the
        control outputs (the valids and readies).
      - none unknown once the resets have acted
-   * - ``make own-figures``
-     - Prints the utilization, outline and clock figures of a routed
+   * - ``own-figures``
+     - Prints the utilization, outline and clock figures of the final
        database and judges the two targets that sign-off does not measure.
      - SLVT at most 35% of cells, die height 1.2 times its width
-   * - ``make check-views``
-     - Compares the SS, TT and FF Liberty views of the hand-off.
+   * - ``check-views``
+     - Compares the SS, TT and FF Liberty views of the revision.
      - see below
+
+``make signoff`` runs all twelve checks after the three sign-off runs,
+whatever their verdicts, and then builds the hand-off folders (``make
+handoff``). It calls make with ``-k``, so a failed check or folder does not
+stop the others. At the end it prints the verdict line of every check of
+every revision, and it fails if any sign-off run, check or folder failed.
+On R17's layouts the four checks of one revision take about 20 minutes, most
+of them in the two gate-level simulations (about 8 minutes for the four-state
+runs and 11 for the scan shift).
 
 The outline is judged on the die, because that is what the top places. The
 core is set in whole rows (0.27 um) and sites (0.054 um) inside a fixed
@@ -208,12 +230,25 @@ widths over the die width, which is 0.0025 at 135 um. The base's die is
 reads 1.207. The ECO size limit (300 cells added or moved) is a goal of each
 ECO's sign-off configuration, not an own script.
 
+Each ECO must leave the power grid as it found it. The ``[frozen]`` table of
+an ECO's sign-off configuration holds the macros and the other start cells
+(fill aside) in place, but it has no item for the grid, and its ``layers``
+item would also compare the signal wires that every ECO reroutes. ``make
+check-power-grid`` (or ``check-power-grid-eco1`` and ``check-power-grid-eco2``
+alone) therefore runs ``scripts/check_power_grid.tcl``, which reads the
+revision's final database and the database that its ECO started from in one
+OpenROAD session. It compares every special wire, via and block pin of
+``VDD`` and ``VSS`` by layer or via, shape type and box, and fails on any
+shape lost or gained, on a missing database or net, and on a start without
+special wiring. On R17 both revisions keep all 26,699 ``VDD`` and 27,553
+``VSS`` shapes.
+
 The views check guards the way the timing views are written. A timing model
 written while a slower corner is loaded in the same session gets that
 corner's clock-to-output delays, which hides hold misses at the top, so the
-flow writes each corner in a session of its own. ``make check-views`` reads
-``rob_ss.lib``, ``rob_tt.lib`` and ``rob_ff.lib`` from ``VIEWS_DIR``
-(``build/flow/views`` by default) and requires the following:
+flow writes each corner in a session of its own. The check reads
+``rob_ss.lib``, ``rob_tt.lib`` and ``rob_ff.lib`` from the revision's
+``views`` folder and requires the following:
 
 - ``nom_voltage`` is 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
 - Every clock-to-output arc (``rising_edge``) and clock tree path
@@ -225,6 +260,14 @@ flow writes each corner in a session of its own. ``make check-views`` reads
 We check the order on every entry rather than only the first, because the
 R16 views keep at least 46 ps between neighbouring corners on every entry.
 They have 849 arcs with 11,838 entries in each view.
+
+The hand-off script is not a check, but it will not pass an incomplete
+folder. ``make handoff`` fails and leaves no folder for a revision when any
+of its inputs is missing or empty, when its database or GDS is not the file
+that its sign-off run read (the SHA-256 recorded in the run's
+``report.json``), or when the run's log and report disagree on the verdict.
+A run whose verdict is neither PASS nor OPEN still gets its folder, so that
+the record is complete, but the target fails.
 
 Negative cases
 --------------
@@ -238,7 +281,8 @@ The inputs are set by make variables, so the target runs on any build:
 ``FIGURES_DATABASE`` (routed database), ``FLOORPLAN_DATABASE`` (placed
 database, ``build/flow/global_place/rob.odb`` by default),
 ``NEGATIVE_NETLIST`` (final netlist) and ``VIEWS_DIR``. It takes about 12
-minutes, most of them in the scan simulation.
+minutes, most of them in the scan simulation. The cases use the base's
+inputs, because every revision runs the same scripts.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +319,10 @@ minutes, most of them in the scan simulation.
    * - ``check_floorplan.tcl``
      - Placed database with ``fab_tvalid`` moved to the east edge
      - pin side
+   * - ``check_power_grid.tcl``
+     - Routed base against its copy with one ``VDD`` strap on M5 moved
+       0.5 um east
+     - two ``VDD`` shapes differ
 
 The floorplan check runs on the placed database as in CI, so its
 floorplan-stage items (utilization and core outline) and the four-state run
