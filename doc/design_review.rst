@@ -52,8 +52,14 @@ stays open until every run that covers it has passed.
      - ``review`` (flows in other lanes of one word at 1 to 5 slots, flow
        255 first after the sweep), gate-level runs from random memory
        contents
-     - open: ``review`` passes and the gate-level runs pass on the final netlist (R13); whether
-       they start from random memory contents was not checked
+     - closed: ``review`` passes at RTL, and on the synthesis and final
+       netlists of all three revisions from three random starts and from
+       all ones (R17). Sign-off's gate-level runs build the macro models,
+       which have no initial block, with ``--x-initial unique`` and run
+       them with ``+verilator+rand+reset+2`` and seeds 1 to 3 (and
+       ``+verilator+rand+reset+1``), as the command lines in the run folder
+       show, so every macro word starts random. The RTL runs start the
+       macros at zero.
    * - DR-3
      - Single-beat packets at line rate hold a completion credit for 8 to 9
        cycles against 8 entries, so the input fell to 750 to 857 headers in

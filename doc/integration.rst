@@ -2,17 +2,247 @@
 Killdeer-ROB integration notes
 ==============================
 
-Killdeer-ROB (``rob_top``) is a flat ASAP7 hard block, placed once for each
-of the NIC's two 400G fabric ports. It sits between the MAC on its west side
-and the host DMA engine across the die to the east, sends ACK descriptors and
-completion notices south, and is configured over AXI4-Lite from the north.
-The two instances share nothing. The block's ports and registers are
-specified in the Killdeer-ROB interface document.
+Killdeer-ROB (``rob_top``) is a flat ASAP7 hard block at 1.06 GHz with 21
+fakeregfile macros, placed once for each of the NIC's two 400G fabric ports.
+It sits between the MAC on its west side and the host DMA engine across the
+die to the east, sends ACK descriptors and completion notices south, and is
+configured over AXI4-Lite from the north. The two instances share nothing.
+Ports, formats and registers are specified in the Killdeer-ROB interface
+document, and this note covers what the chip has to do around the block.
 
-Three revisions are delivered from one frozen outline: ``rob`` (base),
-``rob_eco1`` (hole-fill ACK) and ``rob_eco2`` (eco1 plus the overrun status
-bit). They have the same pins, macros, clock tree and power grid, so any of
-them drops into the same place.
+Revisions
+=========
+
+Three revisions are delivered, all from one routed base in one frozen
+outline. The ECOs were made on the routed database, so pins, pin order,
+outline, macros, clock tree and power grid are the same in all three, and
+any of them drops into the same place. Sign-off checks the frozen items for
+both ECO revisions. All three use the cell name ``rob_top``, so both
+instances on a chip are of the same revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Revision
+     - Contents
+     - Change at the ports and registers
+   * - ``rob``
+     - Base
+     - None. This is the block as the interface document specifies it.
+   * - ``rob_eco1``
+     - Base and the hole-fill ACK
+     - When descriptors appear on ``ack_*``. No port, register or field
+       changes.
+   * - ``rob_eco2``
+     - Base, hole-fill ACK and the overrun flag
+     - eco1's ACK behaviour, plus ``STATUS.OVERRUN`` (0x004, bit 17). No
+       port changes.
+
+There is no revision with the overrun flag alone, because eco2 was built on
+eco1's database. eco1 changes what the transmit scheduler receives and eco2
+changes the register map, so each is chosen by the owner of that side.
+
+Hole-fill ACK (eco1)
+--------------------
+
+In the base a flow sends a descriptor only when its arrival count reaches
+``ACK_EVERY``. In eco1 an accepted packet whose advance is above 1 (a hole
+fill) also raises a descriptor at once, and its flow's count restarts at 0.
+A hole fill that reaches the count in the same arrival gives one descriptor,
+not two.
+
+For example, with ``ACK_EVERY`` of 4, ``epsn`` 1000, PSNs 1001 and 1002
+already received and a count of 2, PSN 1000 advances ``epsn`` to 1003. The
+base only counts it (count 3) and reports nothing until the next arrival of
+the flow. eco1 sends a descriptor with cumulative PSN 1003 and no ranges,
+and the next arrival counts from 0.
+
+The descriptor format, its order and the ACK latency are unchanged, and
+``COUNT_ACK`` counts the extra descriptors. With ``ACK_EVERY`` of 1 eco1
+behaves like the base, since each arrival raises an ACK anyway. Loss
+recovery brings bursts of hole fills, so the transmit scheduler sees more
+descriptors per packet. A slow ``ack_ready`` backs up to ``fab_tready`` as
+in the base, and no descriptor is lost.
+
+Overrun flag (eco2)
+-------------------
+
+eco2 adds one sticky bit to ``STATUS``. All other registers are as in the
+interface document.
+
+.. list-table:: ``STATUS`` (0x004) in ``rob_eco2``
+   :header-rows: 1
+   :widths: 8 18 10 10 54
+
+   * - Bit
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - 0
+     - ``SWEEP_BUSY``
+     - ro
+     - 1
+     - As in the base
+   * - 1
+     - ``INIT_BUSY``
+     - ro
+     - 0
+     - As in the base
+   * - 16
+     - ``DUP_SEEN``
+     - W1C
+     - 0
+     - As in the base
+   * - 17
+     - ``OVERRUN``
+     - W1C
+     - 0
+     - Set by an overrun, that is a packet with ``d`` from 128 to
+       2^23 - 1. Old duplicates do not set it.
+
+``OVERRUN`` lives in the core domain and follows the rules of ``DUP_SEEN``.
+A write to 0x004 with ``axil_wstrb[2]`` and ``axil_wdata[17]`` high clears
+it with the same one-cycle ``clk`` strobe, an overrun in the strobe's cycle
+wins, and a read during the clear behaves as for ``DUP_SEEN``. Writing bits
+16 and 17 together clears both in the same strobe. Only ``rst_n`` resets it,
+and ``reg_rst_n`` leaves it as it is. In ``rob`` and ``rob_eco1`` bit 17
+reads 0 and a write to it does nothing. ``COUNT_OVERRUN`` (0x01C) counts
+overruns in all three revisions, so software on the base can poll that
+counter instead.
+
+The new flop sits on an existing ``clk`` leaf and is stitched into an
+existing scan chain.
+
+Hand-off folders
+================
+
+``make handoff`` builds one folder for each revision, ``build/handoff/rob``,
+``build/handoff/rob_eco1`` and ``build/handoff/rob_eco2``, from a clean
+checkout with the installed tools. None of these files is committed. The
+file names are the same in all three folders, so a chip takes one folder
+whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``MANIFEST``
+     - Each file of the folder with its SHA-256, the commit it was built
+       from and the sign-off run that its reports come from
+   * - ``rob.odb``
+     - Final OpenROAD database, routed and filled
+   * - ``rob.gds``
+     - Final layout. The kit has no layout for the fakeregfile macros, so
+       they stay empty cells under their own names and are filled in at chip
+       assembly.
+   * - ``rob.lef``
+     - Abstract with outline, pins, M7 supply straps and obstructions
+   * - ``rob.v``
+     - Final gate-level netlist, with scan chains stitched
+   * - SPEF, one for SS, TT and FF
+     - Parasitics extracted from the final layout
+   * - ``rob_ss.lib``, ``rob_tt.lib``, ``rob_ff.lib``
+     - Timing model of ``rob_top`` in the func mode at 0.63 V, 0.70 V and
+       0.77 V
+   * - ``rob_func.sdc``, ``rob_shift.sdc``
+     - Constraints of the two modes, written from the database
+   * - Timing reports
+     - Setup and hold summary for each mode and corner, and the worst paths,
+       from the revision's sign-off run
+   * - IR reports
+     - Static drop on VDD and VSS and the place of the worst drop on each
+       rail
+   * - Power
+     - Total power at TT on the testbench workload
+
+Start with the ``MANIFEST``. Check the hashes, and check that the commit and
+sign-off run are the ones the chip expects, because the reports belong to
+that run and not to a later rebuild. The ECO stage does not repeat bit for
+bit (two builds of eco1 on the same base gave setup slacks of +2.1 and
++3.6 ps in R17), so an ECO revision rebuilt at another commit needs a
+sign-off run of its own before its reports apply.
+
+Each Liberty view was written by a separate OpenROAD run with only its corner
+loaded, and ``make check-views`` holds them to the order FF < TT < SS on
+all arcs. No arc of these views passes through a macro, because the
+block's ports are registered. The views are written in the func mode with
+``scan_en`` held low, so they do not cover the shift mode. Shift timing at
+the top uses the netlist with its SPEF and ``rob_shift.sdc``. Both SDC files
+count the port budgets from the block's mean clock arrival at its port
+registers, as described under `Port budgets`_.
+
+The kit's extraction rules have one RC corner, so the parasitics do not
+change from corner to corner. The timing reports come from sign-off's
+extraction of the same layout, and a re-run with the handed-off SPEF can
+differ slightly from them.
+
+Figures at hand-off
+-------------------
+
+All three revisions gave ``SIGNOFF PASS`` in R17, with nothing pending. The
+base and eco2 were signed off at commit 14b6d84 and eco1 at f2a4d3a, whose
+sign-off configurations are the same. Setup and hold were checked in both
+modes at SS, TT and FF, with extracted parasitics and 5% OCV.
+
+.. list-table:: Sign-off figures (R17)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Revision
+     - Setup WNS
+     - Hold WNS
+     - Power at TT, workload
+   * - ``rob``
+     - +3.2 ps
+     - +1.7 ps
+     - 211.0 mW
+   * - ``rob_eco1``
+     - +3.6 ps
+     - +2.1 ps
+     - 211.2 mW
+   * - ``rob_eco2``
+     - +4.0 ps
+     - +2.1 ps
+     - 211.2 mW
+
+The base's static IR drop in R17 is 1.42% (9.93 mV) on VDD and 1.23%
+(8.64 mV) on VSS, fed at the M7 pins. The timing slack is a few
+picoseconds in all three revisions, so the limits under `Clocks`_ and `Port
+budgets`_ must be met as stated and leave nothing to trade.
+
+Figures that are estimates
+--------------------------
+
+The kit's fakeregfile macros have a single typical Liberty view (0.70 V,
+25 C). The flow and sign-off use that view at SS and at FF, with a 10%
+derate on the macro arcs where the cells take 5% OCV. The following figures
+rest on it and are estimates:
+
+- Setup and hold slack at SS and FF on any path that starts or ends at a
+  macro pin. These are the tracker and staging read and write paths, and the
+  worst slack of a revision includes them.
+- The power figure at TT, of which 187.7 mW is the macros' Liberty power
+  (R17).
+- The static IR drop, which rests on that power and on the specification's
+  power for each macro (see `Power`_).
+
+The GDS holds no macro layout, so DRC and LVS inside the macros are left to
+chip assembly.
+
+What was not checked
+--------------------
+
+- The views were checked against no top-level design.
+- The scan shift simulation and the views check ran on the base in R17,
+  not on the ECO revisions.
+- DRC ran on samples of 48 of the die's 238 windows, five draws for the
+  base and one for each ECO revision. The overlap of the base's draws was
+  not worked out.
+- No single build has yet made all three revisions at one commit.
 
 Clocks
 ======
@@ -24,12 +254,102 @@ must run on that same ``reg_clk``.
 
 The skew between the ``clk`` and ``reg_clk`` ports must stay within 25 ps,
 early or late, at every corner. This is a required integration check. The
-block's timing takes those 25 ps on every path between the two clocks, and a
-larger skew is covered by none of its sign-off runs.
+block's timing adds those 25 ps to the uncertainty of every path between the
+two clocks, and a larger skew is covered by none of its sign-off runs.
 
 Inside the block the ``reg_clk`` tree is balanced to the ``clk`` insertion
 delay, so the port-to-port skew is what the chip has to control. For scan
 shift both clocks run at 10 ns.
+
+Port budgets
+============
+
+The block takes the delays below outside its boundary, for the signals in both
+directions of each interface. They count from the mean clock arrival at the
+block's port registers. Every input is taken as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded by 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 18 36
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Peer
+   * - ``fab_*``
+     - ``clk``
+     - 380 ps
+     - MAC, adjacent to the west edge
+   * - ``dma_*``
+     - ``clk``
+     - 520 ps
+     - Host DMA, across the die
+   * - ``ack_*``
+     - ``clk``
+     - 420 ps
+     - Transmit scheduler
+   * - ``cpl_*``
+     - ``clk``
+     - 470 ps
+     - Completion consumer
+   * - ``axil_*``
+     - ``reg_clk``
+     - 940 ps
+     - AXI4-Lite master
+
+``rst_n`` and ``reg_rst_n`` are asynchronous inputs. In the func mode the
+scan ports get 40% of their own clock each way (377 ps on ``clk``, 754 ps for
+chain 15 on ``reg_clk``). In the shift mode every port gets 40% of the 10 ns
+period on each side.
+
+Pins and outline
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``fab_*``
+     - 579
+     - M4
+   * - East
+     - ``dma_*``
+     - 643
+     - M4
+   * - South
+     - ``ack_*``, ``cpl_*``
+     - 196
+     - M5
+   * - North
+     - ``axil_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 143
+     - M5
+
+Pins are placed in bus order on their side at a minimum pitch of 0.18 um, and
+the south pins sit east of the tracker macros. The outline is a rectangle
+1.2 times as tall as wide, sized from the synthesized netlist at 48% and
+fixed at RTL freeze (commit 4b138b4). The die is 135.0 x 162.0 um and the
+core 130.68 x 157.68 um, which is 48.1% of the frozen RTL's synthesized area
+(R10). The Killdeer-ROB block plan derives it under Sizes and margins. The
+block uses M1 to M7 and leaves everything above M7 to the chip.
+
+Power
+=====
+
+VDD and VSS are brought out as M7 straps across the block, and these straps
+are the block's feed points. The chip grid must connect to them from above.
+The block holds its static IR drop within 3% of the supply on each rail,
+measured from those M7 pins at its workload power, with the macros taken at
+3.5 mW per fakeregfile_128x64 and 2.5 mW per fakeregfile_64x64 (64.5 mW for
+the 21 macros). The chip's drop down to the M7 pins adds to this, so the chip
+budget must leave the block its 3% and keep the rest for the levels above.
 
 Resets
 ======
@@ -82,143 +402,42 @@ on the sender and the fabric:
   accepted a second time. The block cannot detect this.
 - With ``ACK_EVERY`` of N, up to N - 1 arrivals of a flow stay unacknowledged
   until more arrive. The sender must run a retransmission timeout. Its
-  duplicates count toward ``ACK_EVERY`` and raise the missing ACK.
-
-Port budgets
-============
-
-The block takes the delays below outside its boundary, for the signals in both
-directions of each interface. They count from the mean clock arrival at the
-block's port registers. Every input is taken as driven by a
-``BUFx4_ASAP7_75t_R`` and every output as loaded by 5 fF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 14 18 36
-
-   * - Interface
-     - Clock
-     - Outside delay
-     - Peer
-   * - ``fab_*``
-     - ``clk``
-     - 380 ps
-     - MAC, adjacent to the west edge
-   * - ``dma_*``
-     - ``clk``
-     - 520 ps
-     - Host DMA, across the die
-   * - ``ack_*``
-     - ``clk``
-     - 420 ps
-     - Transmit scheduler
-   * - ``cpl_*``
-     - ``clk``
-     - 470 ps
-     - Completion consumer
-   * - ``axil_*``
-     - ``reg_clk``
-     - 940 ps
-     - AXI4-Lite master
-
-``rst_n`` and ``reg_rst_n`` are asynchronous inputs. In functional mode the
-scan ports get 40% of their own clock each way (377 ps on ``clk``, 754 ps for
-chain 15 on ``reg_clk``). In shift mode every port gets 40% of the 10 ns
-period on each side.
-
-Pins and outline
-================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 15 15
-
-   * - Side
-     - Ports
-     - Pins
-     - Layer
-   * - West
-     - ``fab_*``
-     - 579
-     - M4
-   * - East
-     - ``dma_*``
-     - 643
-     - M4
-   * - South
-     - ``ack_*``, ``cpl_*``
-     - 196
-     - M5
-   * - North
-     - ``axil_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - 143
-     - M5
-
-Pins are placed in bus order on their side at a minimum pitch of 0.18 um, and
-the south pins sit east of the tracker macros. The outline is a rectangle 1.2
-times as tall as wide, sized from the synthesized netlist at 48% and fixed at
-RTL freeze (tag ``rtl-freeze``). The outline is frozen at a core of
-130.68 x 157.68 um (die 135.0 x 162.0 um), 48.1% of the frozen RTL's
-synthesized area and 1.207 times as tall as wide; the plan, section Sizes and
-margins, gives the derivation.
-The block uses M1 to M7 and leaves everything above M7 to the chip.
-
-Power
-=====
-
-VDD and VSS are brought out as M7 straps across the block, and the chip grid
-connects to them from above. The block holds its own static IR drop within 3%
-of the supply on each rail, measured from those M7 pins at its workload power,
-with the macros taken at 3.5 mW per fakeregfile_128x64 and 2.5 mW per
-fakeregfile_64x64 (64.5 mW for the 21 macros). The chip's drop down to the M7
-pins adds to this, so the chip budget must leave the block its 3% and keep the
-rest for the levels above.
+  duplicates count toward ``ACK_EVERY`` and raise the missing ACK. eco1 adds
+  ACKs on hole fills but does not remove this rule.
 
 Scan
 ====
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched
-by placement. With ``scan_en`` high both clocks shift the chains. The
-registers on ``reg_clk`` form chain 15 on their own, so the chip's scan
-controller must clock that chain from ``reg_clk``. The four flops of the reset
-synchronizers are not on any chain. ``scan_en`` is also the
-test enable of every clock gate. The 21 macros are not on the chains.
-``scan_en`` must be tied or driven low in functional operation.
+by placement. With ``scan_en`` high both clocks shift the chains at up to
+100 MHz. The registers on ``reg_clk`` form chain 15 on their own, so the
+chip's scan controller must clock that chain from ``reg_clk``. The four flops
+of the reset synchronizers are not on any chain, and neither are the 21
+macros. ``scan_en`` is also the test enable of every clock gate.
 
-Hand-off views
-==============
+``scan_en`` must be tied or driven low at the top in functional operation.
+The block's sign-off holds it low in the func mode and high in the shift mode
+by case analysis, and the chip's timing must hold it the same way, as
+``rob_func.sdc`` and ``rob_shift.sdc`` do. Chain lengths differ by one flop
+between the base and ``rob_eco2``, so test patterns are generated from the
+netlist of the revision that is used.
 
-The Makefile builds every view from a clean checkout with the installed tools.
-None of them is committed.
+Checks at the top
+=================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+Chip integration must check the following on the chosen revision:
 
-   * - View
-     - Contents
-   * - GDS
-     - Final layout of each revision. The kit has no layout for the
-       fakeregfile macros, so they stay empty cells under their own names and
-       are filled in at chip assembly.
-   * - LEF
-     - Abstract with outline, pins, M7 supply straps and obstructions
-   * - Liberty
-     - Timing model of the block at the sign-off corners
-   * - Netlist
-     - Final gate-level Verilog after scan insertion
-   * - SPEF
-     - Parasitics extracted from the final layout
-   * - SDC
-     - Constraints for the functional and shift modes, with the port
-       budgets above
-
-Timing figures through the fakeregfile macros rest on the kit's typical-only
-Liberty with a 10% derate, so they are estimates.
-
-Status
-======
-
-No revision is signed off yet. Each open item stands in ``signoff/pending``
-with its current figure.
+- Skew between the ``clk`` and ``reg_clk`` ports at each corner, and the
+  phase of ``reg_clk`` (see `Clocks`_).
+- The AXI4-Lite master on the same ``reg_clk``.
+- Port timing against the outside delays under `Port budgets`_.
+- Minimum reset lengths, both clocks running through each reset, and the
+  reset rules for the MAC, the DMA peer and the other consumers.
+- The sender's PSN lag and retransmission timeout.
+- Supply connection to the M7 straps and the chip's share of IR drop.
+- ``scan_en`` held low in functional operation, chain 15 clocked from
+  ``reg_clk``, and case analysis on ``scan_en`` in chip timing.
+- No chip wiring over the block on M1 to M7, and the macro layouts filled
+  in at assembly.
+- Margin for the estimates above, wherever the chip relies on the macros'
+  timing at SS and FF or on the block's power.

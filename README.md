@@ -32,7 +32,7 @@ figure names the run or check that produced it.
 | Payload beats per 1000 cycles | 1000 | 1000 | R17 (bench) |
 | ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R17 (bench) |
 | ACK latency, uncontended | <= 11 cycles | 9 cycles | R17 (bench) |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (1.200, judged by `make own-figures`), core 130.68 x 157.68 um, 48.1% of the synthesized area (RTL freeze, tag `rtl-freeze`) | R17 |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (1.200, judged by `make own-figures`), core 130.68 x 157.68 um, 48.1% of the synthesized area (RTL freeze, commit 4b138b4) | R17 |
 | Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes | `make ci` |
 | Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R17 |
 | Static IR drop | 3% per rail | VDD 1.42% (9.93 mV), VSS 1.23% (8.64 mV), fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R17 |
