@@ -189,3 +189,23 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass, also on four more drc draws)
      - 5,194 um2 of cells
      - ``r17_clean_signoff.rst``
+   * - R18
+     - ed343e4 (R17's databases, nothing rebuilt)
+     - final report timed as sign-off times it, on all three revisions
+     - +3.2 (flow, equal to signoff); eco1 +3.6, eco2 +4.0
+     - n/a
+     - +1.7 (flow, equal to signoff); eco1 +2.3, eco2 +2.0
+     - n/a
+     - n/a
+     - n/a
+     - ``r18_timing_correlation.rst``
+   * - R19
+     - f932f98 and ed343e4 (eco1 only, on R17's base)
+     - eco1 in two checkouts at different paths, byte for byte equal
+     - +1.0 (flow, closure)
+     - n/a
+     - +3.2 (flow, closure)
+     - 0
+     - n/a
+     - n/a
+     - ``r19_eco_repeatability.rst``
