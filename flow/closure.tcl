@@ -45,8 +45,48 @@ if {$setup < 0 || $hold < $hold_margin} {
   # closed, because a swap leaves every wire as it is.
   global_route -start_incremental
   set swaps 0
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN_PS) -sequence "vt_swap" -max_utilization $::env(MAX_UTILIZATION)
+  # Setup: the cells of each failing path take the next faster flavour of their own size, while hold
+  # stays above its margin. repair_timing's vt_swap also took larger sizes (clone14335, BUFx4 to BUFx4f
+  # in R20), whose take-back below then left the base 9.3 ps short.
+  set faster {R L L SL}
+  for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(CLOSURE_SETUP_MARGIN_PS)]} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -corner ss -slack_max $::env(CLOSURE_SETUP_MARGIN_PS) -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        foreach cell [get_cells -of_objects [get_property $point pin]] {
+          set name [get_full_name $cell]
+          if {$name ni $names} {
+            lappend names $name
+          }
+        }
+      }
+    }
+    set round_swaps 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      set quicker [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $faster $flavour]]
+      if {$quicker eq "NULL"} {
+        continue
+      }
+      set hold_floor [expr {min([sta::worst_slack_cmd min], $hold_margin)}]
+      $inst swapMaster $quicker
+      if {[sta::worst_slack_cmd min] < $hold_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        incr swaps
+        incr round_swaps
+      }
+    }
+    if {$round_swaps == 0} {
+      break
+    }
   }
 
   # Hold: the cells of each failing path that are faster than R take R, while setup stays met
