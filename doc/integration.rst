@@ -161,10 +161,9 @@ whole.
 
 Start with the ``MANIFEST``. Check the hashes, and check that the commit and
 sign-off run are the ones the chip expects, because the reports belong to
-that run and not to a later rebuild. The ECO stage does not repeat bit for
-bit (two builds of eco1 on the same base gave setup slacks of +2.1 and
-+3.6 ps in R17), so an ECO revision rebuilt at another commit needs a
-sign-off run of its own before its reports apply.
+that run and not to a later rebuild. The ECO stage repeats byte for byte
+from one checkout to another (R19), but a revision rebuilt at another commit
+still needs a sign-off run of its own before its reports apply.
 
 Each Liberty view was written by a separate OpenROAD run with only its corner
 loaded, and ``make check-views`` holds them to the order FF < TT < SS on
@@ -177,18 +176,17 @@ registers, as described under `Port budgets`_.
 
 The kit's extraction rules have one RC corner, so the parasitics do not
 change from corner to corner. The timing reports come from sign-off's
-extraction of the same layout, and a re-run with the handed-off SPEF can
-differ slightly from them.
+extraction of the same layout, and the handed-off SPEF files are that
+extraction.
 
 Figures at hand-off
 -------------------
 
-All three revisions gave ``SIGNOFF PASS`` in R17, with nothing pending. The
-base and eco2 were signed off at commit 14b6d84 and eco1 at f2a4d3a, whose
-sign-off configurations are the same. Setup and hold were checked in both
-modes at SS, TT and FF, with extracted parasitics and 5% OCV.
+All three revisions gave ``SIGNOFF PASS`` in the release run R20, with
+nothing pending, built at commit ebc0491. Setup and hold were checked in
+both modes at SS, TT and FF, with extracted parasitics and 5% OCV.
 
-.. list-table:: Sign-off figures (R17)
+.. list-table:: Sign-off figures (R20)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -198,19 +196,19 @@ modes at SS, TT and FF, with extracted parasitics and 5% OCV.
      - Power at TT, workload
    * - ``rob``
      - +3.2 ps
-     - +1.7 ps
+     - +3.6 ps
      - 211.0 mW
    * - ``rob_eco1``
-     - +3.6 ps
-     - +2.1 ps
+     - +0.9 ps
+     - +2.8 ps
      - 211.2 mW
    * - ``rob_eco2``
-     - +4.0 ps
-     - +2.1 ps
+     - +3.8 ps
+     - +3.5 ps
      - 211.2 mW
 
-The base's static IR drop in R17 is 1.42% (9.93 mV) on VDD and 1.23%
-(8.64 mV) on VSS, fed at the M7 pins. The timing slack is a few
+The static IR drop in R20 is at most 1.42% (9.96 mV) on VDD and 1.24%
+(8.65 mV) on VSS in all three revisions, fed at the M7 pins. The timing slack is a few
 picoseconds in all three revisions, so the limits under `Clocks`_ and `Port
 budgets`_ must be met as stated and leave nothing to trade.
 
@@ -226,7 +224,7 @@ rest on it and are estimates:
   macro pin. These are the tracker and staging read and write paths, and the
   worst slack of a revision includes them.
 - The power figure at TT, of which 187.7 mW is the macros' Liberty power
-  (R17).
+  (R20).
 - The static IR drop, which rests on that power and on the specification's
   power for each macro (see `Power`_).
 
@@ -237,12 +235,9 @@ What was not checked
 --------------------
 
 - The views were checked against no top-level design.
-- The scan shift simulation and the views check ran on the base in R17,
-  not on the ECO revisions.
-- DRC ran on samples of 48 of the die's 238 windows, five draws for the
-  base and one for each ECO revision. The overlap of the base's draws was
-  not worked out.
-- No single build has yet made all three revisions at one commit.
+- DRC ran on samples of 48 of the die's 238 windows, one draw for each
+  revision in R20 (four more draws passed on the R16 base). The overlap of
+  the draws was not worked out.
 
 Clocks
 ======

@@ -209,3 +209,13 @@ corner named. Areas are standard-cell area plus macros.
      - n/a
      - n/a
      - ``r19_eco_repeatability.rst``
+   * - R20
+     - 8b67abf, then ebc0491 (swaps onward)
+     - ``make -j2 signoff`` from an empty ``build/`` in three invocations: all three revisions SIGNOFF PASS, every own check passes, hand-off built
+     - +3.2 (signoff); eco1 +0.9, eco2 +3.8
+     - 0.0
+     - +3.6 (signoff); eco1 +2.8, eco2 +3.5
+     - 0
+     - 0 (routing and drc pass)
+     - 5,194 um2 of cells
+     - ``r20_release.rst``

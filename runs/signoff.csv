@@ -9,7 +9,7 @@ rob,core_area_um2,20605.6
 rob,die_area_um2,21870
 rob,excepted_endpoints,16
 rob,exceptions,5
-rob,hold_slack_ns,0.001706
+rob,hold_slack_ns,0.003637
 rob,max_delays_ns,2.829
 rob,period_ns,0.943
 rob,power_mw,210.953
@@ -28,14 +28,14 @@ rob_eco1,die_area_um2,21870
 rob_eco1,eco_cells,71
 rob_eco1,excepted_endpoints,16
 rob_eco1,exceptions,5
-rob_eco1,hold_slack_ns,0.002116
+rob_eco1,hold_slack_ns,0.002847
 rob_eco1,max_delays_ns,2.829
 rob_eco1,period_ns,0.943
-rob_eco1,power_mw,211.228
-rob_eco1,setup_slack_ns,0.003576
+rob_eco1,power_mw,211.231
+rob_eco1,setup_slack_ns,0.00092
 rob_eco1,synth_cells,31097
 rob_eco1,timed_endpoints,30082
-rob_eco1,wire_length_um,358892
+rob_eco1,wire_length_um,358883
 rob_eco2,bench_ack_latency_cycles,9
 rob_eco2,bench_ack_per_kcycle,1000
 rob_eco2,bench_beat_per_kcycle,1000
@@ -47,11 +47,11 @@ rob_eco2,die_area_um2,21870
 rob_eco2,eco_cells,16
 rob_eco2,excepted_endpoints,16
 rob_eco2,exceptions,5
-rob_eco2,hold_slack_ns,0.002075
+rob_eco2,hold_slack_ns,0.003464
 rob_eco2,max_delays_ns,2.829
 rob_eco2,period_ns,0.943
-rob_eco2,power_mw,211.232
-rob_eco2,setup_slack_ns,0.003983
+rob_eco2,power_mw,211.243
+rob_eco2,setup_slack_ns,0.003783
 rob_eco2,synth_cells,31151
 rob_eco2,timed_endpoints,30086
-rob_eco2,wire_length_um,359488
+rob_eco2,wire_length_um,359475
