@@ -269,6 +269,139 @@ that its sign-off run read (the SHA-256 recorded in the run's
 A run whose verdict is neither PASS nor OPEN still gets its folder, so that
 the record is complete, but the target fails.
 
+Views against a top
+-------------------
+
+``make check-views-top-NAME`` holds the Liberty views of one revision to
+flat timing of its final netlist, and ``make check-views-top`` does so for
+all three. It takes about two minutes a revision and is not one of the own checks that
+``make signoff`` runs. ``scripts/check_views_top`` writes a top netlist,
+``views_top``, that instantiates ``rob_top`` as ``block`` and puts a
+``DFFHQNx1_ASAP7_75t_R`` on every data port. Each input is driven from its
+register through a ``BUFx4_ASAP7_75t_R``, the driver that the integration
+notes assume. The registers are clocked from the top's ``clk`` and
+``reg_clk`` ports, on the clock that ``rob_func.sdc`` gives their port. The
+top takes its clocks (``reg_clk`` is ``clk`` divided by 2), uncertainties,
+OCV derates and the case analysis on ``scan_en`` from the same file, and it
+stops with an error on any line there that it does not read. ``rst_n`` and
+``reg_rst_n`` only have exceptions in the func mode, so they are left out
+with ``scan_en``. The top registers see no insertion delay, so the slacks
+themselves are not top-level figures. Only their difference is judged.
+
+Each corner is timed in ``sta``, in two sessions of two threads, one after
+the other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reading
+     - Block
+     - Parasitics
+   * - view
+     - ``rob_CORNER.lib``
+     - none
+   * - flat
+     - ``rob.v`` with the corner's cell Liberty and the macros' Liberty, as
+       ``flow/settings.mk`` lists them for the flow
+     - the revision's SPEF, read onto the instance with ``read_spef -path``
+
+``read_spef -path`` leaves every net through a block port without
+parasitics, because its driver or a load sits at the top. The script
+therefore writes these nets again at the top level from the same SPEF, with
+the top register's pin in place of the port, and the flat session fails when
+any driver with loads is still unannotated. Without this the flat reading
+missed up to 16 fF of wire on the AXI4-Lite inputs, whose input buffers sit
+far from their pins. The flat reading then gives +3.17 ps as the worst setup
+slack inside the base at SS, where sign-off gives +3.2 ps (R20).
+
+For each data port the script takes the worst setup and hold slack at the
+top's pin on the port's net (the buffer's output for an input, the register's
+D for an output), which covers every top path through that port. It prints
+the worst difference at each corner, view minus flat, with the port where it
+lies. The check fails when the view is more than 5 ps optimistic at any port,
+when a port has a path in one reading only, or when any step cannot run (a
+missing file, an unread line, an STA error, or a session that does not end
+within 30 minutes). We allow 5 ps because that is the hold margin that the
+flow keeps at the clock tree stage (``HOLD_MARGIN_PS``), and a view that is
+more optimistic than that can hide a hold miss that the block itself would
+have repaired.
+
+A hand-off folder is checked with the command below, where ``{corner}`` is
+typed as it stands::
+
+    scripts/check_views_top HANDOFF --netlist HANDOFF/rob.v \
+      --spef 'HANDOFF/rob_{corner}.spef' --out DIR
+
+The hand-off views of R20 fail the check at every corner of all three
+revisions. Of the 1,556 data ports, 58 have no path in either reading (outputs
+tied low and unused inputs). The figures are view minus flat, the worst port
+in parentheses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - Revision
+     - Corner
+     - Setup
+     - Hold
+   * - ``rob``
+     - SS
+     - +34.5 ps (``fab_tdata[27]``)
+     - +152.6 ps (``axil_awready``)
+   * - ``rob``
+     - TT
+     - +24.0 ps (``fab_tdata[27]``)
+     - +111.1 ps (``axil_awready``)
+   * - ``rob``
+     - FF
+     - +18.1 ps (``fab_tdata[27]``)
+     - +86.8 ps (``axil_awready``)
+   * - ``rob_eco1``
+     - SS
+     - +34.5 ps (``fab_tdata[27]``)
+     - +154.2 ps (``axil_awready``)
+   * - ``rob_eco1``
+     - TT
+     - +24.0 ps (``fab_tdata[27]``)
+     - +112.6 ps (``axil_awready``)
+   * - ``rob_eco1``
+     - FF
+     - +18.0 ps (``fab_tdata[27]``)
+     - +88.4 ps (``axil_awready``)
+   * - ``rob_eco2``
+     - SS
+     - +34.5 ps (``fab_tdata[27]``)
+     - +150.9 ps (``axil_awready``)
+   * - ``rob_eco2``
+     - TT
+     - +24.0 ps (``fab_tdata[27]``)
+     - +110.0 ps (``axil_awready``)
+   * - ``rob_eco2``
+     - FF
+     - +18.1 ps (``fab_tdata[27]``)
+     - +86.6 ps (``axil_awready``)
+
+Output setup reads up to 7 ps optimistic at SS and up to 13 ps at TT and FF,
+on up to 150 ports, and this was not traced further. The two large errors
+have known causes. ``write_timing_model`` writes one delay table for each
+clock-to-output arc, from the longest path, so the top reads an output's
+early arrival from that path. This gives every output between 2 and 154 ps
+of hold that it does not have, most on the AXI4-Lite ready signals and
+``fab_tready``. The setup and hold constraints of the inputs carry no OCV,
+while the flat reading derates the block's input paths and its clock tree by
+5%. This makes input setup up to 35 ps and input hold up to 24 ps optimistic
+at SS. With the derates taken out of the top (base, SS), the inputs come
+within 10 ps either way, and output hold is still up to 161 ps optimistic.
+The views therefore cannot serve for hold at the top, and timing across the
+boundary must use the netlist with its SPEF, as the shift mode already does.
+
+A view of the FF corner written in one session with SS and FF loaded, the
+fault that the views check guards against, fails with the FF output hold up
+to 413.9 ps optimistic (``axil_awready``), against 86.8 ps for the released
+FF view.
+
 Negative cases
 --------------
 

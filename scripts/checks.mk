@@ -9,12 +9,12 @@ VIEWS_DIR ?= build/flow/views
 NEGATIVE_NETLIST ?= build/flow/final/rob.v
 FLOORPLAN_DATABASE ?= build/flow/global_place/rob.odb
 
-.PHONY: own-checks own-checks-summary four-state scan-shift own-figures check-views check-negatives
+.PHONY: own-checks own-checks-summary four-state scan-shift own-figures check-views check-views-top check-negatives
 
 # The checks of one revision: name, build folder and design file
 # Every check writes its output to build/checks/NAME and keeps a copy of what it prints in CHECK.log.
 define revision_checks
-.PHONY: own-checks-$(1) four-state-$(1) scan-shift-$(1) own-figures-$(1) check-views-$(1)
+.PHONY: own-checks-$(1) four-state-$(1) scan-shift-$(1) own-figures-$(1) check-views-$(1) check-views-top-$(1)
 own-checks-$(1): four-state-$(1) scan-shift-$(1) own-figures-$(1) check-views-$(1)
 
 # The final netlist runs even when the RTL fails.
@@ -45,6 +45,12 @@ own-figures-$(1): $(2)/final/rob.odb
 check-views-$(1): views-$(1)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	set -o pipefail; scripts/check_views $(2)/views 2>&1 | tee $(CHECKS_DIR)/$(1)/check_views.log
+
+# Not one of the own checks of make signoff: it times a top around the block, six sessions of sta.
+check-views-top-$(1): views-$(1)
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	set -o pipefail; scripts/check_views_top $(2)/views --netlist $(2)/final/rob.v --spef $(2)/final/rob.spef \
+	  --out $(CHECKS_DIR)/$(1)/views_top 2>&1 | tee $(CHECKS_DIR)/$(1)/check_views_top.log
 endef
 
 own-checks: $(addprefix own-checks-,$(REVISIONS))
@@ -64,6 +70,10 @@ four-state: four-state-rob
 scan-shift: scan-shift-rob
 own-figures: own-figures-rob
 check-views: check-views-rob
+
+# Views against flat timing at a top, every revision
+check-views-top:
+	$(MAKE) --no-print-directory --keep-going $(addprefix check-views-top-,$(REVISIONS))
 
 # Every own check on a copy of its input with one fault, where it must fail
 check-negatives:
