@@ -174,6 +174,21 @@ the top uses the netlist with its SPEF and ``rob_shift.sdc``. Both SDC files
 count the port budgets from the block's mean clock arrival at its port
 registers, as described under `Port budgets`_.
 
+The Liberty views must not be used for hold at the top. Timed at a top with
+a register on every port (``scripts/check_views_top``, R21), they read every
+output's hold from its longest clock-to-output path, up to 154 ps at SS and
+88 ps at FF more than the netlist with its SPEF gives (``axil_awready``,
+``axil_arready`` and ``fab_tready`` are the worst). Their input constraints
+carry no OCV, so input setup reads up to 35 ps better than flat timing at SS
+(``fab_tdata``). The views are fit for floorplanning and for setup budgets
+with that margin. Timing across the block's ports, setup and hold, is signed
+off with ``rob.v`` and ``rob_CORNER.spef`` read onto the instance, in both
+modes. Note that ``read_spef -path`` leaves the nets through the ports
+without parasitics, because each has its driver or a load at the top. The
+check reads those nets again at the top level from the same SPEF, and the
+chip's timing must do the same, to avoid losing up to 16 fF of wire on the
+AXI4-Lite inputs.
+
 The kit's extraction rules have one RC corner, so the parasitics do not
 change from corner to corner. The timing reports come from sign-off's
 extraction of the same layout, and the handed-off SPEF files are that
@@ -182,11 +197,12 @@ extraction.
 Figures at hand-off
 -------------------
 
-All three revisions gave ``SIGNOFF PASS`` in the release run R20, with
-nothing pending, built at commit ebc0491. Setup and hold were checked in
-both modes at SS, TT and FF, with extracted parasitics and 5% OCV.
+All three revisions gave ``SIGNOFF PASS`` in the release run R21, one
+``make -j2 signoff`` from an empty build folder at commit 97b12d7, with
+nothing pending. Its databases are byte for byte those of R20. Setup and
+hold were checked in both modes at SS, TT and FF, with extracted parasitics and 5% OCV.
 
-.. list-table:: Sign-off figures (R20)
+.. list-table:: Sign-off figures (R21)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -207,7 +223,7 @@ both modes at SS, TT and FF, with extracted parasitics and 5% OCV.
      - +3.5 ps
      - 211.2 mW
 
-The static IR drop in R20 is at most 1.42% (9.96 mV) on VDD and 1.24%
+The static IR drop in R21 is at most 1.42% (9.96 mV) on VDD and 1.24%
 (8.65 mV) on VSS in all three revisions, fed at the M7 pins. The timing slack is a few
 picoseconds in all three revisions, so the limits under `Clocks`_ and `Port
 budgets`_ must be met as stated and leave nothing to trade.
@@ -224,7 +240,7 @@ rest on it and are estimates:
   macro pin. These are the tracker and staging read and write paths, and the
   worst slack of a revision includes them.
 - The power figure at TT, of which 187.7 mW is the macros' Liberty power
-  (R20).
+  (R21).
 - The static IR drop, which rests on that power and on the specification's
   power for each macro (see `Power`_).
 
@@ -234,10 +250,9 @@ chip assembly.
 What was not checked
 --------------------
 
-- The views were checked against no top-level design.
-- DRC ran on samples of 48 of the die's 238 windows, one draw for each
-  revision in R20 (four more draws passed on the R16 base). The overlap of
-  the draws was not worked out.
+- DRC judges sampled windows, 48 of the die's 238 in each sign-off run.
+- The views were not corrected for the hold and OCV errors described under
+  `Hand-off folders`_.
 
 Clocks
 ======
@@ -425,7 +440,8 @@ Chip integration must check the following on the chosen revision:
 - Skew between the ``clk`` and ``reg_clk`` ports at each corner, and the
   phase of ``reg_clk`` (see `Clocks`_).
 - The AXI4-Lite master on the same ``reg_clk``.
-- Port timing against the outside delays under `Port budgets`_.
+- Port timing against the outside delays under `Port budgets`_, with the
+  block as its netlist and SPEF, since the Liberty views overstate hold.
 - Minimum reset lengths, both clocks running through each reset, and the
   reset rules for the MAC, the DMA peer and the other consumers.
 - The sender's PSN lag and retransmission timeout.

@@ -334,7 +334,8 @@ typed as it stands::
       --spef 'HANDOFF/rob_{corner}.spef' --out DIR
 
 The hand-off views of R20 fail the check at every corner of all three
-revisions. Of the 1,556 data ports, 58 have no path in either reading (outputs
+revisions, and so do those of the release run R21, which are the same
+files. Of the 1,556 data ports, 58 have no path in either reading (outputs
 tied low and unused inputs). The figures are view minus flat, the worst port
 in parentheses:
 

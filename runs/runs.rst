@@ -219,3 +219,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,194 um2 of cells
      - ``r20_release.rst``
+   * - R21
+     - 97b12d7
+     - one ``make -j2 signoff`` from an empty ``build/`` (3 h 19 min): all three revisions SIGNOFF PASS, every own check passes, hand-off built, every database equal to R20's; ``--release`` on each; the views fail ``check_views_top``
+     - +3.2 (signoff); eco1 +0.9, eco2 +3.8
+     - 0.0
+     - +3.6 (signoff); eco1 +2.8, eco2 +3.5
+     - 0
+     - 0 (routing and drc pass)
+     - 5,194 um2 of cells
+     - ``r21_release.rst``

@@ -11,54 +11,52 @@ the base `rob`, `rob_eco1` (hole-fill ACK) and `rob_eco2` (hole-fill ACK and the
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the routed and filled base of the release run R20 (`runs/runs.rst`), wiring hidden.
+The picture is the routed and filled base of the release run R21 (`runs/runs.rst`), wiring
+hidden. R20 drew the same file.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this README's R20 figures; its build inputs are those of
-ebc0491, and the commits after ebc0491 change only `README.md`, `doc/` and `runs/`. Run R20
-(`runs/r20_release.rst`) built all three revisions from an empty `build/` in a checkout beside
-the locked limits and signed them off:
+Release 1.0 is commit 97b12d7, tagged `v1.0` where tags are kept. Its build inputs are those of
+ebc0491; the commits after ebc0491 change only `README.md`, `doc/`, `runs/` and checks that
+`make signoff` does not run. Run R21 (`runs/r21_release.rst`) built all three revisions at
+97b12d7 with one `make -j2 signoff` from an empty `build/`, in a checkout beside the locked
+limits, in 3 h 19 min, and signed them off:
 
-| Revision | `make -j2 signoff` (R20) | `signoff run --release` | Setup WNS | Hold WNS | Power at TT |
+| Revision | `make -j2 signoff` (R21) | `signoff run --release` (R21) | Setup WNS | Hold WNS | Power at TT |
 |---|---|---|---|---|---|
-| `rob` | `SIGNOFF PASS`, 28 checks, lock passes | `SIGNOFF PASS`, 29 checks | +3.2 ps | +3.6 ps | 210.95 mW |
-| `rob_eco1` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | +0.9 ps | +2.8 ps | 211.23 mW |
-| `rob_eco2` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | +3.8 ps | +3.5 ps | 211.24 mW |
+| `rob` | `SIGNOFF PASS`, 29 checks, lock and record pass | `SIGNOFF PASS`, 29 checks | +3.2 ps | +3.6 ps | 210.95 mW |
+| `rob_eco1` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +0.9 ps | +2.8 ps | 211.23 mW |
+| `rob_eco2` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +3.8 ps | +3.5 ps | 211.24 mW |
 
 Every own check passed on every revision in the same make (four-state, scan shift through 16
 chains, own figures, views, and the power grid of each ECO), and the three hand-off folders were
-built. The build took three invocations of the make in one build folder, not one: the first
-(8b67abf) built the base from the empty folder but `signoff` refused `--record` with `--release`,
-the second found the base 9.6 ps short in setup, and the third (ebc0491, the fix to the
-threshold swaps) ran the swaps and everything after them, keeping the first invocation's closure
-ECO database, whose inputs had not changed. Stage by stage this is what one make at ebc0491 gives,
-but the release's own rule of one make from an empty folder was not met. RTL freeze is commit
-4b138b4; `rtl/` and `design.json` have not changed since. The tags `rtl-freeze` and `v1.0` mark
-the commits where tags are kept.
+built. Every database, netlist and view of R21 is byte for byte that of R20, which built the same
+inputs in another checkout over three invocations; the SPEF and GDS files differ only in their
+date fields. RTL freeze is commit 4b138b4; `rtl/` and `design.json` have not changed since. The
+tags `rtl-freeze` and `v1.0` mark the two commits where tags are kept.
 
 ## Targets and results
 
-Every figure is from R20 (build inputs of ebc0491) unless the last column says otherwise.
+Every figure is from R21 (commit 97b12d7) unless the last column says otherwise. R20 gave the same figures.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | base +3.2 ps, eco1 +0.9 ps, eco2 +3.8 ps, both modes at SS, TT and FF on `signoff`'s extraction | R20 |
-| Hold at SS and FF | >= 0 | base +3.6 ps, eco1 +2.8 ps, eco2 +3.5 ps, both modes, every corner | R20 |
-| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -20.5 ps | R20 (`make own-figures`) |
-| Headers accepted per 1000 cycles | 1000 | 1000 | R20 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | R20 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R20 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | R20 (bench) |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | R20 |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in both ECOs | `make ci`, R20 |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R20 |
-| Static IR drop | 3% per rail | VDD 1.42% (9.93 mV), VSS 1.23% (8.64 mV) on the base, at most 1.42% and 1.24% on the ECOs, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R20 |
-| SLVT share | <= 35% of cells | 3.6% (base), 3.7% (ECOs); utilization 52.5% | R20 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R20 |
-| ECO size | <= 300 cells each | eco1 71 (70 added, 1 moved; 54 removed), eco2 16 (16 added; 7 removed) | R20 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | R20, `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | R20 |
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | base +3.2 ps, eco1 +0.9 ps, eco2 +3.8 ps, both modes at SS, TT and FF on `signoff`'s extraction | R21 |
+| Hold at SS and FF | >= 0 | base +3.6 ps, eco1 +2.8 ps, eco2 +3.5 ps, both modes, every corner | R21 |
+| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -20.5 ps | R21 (`make own-figures`) |
+| Headers accepted per 1000 cycles | 1000 | 1000 | R21 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | R21 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R21 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | R21 (bench) |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | R21 |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in both ECOs | `make ci`, R21 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R21 |
+| Static IR drop | 3% per rail | VDD 1.42% (9.93 mV), VSS 1.23% (8.64 mV) on the base, at most 1.42% and 1.24% on the ECOs, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R21 |
+| SLVT share | <= 35% of cells | 3.6% (base), 3.7% (ECOs); utilization 52.5% | R21 (`make own-figures`) |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R21 |
+| ECO size | <= 300 cells each | eco1 71 (70 added, 1 moved; 54 removed), eco2 16 (16 added; 7 removed) | R21 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches | R21, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | R21 |
 
 
 ## Status
@@ -77,9 +75,10 @@ Closed:
   held: sign-off's `[frozen]` check keeps ports, pins, pin order, outline, clock tree and
   placement (every macro; the ECO stage lists the standard cells that it removes or moves), and
   `make check-power-grid` compares every VDD and VSS special wire and via with the start.
-- One commit rebuilds all three revisions and signs them off in one make (R20). The ECO stage
-  repeats: its detailed route now runs in a session of its own, and eco1 came out byte for byte
-  equal in two checkouts at different paths (R19). In R20 the closure ECO and the threshold swaps gave the same databases byte for byte in the release checkout and in a second checkout at another path.
+- One `make -j2 signoff` at one commit, from an empty `build/`, rebuilds all three revisions,
+  signs them off and builds the hand-off (R21). The flow repeats: R21 and R20, in two checkouts
+  at different paths, gave byte for byte the same databases for every stage of all three
+  revisions, eco2 included. The ECO's detailed route runs in a session of its own for this.
 - The closure stage's timing reads within 0.3 ps of sign-off's on every endpoint of R17's three
   revisions (R18); its margins are derived from that offset in the plan.
 - Own checks on every revision in `make signoff`, each with a PASS or FAIL line: four-state reset
@@ -93,20 +92,20 @@ Closed:
 - DR-2 is closed: sign-off's gate-level runs start the macro models from random contents.
 
 Open:
-- The release's rule of one `make -j2 signoff` from an empty `build/` at one commit was not met:
-  R20 took three invocations in one build folder (see above), with the closure ECO's database
-  kept from the first under a stamp written by hand.
-- eco1 keeps only 0.9 ps of setup: its threshold swaps stopped at +1.0 ps in the flow, short of
-  their 3 ps aim, and why was not traced.
-- The ECO stages were repeated in two checkouts for eco1 only (R19), and not at the release
-  commit; eco2's repeat rests on the same change.
+- eco1 keeps only 0.9 ps of setup. The cause is traced (R21): the ECO routes every signal wire
+  again, the worst path (`dma_ready` to the DMA skid buffer) gained 1.4 fF and lost 2.7 ps, and
+  all its logic cells are already SLVT, so the threshold swaps had nothing left to take. A resize
+  or a buffer would be needed, and none was tried at the release commit.
+- The hand-off Liberty views fail the top-level check (`make check-views-top`, added after the
+  release, run on R21's views): output hold reads up to 154 ps optimistic at SS and input setup
+  up to 35 ps, because `write_timing_model` keeps one table per output arc and no OCV on the input
+  constraints. The views were not corrected; `doc/integration.rst` requires flat timing with the
+  netlist and SPEF across the block's ports.
 - The closure ECO keeps the flow's earlier timing (SPEF read once, `scan_en` free), because with
   sign-off's reading its repair crashed twice in the global router.
 - The gated spare-entry and SACK queue registers on the macro tree, up to 35 ps ahead of the
   register tree's 1st percentile, are not moved onto the register tree.
-- DRC judges sampled windows: one draw of 48 of the die's 238 windows for each revision in R20,
-  and four more on the R16 base; their overlap was not worked out.
-- The hand-off views are checked for corner order but not against a top.
+- DRC judges sampled windows: each sign-off run checks 48 of the die's 238 windows.
 
 ## Using the repository
 
@@ -123,6 +122,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make -j2 signoff` | Every stage from synthesis, GDS, views and both ECO revisions, `signoff run` on all three, the own checks of each revision as it is built, and the hand-off folders (about 3 h 40 min from an empty `build/`; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures and views checks of every revision or of one |
+| `make check-views-top` | The Liberty views of each revision against flat timing of its netlist and SPEF, at a top with a register on every port; outside `make signoff`, and failing on the release's views (see Open) |
 | `make check-power-grid` | The power grid of each ECO revision against its start |
 | `make check-negatives` | Each own check on a faulty copy of its input, expecting it to fail (about 12 minutes) |
 | `make model` | The Murphi protocol models (outside CI) |
