@@ -251,6 +251,8 @@ What was not checked
 --------------------
 
 - DRC judges sampled windows, 48 of the die's 238 in each sign-off run.
+  Every further draw on the release layouts passed, and together they
+  covered at least 207 windows of the base and 188 of each ECO revision (R22).
 - The views were not corrected for the hold and OCV errors described under
   `Hand-off folders`_.
 

@@ -229,3 +229,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,194 um2 of cells
      - ``r21_release.rst``
+   * - R22
+     - 97b12d7 layouts (built in R20 and R21)
+     - further draws of sign-off's sampled DRC on each revision's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in 58 draws (55 seeded, 3 default)
+     - n/a
+     - ``r22_drc_draws.rst``
