@@ -162,7 +162,8 @@ whole.
 Start with the ``MANIFEST``. Check the hashes, and check that the commit and
 sign-off run are the ones the chip expects, because the reports belong to
 that run and not to a later rebuild. The ECO stage repeats byte for byte
-from one checkout to another (R19), but a revision rebuilt at another commit
+from one checkout to another (R19, and every stage of all three
+revisions in R20 and R21), but a revision rebuilt at another commit
 still needs a sign-off run of its own before its reports apply.
 
 Each Liberty view was written by a separate OpenROAD run with only its corner

@@ -121,7 +121,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make sim` | The testbench runs in Verilator, locally |
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
-| `make -j2 signoff` | Every stage from synthesis, GDS, views and both ECO revisions, `signoff run` on all three, the own checks of each revision as it is built, and the hand-off folders (about 3 h 40 min from an empty `build/`; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars |
+| `make -j2 signoff` | Every stage from synthesis, GDS, views and both ECO revisions, `signoff run` on all three, the own checks of each revision as it is built, and the hand-off folders (3 h 19 min from an empty `build/` in R21; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures and views checks of every revision or of one |
 | `make check-views-top` | The Liberty views of each revision against flat timing of its netlist and SPEF, at a top with a register on every port; outside `make signoff`, and failing on the release's views (see Open) |
