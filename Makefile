@@ -152,7 +152,7 @@ REVISIONS := rob rob_eco1 rob_eco2
 revision_build = $(if $(filter rob,$(1)),$(BUILD),build/$(patsubst rob_%,%,$(1)))
 revision_design = $(if $(filter rob,$(1)),design.json,designs/$(1).json)
 VIEWS := $(BUILD)/views
-VIEW_FILES := rob.lef rob.v rob.spef rob_func.sdc rob_shift.sdc $(foreach corner,$(VIEW_CORNERS),rob_$(corner).lib)
+VIEW_FILES := rob.lef rob.v rob.spef rob_func.sdc rob_shift.sdc $(foreach corner,$(VIEW_CORNERS),rob_$(corner).lib rob_$(corner)_early.lib)
 views: views-rob
 
 revision_spef = $(call revision_build,$(1))/final/rob.spef
@@ -175,9 +175,18 @@ $(2)/views/rob.spef: $(2)/final/rob.odb
 	@mkdir -p $$(@D)
 	cp $(3) $$@
 
-$(2)/views/rob_%.lib: $(2)/final/rob.odb $(2)/views/rob_views.sdc flow/views.tcl
+# Late and early view of a corner: write_timing_model's model and the port figures of one session,
+# then flow/view_arcs.py. The late view is named rob_CORNER.lib, the early view rob_CORNER_early.lib.
+$(foreach corner,$(VIEW_CORNERS),$(2)/views/rob_$(corner).lib): $(2)/views/rob_%.lib: $(2)/final/rob.odb $(2)/views/rob_views.sdc \
+  flow/views.tcl flow/view_arcs.py
 	$$(VIEW_SESSION) CORNERS=$$* ROB_MODE=func $(OPENROAD) flow/views.tcl > $(2)/views/views_$$*.log 2>&1 \
 	  || (tail -20 $(2)/views/views_$$*.log; exit 1)
+	python3 flow/view_arcs.py --model $(2)/views/model_$$*.lib --figures $(2)/views/ports_$$*.txt \
+	  --sdc $(2)/views/rob_func.sdc --late $$@ --early $(2)/views/rob_$$*_early.lib.new
+	mv $(2)/views/rob_$$*_early.lib.new $(2)/views/rob_$$*_early.lib
+
+$(foreach corner,$(VIEW_CORNERS),$(2)/views/rob_$(corner)_early.lib): $(2)/views/rob_%_early.lib: $(2)/views/rob_%.lib
+	@test -s $$@ || { echo "$$@ missing: remove $$< and make it again"; exit 1; }
 
 $(2)/views/rob.lef $(2)/views/rob_func.sdc: $(2)/views/rob_ss.lib
 

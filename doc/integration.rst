@@ -146,8 +146,10 @@ whole.
    * - SPEF, one for SS, TT and FF
      - Parasitics extracted from the final layout
    * - ``rob_ss.lib``, ``rob_tt.lib``, ``rob_ff.lib``
-     - Timing model of ``rob_top`` in the func mode at 0.63 V, 0.70 V and
-       0.77 V
+     - Late timing model of ``rob_top`` in the func mode at 0.63 V, 0.70 V and
+       0.77 V, for the max (setup) analysis
+   * - ``rob_ss_early.lib``, ``rob_tt_early.lib``, ``rob_ff_early.lib``
+     - Early timing model of the same corners, for the min (hold) analysis
    * - ``rob_func.sdc``, ``rob_shift.sdc``
      - Constraints of the two modes, written from the database
    * - Timing reports
@@ -166,29 +168,49 @@ from one checkout to another (R19, and every stage of all three
 revisions in R20 and R21), but a revision rebuilt at another commit
 still needs a sign-off run of its own before its reports apply.
 
-Each Liberty view was written by a separate OpenROAD run with only its corner
-loaded, and ``make check-views`` holds them to the order FF < TT < SS on
-all arcs. No arc of these views passes through a macro, because the
-block's ports are registered. The views are written in the func mode with
-``scan_en`` held low, so they do not cover the shift mode. Shift timing at
-the top uses the netlist with its SPEF and ``rob_shift.sdc``. Both SDC files
-count the port budgets from the block's mean clock arrival at its port
-registers, as described under `Port budgets`_.
+Each corner has a late and an early Liberty view, written in one OpenROAD
+run with only that corner loaded. ``write_timing_model`` gives the arcs and
+tables; ``flow/view_arcs.py`` then replaces their figures with the block's own
+timing of every data port in the func mode, with the 5% OCV and the macro
+derates of the sign-off constraints:
 
-The Liberty views must not be used for hold at the top. Timed at a top with
-a register on every port (``scripts/check_views_top``, R21), they read every
-output's hold from its longest clock-to-output path, up to 154 ps at SS and
-88 ps at FF more than the netlist with its SPEF gives (``axil_awready``,
-``axil_arready`` and ``fab_tready`` are the worst). Their input constraints
-carry no OCV, so input setup reads up to 35 ps better than flat timing at SS
-(``fab_tdata``). The views are fit for floorplanning and for setup budgets
-with that margin. Timing across the block's ports, setup and hold, is signed
-off with ``rob.v`` and ``rob_CORNER.spef`` read onto the instance, in both
-modes. Note that ``read_spef -path`` leaves the nets through the ports
-without parasitics, because each has its driver or a load at the top. The
-check reads those nets again at the top level from the same SPEF, and the
-chip's timing must do the same, to avoid losing up to 16 fF of wire on the
-AXI4-Lite inputs.
+- Input setup and hold times (both views): against an ideal edge of the
+  port's clock at the clock port. Setup takes a 50 ps edge at the block pin
+  and the port's wire inside; hold takes the ``BUFx4_ASAP7_75t_R`` input
+  buffer of `Port budgets`_ with the arrival at the first pin inside taken
+  off, so it leaves the port's wire out, which can only raise the hold time.
+- Clock-to-output delay and output slew at each load of the table: the
+  latest arrival in the late view, the earliest in the early view. The
+  tables cover the block's own port net, so every output pin has zero
+  capacitance and the load index is the load outside the block.
+
+Read the pair at the top with the min and max library pairing, for example
+``read_liberty -max rob_ss.lib`` and ``read_liberty -min rob_ss_early.lib``,
+and keep the chip's own derate off the block's arcs, which already carry it:
+``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+``[get_lib_cells */rob_top]``. A late view read alone for hold is wrong by up
+to 154 ps at SS (R21's views), so the early view must not be left out.
+Clock uncertainty is not in the views; the chip applies its own.
+
+``make check-views`` holds each set to the order FF < TT < SS on all arcs and
+every early clock-to-output entry to no later than the late one.
+``make check-views-top``, one of the own checks of ``make signoff``, times a
+top with a register on every port twice at each corner, once with the block
+as its views and once flat with ``rob.v`` and its SPEF, and fails where the
+views read any port check more than 5 ps better than flat timing. No arc
+of these views passes through a macro, because the block's ports are
+registered. The views are written in the func mode with ``scan_en`` held
+low, so they do not cover the shift mode. Shift timing at the top uses the
+netlist with its SPEF and ``rob_shift.sdc``. Both SDC files count the port
+budgets from the block's mean clock arrival at its port registers, as
+described under `Port budgets`_.
+
+For timing across the ports with the netlist instead, read ``rob.v`` and
+``rob_CORNER.spef`` onto the instance. Note that ``read_spef -path`` leaves
+the nets through the ports without parasitics, because each has its driver
+or a load at the top. ``check-views-top`` reads those nets again at the top
+level from the same SPEF, and the chip's timing must do the same, to avoid
+losing up to 16 fF of wire on the AXI4-Lite inputs.
 
 The kit's extraction rules have one RC corner, so the parasitics do not
 change from corner to corner. The timing reports come from sign-off's
@@ -251,11 +273,14 @@ chip assembly.
 What was not checked
 --------------------
 
-- DRC judges sampled windows, 48 of the die's 238 in each sign-off run.
-  Every further draw on the release layouts passed, and together they
-  covered at least 207 windows of the base and 188 of each ECO revision (R22).
-- The views were not corrected for the hold and OCV errors described under
-  `Hand-off folders`_.
+- DRC is judged on the sign-off command's sampled windows, 48 of the die's
+  238 in each sign-off run, as its report says. 55 further seeded draws on the
+  release 1.0 layouts all passed (R22). The rest of the die has had no DRC run.
+- The views hold to flat timing at the top that ``check-views-top`` builds:
+  a ``DFFHQNx1_ASAP7_75t_R`` on every port, ``BUFx4_ASAP7_75t_R`` on every
+  input. Other drivers and loads were not tried. An input edge slower than
+  50 ps at a block pin, or a load outside the tables' 1.44 to 92.16 fF, is
+  outside what the views were built for.
 
 Clocks
 ======
@@ -444,7 +469,8 @@ Chip integration must check the following on the chosen revision:
   phase of ``reg_clk`` (see `Clocks`_).
 - The AXI4-Lite master on the same ``reg_clk``.
 - Port timing against the outside delays under `Port budgets`_, with the
-  block as its netlist and SPEF, since the Liberty views overstate hold.
+  block as its late and early views read as a pair (see `Hand-off folders`_),
+  or as its netlist and SPEF.
 - Minimum reset lengths, both clocks running through each reset, and the
   reset rules for the MAC, the DMA peer and the other consumers.
 - The sender's PSN lag and retransmission timeout.

@@ -799,30 +799,41 @@ three R17 revisions, so func alone stands for both modes here.
 
 The threshold swaps are the last timing step before sign-off and move no wire,
 so their margins need to cover only that offset and the spread from one
-rebuild to the next. The ECO stage used to be that spread: eco1 on one base and
-netlist gave setup +2.1 and +3.6 ps and hold +1.5 and +2.1 ps in two
-checkouts, because its detailed route ran at the end of a long session and
-came out differently with the checkout's path. With the route in a session of
-its own, eco1 repeats byte for byte in two checkouts at different paths (R19),
-so the spread is now zero on the evidence we have. We keep 2 ps of it in the
-margins until the release run has repeated, and round up:
+rebuild to the next, and they aim at 3 ps of setup and hold at sign-off. The
+ECO stage used to be that spread: eco1 on one base and netlist gave setup +2.1
+and +3.6 ps and hold +1.5 and +2.1 ps in two checkouts, because its detailed
+route ran at the end of a long session and came out differently with the
+checkout's path. With the route in a session of its own, eco1 repeats byte for
+byte in two checkouts at different paths (R19), and every database of all three
+revisions repeated in R20 and R21, so the spread is zero on the evidence we
+have. The hold offset is larger than the R17 figure above: eco1's input path
+from ``fab_tdata[200]`` read 0.4 ps more hold slack at the swaps than at
+sign-off (3.2 against 2.8 ps, in a trial before release 1.1), which left release
+1.0's eco1 at +2.8 ps. We add the offsets to the 3 ps aim and round up:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Margin
+     - Aim at sign-off
      - Offset
-     - Spread kept
      - Setting
    * - Setup of the swaps (``CLOSURE_SETUP_MARGIN_PS``)
+     - 3 ps
      - 0.3 ps
-     - 2 ps
-     - 3 ps
+     - 4 ps
    * - Hold of the swaps (``CLOSURE_HOLD_SWAP_MARGIN_PS``)
-     - 0.1 ps
-     - 2 ps
      - 3 ps
+     - 0.4 ps
+     - 4 ps
+
+When the logic of a path still under the setup margin is all SLVT, its flops
+take the next faster flavour too (R to L to SL), one at a time, each kept only
+if hold stays above its margin and no other path loses setup. In release 1.0
+eco1 stopped at +0.9 ps on such a path (``dma_ready`` to the DMA skid buffer),
+which ends at an RVT scan flop with 36 ps of setup time; the LVT flop has
+26 ps.
 
 The closure ECO's margins (10 ps setup, 6 ps hold) are set by its reroute
 instead, which moved the worst hold path by 4.7 ps and the worst setup path by

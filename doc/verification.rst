@@ -274,8 +274,8 @@ Views against a top
 
 ``make check-views-top-NAME`` holds the Liberty views of one revision to
 flat timing of its final netlist, and ``make check-views-top`` does so for
-all three. It takes about two minutes a revision and is not one of the own checks that
-``make signoff`` runs. ``scripts/check_views_top`` writes a top netlist,
+all three. It takes about two minutes a revision and is one of the own checks
+that ``make signoff`` runs, so that target fails with it. ``scripts/check_views_top`` writes a top netlist,
 ``views_top``, that instantiates ``rob_top`` as ``block`` and puts a
 ``DFFHQNx1_ASAP7_75t_R`` on every data port. Each input is driven from its
 register through a ``BUFx4_ASAP7_75t_R``, the driver that the integration
@@ -299,7 +299,8 @@ the other:
      - Block
      - Parasitics
    * - view
-     - ``rob_CORNER.lib``
+     - ``rob_CORNER.lib`` for the max analysis and ``rob_CORNER_early.lib``
+       for the min analysis, with the top's derate kept off their arcs
      - none
    * - flat
      - ``rob.v`` with the corner's cell Liberty and the macros' Liberty, as
@@ -333,11 +334,13 @@ typed as it stands::
     scripts/check_views_top HANDOFF --netlist HANDOFF/rob.v \
       --spef 'HANDOFF/rob_{corner}.spef' --out DIR
 
-The hand-off views of R20 fail the check at every corner of all three
-revisions, and so do those of the release run R21, which are the same
-files. Of the 1,556 data ports, 58 have no path in either reading (outputs
-tied low and unused inputs). The figures are view minus flat, the worst port
-in parentheses:
+Release 1.0's views, one ``write_timing_model`` table per arc, failed the
+check at every corner of all three revisions (R20, and R21 with the same
+files). ``make check-negatives`` runs it once more on a copy of the SS views
+whose early view carries the late view's tables, where it must fail. Of the
+1,556 data ports, 58 have no path in either reading (outputs tied low and
+unused inputs). Release 1.0's figures were as follows, view minus flat, the
+worst port in parentheses:
 
 .. list-table::
    :header-rows: 1

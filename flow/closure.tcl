@@ -40,7 +40,7 @@ write_stage_reports closure_before
 # routing change. A rerouted repair moved the window loop by 20 ps either way, so nothing is rerouted here.
 # Both are judged with a margin, for the ECO stage's spread from run to run.
 set hold_margin [sta::time_ui_sta $::env(CLOSURE_HOLD_SWAP_MARGIN_PS)]
-if {$setup < 0 || $hold < $hold_margin} {
+if {$setup < [sta::time_ui_sta $::env(CLOSURE_SETUP_MARGIN_PS)] || $hold < $hold_margin} {
   # The router's database callbacks crash on swapMaster unless an incremental session is open. It is never
   # closed, because a swap leaves every wire as it is.
   global_route -start_incremental
@@ -48,49 +48,87 @@ if {$setup < 0 || $hold < $hold_margin} {
   # Setup: the cells of each failing path take the next faster flavour of their own size, while hold
   # stays above its margin. repair_timing's vt_swap also took larger sizes (clone14335, BUFx4 to BUFx4f
   # in R20), whose take-back below then left the base 9.3 ps short.
+  # Logic cells go first. Flops of the paths still under the margin go second, because a flop's swap
+  # also moves the load on its clock leaf: eco1's worst path (dma_ready to the DMA skid buffer) was
+  # all SLVT logic after the first pass and ended at an RVT scan flop with 36 ps of setup time.
+  # Clock gates and latches are never swapped.
   set faster {R L L SL}
-  for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(CLOSURE_SETUP_MARGIN_PS)]} {incr round} {
-    set names {}
-    foreach path [find_timing_paths -path_delay max -corner ss -slack_max $::env(CLOSURE_SETUP_MARGIN_PS) -group_path_count 200 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        foreach cell [get_cells -of_objects [get_property $point pin]] {
-          set name [get_full_name $cell]
-          if {$name ni $names} {
-            lappend names $name
+  proc setup_swaps {class faster hold_margin} {
+    set block [ord::get_db_block]
+    set swaps 0
+    for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(CLOSURE_SETUP_MARGIN_PS)]} {incr round} {
+      set names {}
+      foreach path [find_timing_paths -path_delay max -corner ss -slack_max $::env(CLOSURE_SETUP_MARGIN_PS) -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          foreach cell [get_cells -of_objects [get_property $point pin]] {
+            set name [get_full_name $cell]
+            if {$name ni $names} {
+              lappend names $name
+            }
           }
         }
       }
+      set round_swaps 0
+      foreach name $names {
+        # The timer gives flop names without the escapes that the database keeps on their brackets
+        # (out_data\[186\]). The logic pass looks its names up as they come, as it did in R21, and so
+        # still passes over every cell whose database name carries an escape (in the base netlist
+        # 232 buffers, 20 clock gates and 4 reset flops besides the scan flops).
+        if {$class eq "flops"} {
+          set name [string map {[ \\[ ] \\]} $name]
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] || [regexp {^(ICG|DHL|DLL)} $master]} {
+          continue
+        }
+        set flop [regexp {^(DFF|SDF)} $master]
+        if {($class eq "logic") == $flop} {
+          continue
+        }
+        set quicker [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $faster $flavour]]
+        if {$quicker eq "NULL"} {
+          continue
+        }
+        set hold_floor [expr {min([sta::worst_slack_cmd min], $hold_margin)}]
+        if {$flop} {
+          set setup_before [sta::worst_slack_cmd max]
+        }
+        $inst swapMaster $quicker
+        # A flop's new clock pin load moves its leaf, so a flop swap must not lose setup elsewhere either.
+        set undo [expr {[sta::worst_slack_cmd min] < $hold_floor || ($flop && [sta::worst_slack_cmd max] < $setup_before)}]
+        if {$flop} {
+          puts [format "Closure: flop %s to %s %s, setup %.1f ps, hold %.1f ps" $name [$quicker getName] \
+            [expr {$undo ? "undone" : "kept"}] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        }
+        if {$undo} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+        } else {
+          incr swaps
+          incr round_swaps
+        }
+      }
+      if {$round_swaps == 0} {
+        break
+      }
     }
-    set round_swaps 0
-    foreach name $names {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
-        continue
-      }
-      set quicker [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $faster $flavour]]
-      if {$quicker eq "NULL"} {
-        continue
-      }
-      set hold_floor [expr {min([sta::worst_slack_cmd min], $hold_margin)}]
-      $inst swapMaster $quicker
-      if {[sta::worst_slack_cmd min] < $hold_floor} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-      } else {
-        incr swaps
-        incr round_swaps
-      }
-    }
-    if {$round_swaps == 0} {
-      break
-    }
+    return $swaps
+  }
+  set swaps [setup_swaps logic $faster $hold_margin]
+  puts [format "Closure: %d logic swaps for setup, setup %.1f ps, hold %.1f ps" $swaps \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set flop_swaps 0
+  if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(CLOSURE_SETUP_MARGIN_PS)]} {
+    set flop_swaps [setup_swaps flops $faster $hold_margin]
+    incr swaps $flop_swaps
   }
 
-  # Hold: the cells of each failing path that are faster than R take R, while setup stays met
-  set setup_floor [expr {min([sta::worst_slack_cmd max], 0)}]
+  # Hold: the cells of each failing path that are faster than R take R, while setup stays above its
+  # closure margin, or where it already is below, where it is.
+  set setup_floor [expr {min([sta::worst_slack_cmd max], [sta::time_ui_sta $::env(CLOSURE_SETUP_MARGIN_PS)])}]
   # Names are taken from all failing paths first, because a swap invalidates the path objects.
   foreach corner $::env(CORNERS) {
     set names {}
@@ -127,8 +165,8 @@ if {$setup < 0 || $hold < $hold_margin} {
     }
   }
   lassign [misses] setup hold slew_pins slew_violators cap_violators
-  puts $summary [format "after setup_wns_ps %.1f hold_wns_ps %.1f clock_pins_over %d slew_violations %d cap_violations %d hold_swaps %d" \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew_pins $slew_violators $cap_violators $swaps]
+  puts $summary [format "after setup_wns_ps %.1f hold_wns_ps %.1f clock_pins_over %d slew_violations %d cap_violations %d swaps %d flop_swaps %d" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew_pins $slew_violators $cap_violators $swaps $flop_swaps]
 } else {
   puts $summary "no repair needed"
 }

@@ -86,10 +86,10 @@ export CLOCK_SLEW_PS := 70
 # path by 4.7 ps and the worst setup path by 7 ps (R14), so its repair keeps margins above both.
 export CLOSURE_HOLD_MARGIN_PS := 6
 export CLOSURE_ECO_SETUP_MARGIN_PS := 10
-# The threshold swaps move no wire, and their timing reads within 0.3 ps of sign-off's (R18). Their
-# margins cover that and the ECO stage's 2 ps spread from run to run, rounded up.
-export CLOSURE_SETUP_MARGIN_PS := 3
-export CLOSURE_HOLD_SWAP_MARGIN_PS := 3
+# The threshold swaps move no wire. Their timing reads up to 0.3 ps (setup) and 0.4 ps (hold) more
+# slack than sign-off's, so margins of 3 ps at sign-off need 4 ps here.
+export CLOSURE_SETUP_MARGIN_PS := 4
+export CLOSURE_HOLD_SWAP_MARGIN_PS := 4
 # Slew and capacitance margin of the closure ECO's repair, in percent of the Liberty limits
 export CLOSURE_SLEW_MARGIN := 10
 CTS_CORNERS := ss ff
@@ -103,6 +103,9 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 
 # Hand-off views
 VIEW_CORNERS := ss tt ff
+# Edge at the block's input pins for the late views' setup times. The integration notes' input buffer
+# gives 10 to 45 ps at SS on these pins (check-views-top), and a slower edge gives a larger setup time.
+export VIEW_INPUT_EDGE_PS := 50
 
 # OpenROAD
 export THREADS := 8

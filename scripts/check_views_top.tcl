@@ -8,7 +8,9 @@ foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 if {$reading eq "view"} {
-  read_liberty $::env(VIEWS_TOP_VIEW)
+  # The late view serves the max analysis and the early view the min analysis, as the integration notes read them.
+  read_liberty -max $::env(VIEWS_TOP_VIEW)
+  read_liberty -min $::env(VIEWS_TOP_EARLY_VIEW)
 } else {
   foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
@@ -88,6 +90,17 @@ foreach {side factor cells} $::env(VIEWS_TOP_DERATE) {
   } elseif {$reading eq "flat"} {
     set_timing_derate -cell_delay -$side $factor [get_lib_cells $cells]
   }
+}
+
+# The views carry the block's own derates, so the top's derate is kept off the block's arcs, as the
+# integration notes ask.
+if {$reading eq "view"} {
+  set block_cells [get_lib_cells */rob_top]
+  if {[llength $block_cells] == 0} {
+    error "no rob_top cell in the views"
+  }
+  set_timing_derate -cell_delay -early 1.0 $block_cells
+  set_timing_derate -cell_delay -late 1.0 $block_cells
 }
 
 # Worst slack through each block port, at the top register on its net

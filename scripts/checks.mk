@@ -1,12 +1,14 @@
-# Own checks: four-state reset, scan shift, figures that signoff does not measure, hand-off views
+# Own checks: four-state reset, scan shift, figures that signoff does not measure, hand-off views, and
+# the views against flat timing at a top
 
 CHECKS_DIR := build/checks
-OWN_CHECKS := four_state scan_shift own_figures check_views
+OWN_CHECKS := four_state scan_shift own_figures check_views check_views_top
 
 # Inputs of the negative cases
 FIGURES_DATABASE ?= build/flow/final/rob.odb
 VIEWS_DIR ?= build/flow/views
 NEGATIVE_NETLIST ?= build/flow/final/rob.v
+NEGATIVE_SPEF ?= build/flow/final/rob.spef
 FLOORPLAN_DATABASE ?= build/flow/global_place/rob.odb
 
 .PHONY: own-checks own-checks-summary four-state scan-shift own-figures check-views check-views-top check-negatives
@@ -15,7 +17,7 @@ FLOORPLAN_DATABASE ?= build/flow/global_place/rob.odb
 # Every check writes its output to build/checks/NAME and keeps a copy of what it prints in CHECK.log.
 define revision_checks
 .PHONY: own-checks-$(1) four-state-$(1) scan-shift-$(1) own-figures-$(1) check-views-$(1) check-views-top-$(1)
-own-checks-$(1): four-state-$(1) scan-shift-$(1) own-figures-$(1) check-views-$(1)
+own-checks-$(1): four-state-$(1) scan-shift-$(1) own-figures-$(1) check-views-$(1) check-views-top-$(1)
 
 # The final netlist runs even when the RTL fails.
 four-state-$(1): $(3) $(2)/final/rob.odb
@@ -46,7 +48,7 @@ check-views-$(1): views-$(1)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	set -o pipefail; scripts/check_views $(2)/views 2>&1 | tee $(CHECKS_DIR)/$(1)/check_views.log
 
-# Not one of the own checks of make signoff: it times a top around the block, six sessions of sta.
+# Six sessions of sta, one at a time: the block as its views and flat, at each corner.
 check-views-top-$(1): views-$(1)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	set -o pipefail; scripts/check_views_top $(2)/views --netlist $(2)/final/rob.v --spef $(2)/final/rob.spef \
@@ -78,4 +80,4 @@ check-views-top:
 # Every own check on a copy of its input with one fault, where it must fail
 check-negatives:
 	scripts/check_negatives --out $(CHECKS_DIR)/negatives --figures-database $(FIGURES_DATABASE) \
-	  --floorplan-database $(FLOORPLAN_DATABASE) --netlist $(NEGATIVE_NETLIST) --views $(VIEWS_DIR)
+	  --floorplan-database $(FLOORPLAN_DATABASE) --netlist $(NEGATIVE_NETLIST) --views $(VIEWS_DIR) --spef $(NEGATIVE_SPEF)

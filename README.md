@@ -105,9 +105,9 @@ Open:
   sign-off's reading its repair crashed twice in the global router.
 - The gated spare-entry and SACK queue registers on the macro tree, up to 35 ps ahead of the
   register tree's 1st percentile, are not moved onto the register tree.
-- DRC judges sampled windows: each sign-off run checks 48 of the die's 238 windows. 58 draws on
-  the release layouts all passed (R22) and covered at least 207 windows of the base, 188 of eco1
-  and 190 of eco2; the rest were never checked.
+- DRC is judged on the command's sampled windows: each sign-off run checks 48 of the die's 238
+  windows, as its report says. 55 further seeded draws on the release 1.0 layouts all passed (R22).
+  The rest of the die has had no DRC run.
 
 ## Using the repository
 
