@@ -165,7 +165,7 @@ Start with the ``MANIFEST``. Check the hashes, and check that the commit and
 sign-off run are the ones the chip expects, because the reports belong to
 that run and not to a later rebuild. The ECO stage repeats byte for byte
 from one checkout to another (R19, and every stage of all three
-revisions in R20 and R21), but a revision rebuilt at another commit
+revisions in R20 and R21, release 1.0), but a revision rebuilt at another commit
 still needs a sign-off run of its own before its reports apply.
 
 Each corner has a late and an early Liberty view, written in one OpenROAD
@@ -188,8 +188,9 @@ Read the pair at the top with the min and max library pairing, for example
 ``read_liberty -max rob_ss.lib`` and ``read_liberty -min rob_ss_early.lib``,
 and keep the chip's own derate off the block's arcs, which already carry it:
 ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
-``[get_lib_cells */rob_top]``. A late view read alone for hold is wrong by up
-to 154 ps at SS (R21's views), so the early view must not be left out.
+``[get_lib_cells */rob_top]``. Read alone for hold, a late view takes every
+output's hold from its longest path, which release 1.0's views read up to
+154 ps later than flat timing at SS, so the early view must not be left out.
 Clock uncertainty is not in the views; the chip applies its own.
 
 ``make check-views`` holds each set to the order FF < TT < SS on all arcs and
@@ -220,12 +221,12 @@ extraction.
 Figures at hand-off
 -------------------
 
-All three revisions gave ``SIGNOFF PASS`` in the release run R21, one
-``make -j2 signoff`` from an empty build folder at commit 97b12d7, with
-nothing pending. Its databases are byte for byte those of R20. Setup and
-hold were checked in both modes at SS, TT and FF, with extracted parasitics and 5% OCV.
+All three revisions gave ``SIGNOFF PASS`` in the release run R23, one
+``make -j2 signoff`` from an empty build folder at commit e562817 (release
+1.1), with nothing pending. Setup and hold were checked in both modes at SS,
+TT and FF, with extracted parasitics and 5% OCV.
 
-.. list-table:: Sign-off figures (R21)
+.. list-table:: Sign-off figures (R23)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -234,19 +235,19 @@ hold were checked in both modes at SS, TT and FF, with extracted parasitics and 
      - Hold WNS
      - Power at TT, workload
    * - ``rob``
-     - +3.2 ps
-     - +3.6 ps
+     - +5.0 ps
+     - +4.5 ps
      - 211.0 mW
    * - ``rob_eco1``
-     - +0.9 ps
-     - +2.8 ps
+     - +3.9 ps
+     - +4.6 ps
      - 211.2 mW
    * - ``rob_eco2``
-     - +3.8 ps
-     - +3.5 ps
+     - +5.7 ps
+     - +4.1 ps
      - 211.2 mW
 
-The static IR drop in R21 is at most 1.42% (9.96 mV) on VDD and 1.24%
+The static IR drop in R23 is at most 1.42% (9.96 mV) on VDD and 1.24%
 (8.65 mV) on VSS in all three revisions, fed at the M7 pins. The timing slack is a few
 picoseconds in all three revisions, so the limits under `Clocks`_ and `Port
 budgets`_ must be met as stated and leave nothing to trade.
@@ -263,7 +264,7 @@ rest on it and are estimates:
   macro pin. These are the tracker and staging read and write paths, and the
   worst slack of a revision includes them.
 - The power figure at TT, of which 187.7 mW is the macros' Liberty power
-  (R21).
+  (R23).
 - The static IR drop, which rests on that power and on the specification's
   power for each macro (see `Power`_).
 

@@ -854,12 +854,17 @@ clock tree and power grid frozen. New flops join existing clock leaves and
 scan chains. Each revision is proved equivalent to its own RTL and signed off
 in the frozen outline.
 
-The ECO stage routes every signal net again after its edits. The detailed
-router reads a routed database's own wires back with about 548,000 false M3
-markers at its small patches, so it can't route only the changed nets, and
-incremental global routing on the routed database left guides that missed
-thousands of pins. So every signal wire is taken off; the nets that the edit
-left alone keep the routed database's guides, and only the changed nets get
+The ECO stage routes every signal net again after its edits. When R14 tried
+to route only the changed nets, the detailed router found about 548,000
+markers, and incremental global routing on the routed database left guides
+that missed thousands of pins. R24 traced the markers to ``extract_parasitics``,
+which ran in that session and rewrites every wire without the router's
+patches. A database that was never extracted reads back with only about 200
+spacing markers at the pin-access shapes of the 64 clock nets with a
+non-default rule, and with none once those rules are off, so an ECO that keeps
+its untouched wires is possible but not yet built. Until then every signal
+wire is taken off; the nets that the edit left alone keep the routed database's
+guides, and only the changed nets get
 new guides from a global route (``flow/reroute.tcl``). Cells outside the patch
 keep their places, so an ECO costs one detailed route (about 25 minutes at 8
 threads). A reroute from new guides for every net had moved the window loop by

@@ -398,8 +398,16 @@ while the flat reading derates the block's input paths and its clock tree by
 5%. This makes input setup up to 35 ps and input hold up to 24 ps optimistic
 at SS. With the derates taken out of the top (base, SS), the inputs come
 within 10 ps either way, and output hold is still up to 161 ps optimistic.
-The views therefore cannot serve for hold at the top, and timing across the
-boundary must use the netlist with its SPEF, as the shift mode already does.
+Those views could not serve for hold at the top.
+
+Release 1.1's views (R23) keep ``write_timing_model``'s arcs and take their
+figures from the block's own timing of each port, a late and an early view
+a corner (see the integration notes). They pass at every corner of all three
+revisions, with the view at most 0.4 ps optimistic on any port. They are
+pessimistic instead on some ports, by up to 58 ps in setup at SS on the
+AXI4-Lite inputs, where the 50 ps edge that the late views take at every
+input pin is slower than the top's buffer gives, and by up to 12 ps in hold
+on inputs with long port wires, which the early figures leave out.
 
 A view of the FF corner written in one session with SS and FF loaded, the
 fault that the views check guards against, fails with the FF output hold up
@@ -417,8 +425,8 @@ target prints one line for each case and fails if any case does not pass.
 The inputs are set by make variables, so the target runs on any build:
 ``FIGURES_DATABASE`` (routed database), ``FLOORPLAN_DATABASE`` (placed
 database, ``build/flow/global_place/rob.odb`` by default),
-``NEGATIVE_NETLIST`` (final netlist) and ``VIEWS_DIR``. It takes about 12
-minutes, most of them in the scan simulation. The cases use the base's
+``NEGATIVE_NETLIST`` (final netlist), ``NEGATIVE_SPEF`` (its SPEF) and
+``VIEWS_DIR``. It takes about 12 minutes, most of them in the scan simulation. The cases use the base's
 inputs, because every revision runs the same scripts.
 
 .. list-table::
@@ -450,6 +458,9 @@ inputs, because every revision runs the same scripts.
    * - ``check_views``
      - FF view with the FF header and the SS arcs
      - corner order
+   * - ``check_views_top``
+     - SS early view replaced by the SS late view's tables, timed at SS
+     - ports more than 5 ps optimistic
    * - ``check_floorplan.tcl``
      - Placed database with ``u_plc.u_stg_0`` moved 30 um south
      - macro overlap and halo

@@ -1,7 +1,7 @@
 # Reroute of a routed database after an ECO
-# The router reads a routed database's own wires back with false markers by the hundred thousand (on
-# M3, at the router's small patches), so an ECO can't route only the nets that it changed. Every signal
-# wire is taken off and routed again instead. The nets that the ECO left alone keep the guides of the
+# Routing only the changed nets gave markers by the hundred thousand in R14. R24 traced them to
+# extract_parasitics, which rewrites the wires, and found about 200 more at the clock nets' tapers.
+# Until a reroute that keeps wires is built, every signal wire is taken off and routed again. The nets that the ECO left alone keep the guides of the
 # routed database and so take nearly the same paths as before; the changed nets get new guides from a
 # global route of the whole design. The detailed route itself runs in a session of its own
 # (flow/eco_route.tcl).

@@ -239,3 +239,23 @@ corner named. Areas are standard-cell area plus macros.
      - 0 in 58 draws (55 seeded, 3 default)
      - n/a
      - ``r22_drc_draws.rst``
+   * - R23
+     - e562817
+     - one ``make -j2 signoff`` from an empty ``build/`` (2 h 57 min): all three revisions SIGNOFF PASS, every own check passes (views at a top among them), hand-off built; ``--record`` and ``--release`` on each; release 1.1
+     - +5.0 (signoff); eco1 +3.9, eco2 +5.7
+     - 0.0
+     - +4.5 (signoff); eco1 +4.6, eco2 +4.1
+     - 0
+     - 0 (routing and drc pass)
+     - 5,194 um2 of cells
+     - ``r23_release.rst``
+   * - R24
+     - R21's base databases
+     - the detailed router run on routed databases as they are, after extraction, and with clock rules off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 212 to 280 markers read back; 1,374,609 after extraction; 0 without clock rules
+     - n/a
+     - ``r24_eco_readback.rst``

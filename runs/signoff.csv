@@ -9,11 +9,11 @@ rob,core_area_um2,20605.6
 rob,die_area_um2,21870
 rob,excepted_endpoints,16
 rob,exceptions,5
-rob,hold_slack_ns,0.003637
+rob,hold_slack_ns,0.004463
 rob,max_delays_ns,2.829
 rob,period_ns,0.943
-rob,power_mw,210.953
-rob,setup_slack_ns,0.003172
+rob,power_mw,210.954
+rob,setup_slack_ns,0.005009
 rob,synth_cells,31206
 rob,timed_endpoints,30082
 rob,wire_length_um,357510
@@ -28,11 +28,11 @@ rob_eco1,die_area_um2,21870
 rob_eco1,eco_cells,71
 rob_eco1,excepted_endpoints,16
 rob_eco1,exceptions,5
-rob_eco1,hold_slack_ns,0.002847
+rob_eco1,hold_slack_ns,0.004616
 rob_eco1,max_delays_ns,2.829
 rob_eco1,period_ns,0.943
-rob_eco1,power_mw,211.231
-rob_eco1,setup_slack_ns,0.00092
+rob_eco1,power_mw,211.232
+rob_eco1,setup_slack_ns,0.003929
 rob_eco1,synth_cells,31097
 rob_eco1,timed_endpoints,30082
 rob_eco1,wire_length_um,358883
@@ -47,11 +47,11 @@ rob_eco2,die_area_um2,21870
 rob_eco2,eco_cells,16
 rob_eco2,excepted_endpoints,16
 rob_eco2,exceptions,5
-rob_eco2,hold_slack_ns,0.003464
+rob_eco2,hold_slack_ns,0.004053
 rob_eco2,max_delays_ns,2.829
 rob_eco2,period_ns,0.943
 rob_eco2,power_mw,211.243
-rob_eco2,setup_slack_ns,0.003783
+rob_eco2,setup_slack_ns,0.005668
 rob_eco2,synth_cells,31151
 rob_eco2,timed_endpoints,30086
 rob_eco2,wire_length_um,359475

@@ -11,53 +11,64 @@ the base `rob`, `rob_eco1` (hole-fill ACK) and `rob_eco2` (hole-fill ACK and the
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the routed and filled base of the release run R21 (`runs/runs.rst`), wiring
-hidden. R20 drew the same file.
+The picture is the routed and filled base of the release run R23 (`runs/runs.rst`), wiring
+hidden. R21 drew the same file.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 97b12d7, tagged `v1.0` where tags are kept. Its build inputs are those of
-ebc0491; the commits after ebc0491 change only `README.md`, `doc/`, `runs/` and checks that
-`make signoff` does not run. Run R21 (`runs/r21_release.rst`) built all three revisions at
-97b12d7 with one `make -j2 signoff` from an empty `build/`, in a checkout beside the locked
-limits, in 3 h 19 min, and signed them off:
+Release 1.1 is commit e562817, tagged `v1.1` where tags are kept. The commits after it change
+only `README.md`, `doc/`, `runs/` and a comment in `flow/reroute.tcl`. Run R23
+(`runs/r23_release.rst`) built all three revisions at e562817 with one `make -j2 signoff` from an
+empty `build/`, in a checkout beside the locked limits, in 2 h 57 min, and signed them off:
 
-| Revision | `make -j2 signoff` (R21) | `signoff run --release` (R21) | Setup WNS | Hold WNS | Power at TT |
+| Revision | `make -j2 signoff` (R23) | `signoff run --release` (R23) | Setup WNS | Hold WNS | Power at TT |
 |---|---|---|---|---|---|
-| `rob` | `SIGNOFF PASS`, 29 checks, lock and record pass | `SIGNOFF PASS`, 29 checks | +3.2 ps | +3.6 ps | 210.95 mW |
-| `rob_eco1` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +0.9 ps | +2.8 ps | 211.23 mW |
-| `rob_eco2` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +3.8 ps | +3.5 ps | 211.24 mW |
+| `rob` | `SIGNOFF PASS`, 29 checks, lock and record pass | `SIGNOFF PASS`, 29 checks | +5.0 ps | +4.5 ps | 210.95 mW |
+| `rob_eco1` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +3.9 ps | +4.6 ps | 211.23 mW |
+| `rob_eco2` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +5.7 ps | +4.1 ps | 211.24 mW |
 
 Every own check passed on every revision in the same make (four-state, scan shift through 16
-chains, own figures, views, and the power grid of each ECO), and the three hand-off folders were
-built. Every database, netlist and view of R21 is byte for byte that of R20, which built the same
-inputs in another checkout over three invocations; the SPEF and GDS files differ only in their
-date fields. RTL freeze is commit 4b138b4; `rtl/` and `design.json` have not changed since. The
-tags `rtl-freeze` and `v1.0` mark the two commits where tags are kept.
+chains, own figures, views, views against flat timing at a top, and the power grid of each ECO),
+and the three hand-off folders were built. `runs/signoff.csv` holds R23's figures
+(`signoff run --record`).
+
+Changes from release 1.0 (commit 97b12d7, run R21, tag `v1.0`):
+- Hand-off views: a late and an early Liberty view for each corner, with figures from the
+  block's own timing of each port. At a top with a register on every port they read within
+  0.4 ps of flat timing, where release 1.0's views read output hold up to 154 ps and input setup
+  up to 35 ps optimistic. `make check-views-top` is now an own check of `make signoff`.
+- Closure: the threshold swaps aim at 4 ps, not 3, because they read up to 0.4 ps more hold
+  slack than sign-off, and they move the flops of a path whose logic is all SLVT. eco1's setup
+  went from +0.9 to +3.9 ps and its hold from +2.8 to +4.6 ps. The base took 9 more swaps, one
+  of them a scan flop, and its closure, fill and GDS differ from release 1.0's for that; its
+  stages up to detailed routing are byte for byte those of R21.
+- The window counting script for sign-off's DRC samples is gone (see Open).
+
+RTL freeze is commit 4b138b4; `rtl/` and `design.json` have not changed since. The tags
+`rtl-freeze`, `v1.0` and `v1.1` mark the three commits where tags are kept.
 
 ## Targets and results
 
-Every figure is from R21 (commit 97b12d7) unless the last column says otherwise. R20 gave the same figures.
+Every figure is from R23 (commit e562817) unless the last column says otherwise.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | base +3.2 ps, eco1 +0.9 ps, eco2 +3.8 ps, both modes at SS, TT and FF on `signoff`'s extraction | R21 |
-| Hold at SS and FF | >= 0 | base +3.6 ps, eco1 +2.8 ps, eco2 +3.5 ps, both modes, every corner | R21 |
-| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -20.5 ps | R21 (`make own-figures`) |
-| Headers accepted per 1000 cycles | 1000 | 1000 | R21 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | R21 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R21 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | R21 (bench) |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | R21 |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in both ECOs | `make ci`, R21 |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R21 |
-| Static IR drop | 3% per rail | VDD 1.42% (9.93 mV), VSS 1.23% (8.64 mV) on the base, at most 1.42% and 1.24% on the ECOs, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R21 |
-| SLVT share | <= 35% of cells | 3.6% (base), 3.7% (ECOs); utilization 52.5% | R21 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R21 |
-| ECO size | <= 300 cells each | eco1 71 (70 added, 1 moved; 54 removed), eco2 16 (16 added; 7 removed) | R21 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | R21, `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | R21 |
-
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | base +5.0 ps, eco1 +3.9 ps, eco2 +5.7 ps, both modes at SS, TT and FF on `signoff`'s extraction | R23 |
+| Hold at SS and FF | >= 0 | base +4.5 ps, eco1 +4.6 ps, eco2 +4.1 ps, both modes, every corner | R23 |
+| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -20.5 ps | R23 (`make own-figures`) |
+| Headers accepted per 1000 cycles | 1000 | 1000 | R23 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | R23 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R23 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | R23 (bench) |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | R23 |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in both ECOs | `make ci`, R23 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R23 |
+| Static IR drop | 3% per rail | 1.42% (9.93 mV) on the base, at most 1.42% on the ECOs, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R23 |
+| SLVT share | <= 35% of cells | 3.6% (base), 3.7% (ECOs); utilization 52.5% | R23 (`make own-figures`) |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R23 |
+| ECO size | <= 300 cells each | eco1 71 (70 added, 1 moved; 54 removed), eco2 16 (16 added; 7 removed) | R23 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches | R23, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | R23 |
 
 ## Status
 
@@ -76,31 +87,33 @@ Closed:
   placement (every macro; the ECO stage lists the standard cells that it removes or moves), and
   `make check-power-grid` compares every VDD and VSS special wire and via with the start.
 - One `make -j2 signoff` at one commit, from an empty `build/`, rebuilds all three revisions,
-  signs them off and builds the hand-off (R21). The flow repeats: R21 and R20, in two checkouts
-  at different paths, gave byte for byte the same databases for every stage of all three
-  revisions, eco2 included. The ECO's detailed route runs in a session of its own for this.
-- The closure stage's timing reads within 0.3 ps of sign-off's on every endpoint of R17's three
-  revisions (R18); its margins are derived from that offset in the plan.
+  signs them off and builds the hand-off (R23, and R21 for release 1.0). The flow repeats: R21
+  and R20, in two checkouts at different paths, gave byte for byte the same databases for every
+  stage of all three revisions, and R23 repeated R21's base up to detailed routing.
+- Every revision signs off with at least 3 ps of setup and hold (R23). The threshold swaps aim at
+  4 ps, from their measured offset to sign-off (0.3 ps setup, 0.4 ps hold), as derived in the
+  plan, and take flops when a path's logic is all SLVT.
 - Own checks on every revision in `make signoff`, each with a PASS or FAIL line: four-state reset
   simulation on RTL and final netlist, scan shift through the 16 chains, the figures that
-  `signoff` does not measure, the views check, and the power grid of each ECO.
-  `make check-negatives` shows each failing on a faulty input.
+  `signoff` does not measure, the views check, the views against flat timing at a top, and the
+  power grid of each ECO. `make check-negatives` shows each failing on a faulty input.
 - Hand-off: `make handoff` (run by `make signoff`) builds `build/handoff/NAME/` for each revision
-  with the final database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC, timing, IR and
-  power reports and a SHA-256 manifest. `doc/integration.rst` says how to choose and integrate a
-  revision.
+  with the final database, GDS, LEF, netlist, SPEF, late and early Liberty at SS, TT and FF, SDC,
+  timing, IR and power reports and a SHA-256 manifest. At a top with a register on every port the
+  views read within 0.4 ps of flat timing on every port, at every corner of every revision (R23).
+  `doc/integration.rst` says how to choose and integrate a revision and how to read the views.
 - DR-2 is closed: sign-off's gate-level runs start the macro models from random contents.
 
 Open:
-- eco1 keeps only 0.9 ps of setup. The cause is traced (R21): the ECO routes every signal wire
-  again, the worst path (`dma_ready` to the DMA skid buffer) gained 1.4 fF and lost 2.7 ps, and
-  all its logic cells are already SLVT, so the threshold swaps had nothing left to take. A resize
-  or a buffer would be needed, and none was tried at the release commit.
-- The hand-off Liberty views fail the top-level check (`make check-views-top`, added after the
-  release, run on R21's views): output hold reads up to 154 ps optimistic at SS and input setup
-  up to 35 ps, because `write_timing_model` keeps one table per output arc and no OCV on the input
-  constraints. The views were not corrected; `doc/integration.rst` requires flat timing with the
-  netlist and SPEF across the block's ports.
+- Every ECO still takes all signal wires off and routes the block again, which moved eco1's
+  worst path by 2.7 ps in release 1.0. The swaps now make up for it, but the cause remains. R24
+  found why a routed database could not be read back: `extract_parasitics`, run before the
+  closure ECO's reroute, rewrites every wire, while a never-extracted database reads back with
+  about 200 markers at the clock nets' non-default-rule tapers, and none with those rules off.
+  A reroute that keeps untouched wires is not built.
+- The views are pessimistic on some ports: setup up to 58 ps at SS on AXI4-Lite inputs (a 50 ps
+  input edge is assumed) and hold up to 12 ps on inputs with long port wires. They were tried
+  only at `check_views_top`'s top.
 - The closure ECO keeps the flow's earlier timing (SPEF read once, `scan_en` free), because with
   sign-off's reading its repair crashed twice in the global router.
 - The gated spare-entry and SACK queue registers on the macro tree, up to 35 ps ahead of the
@@ -121,10 +134,10 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make sim` | The testbench runs in Verilator, locally |
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
-| `make -j2 signoff` | Every stage from synthesis, GDS, views and both ECO revisions, `signoff run` on all three, the own checks of each revision as it is built, and the hand-off folders (3 h 19 min from an empty `build/` in R21; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars |
+| `make -j2 signoff` | Every stage from synthesis, GDS, views and both ECO revisions, `signoff run` on all three, the own checks of each revision as it is built, and the hand-off folders (2 h 57 min from an empty `build/` in R23; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
-| `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures and views checks of every revision or of one |
-| `make check-views-top` | The Liberty views of each revision against flat timing of its netlist and SPEF, at a top with a register on every port; outside `make signoff`, and failing on the release's views (see Open) |
+| `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
+| `make check-views-top` | The late and early Liberty views of each revision against flat timing of its netlist and SPEF, at a top with a register on every port; one of the own checks of `make signoff` |
 | `make check-power-grid` | The power grid of each ECO revision against its start |
 | `make check-negatives` | Each own check on a faulty copy of its input, expecting it to fail (about 12 minutes) |
 | `make model` | The Murphi protocol models (outside CI) |
