@@ -67,8 +67,9 @@ $(BUILD)/pdn/rob.odb: $(BUILD)/pdn/inputs.sha256
 
 $(BUILD)/global_place/inputs.sha256: $(BUILD)/pdn/rob.odb
 $(BUILD)/global_place/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(PLACE_DENSITY) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SCAN_CHAINS) $(PORT_BUFFER_CELL)
-$(BUILD)/global_place/inputs.sha256: STAGE_INPUTS = flow/global_place.tcl $(FLOW_SCRIPTS) $(BUILD)/pdn/rob.odb
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SCAN_CHAINS) $(PORT_BUFFER_CELL) \
+  $(SPARE_PITCH_UM) $(SPARE_GATES) $(SPARE_FLOP) $(SPARE_TIE_CELL) $(SPARE_DENSE)
+$(BUILD)/global_place/inputs.sha256: STAGE_INPUTS = flow/global_place.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(BUILD)/pdn/rob.odb
 $(BUILD)/global_place/rob.odb: $(BUILD)/global_place/inputs.sha256
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/pdn/rob.odb $(OPENROAD_STAGE) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
 
@@ -82,7 +83,7 @@ $(BUILD)/place/rob.odb: $(BUILD)/place/inputs.sha256
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/rob.odb
 $(BUILD)/cts/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
+  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(GATE_EARLY_PS) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
 $(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
 $(BUILD)/cts/rob.odb: $(BUILD)/cts/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD_STAGE) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)

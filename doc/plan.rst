@@ -378,6 +378,18 @@ register mean. Where that net is driven more than 30 um away, a feeder buffer
 sits beside its driver, so the trunk sees one input pin and the feeder drives
 the long wire. The staging macros end up fed from the first trunk levels.
 
+The builder hangs the clock gates on a short tree of their own, a few buffers
+from the port, while the free registers sit eleven stages deep behind delay
+buffers. After the macro taps, a gate whose registers' mean arrival is more
+than 10 ps ahead of the free registers' mean is moved onto the register tree:
+it is fed from the net at its nearest free leaf, or above it, whose measured
+arrival brings its registers nearest the free mean, and buffers left without a
+load are removed. The arrivals are the tree stage's estimates (clock wires as
+M5). In R25 this moved two of the SACK queue's ten gates, whose registers then
+left the earliest 2% at sign-off. The DMA skid's spare-entry gate reads level
+with the free mean at the tree stage but 40 ps ahead of the first percentile
+on the routed block, so it is not moved.
+
 Scan
 ====
 
@@ -882,3 +894,62 @@ before extracting, because extraction drops the router's patches. Then it repair
 L and SL cells of one size share a footprint), which change no placement or
 wiring, and swaps cells on failing hold paths back to R where setup allows.
 Each ECO revision ends with the same threshold swaps after its reroute.
+
+Spare cells
+-----------
+
+The base carries spare cells so that a late fix can be made on metal alone.
+The changes we expect are small: a gate in the tracker's update stage or ACK
+trigger, a CSR bit or status flag with its read term, a gate on a stream's
+valid or ready, or a counter bit. Each needs a few inverting gates, an
+AOI/OAI or XOR, maybe a buffer to cross the die, and sometimes one flop. A
+spare can't be resized once it is used, so every function comes in the
+smallest size, x1 and, for the 2-input gates and the inverter, x2. The gates
+are LVT, because a used spare can't take a faster flavour either.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Kind
+     - Cells (LVT unless noted)
+     - Count
+   * - Inverters and buffer
+     - ``INVxp33``, ``INVx1``, ``INVx2``, ``BUFx2``
+     - 4
+   * - 2-input
+     - ``NAND2xp33``, ``NAND2x1``, ``NAND2x2``, ``NOR2xp33``, ``NOR2x1``, ``NOR2x2``
+     - 6
+   * - 3-input
+     - ``NAND3xp33``, ``NAND3x1``, ``NOR3xp33``, ``NOR3x1``
+     - 4
+   * - Complex and XOR
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2xp5``, ``XOR2x1``
+     - 6
+   * - Flop
+     - ``SDFHx1`` (RVT, like the function's flops)
+     - 1
+   * - Tie
+     - ``TIELOx1`` (RVT), driving every spare input of the cluster
+     - 1
+
+Clusters sit on a 15 um grid over the rows, skipping points within 2 um of a
+macro or inside a pin channel, so any cell of the core has a cluster within
+about 11 um. A change of 10 to 20 gates can draw on the two to four nearest
+clusters. Three regions get four more clusters each, at half the pitch around
+the centre of their cells: the tracker's update stage (``u_trk.upd_*``), the
+register block (``u_csr``) and the status counters (``u_stat``). The four
+register-block clusters have their flop on ``reg_clk``, the others on ``clk``.
+
+The clusters are placed after global placement and before the scan chains are
+stitched, so each spare flop is a sink of its clock's tree and sits on a
+chain with its D input tied low. A flop taken into use then stays on its
+chain and its clock leaf. A spare flop has no reset, so a synchronous reset
+is built from spare gates when one is needed. Gates and tie cells are
+``dont_touch``, with their outputs open. The flops are left free, because the
+tree builder stops on a ``dont_touch`` sink.
+
+The base flow places 60 clusters (48 on the grid, 12 in the dense regions):
+1,200 gates, 60 flops (4 on ``reg_clk``) and 60 tie cells, 1,320 cells of
+150.5 um2 in all, or 0.73% of the core. The cell figures in the README count
+them apart from the function's cells.

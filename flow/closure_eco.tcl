@@ -58,12 +58,25 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
   return
 }
 
+# Repair estimates the nets that it changes from placement. On a fully routed design repair_timing
+# switches to estimates from global routes, and its router callbacks then crashed on the spared base
+# (signal 11 in GlobalRouter::addDirtyNet, R25), so repair is told that the design is not routed.
+est::set_parasitics_src placement
+rename ::design_is_routed ::design_is_routed_checked
+proc ::design_is_routed {args} {
+  return 0
+}
+
 # Slew: the drivers of failing nets take a stronger size, then repair buffers the rest
 repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN)
-# Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14)
-repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+# Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14).
+# Buffer removal is skipped, because its slew estimate crashed the resizer on the spared base (R25).
+repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+  -skip_buffer_removal
 # Hold: delay cells where setup has room for them
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+rename ::design_is_routed {}
+rename ::design_is_routed_checked ::design_is_routed
 puts $summary "repaired (estimated wires on changed nets) [eco_figures]"
 flush $summary
 if {[sta::worst_slack_cmd max] < $setup_floor} {

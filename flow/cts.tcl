@@ -264,6 +264,82 @@ foreach inst [$block getInsts] {
 }
 close $macro_report
 
+# Early clock gates onto the register tree
+# The builder hangs some clock gates near the root, so their registers see the edge up to 35 ps ahead of
+# the free registers. Each such gate moves to the net at its nearest free leaf, or above it, that brings
+# its registers' mean arrival nearest the free mean. Buffers left without a load are removed.
+proc prune_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set feed_report [open $::env(REPORT_DIR)/cts_gate_feeds.txt w]
+puts $feed_report [format "free register mean %.1f ps, gates earlier than %.1f ps move" $free_mean \
+  [expr {$free_mean - $::env(GATE_EARLY_PS)}]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins [registers_below [[$inst findITerm GCLK] getNet]]
+  set before [mean_ps $pins]
+  if {[llength $pins] == 0 || $before >= $free_mean - $::env(GATE_EARLY_PS)} {
+    continue
+  }
+  set old_net [[$inst findITerm CLK] getNet]
+  set top [lindex [ancestors $old_net] end]
+  if {[llength [$top getBTerms]] == 0 || [[lindex [$top getBTerms] 0] getName] ne "clk"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach net [ancestors [[[nearest_leaf $leaves $x $y] findITerm Y] getNet]] {
+    if {[llength [$net getBTerms]] == 0} {
+      lappend candidates $net
+    }
+  }
+  set arrivals [dict create]
+  set low 0
+  set high [expr {[llength $candidates] - 1}]
+  while {$low <= $high} {
+    set middle [expr {($low + $high) / 2}]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [lindex $candidates $middle]
+    estimate_parasitics -placement
+    dict set arrivals $middle [mean_ps $pins]
+    if {[dict get $arrivals $middle] < $free_mean} {
+      set high [expr {$middle - 1}]
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  set best $old_net
+  set best_error [expr {abs($before - $free_mean)}]
+  dict for {index arrival} $arrivals {
+    if {abs($arrival - $free_mean) < $best_error} {
+      set best [lindex $candidates $index]
+      set best_error [expr {abs($arrival - $free_mean)}]
+    }
+  }
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $best
+  if {$best ne $old_net} {
+    prune_clock_net $old_net
+  }
+  estimate_parasitics -placement
+  puts $feed_report [format "%-44s registers %4d, mean %.1f ps before, %.1f ps after, feed %s" [$inst getName] \
+    [llength $pins] $before [mean_ps $pins] [$best getName]]
+}
+close $feed_report
+
 # reg_clk root delay
 # reg_clk has a small tree, so buffers are added at its root until its mean register arrival is within half a buffer of clk's.
 set clk_mean [mean_clock_arrival clk ss]

@@ -14,6 +14,10 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
+# Spare cells, ahead of the scan chains so that their flops are stitched in
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares
+
 # Scan flops by clock
 # A flop's clock is the port that its CLK net comes from, through any clock gate.
 proc clock_port {net} {

@@ -56,6 +56,19 @@ export PIN_DISTANCE := 0.18
 export SCAN_CHAINS := 16
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
 
+# Spare cells
+# A cluster every 15 um over the rows, and four more at half that pitch on the tracker's update stage,
+# the register block and the status counters. LVT gates, because a spare can't be swapped once used.
+export SPARE_PITCH_UM := 15
+export SPARE_GATES := INVxp33_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  NAND2xp33_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L NOR2xp33_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  NOR2x2_ASAP7_75t_L NAND3xp33_ASAP7_75t_L NAND3x1_ASAP7_75t_L NOR3xp33_ASAP7_75t_L NOR3x1_ASAP7_75t_L \
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2xp5_ASAP7_75t_L \
+  XOR2x1_ASAP7_75t_L
+export SPARE_FLOP := SDFHx1_ASAP7_75t_R
+export SPARE_TIE_CELL := TIELOx1_ASAP7_75t_R
+export SPARE_DENSE := u_trk.upd_* clk u_csr.* reg_clk u_stat.* clk
+
 # Power grid
 export POWER_NET := VDD
 export GROUND_NET := VSS
@@ -80,6 +93,8 @@ export BALANCE_STEP_PS := 20
 export MACRO_CLOCK_LEAD_PS := 50
 export MACRO_TAP_REACH_UM := 30
 export HOLD_MARGIN_PS := 5
+# A clock gate whose registers see the edge more than this ahead of the free registers is moved down
+export GATE_EARLY_PS := 10
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
 export CLOCK_SLEW_PS := 70
 # Margins of the closure stage on extracted parasitics. The closure ECO's reroute moved the worst hold

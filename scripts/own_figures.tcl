@@ -12,11 +12,14 @@ proc figure {name value} {
 }
 
 # Area by kind
-# Filler and decap cells are left out, so a routed and filled database reads like a placed one.
+# Filler and decap cells are left out, so a routed and filled database reads like a placed one. Spare
+# cells count in the utilization but not among the function's cells.
 set cell_area 0
 set tap_area 0
 set macro_area 0
+set spare_area 0
 set cells 0
+set spares 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,6 +27,10 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    set cell_area [expr {$cell_area + $area}]
+    incr spares
   } elseif {[string match TAPCELL* $name]} {
     set tap_area [expr {$tap_area + $area}]
   } elseif {![regexp {^(FILLER|DECAP)} $name]} {
@@ -42,6 +49,9 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 figure utilization_percent [format %.1f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 figure slvt_share_percent [format %.1f $slvt_share]
+figure function_cells $cells
+figure spare_cells $spares
+figure spare_area_um2 [format %.2f [expr {$spare_area / $dbu / $dbu}]]
 set misses {}
 if {$slvt_share > 35.0} {
   lappend misses [format "slvt_share_percent %.2f is above 35" $slvt_share]
