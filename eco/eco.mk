@@ -1,13 +1,17 @@
-# Late changes eco1 and eco2 on the routed base database
+# Late changes: patched sources and synthesis of every ECO revision, layouts of eco1 and eco2
 
-ECO_REVISIONS := eco1 eco2
+# eco3 is a metal-only edit of eco2's netlist with spare cells, so its layout is not made here.
+ECO_REVISIONS := eco1 eco2 eco3
+ECO_LAYOUT_REVISIONS := eco1 eco2
 ECO_SOURCES := $(shell find rtl tb -type f)
 
 # Patches by revision, applied in this order
 ECO_RTL_PATCHES_eco1 := eco/eco1_rtl.patch
 ECO_RTL_PATCHES_eco2 := eco/eco1_rtl.patch eco/eco2_rtl.patch
+ECO_RTL_PATCHES_eco3 := eco/eco1_rtl.patch eco/eco2_rtl.patch eco/eco3_rtl.patch
 ECO_TB_PATCHES_eco1 := eco/eco1_tb.patch
 ECO_TB_PATCHES_eco2 := eco/eco1_tb.patch eco/eco2_tb.patch
+ECO_TB_PATCHES_eco3 := eco/eco1_tb.patch eco/eco2_tb.patch eco/eco3_tb.patch
 
 # Each revision starts from the routed database of the one before
 ECO_START_eco1 := build/flow/final/rob.odb
@@ -31,14 +35,13 @@ ECO_RENAMED_eco2 := $(ECO_RENAMED_eco1)
 # The rows take the implant of the cells beside them, so every flavour needs its own filler.
 ECO_FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour))
 
-.PHONY: eco eco-sources eco-designs $(ECO_REVISIONS) eco-place-test
-eco: $(ECO_REVISIONS)
+.PHONY: eco eco-sources eco-designs eco-synth $(ECO_LAYOUT_REVISIONS) eco-place-test
+eco: $(ECO_LAYOUT_REVISIONS)
 eco-sources: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/src/rtl.done build/$(revision)/src/tb.done)
 eco-designs: $(foreach revision,$(ECO_REVISIONS),designs/rob_$(revision).json)
+eco-synth: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/synth/rob.v)
 
-define eco_revision
-$(1): build/$(1)/final/rob.odb build/$(1)/final/rob.gds designs/rob_$(1).json
-
+define eco_sources
 # Patched copies of rtl/ and tb/
 build/$(1)/src/rtl.done: $(filter rtl/%,$(ECO_SOURCES)) $(ECO_RTL_PATCHES_$(1))
 	rm -rf build/$(1)/src/rtl
@@ -69,6 +72,10 @@ build/$(1)/synth/inputs.sha256: build/$(1)/src/rtl.done FORCE
 build/$(1)/synth/rob.v: build/$(1)/synth/inputs.sha256
 	cd build/$(1)/src && STAGE_DIR=../synth REPORT_DIR=../reports yosys -c $$(abspath flow/synth.tcl) \
 	  > ../synth/synth.log 2>&1 || (tail -20 ../synth/synth.log; exit 1)
+endef
+
+define eco_revision
+$(1): build/$(1)/final/rob.odb build/$(1)/final/rob.gds designs/rob_$(1).json
 
 # ECO on the routed database
 build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
@@ -113,13 +120,14 @@ ECO_SETTINGS = $(OPENROAD_SETTINGS) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX
   $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION) \
   $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS) $(CLOCK_SLEW_PS) $(RCX_RULES)
 
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources,$(revision))))
+$(foreach revision,$(ECO_LAYOUT_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 # Patch and placement alone on the placed base, to size each patch before a routed base exists
 ECO_PLACE_START_eco1 := build/flow/place/rob.odb
 ECO_PLACE_START_eco2 := build/eco1/place_test/rob.odb
 
-eco-place-test: $(foreach revision,$(ECO_REVISIONS),build/$(revision)/place_test/rob.odb)
+eco-place-test: $(foreach revision,$(ECO_LAYOUT_REVISIONS),build/$(revision)/place_test/rob.odb)
 
 define eco_place_test
 build/$(1)/place_test/rob.odb: build/$(1)/synth/rob.v $(ECO_PLACE_START_$(1)) flow/eco.tcl
@@ -129,4 +137,4 @@ build/$(1)/place_test/rob.odb: build/$(1)/synth/rob.v $(ECO_PLACE_START_$(1)) fl
 	  REPORT_DIR=$$(@D) $$(OPENROAD_STAGE) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
 endef
 
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_place_test,$(revision))))
+$(foreach revision,$(ECO_LAYOUT_REVISIONS),$(eval $(call eco_place_test,$(revision))))
