@@ -1,7 +1,12 @@
 # Killdeer-ROB revision eco1: hole-fill ACK on the routed base
-include = ["signoff/rob_eco1.limits.toml", "build/eco1/final/frozen.toml"]
+include = ["signoff/rob_eco1.limits.toml", "$frozen_list"]
 design = "designs/rob_eco1.json"
 patience = 4
+
+# The ECO stage's list of the start cells that it removes or moves. The function checks need no layout,
+# and CI runs them without it (-D frozen_list=/dev/null), so that no placeholder stands in build/.
+[vars]
+frozen_list = "build/eco1/final/frozen.toml"
 
 [files]
 synth = "build/eco1/synth/rob.v"

@@ -1,7 +1,12 @@
 # Killdeer-ROB revision eco2: overrun flag on the routed eco1 database
-include = ["signoff/rob_eco2.limits.toml", "build/eco2/final/frozen.toml"]
+include = ["signoff/rob_eco2.limits.toml", "$frozen_list"]
 design = "designs/rob_eco2.json"
 patience = 4
+
+# The ECO stage's list of the start cells that it removes or moves. The function checks need no layout,
+# and CI runs them without it (-D frozen_list=/dev/null), so that no placeholder stands in build/.
+[vars]
+frozen_list = "build/eco2/final/frozen.toml"
 
 [files]
 synth = "build/eco2/synth/rob.v"
