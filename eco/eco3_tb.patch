@@ -247,13 +247,13 @@
    bit [127:0] last_ack_desc = '0;
 +
 +  // HOLEFILL_EN change in traffic
-+  bit      holefill_watch = 1'b0;
-+  longint  bvalid_rise_cycle = -1;
-+  longint  watched_headers [$];
++  bit       holefill_watch = 1'b0;
++  longint   bvalid_rise_cycle = -1;
++  bit [1:0] holefill_boundary = '0;
    realtime last_header_time = 0;
    longint release_cycle = 0;
  
-@@ -313,10 +318,22 @@
+@@ -313,6 +318,17 @@
          last_activity = cycle;
        end
  
@@ -271,12 +271,7 @@
        // Input transfer
        if (fab_tvalid && fab_tready === 1'b1) begin
          if (!port_in_packet) begin
-           headers_total++;
-+          watched_headers.push_back(cycle);
-           last_header_time = $realtime;
-         end
-         reference.beat(fab_tdata, fab_tkeep, fab_tlast, cycle);
-@@ -480,6 +497,7 @@
+@@ -480,6 +496,7 @@
      case (addr)
        CTRL: begin
          reference.enable = value[0];
@@ -284,7 +279,7 @@
          reference.ack_every = value[11:8];
        end
        STATUS: begin
-@@ -925,8 +943,12 @@
+@@ -925,8 +942,12 @@
        fail($sformatf("STATUS.INIT_BUSY still 1 more than 16 cycles after the response for flow %0d", flow));
    endtask
  
@@ -298,7 +293,7 @@
    endtask
  
    // Workload: line rate, 512 flows, ACK_EVERY of 1, every output ready
-@@ -1258,6 +1280,8 @@
+@@ -1258,6 +1279,8 @@
    task automatic test_window();
      bit [23:0] base;
      case_hole_fill_ack();
@@ -307,7 +302,7 @@
      set_ack_every(1);
  
      // Up to six ranges, and ranges touching offsets 1 and 127
-@@ -1624,6 +1648,186 @@
+@@ -1624,6 +1647,196 @@
      check_register(COUNT_ACK, 32'(acks_total));
    endtask
  
@@ -435,19 +430,31 @@
 +    expect_descriptor("hole fill after a register reset", flow, 24'd2, 0, '0);
 +  endtask
 +
++  // Notes a header accepted 3 or 4 cycles after the bvalid of the watched write
++  task automatic watch_boundary();
++    longint seen;
++    longint offset;
++    seen = headers_total;
++    repeat (40) begin
++      @(negedge clk);
++      offset = cycle - bvalid_rise_cycle;
++      if (headers_total != seen && bvalid_rise_cycle >= 0 && (offset == 3 || offset == 4))
++        holefill_boundary[offset - 3] = 1'b1;
++      seen = headers_total;
++    end
++  endtask
++
 +  // Headers of one flow at up to one a cycle while HOLEFILL_EN changes, in both directions. A header
 +  // may see the new value up to four cycles before the write starts, so the model keeps both outcomes
 +  // for every header of the trial until 4 cycles after bvalid, and holds the later ones to the new value.
 +  task automatic case_holefill_change();
 +    bit [23:0] psn;
 +    bit ok;
-+    bit [1:0] boundary_seen;
 +    string fault;
 +    int flow;
 +    int group;
-+    int offset;
 +    bit value;
-+    boundary_seen = '0;
++    holefill_boundary = '0;
 +    for (int trial = 0; trial < 8; trial++) begin
 +      flow = 56 + trial % 4;
 +      value = trial % 2 == 0;
@@ -457,7 +464,6 @@
 +      wait_init_idle();
 +
 +      // Groups sent from the top down, so that the lowest PSN of each fills the group
-+      watched_headers.delete();
 +      bvalid_rise_cycle = -1;
 +      reference.holefill_free = 1'b1;
 +      psn = reference.epsn[flow];
@@ -471,7 +477,10 @@
 +      wait_cycles(10 + below(6));
 +      @(negedge clk);
 +      holefill_watch = 1'b1;
-+      axil_write(CTRL, {20'd0, reference.ack_every, 6'd0, value, 1'b1}, 4'hF, 0, 0, ok);
++      fork
++        axil_write(CTRL, {20'd0, reference.ack_every, 6'd0, value, 1'b1}, 4'hF, 0, 0, ok);
++        watch_boundary();
++      join
 +      if (!ok)
 +        fail("CTRL write in traffic not completed");
 +      wait_quiet(2000);
@@ -480,13 +489,9 @@
 +      fault = reference.close_outcomes();
 +      if (fault != "")
 +        fail(fault);
-+      foreach (watched_headers[i]) begin
-+        offset = int'(watched_headers[i] - bvalid_rise_cycle);
-+        if (offset == 3 || offset == 4)
-+          boundary_seen[offset - 3] = 1'b1;
-+      end
 +    end
-+    if (boundary_seen != '1)
++    bvalid_rise_cycle = -1;
++    if (holefill_boundary != '1)
 +      fail("no header accepted 3 and 4 cycles after the bvalid of a HOLEFILL_EN write");
 +    set_holefill(1'b1);
 +  endtask
@@ -494,7 +499,7 @@
    // Registers
  
    // Sticky DUP_SEEN against a W1C clear at offsets around the clear
-@@ -1865,7 +2069,7 @@
+@@ -1865,7 +2078,7 @@
      bit ok_read;
  
      // Reset values
@@ -503,7 +508,7 @@
      check_register(STATUS, 32'h0);
      check_register(INIT_PSN, 32'h0);
      check_register(INIT_CMD, 32'h0);
-@@ -1873,14 +2077,18 @@
+@@ -1873,14 +2086,18 @@
  
      // Write strobes
      write_register(CTRL, 32'hFFFF_FFFF);
@@ -526,7 +531,7 @@
      axil_write(INIT_PSN, 32'hAABB_CCDD, 4'b0101, 0, 0, ok_write);
      check_register(INIT_PSN, 32'h00BB_00DD);
      axil_write(INIT_PSN, 32'h1122_3344, 4'b1010, 0, 0, ok_write);
-@@ -2242,7 +2450,7 @@
+@@ -2242,7 +2459,7 @@
        if (core)
          expect_equal("COUNT_PKT right after core reset", data, 32'h0);
        else
@@ -535,7 +540,7 @@
        check_register(INIT_PSN, {8'd0, psn_written});
        if (core)
          wait_core_ready(operation == 0);
-@@ -2292,7 +2500,7 @@
+@@ -2292,7 +2509,7 @@
      write_register(INIT_PSN, 32'h0000_1234);
      @(posedge clk);
      apply_reset(1'b0, 1'b1, 1'b0);
