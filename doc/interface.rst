@@ -10,8 +10,8 @@ it sends a SACK descriptor to the transmit scheduler, and for every placed
 packet it sends a completion notice to the host. Counters, status and
 configuration sit behind a 32-bit AXI4-Lite port on the register clock.
 
-Everything below holds for the base revision (``rob``). The two ECO revisions
-differ only as described under `ECO revisions`_.
+Everything below holds for the base revision (``rob``). The three ECO
+revisions differ only as described under `ECO revisions`_.
 
 Clocks and ports
 ================
@@ -448,6 +448,14 @@ strobe is low keeps its value. Every response is OKAY (2'b00).
        accepted are processed to the end.
    * -
      -
+     - 1
+     - rw
+     - 1
+     - ``HOLEFILL_EN``, in ``rob_eco3`` only. When 0, a hole fill raises no
+       ACK of its own (see `ECO revisions`_). In ``rob``, ``rob_eco1`` and
+       ``rob_eco2`` the bit reads 0 and ignores writes.
+   * -
+     -
      - 11:8
      - rw
      - 4
@@ -529,7 +537,7 @@ strobe is low keeps its value. Every response is OKAY (2'b00).
      - Notices transferred on ``cpl_*``
 
 Bits not listed read 0. ``CTRL`` therefore reads 0x00000401 after a register
-reset. ``CTRL``, ``INIT_PSN`` and ``INIT_CMD`` belong to the register domain
+reset, and 0x00000403 in ``rob_eco3``. ``CTRL``, ``INIT_PSN`` and ``INIT_CMD`` belong to the register domain
 and are cleared only by ``reg_rst_n``. The counters and ``DUP_SEEN`` belong to
 the core domain and are cleared only by ``rst_n``. The counters wrap at 2^32,
 and a read returns the value a counter held at one clock edge during the read.
@@ -726,3 +734,35 @@ count rule. ``rob_eco2`` carries eco1 and adds ``STATUS.OVERRUN`` at bit 17,
 a W1C sticky bit in the core domain that is set by every overrun. It follows
 the same rules as ``DUP_SEEN`` for clears, events in the clear's cycle, reads
 during a clear and resets. In the other revisions bit 17 reads 0.
+
+``rob_eco3`` carries eco2 and adds ``CTRL.HOLEFILL_EN`` at bit 1, which lets
+software turn the hole-fill ACK off. The bit is read and written like
+``ENABLE``, under ``axil_wstrb[0]``, belongs to the register domain and is set
+to 1 by ``reg_rst_n`` alone. With the bit at 1, ``rob_eco3`` behaves exactly
+as ``rob_eco2``. With the bit at 0, an accepted packet with an advance above 1
+raises no ACK of its own and does not restart its flow's count, so the count
+rule alone applies, as in the base. ``COUNT_HOLEFILL`` counts every hole fill
+and ``STATUS.OVERRUN`` is set by every overrun at either value.
+
+Changing ``HOLEFILL_EN``
+------------------------
+
+A change of the bit follows the rule of every ``CTRL`` change. It holds for
+each header accepted 4 or more ``clk`` cycles after ``axil_bvalid`` of its
+write is first high, and a header accepted earlier may see either value. Each
+header sees one value, and that value decides both whether a hole fill raises
+its own ACK and whether it restarts the count. The bit is not stored with the
+flows, so a change leaves every count as it is, and the next arrival of a flow
+goes on from the count that its last arrival left.
+
+For example, take ``ACK_EVERY`` of 4 and a flow whose last arrival was a hole
+fill with the bit at 1. That arrival raised its ACK and left the count at 0.
+If the bit is then written 0, the flow's next four arrivals raise one ACK, on
+the fourth, whether or not any of them is a hole fill. If instead the bit is
+written 1 while a flow's count stands at 3 (three arrivals since its last ACK,
+made with the bit at 0), its next arrival reaches ``ACK_EVERY`` and raises an
+ACK by the count rule. When that arrival is also a hole fill, the flow still
+gets exactly one descriptor, the count restarts at 0, and its later hole fills
+raise their ACKs at once. The same holds when the write that sets the bit also
+lowers ``ACK_EVERY`` below the flow's count. No change of the bit ever loses
+or repeats a descriptor.

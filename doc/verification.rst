@@ -137,6 +137,85 @@ Sign-off takes the minimum of the first three and the maximum of the latency
 over every run that prints them, so only ``workload`` prints them. Every run
 also prints ``FIGURE cycles``.
 
+ECO revisions
+=============
+
+Each ECO revision's bench patch adds the cases of its own change and runs in
+that revision's sign-off and in CI. eco1 adds the hole-fill ACK cases and a
+hole-fill window to ``workload``, and eco2 adds the ``OVERRUN`` cases to
+``registers``. eco3 adds the ``CTRL.HOLEFILL_EN`` cases below. Its bench
+writes ``CTRL`` with the model's value of the bit, so that setting
+``ACK_EVERY`` never turns the hole-fill ACK off by accident.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - eco3 cases
+   * - ``registers``
+     - ``CTRL`` reads 0x00000403 after reset, bit 1 follows ``axil_wstrb[0]``
+       alone and is written with ``ENABLE``, and ``CTRL`` reads 0x00000403 in
+       the first cycle after a register reset in ``resets``.
+   * - ``window``
+     - With the bit at 0, a hole fill raises no ACK and the fourth arrival
+       does. The bit written 1 to 0 between two arrivals, and 0 to 1 with the
+       count at ``ACK_EVERY`` - 1 and a hole fill as the next arrival (one
+       descriptor). ``ACK_EVERY`` lowered below the count in the write that
+       sets the bit. ``COUNT_HOLEFILL`` and ``STATUS.OVERRUN`` at 0. A core
+       reset keeps the bit at 0 and a register reset sets it to 1. Then eight
+       trials that change the bit while one flow takes a header in nearly
+       every cycle, four in each direction, at ``ACK_EVERY`` of 3 and 4.
+
+In the trials the reference model keeps both outcomes of every hole fill
+accepted before the write's ``axil_bvalid`` plus 4 cycles, each with its count
+and the descriptors it still owes, and drops an outcome as soon as a
+descriptor or the end of the traffic contradicts it. From the fourth cycle on
+every header is held to the new value, and a trial fails unless exactly one
+count is left. A trial also fails unless headers were accepted 3 and 4 cycles
+after ``axil_bvalid``. We checked the boundary with the effect of the bit
+delayed in the RTL copy: 8 more cycles still pass, and 9 fail the trials.
+
+The base, eco1 and eco2 benches write bit 1 of ``CTRL`` as 1 in their
+write-strobe case and read it back as 0.
+
+.. list-table:: Function checks of the ECO revisions
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - Revision
+     - Bench
+     - Lines
+     - Branches
+     - Mutants (all, control)
+     - Commit
+   * - ``rob_eco1``
+     - 7 runs pass
+     - 576 of 576
+     - 222 of 224
+     - 30 of 30, 20 of 20
+     - f5bbbf1
+   * - ``rob_eco2``
+     - 7 runs pass
+     - 576 of 576
+     - 222 of 224
+     - 30 of 30, 20 of 20
+     - f5bbbf1
+   * - ``rob_eco3``
+     - 7 runs pass
+     - 580 of 580
+     - 222 of 224
+     - 30 of 30, 20 of 20
+     - a19db0e
+
+The figures come from ``signoff run signoff/rob_ecoN.toml --only
+design,bench,coverage,mutants`` at the commit shown, which is what CI runs.
+The two branches left are the ``else`` arms of the ``INIT_CMD`` byte strobes
+in ``rob_csr``. eco3's draw put one control mutant on the new register
+(``cfg_holefill_en`` stuck at 0), and the ``review`` run caught it. Its bench
+prints the same figures as eco2's: 1000 headers and 1000 beats per 1000
+cycles, 1000 ACKs per 1000 cycles and a worst ACK latency of 9 cycles.
+
 Protocol models
 ===============
 
@@ -155,6 +234,11 @@ Sign-off and CI
 
 Every landing runs ``signoff run --only lock,design,bench``, with mutants
 added from the first landing whose bench passes and coverage from RTL freeze.
+CI runs the same design, bench, coverage and mutant checks on ``rob_eco1``,
+``rob_eco2`` and ``rob_eco3``, from their patched sources. It runs eco1 and
+eco2 with ``-D frozen_list=/dev/null``, because their configurations include
+the ECO stage's list of moved cells, which only a layout build writes and
+which these checks do not read.
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic and needs 26 and 14 of them caught. Coverage needs 90% of the RTL's
 lines and branches over all runs. CI also runs the flow through global
@@ -498,10 +582,15 @@ What is not covered
 - Some bounds in the interface document are checked with looser limits. The
   bench allows up to 600 cycles for ``fab_tready`` after a core reset where
   the interface gives 140, and it does not time how soon a ``CTRL`` write or
-  a flow-init command takes effect.
+  a flow-init command takes effect. The eco3 bench does time it for
+  ``HOLEFILL_EN``.
 - The base bench has no case for the ECO revisions' behaviour (hole-fill ACKs
-  for eco1, and the ``OVERRUN`` bit on each ``reg_clk`` phase, in the clear's
-  cycle and cleared while 0 for eco2). Those cases come with each revision's
-  bench patch and run in its sign-off.
+  for eco1, the ``OVERRUN`` bit on each ``reg_clk`` phase, in the clear's
+  cycle and cleared while 0 for eco2, and ``HOLEFILL_EN`` for eco3). Those
+  cases come with each revision's bench patch and run in its sign-off and in
+  CI.
+- The ``HOLEFILL_EN`` trials change the bit on one flow at a time. The model
+  cannot keep open outcomes for two flows at once, and says so with a
+  ``BENCH FAIL`` line if a run tries.
 - Timing through the macros rests on the kit's typical-only Liberty, so those
   figures are estimates.
