@@ -537,9 +537,10 @@ strobe is low keeps its value. Every response is OKAY (2'b00).
      - Notices transferred on ``cpl_*``
 
 Bits not listed read 0. ``CTRL`` therefore reads 0x00000401 after a register
-reset, and 0x00000403 in ``rob_eco3``. ``CTRL``, ``INIT_PSN`` and ``INIT_CMD`` belong to the register domain
-and are cleared only by ``reg_rst_n``. The counters and ``DUP_SEEN`` belong to
-the core domain and are cleared only by ``rst_n``. The counters wrap at 2^32,
+reset, and 0x00000403 in ``rob_eco3``. ``CTRL``, ``INIT_PSN`` and
+``INIT_CMD`` belong to the register domain and are cleared only by
+``reg_rst_n``. The counters and ``DUP_SEEN`` belong to the core domain and are
+cleared only by ``rst_n``. The counters wrap at 2^32,
 and a read returns the value a counter held at one clock edge during the read.
 Once 16 ``clk`` cycles have passed after the last transfer on any of the four
 streams, every counter includes every event.
