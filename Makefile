@@ -13,6 +13,7 @@ include flow/settings.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/eco3.mk
 include ci.mk
 
 BUILD := build/flow
@@ -149,7 +150,7 @@ $(BUILD)/final/rob.gds: $(BUILD)/final/rob.odb $(BUILD)/final/rob.def $(BUILD)/f
 	  || (tail -20 $(@D)/gds.log; exit 1)
 
 # Hand-off views of each revision, one OpenROAD session a corner
-REVISIONS := rob rob_eco1 rob_eco2
+REVISIONS := rob rob_eco1 rob_eco2 rob_eco3
 revision_build = $(if $(filter rob,$(1)),$(BUILD),build/$(patsubst rob_%,%,$(1)))
 revision_design = $(if $(filter rob,$(1)),design.json,designs/$(1).json)
 VIEWS := $(BUILD)/views
@@ -198,7 +199,7 @@ endef
 
 $(foreach name,$(REVISIONS),$(eval $(call revision_views,$(name),$(call revision_build,$(name)),$(call revision_spef,$(name)))))
 
-# Sign-off of the base and both ECO revisions from a clean checkout. Each run goes ahead whatever the
+# Sign-off of the base and the three ECO revisions from a clean checkout. Each run goes ahead whatever the
 # verdicts of the others. With -j2 the base's run goes on beside the ECO stages. SIGNOFF_FLAGS passes
 # --release or --record on.
 SIGNOFF_FLAGS ?=
@@ -206,6 +207,7 @@ SIGNOFF_FLAGS ?=
 signoff-rob: gds views-rob
 signoff-rob_eco1: eco1 views-rob_eco1
 signoff-rob_eco2: eco2 views-rob_eco2
+signoff-rob_eco3: eco3 views-rob_eco3
 $(addprefix signoff-,$(REVISIONS)):
 	@mkdir -p build/signoff
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) --out build/signoff/$(@:signoff-%=%) > build/signoff/$(@:signoff-%=%).log 2>&1; \
@@ -225,10 +227,12 @@ KEEP_FINAL := $(addprefix -o ,$(FINAL_DATABASES))
 OWN_CHECK_TARGETS_rob := own-checks-rob
 OWN_CHECK_TARGETS_rob_eco1 := own-checks-rob_eco1 check-power-grid-eco1
 OWN_CHECK_TARGETS_rob_eco2 := own-checks-rob_eco2 check-power-grid-eco2
+OWN_CHECK_TARGETS_rob_eco3 := own-checks-rob_eco3 check-power-grid-eco3
 .PHONY: $(addprefix checked-,$(REVISIONS))
 checked-rob: gds views-rob
 checked-rob_eco1: eco1 views-rob_eco1
 checked-rob_eco2: eco2 views-rob_eco2
+checked-rob_eco3: eco3 views-rob_eco3
 $(addprefix checked-,$(REVISIONS)):
 	@mkdir -p $(CHECKS_DIR)/$(@:checked-%=%)
 	rm -f $(CHECKS_DIR)/$(@:checked-%=%)/*.log

@@ -3,7 +3,21 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
 filler_placement $::env(FILL_CELLS)
+
+# Supply pins
+# global_connect passes over dont_touch cells, which left the spare cells' supply pins on no net
+# (R25), so the flag is lifted around it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 # Row width against cell width at each row height

@@ -1,11 +1,11 @@
 # Power grid of each ECO revision against the database that it starts from
 
-GRID_REVISIONS := eco1 eco2
+GRID_REVISIONS := eco1 eco2 eco3
 
 .PHONY: check-power-grid $(addprefix check-power-grid-,$(GRID_REVISIONS))
 check-power-grid: $(addprefix check-power-grid-,$(GRID_REVISIONS))
 
-# The start is the ECO stage's own (ECO_START_eco1 and ECO_START_eco2). A run that ends without its
+# The start is the ECO stage's own (ECO_START_eco1, ECO_START_eco2 and ECO_START_eco3). A run that ends without its
 # verdict line fails too.
 $(addprefix check-power-grid-,$(GRID_REVISIONS)): check-power-grid-%:
 	@mkdir -p build/checks/rob_$*
