@@ -100,20 +100,30 @@ $(BUILD)/route/inputs.sha256: STAGE_INPUTS = flow/route.tcl $(FLOW_SCRIPTS) $(BU
 $(BUILD)/route/rob.odb: $(BUILD)/route/inputs.sha256
 	STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/global_route/rob.odb $(OPENROAD_STAGE) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
+# The routed database's parasitics for the closure ECO, from a session that saves no database. An
+# extracted database reads back into the router with markers by the million (R24).
+$(BUILD)/closure/spef_inputs.sha256: $(BUILD)/route/rob.odb FORCE
+	@mkdir -p $(@D) $(REPORT_DIR)
+	@scripts/stamp $@ "$(strip $(OPENROAD_SETTINGS) $(RCX_RULES))" flow/extract.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
+$(BUILD)/closure/route.spef: $(BUILD)/closure/spef_inputs.sha256
+	STAGE_INPUT=$(BUILD)/route/rob.odb SPEF=$@ $(OPENROAD_STAGE) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+
 # The closure ECO and the threshold swaps are stamped apart, so that a change to the swaps does not
-# route the closure ECO again.
+# route the closure ECO again. The SPEF is stamped by its own inputs, since it carries a date.
 CLOSURE_ECO_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_ECO_SETUP_MARGIN_PS) $(CLOSURE_SLEW_MARGIN) \
   $(MAX_UTILIZATION) $(RCX_RULES)
-$(BUILD)/closure/eco_inputs.sha256: $(BUILD)/route/rob.odb FORCE
+$(BUILD)/closure/eco_inputs.sha256: $(BUILD)/route/rob.odb $(BUILD)/closure/route.spef FORCE
 	@mkdir -p $(@D) $(REPORT_DIR)
 	@scripts/stamp $@ "$(strip $(CLOSURE_ECO_SETTINGS))" flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl \
-	  $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
+	  flow/extract.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
 
-# The closure ECO writes eco.odb itself when nothing needs repair, and else the guides for its reroute.
+# Repair and route are sessions of their own. The closure ECO writes eco.odb itself when nothing needs
+# repair, and else the database with the changed nets unrouted.
 $(BUILD)/closure/eco.odb: $(BUILD)/closure/eco_inputs.sha256
 	rm -f $(@D)/eco.odb $(@D)/eco_guides.odb
-	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 || (tail -20 $(@D)/closure_eco.log; exit 1)
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb SPEF=$(@D)/route.spef \
+	  $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 || (tail -20 $(@D)/closure_eco.log; exit 1)
 	[ -f $(@D)/eco.odb ] || STAGE_INPUT=$(@D)/eco_guides.odb STAGE_OUTPUT=$(@D)/eco.odb ROUTE_DRC=$(REPORT_DIR)/closure_eco_drc.rpt \
 	  ROUTE_SUMMARY=$(REPORT_DIR)/closure_eco.txt ROUTE_CLEAN=1 $(OPENROAD_STAGE) flow/eco_route.tcl > $(@D)/eco_route.log 2>&1 \
 	  || (tail -20 $(@D)/eco_route.log; exit 1)

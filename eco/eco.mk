@@ -89,7 +89,7 @@ build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	  || (tail -20 $$(@D)/closure_apply.log; exit 1)
 	STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/rob.odb $$(OPENROAD) flow/write_netlist.tcl > $$(@D)/write_netlist.log 2>&1 \
 	  || (tail -20 $$(@D)/write_netlist.log; exit 1)
-	STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/rob.odb $$(OPENROAD) flow/extract.tcl > $$(@D)/extract.log 2>&1 \
+	STAGE_INPUT=$$(@D)/rob.odb SPEF=$$(@D)/rob.spef $$(OPENROAD) flow/extract.tcl > $$(@D)/extract.log 2>&1 \
 	  || (tail -20 $$(@D)/extract.log; exit 1)
 build/$(1)/final/rob.spef: build/$(1)/final/rob.odb
 

@@ -18,6 +18,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_wire_rc -clock -layer M5
 
 # Start places, and the fill taken out so that the patch can be placed
+if {$route} {
+  set snapshot [layout_snapshot]
+}
 set start_place [dict create]
 set start_master [dict create]
 set resized 0
@@ -839,11 +842,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Guides for the reroute
-# Every signal net is routed again (see flow/reroute.tcl). The nets that the patch left alone keep the
-# base's guides, and cells other than the patch stay put.
+# Wires off the changed nets
 if {$route} {
-  set kept [unroute_keeping_guides [lsort -unique $touched_nets] $reports/${eco}_congestion.rpt]
+  set unrouted_names [changed_nets $snapshot]
+  set unrouted [unroute_changed $unrouted_names $reports/${eco}_congestion.rpt]
+  write_net_list $unrouted_names $::env(STAGE_DIR)/unrouted_nets.txt
 }
 
 # Patch summary
@@ -872,6 +875,10 @@ puts $summary "cells_moved $moved"
 puts $summary "cells_resized $resized"
 puts $summary "fill_cells_before $fill_before"
 puts $summary "nets_touched [llength [lsort -unique $touched_nets]]"
+if {$route} {
+  puts $summary "nets_changed [llength $unrouted_names]"
+  puts $summary "nets_unrouted $unrouted"
+}
 foreach entry $patched_pins {
   puts $summary "input [[dict get $db_inst [lindex $entry 0]] getName]/[lindex $entry 1]"
 }

@@ -1,13 +1,19 @@
-# Detailed route of an ECO's unrouted database on the guides that it carries
+# Detailed route of the nets that an ECO unrouted, on the guides that its database carries
 # The router runs in a session of its own. Run at the end of the ECO's long session, its track
 # assignment came out differently from one checkout path to another on the same input (R19), while a
 # fresh session on the saved database repeated it exactly.
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Detailed route with the clock rules off
+set rules [clock_rules_off]
+set start [clock seconds]
 detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1
+set route_seconds [expr {[clock seconds] - $start}]
+clock_rules_back $rules
 
 # Router DRC count
 set markers 0
@@ -21,6 +27,7 @@ close $drc
 puts "Router DRC markers: $markers"
 set summary [open $::env(ROUTE_SUMMARY) a]
 puts $summary "router_drc_markers $markers"
+puts $summary "route_seconds $route_seconds"
 flush $summary
 if {$markers > 0 && $::env(ROUTE_CLEAN)} {
   error "$markers router DRC markers"

@@ -1,47 +1,149 @@
-# Reroute of a routed database after an ECO
-# Routing only the changed nets gave markers by the hundred thousand in R14. R24 traced them to
-# extract_parasitics, which rewrites the wires, and found about 200 more at the clock nets' tapers.
-# Until a reroute that keeps wires is built, every signal wire is taken off and routed again. The nets that the ECO left alone keep the guides of the
-# routed database and so take nearly the same paths as before; the changed nets get new guides from a
-# global route of the whole design. The detailed route itself runs in a session of its own
-# (flow/eco_route.tcl).
-proc unroute_keeping_guides {changed_names congestion_report} {
+# Reroute of the nets that an ECO changed
+# Every other net keeps its wires and its guides. The router reads a routed database back cleanly only
+# if that database was never extracted and the clock nets' non-default rules are off while it routes
+# (R24), so the detailed route runs in flow/eco_route.tcl on a database that these procedures wrote.
+
+# Pins of a net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A cell's place and footprint. A threshold swap keeps the footprint and every pin shape, so it keeps
+# the wires too.
+proc cell_footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "" size
+  return [list {*}[$inst getLocation] [$inst getOrient] $size]
+}
+
+# Pins of every signal net and the footprint of every cell, before the edits
+proc layout_snapshot {} {
   set block [ord::get_db_block]
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_footprint $inst]
+  }
+  return [list $pins $cells]
+}
+
+# Nets whose pins changed, and the nets of every cell that is new, moved or resized
+proc changed_nets {snapshot} {
+  lassign $snapshot pins cells
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_footprint $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [lsort [dict keys $changed]]
+}
+
+# Wires off the changed nets
+# A global route of the whole block gives the changed nets their guides, and every other net then
+# takes its own guides back. Returns the number of nets that lost a wire.
+proc unroute_changed {names congestion_report} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach name $names {
+    dict set changed $name 1
+  }
   set old_guides [dict create]
   foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]]} {
+      continue
+    }
     set guides {}
     foreach guide [$net getGuides] {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
     }
     dict set old_guides [$net getName] $guides
   }
+
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
   global_route -congestion_iterations 50 -congestion_report_file $congestion_report
 
-  set changed [dict create]
-  foreach name $changed_names {
-    dict set changed $name 1
-  }
-  set kept 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $changed $name] || ![dict exists $old_guides $name] || [llength [dict get $old_guides $name]] == 0} {
-      continue
-    }
+  dict for {name guides} $old_guides {
+    set net [$block findNet $name]
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    foreach entry [dict get $old_guides $name] {
+    foreach entry $guides {
       lassign $entry layer via_layer box congested
       odb::dbGuide_create $net $layer $via_layer $box $congested
     }
-    incr kept
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+
+  set unrouted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
   }
-  puts "Reroute: [dict size $changed] changed nets on new guides, $kept nets on the routed database's guides"
-  return $kept
+  puts "Reroute: $unrouted of [llength $names] changed nets unrouted, [dict size $old_guides] nets keep wires and guides"
+  return $unrouted
+}
+
+# Clock rules off and back
+# The router reads a rule net's tapered pin-access shapes without the taper and marks them against the
+# rule's spacing, about 200 false markers on a routed block. Sign-off holds them to the LEF's spacing.
+proc clock_rules_off {} {
+  set rules [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "Non-default rules taken off [dict size $rules] nets"
+  return $rules
+}
+
+proc clock_rules_back {rules} {
+  set block [ord::get_db_block]
+  dict for {name rule} $rules {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name with a non-default rule is gone"
+    }
+    $net setNonDefaultRule $rule
+  }
+  puts "Non-default rules put back on [dict size $rules] nets"
+}
+
+# Changed nets, one a line, for the wire comparison of the run records
+proc write_net_list {names file_name} {
+  set file [open $file_name w]
+  foreach name $names {
+    puts $file $name
+  }
+  close $file
 }
