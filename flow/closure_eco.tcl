@@ -14,10 +14,6 @@ set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 read_extracted $::env(SPEF)
 hold_scan_enable
 
-# With this reading, repair stopped twice with signal 11 in the global router's callbacks (R18). Such
-# crashes have gone away with the clock nets' non-default rules off, so they stay off until the write.
-set rules [clock_rules_off]
-
 proc eco_figures {} {
   set figures [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   foreach corner $::env(CORNERS) {
@@ -43,11 +39,23 @@ set slew_start [sta::max_slew_violation_count]
 if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MARGIN_PS)] && $slew_start == 0} {
   puts $summary "no repair needed"
   close $summary
-  clock_rules_back $rules
   write_db $::env(STAGE_DIR)/eco.odb
 } else {
-  # Slew: the drivers of failing nets take a stronger size, then repair buffers the rest
+  # Repair estimates the nets that it changes from placement, as in the ECO stage. On a design whose nets
+  # are all routed, repair_timing switches to estimates from global routes, which fail here on the routed
+  # database's guides (RSZ-0074) or, with no global route, stop with signal 11 in
+  # GlobalRouter::getPinGridPositions (R18). So repair is told that the design is not routed.
+  est::set_parasitics_src placement
+  rename ::design_is_routed ::design_is_routed_checked
+  proc ::design_is_routed {args} {
+    return 0
+  }
+
+  # Slew: the drivers of failing nets take a stronger size, then repair buffers the rest. scan_en is free
+  # here, because repair passes over a net held by case analysis and its tree has most of the misses.
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN)
+  hold_scan_enable
   # Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14)
   repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
   # Hold: delay cells where setup has room for them
@@ -57,6 +65,8 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
   if {[sta::worst_slack_cmd max] < $setup_floor} {
     puts $summary "setup fell below its start of [format %.1f [sta::time_sta_ui $setup_floor]] ps"
   }
+  rename ::design_is_routed {}
+  rename ::design_is_routed_checked ::design_is_routed
 
   # Only new and resized cells move: the rest are locked while the placement is legalised.
   set locked {}
@@ -84,12 +94,15 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
     }
   }
 
-  # Wires off the changed nets. The detailed route runs in flow/eco_route.tcl.
+  # Wires off the changed nets, which take their guides from a global route of the whole block. The
+  # detailed route runs in flow/eco_route.tcl.
+  set guides [saved_guides]
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/closure_eco_congestion.rpt
   set names [changed_nets $snapshot]
-  set unrouted [unroute_changed $names $::env(REPORT_DIR)/closure_eco_congestion.rpt]
+  set unrouted [unroute_changed $names $guides]
   write_net_list $names $::env(STAGE_DIR)/unrouted_nets.txt
   puts $summary "cells_added $added cells_moved $moved nets_changed [llength $names] nets_unrouted $unrouted"
   close $summary
-  clock_rules_back $rules
   write_db $::env(STAGE_DIR)/eco_guides.odb
 }

@@ -842,10 +842,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires off the changed nets
+# Wires off the changed nets, which take their guides from a global route of the whole block
 if {$route} {
+  set guides [saved_guides]
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${eco}_congestion.rpt
   set unrouted_names [changed_nets $snapshot]
-  set unrouted [unroute_changed $unrouted_names $reports/${eco}_congestion.rpt]
+  set unrouted [unroute_changed $unrouted_names $guides]
   write_net_list $unrouted_names $::env(STAGE_DIR)/unrouted_nets.txt
 }
 

@@ -64,39 +64,42 @@ proc changed_nets {snapshot} {
   return [lsort [dict keys $changed]]
 }
 
+# Guides of every net, to be given back to the nets that keep their wires
+proc saved_guides {} {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set entries {}
+    foreach guide [$net getGuides] {
+      lappend entries [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set guides [$net getName] $entries
+  }
+  return $guides
+}
+
 # Wires off the changed nets
-# A global route of the whole block gives the changed nets their guides, and every other net then
-# takes its own guides back. Returns the number of nets that lost a wire.
-proc unroute_changed {names congestion_report} {
+# The changed nets keep the guides of the session's global route, and every other net takes its saved
+# guides back. Returns the number of nets that lost a wire.
+proc unroute_changed {names saved} {
   set block [ord::get_db_block]
   set changed [dict create]
   foreach name $names {
     dict set changed $name 1
   }
-  set old_guides [dict create]
-  foreach net [$block getNets] {
-    if {[dict exists $changed [$net getName]]} {
+  set kept 0
+  dict for {name entries} $saved {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $changed $name]} {
       continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    dict set old_guides [$net getName] $guides
-  }
-
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-  global_route -congestion_iterations 50 -congestion_report_file $congestion_report
-
-  dict for {name guides} $old_guides {
-    set net [$block findNet $name]
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    foreach entry $guides {
+    foreach entry $entries {
       lassign $entry layer via_layer box congested
       odb::dbGuide_create $net $layer $via_layer $box $congested
     }
+    incr kept
   }
 
   set unrouted 0
@@ -107,7 +110,7 @@ proc unroute_changed {names congestion_report} {
       incr unrouted
     }
   }
-  puts "Reroute: $unrouted of [llength $names] changed nets unrouted, [dict size $old_guides] nets keep wires and guides"
+  puts "Reroute: $unrouted of [llength $names] changed nets unrouted, $kept nets keep their guides"
   return $unrouted
 }
 
