@@ -854,31 +854,43 @@ clock tree and power grid frozen. New flops join existing clock leaves and
 scan chains. Each revision is proved equivalent to its own RTL and signed off
 in the frozen outline.
 
-The ECO stage routes every signal net again after its edits. When R14 tried
-to route only the changed nets, the detailed router found about 548,000
-markers, and incremental global routing on the routed database left guides
-that missed thousands of pins. R24 traced the markers to ``extract_parasitics``,
-which ran in that session and rewrites every wire without the router's
-patches. A database that was never extracted reads back with only about 200
-spacing markers at the pin-access shapes of the 64 clock nets with a
-non-default rule, and with none once those rules are off, so an ECO that keeps
-its untouched wires is possible but not yet built. Until then every signal
-wire is taken off; the nets that the edit left alone keep the routed database's
-guides, and only the changed nets get
-new guides from a global route (``flow/reroute.tcl``). Cells outside the patch
-keep their places, so an ECO costs one detailed route (about 25 minutes at 8
-threads). A reroute from new guides for every net had moved the window loop by
-up to 20 ps. Each ECO's configuration freezes the ports, pin places and order,
-the outline and the clock tree, and no routing layer.
+The ECO stage routes again only the nets that its edit changed: nets whose
+pins changed, and the nets of every cell that is new, moved or resized. A
+threshold swap keeps the cell's footprint and pin shapes, so it keeps the
+wires too. Every other net keeps its wires and its guides
+(``flow/reroute.tcl``), and the changed nets take new guides from one global
+route of the block. This works because the router reads back a database that
+was never extracted. R14's first attempt to route only the changed nets found
+about 548,000 markers, which R24 traced to ``extract_parasitics``: it rewrites
+every wire without the router's patches. A never-extracted database still
+reads back with about 200 spacing markers at the tapered pin-access shapes of
+the 64 clock nets with a non-default rule, so the detailed route
+(``flow/eco_route.tcl``, a session of its own) takes those rules off and puts
+them back after it. The router can still move a neighbour's wires to make
+room, so sign-off's ``nets_rerouted`` can be a little larger than the number
+of nets that the edit changed. ``scripts/compare_wires`` counts the nets whose
+wires differ between two layouts, from their DEF or database, for the run
+records. Cells outside the patch keep their places. Each ECO's configuration
+freezes the ports, pin places and order, the outline and the clock tree, and
+no routing layer.
 
-The base's own closure stage runs between detailed routing and fill, on
-extracted parasitics. It first repairs slew and capacitance with a 10% margin,
-setup with a 10 ps margin and hold with a 6 ps margin by sizing, cloning and
-buffers, legalizes only the new and resized cells and routes again in the
-same way as an ECO (``flow/closure_eco.tcl``, with the detailed route in a
-session of its own, ``flow/eco_route.tcl``); the margins cover the reroute,
-which moved the worst paths by 5 to 50 ps in R14. It writes its database
-before extracting, because extraction drops the router's patches. Then it repairs setup by threshold swaps alone (R,
-L and SL cells of one size share a footprint), which change no placement or
-wiring, and swaps cells on failing hold paths back to R where setup allows.
+The base's own closure stage runs between detailed routing and fill. Its
+closure ECO (``flow/closure_eco.tcl``) times the routed database as sign-off
+does: ``flow/extract.tcl`` extracts it with sign-off's rules in a session that
+saves no database, and the repair session reads that SPEF for each corner, with
+``scan_en`` held low. The database that it repairs was never extracted, so its
+router patches are intact and its wires read back cleanly. It repairs slew and
+capacitance with a 10% margin (with ``scan_en`` free, because its tree has the
+slew misses and repair passes over a net held by case analysis), setup with a
+10 ps margin and hold with a 6 ps margin by sizing, cloning and buffers.
+Repair estimates the nets that it changes from placement. On a design whose
+nets are all routed ``repair_timing`` would switch to estimates from global
+routes, which fail on the routed database's guides, so the script tells it
+that the design is not routed. It then legalizes only the new and resized
+cells and routes the changed nets in a session of its own, as an ECO does. The
+margins cover the reroute, which moved the worst paths by 5 to 50 ps in R14
+when every wire was taken off. Then the closure stage repairs setup by
+threshold swaps alone (R, L and SL cells of one size share a footprint), which
+change no placement or wiring, and swaps cells on failing hold paths back to R
+where setup allows.
 Each ECO revision ends with the same threshold swaps after its reroute.

@@ -43,8 +43,8 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
 } else {
   # Repair estimates the nets that it changes from placement, as in the ECO stage. On a design whose nets
   # are all routed, repair_timing switches to estimates from global routes, which fail here on the routed
-  # database's guides (RSZ-0074) or, with no global route, stop with signal 11 in
-  # GlobalRouter::getPinGridPositions (R18). So repair is told that the design is not routed.
+  # database's guides (RSZ-0074) or, with no global route, stop with signal 11 in the global router
+  # (R18, R25). So repair is told that the design is not routed.
   est::set_parasitics_src placement
   rename ::design_is_routed ::design_is_routed_checked
   proc ::design_is_routed {args} {
@@ -56,8 +56,10 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN)
   hold_scan_enable
-  # Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14)
-  repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+  # Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14).
+  # Buffer removal is skipped, because its slew estimate crashed the resizer on the spared base (R25).
+  repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+    -skip_buffer_removal
   # Hold: delay cells where setup has room for them
   repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
   puts $summary "repaired (estimated wires on changed nets) [eco_figures]"
