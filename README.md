@@ -5,9 +5,10 @@ It takes the fabric stream at one header and one 512-bit payload beat per cycle,
 128-PSN receive window for each of 512 flows, places accepted payload into host memory over
 the DMA stream, and returns SACK descriptors with the cumulative PSN and up to four ranges to
 the transmit scheduler. It is one flat ASAP7 block at 1.06 GHz with 21 fakeregfile macros,
-in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in three revisions:
-the base `rob`, `rob_eco1` (hole-fill ACK) and `rob_eco2` (hole-fill ACK and the
-`STATUS.OVERRUN` flag), each an ECO on the routed database before it.
+in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revisions: the base
+`rob`, `rob_eco1` (hole-fill ACK), `rob_eco2` (hole-fill ACK and the `STATUS.OVERRUN` flag),
+each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
+(`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells.
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
@@ -130,10 +131,11 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with `check_floorplan`, and `signoff run --early` on the placed database |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only design,bench,coverage,mutants` on each ECO revision's patched sources, the flow through global placement with `check_floorplan`, and `signoff run --early` on the placed database |
 | `make sim` | The testbench runs in Verilator, locally |
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
+| `make eco3` | The metal-only revision on `rob_eco2`'s database: the netlist edit on spare cells, the changed nets routed alone, their wires spliced in |
 | `make -j2 signoff` | Every stage from synthesis, GDS, views and both ECO revisions, `signoff run` on all three, the own checks of each revision as it is built, and the hand-off folders (2 h 57 min from an empty `build/` in R23; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
