@@ -1,0 +1,580 @@
+# rob_eco3: CTRL.HOLEFILL_EN wired from spare cells into rob_eco2's database
+# Only connections change. Every cell keeps its master, place and name, fill included, and the wires
+# of the changed nets are taken off for flow/metal_route.tcl.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+
+set reports $::env(REPORT_DIR)
+set stage $::env(STAGE_DIR)
+set seed 1
+expr {srand($seed)}
+
+# Cell kinds
+proc is_register {master} {
+  regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]
+}
+
+proc is_source_cell {master} {
+  expr {[$master isBlock] || [is_register $master]}
+}
+
+proc is_repeater {master} {
+  regexp {^(BUF|INV|HB[0-9])} [$master getName]
+}
+
+# Registers by their RTL name: the instance name up to the dollar sign that Yosys adds
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[is_register [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
+    set name [string map {\\\[ \[ \\\] \]} [lindex [split [$inst getName] "\$"] 0]]
+    dict set registers $name $inst
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "no register $name in the database"
+  }
+  dict get $::registers $name
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] drives no net"
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Logic values
+# A net is evaluated from the Liberty function of its driver, down to register outputs, macro outputs
+# and ports, which take random values. One run is one assignment, and a net's signature is its value
+# over 64 runs. Forced values hold a source at a constant.
+set functions [dict create]
+proc function_expr {master pin} {
+  set key [$master getName]/$pin
+  if {![dict exists $::functions $key]} {
+    set cell [lindex [get_lib_cells */[$master getName]] 0]
+    if {$cell eq ""} {
+      error "no Liberty cell [$master getName]"
+    }
+    set text [[$cell find_liberty_port $pin] function]
+    if {$text eq ""} {
+      error "no function for $key"
+    }
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$v(&)} text
+    dict set ::functions $key [string map {* && + ||} $text]
+  }
+  dict get $::functions $key
+}
+
+proc net_value {net} {
+  set name [$net getName]
+  if {[info exists ::value($name)]} {
+    return $::value($name)
+  }
+  set iterm [driver $net]
+  if {$iterm eq "" || [is_source_cell [[$iterm getInst] getMaster]]} {
+    set result [expr {[info exists ::forced($name)] ? $::forced($name) : int(rand() * 2)}]
+  } else {
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set v([[$input getMTerm] getName]) [net_value [$input getNet]]
+      }
+    }
+    set result [expr [function_expr [$inst getMaster] [[$iterm getMTerm] getName]]]
+  }
+  set ::value($name) $result
+  return $result
+}
+
+# Value of a register as the RTL sees it: every flop is a DFFHQN or SDFH, which give only QN
+proc register_value {name} {
+  expr {![net_value [output_net [register $name]]]}
+}
+
+proc force_register {name value} {
+  set ::forced([[output_net [register $name]] getName]) [expr {!$value}]
+}
+
+# Signatures of candidate nets and of an expected function over the same runs
+# A biased register takes its given value in seven runs of eight, so that a decode of many bits is hit
+# in some runs and missed by one bit in others.
+proc signatures {nets expected {bias {}}} {
+  set result [dict create]
+  foreach net $nets {
+    dict set result [$net getName] ""
+  }
+  set want ""
+  for {set run 0} {$run < 256} {incr run} {
+    array unset ::value
+    set fixed [array get ::forced]
+    dict for {name target} $bias {
+      force_register $name [expr {rand() < 0.875 ? $target : !$target}]
+    }
+    foreach net $nets {
+      dict append result [$net getName] [net_value $net]
+    }
+    append want [uplevel #0 $expected]
+    array unset ::forced
+    array set ::forced $fixed
+  }
+  list $result $want
+}
+
+proc address_bias {prefix value} {
+  set bias [dict create]
+  for {set bit 0} {$bit < 12} {incr bit} {
+    dict set bias "$prefix\[$bit\]" [expr {($value >> $bit) & 1}]
+  }
+  return $bias
+}
+
+# Nets of the fan-in cone of a pin, nearest first, down to the sources
+proc cone_nets {iterm} {
+  set nets {}
+  set seen [dict create]
+  set queue [list [$iterm getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    set from [driver $net]
+    if {$from eq "" || [is_source_cell [[$from getInst] getMaster]]} {
+      continue
+    }
+    foreach input [[$from getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Sources of a net's cone
+proc cone_sources {net} {
+  set sources {}
+  foreach cone_net [cone_nets [lindex [$net getITerms] 0]] {
+    set from [driver $cone_net]
+    if {$from eq "" || [is_source_cell [[$from getInst] getMaster]]} {
+      lappend sources [$cone_net getName]
+    }
+  }
+  return $sources
+}
+
+# First net of a cone whose signature is the expected function
+proc find_net {what iterm expected bias} {
+  lassign [signatures [cone_nets $iterm] $expected $bias] found want
+  if {[string first 1 $want] < 0 || [string first 0 $want] < 0} {
+    error "the runs for $what never change its value"
+  }
+  dict for {name signature} $found {
+    if {$signature eq $want} {
+      puts "Found $what: $name"
+      return [$::block findNet $name]
+    }
+  }
+  error "no net for $what in the cone of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Existing nets
+# The CTRL write enable of byte 0 is in the cone of cfg_enable, and the read select of CTRL in the cone
+# of read data bit 0, where cfg_enable is read.
+proc address_is {prefix value} {
+  set result 1
+  for {set bit 0} {$bit < 12} {incr bit} {
+    set result [expr {$result && [register_value "$prefix\[$bit\]"] == (($value >> $bit) & 1)}]
+  }
+  return $result
+}
+set reg_ctrl 0x000
+
+set write_bias [dict merge [address_bias u_csr.write_address $reg_ctrl] \
+  [dict create u_csr.awready_q 0 u_csr.wready_q 0 u_csr.axil_bvalid 0 "u_csr.write_strobe\[0\]" 1]]
+set write_enable [find_net "CTRL byte 0 write enable" [[register u_csr.cfg_enable] findITerm D] {
+  expr {![register_value u_csr.awready_q] && ![register_value u_csr.wready_q] && ![register_value u_csr.axil_bvalid]
+    && [register_value "u_csr.write_strobe\[0\]"] && [address_is u_csr.write_address $reg_ctrl]}
+} $write_bias]
+set read_ctrl [find_net "CTRL read select" [[register "u_csr.axil_rdata\[0\]"] findITerm D] {
+  address_is u_csr.read_address $reg_ctrl
+} [address_bias u_csr.read_address $reg_ctrl]]
+
+# Read value of bit 1: the net that the read data flop loads while a read is performed out of reset
+set read_data [register "u_csr.axil_rdata\[1\]"]
+force_register u_reg_rst_sync.sync_reset_n 1
+force_register u_csr.arready_q 0
+force_register u_csr.axil_rvalid 0
+set excluded [lmap name {u_reg_rst_sync.sync_reset_n u_csr.arready_q u_csr.axil_rvalid "u_csr.axil_rdata\[1\]"} {
+  [output_net [register $name]] getName
+}]
+set candidates {}
+foreach net [lrange [cone_nets [$read_data findITerm D]] 1 end] {
+  set sources [cone_sources $net]
+  set independent [expr {[llength $sources] > 1}]
+  foreach name $excluded {
+    if {$name in $sources} {
+      set independent 0
+    }
+  }
+  if {$independent} {
+    lappend candidates $net
+  }
+}
+lassign [signatures [concat [list [[$read_data findITerm D] getNet]] $candidates] {}] found
+set read_value ""
+set data_signature [dict get $found [[[$read_data findITerm D] getNet] getName]]
+foreach net $candidates {
+  if {[dict get $found [$net getName]] eq $data_signature} {
+    set read_value $net
+    break
+  }
+}
+array unset forced
+if {$read_value eq ""} {
+  error "no read value net for bit 1"
+}
+puts "Found read value of bit 1: [$read_value getName]"
+
+# Write data bit 1 and the register reset, active high, straight from their flops
+set write_data_n [output_net [register "u_csr.write_data\[1\]"]]
+set register_reset [output_net [register u_reg_rst_sync.sync_reset_n]]
+
+# Hole-fill event and the loads that take its ACK
+# The flop's output tree of buffers and inverters is walked down to the first pin whose whole fan-out
+# takes the ACK (count restart, credit, ACK request), or takes only COUNT_HOLEFILL. That pin moves to
+# the gated event of its polarity. A pin that feeds both is followed into its own output net.
+set holefill [lindex [lmap name [dict keys $registers] {
+  expr {[regexp {^u_trk\.(upd|ev)_holefill$} $name] ? [dict get $registers $name] : [continue]}
+}] 0]
+if {$holefill eq ""} {
+  error "no hole-fill flop in u_trk"
+}
+puts "Hole-fill flop: [$holefill getName]"
+
+proc reaches {net} {
+  set name [$net getName]
+  if {[dict exists $::reach $name]} {
+    return [dict get $::reach $name]
+  }
+  dict set ::reach $name {0 0}
+  set counter 0
+  set other [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_source_cell [$inst getMaster]]} {
+      if {[string match u_stat.count_holefill* [$inst getName]]} {
+        set counter 1
+      } else {
+        set other 1
+      }
+      continue
+    }
+    lassign [reaches [output_net $inst]] inst_counter inst_other
+    set counter [expr {$counter || $inst_counter}]
+    set other [expr {$other || $inst_other}]
+  }
+  dict set ::reach $name [list $counter $other]
+  return [list $counter $other]
+}
+set reach [dict create]
+
+set ack_loads {}
+set queue [list [list [output_net $holefill] 0]]
+while {[llength $queue] > 0} {
+  lassign [lindex $queue 0] net true_polarity
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_source_cell [$inst getMaster]]} {
+      if {![string match u_stat.count_holefill* [$inst getName]]} {
+        lappend ack_loads [list $iterm $true_polarity]
+      }
+      continue
+    }
+    lassign [reaches [output_net $inst]] counter other
+    if {$other && !$counter} {
+      lappend ack_loads [list $iterm $true_polarity]
+    } elseif {$other && $counter} {
+      if {![is_repeater [$inst getMaster]]} {
+        error "[$inst getName] takes the hole-fill flag into both COUNT_HOLEFILL and the ACK"
+      }
+      lappend queue [list [output_net $inst] [expr {$true_polarity ^ [string match INV* [[$inst getMaster] getName]]}]]
+    }
+  }
+}
+# The flop gives QN, so a pin on its net sees the inverted flag.
+set ack_true {}
+set ack_inverted {}
+foreach entry $ack_loads {
+  lassign $entry iterm true_polarity
+  if {$true_polarity} {
+    lappend ack_true $iterm
+  } else {
+    lappend ack_inverted $iterm
+  }
+}
+puts "ACK loads of the hole-fill flag: [llength $ack_true] true, [llength $ack_inverted] inverted"
+foreach iterm [concat $ack_true $ack_inverted] {
+  puts "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+}
+if {[llength $ack_true] + [llength $ack_inverted] == 0} {
+  error "the hole-fill flag has no ACK load"
+}
+
+# Spare cells
+# A spare is free while every input is on its cluster's tie net and its output is open. Each use takes
+# the nearest free spare of the given masters to a point, in the order the masters are listed.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+    dict set spares [$inst getName] $inst
+  }
+}
+puts "Spare cells: [dict size $spares]"
+
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[[$iterm getMTerm] getName] ne "QN" && $net ne "NULL"} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
+      if {$net eq "NULL" || ![string match spare_*_tie_lo [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock port behind a clock net, through the tree's buffers and gates
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  set iterm [driver $net]
+  if {$iterm ne ""} {
+    foreach pin {A CLK} {
+      set input [[$iterm getInst] findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [clock_root [$input getNet]]
+      }
+    }
+  }
+  error "no clock port behind net [$net getName]"
+}
+
+proc take_spare {masters point {clock ""}} {
+  lassign $point x y
+  foreach master $masters {
+    set best ""
+    set best_distance 1e18
+    dict for {name inst} $::spares {
+      if {[[$inst getMaster] getName] ne $master || ![is_free $inst]} {
+        continue
+      }
+      if {$clock ne "" && [clock_root [[$inst findITerm CLK] getNet]] ne $clock} {
+        continue
+      }
+      lassign [centre $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      dict unset ::spares [$best getName]
+      lappend ::taken $best
+      return $best
+    }
+  }
+  error "no free spare of $masters"
+}
+set taken {}
+
+proc mean_point {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    lassign [centre [expr {[string match *dbITerm* $item] ? [$item getInst] : $item}]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+# Connections
+# Every pin that moves and every net that gains or loses a pin is listed, since each such net is routed
+# again, and the new nets start without wires.
+set changed [dict create]
+proc mark {net} {
+  if {$net ne "NULL"} {
+    dict set ::changed [$net getName] 1
+  }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  mark $net
+  return $net
+}
+
+proc move {iterm net} {
+  mark [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  mark $net
+  puts "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> [$net getName]"
+}
+
+# The register domain part sits by the read data flop and the write enable.
+set csr_point [mean_point [list $read_data [driver $write_enable] [driver $read_ctrl] [driver $read_value]]]
+
+# HOLEFILL_EN flop on reg_clk. It keeps its scan chain (SI, QN, SE) and clock leaf, and its D leaves the
+# tie. Like every other flop it stores the value and gives QN, so its output is the inverted bit.
+set reg_clock [clock_root [[$read_data findITerm CLK] getNet]]
+set flop [take_spare {SDFHx1_ASAP7_75t_R} $csr_point $reg_clock]
+set enable_n [[$flop findITerm QN] getNet]
+if {$enable_n eq "NULL"} {
+  error "spare flop [$flop getName] has no scan net on QN"
+}
+mark $enable_n
+
+# Next value: reset sets the bit, a CTRL byte 0 write loads write data bit 1, else it holds.
+#   hold = !(write_enable & write_data[1] | reset)
+#   next = !((write_enable | !bit) & hold)
+set write_data [new_net eco3_write_data_1]
+set hold [new_net eco3_holefill_en_hold]
+set next [new_net eco3_holefill_en_next]
+set enable [new_net eco3_holefill_en]
+set flop_point [centre $flop]
+set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} [mean_point [list [driver $write_data_n] $flop]]]
+move [$gate findITerm A] $write_data_n
+move [$gate findITerm Y] $write_data
+set gate [take_spare {AOI21x1_ASAP7_75t_L} $flop_point]
+move [$gate findITerm A1] $write_enable
+move [$gate findITerm A2] $write_data
+move [$gate findITerm B] $register_reset
+move [$gate findITerm Y] $hold
+set gate [take_spare {OAI21x1_ASAP7_75t_L} $flop_point]
+move [$gate findITerm A1] $write_enable
+move [$gate findITerm A2] $enable_n
+move [$gate findITerm B] $hold
+move [$gate findITerm Y] $next
+move [$flop findITerm D] $next
+
+# Read of bit 1: the bit joins the read value at the read data flop while CTRL is selected.
+set read_loads [lmap iterm [$read_value getITerms] {
+  expr {[$iterm isInputSignal] && [$iterm getNet] eq $read_value ? $iterm : [continue]}
+}]
+set read_value_n [new_net eco3_read_value_1_n]
+set read_value_new [new_net eco3_read_value_1]
+set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} $flop_point]
+move [$gate findITerm A] $enable_n
+move [$gate findITerm Y] $enable
+set read_point [mean_point [concat $read_loads [list [driver $read_value]]]]
+set gate [take_spare {AOI21x1_ASAP7_75t_L} $read_point]
+move [$gate findITerm A1] $read_ctrl
+move [$gate findITerm A2] $enable
+move [$gate findITerm B] $read_value
+move [$gate findITerm Y] $read_value_n
+set gate [take_spare {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L} $read_point]
+move [$gate findITerm A] $read_value_n
+move [$gate findITerm Y] $read_value_new
+# Only the loads in the read data flop's cone move; the counters' other reads keep the old net.
+set read_cone [dict create]
+foreach net [cone_nets [$read_data findITerm D]] {
+  dict set read_cone [$net getName] 1
+}
+foreach iterm $read_loads {
+  if {[dict exists $read_cone [[output_net [$iterm getInst]] getName]] || [$iterm getInst] eq $read_data} {
+    move $iterm $read_value_new
+  }
+}
+
+# Tracker: the ACK loads take the flag gated by the bit. The NOR takes QN of both flops.
+set ack [new_net eco3_holefill_ack]
+set ack_point [mean_point [concat [list $holefill] $ack_true $ack_inverted]]
+set gate [take_spare {NOR2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L} $ack_point]
+move [$gate findITerm A] [output_net $holefill]
+move [$gate findITerm B] $enable_n
+move [$gate findITerm Y] $ack
+foreach iterm $ack_true {
+  move $iterm $ack
+}
+if {[llength $ack_inverted] > 0} {
+  set ack_n [new_net eco3_holefill_ack_n]
+  set gate [take_spare {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L} [mean_point [concat [list $gate] $ack_inverted]]]
+  move [$gate findITerm A] $ack
+  move [$gate findITerm Y] $ack_n
+  foreach iterm $ack_inverted {
+    move $iterm $ack_n
+  }
+}
+
+# Nothing else may differ from the start: every cell keeps its master and place.
+foreach net [dict keys $changed] {
+  set net [$block findNet $net]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    error "the edit reaches [$net getSigType] net [$net getName]"
+  }
+}
+
+# Wires of the changed nets come off
+foreach name [lsort [dict keys $changed]] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Edit summary
+set file [open $stage/changed_nets.txt w]
+puts $file [join [lsort [dict keys $changed]] \n]
+close $file
+set summary [open $reports/eco3_edit.txt w]
+puts $summary "spares_taken [llength $taken]"
+puts $summary "nets_changed [dict size $changed]"
+foreach inst $taken {
+  lassign [$inst getLocation] x y
+  puts $summary [format "spare %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach name [lsort [dict keys $changed]] {
+  puts $summary "net $name"
+}
+close $summary
+puts "Spares taken: [llength $taken], nets changed: [dict size $changed]"
+
+write_db $stage/edit.odb
+write_def $stage/edit.def

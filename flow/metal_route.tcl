@@ -1,0 +1,114 @@
+# Route of the changed nets alone, in a scratch session from the DEF
+# The detailed router moves neighbours and clock trunks on a routed block whatever their wire type says.
+# Every other net is therefore made special here, with its shapes as special wires, so that the router
+# takes it as fixed. The same session on the .odb crashed, so it reads the DEF.
+set_thread_count $::env(THREADS)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set file [open $::env(CHANGED_NETS)]
+set changed [dict create]
+foreach name [split [string trim [read $file]] \n] {
+  if {[$block findNet $name] eq "NULL"} {
+    error "changed net $name is not in the DEF"
+  }
+  dict set changed $name 1
+}
+close $file
+
+# Patches
+# The path iterator leaves out a wire's RECT patches, so they are taken from the DEF's text, where each
+# stands on a line of its own after its point.
+set patches [dict create]
+set file [open $::env(STAGE_INPUT)]
+set in_nets 0
+set net ""
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets && [regexp {^\s*- (\S+)} $line -> net]} {
+  } elseif {$in_nets && [regexp {RECT} $line]} {
+    if {![regexp {NEW (\S+) (?:TAPER |TAPERRULE \S+ )?\( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+        $line -> layer x y x1 y1 x2 y2]} {
+      error "cannot read the patch of $net: $line"
+    }
+    dict lappend patches $net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+}
+close $file
+
+# Held nets
+set held 0
+set shapes 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr shapes
+    }
+  }
+  $net setSpecial
+  incr held
+}
+puts "Held nets: $held with $shapes shapes, changed nets: [dict size $changed]"
+
+# Global and detailed route of the changed nets below the held layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER)
+global_route -congestion_iterations 50 -verbose
+detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1
+
+set markers 0
+set drc [open $::env(ROUTE_DRC)]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type*" $line]} {
+    incr markers
+  }
+}
+close $drc
+puts "Router DRC markers: $markers"
+set summary [open $::env(ROUTE_SUMMARY) w]
+puts $summary "held_nets $held"
+puts $summary "changed_nets [dict size $changed]"
+puts $summary "router_drc_markers $markers"
+close $summary
+if {$markers > 0} {
+  error "$markers router DRC markers"
+}
+
+write_def $::env(STAGE_OUTPUT)
