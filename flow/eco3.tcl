@@ -252,9 +252,8 @@ if {$read_value eq ""} {
 }
 puts "Found read value of bit 1: [$read_value getName]"
 
-# Write data bit 1 and the register reset, active high, straight from their flops
+# Write data bit 1, straight from its flop
 set write_data_n [output_net [register "u_csr.write_data\[1\]"]]
-set register_reset [output_net [register u_reg_rst_sync.sync_reset_n]]
 
 # Hole-fill event and the loads that take its ACK
 # The flop's output tree of buffers and inverters is walked down to the first pin whose whole fan-out
@@ -342,6 +341,42 @@ foreach iterm [concat $ack_true $ack_inverted] {
 }
 if {[llength $ack_true] + [llength $ack_inverted] == 0} {
   error "the hole-fill flag has no ACK load"
+}
+
+# Layers of a net's wire, and whether it stays below the held layers
+set top_level [[[[ord::get_db] getTech] findLayer $::env(METAL_TOP_LAYER)] getRoutingLevel]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_layers {net} {
+  set result [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $::path]} {
+    while {[$paths getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        dict set result [$via getBottomLayer] 1
+        dict set result [$via getTopLayer] 1
+      } else {
+        dict set result [$shape getTechLayer] 1
+      }
+    }
+  }
+  dict keys $result
+}
+
+proc below_top {net} {
+  foreach layer [wire_layers $net] {
+    if {[$layer getRoutingLevel] > $::top_level} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Spare cells
@@ -470,6 +505,48 @@ if {$enable_n eq "NULL"} {
 }
 mark $enable_n
 
+# Register reset, active high: the nearest net of the reset synchronizer's buffer tree that has no
+# wire on the held layers, inverted by a spare where only the active-low reset is near.
+set reset_nets {}
+set queue [list [list [output_net [register u_reg_rst_sync.sync_reset_n]] 1]]
+while {[llength $queue] > 0} {
+  lassign [lindex $queue 0] net active_high
+  set queue [lrange $queue 1 end]
+  if {[below_top $net]} {
+    lappend reset_nets [list $net $active_high]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_repeater [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
+      lappend queue [list [output_net $inst] [expr {$active_high ^ [string match INV* [[$inst getMaster] getName]]}]]
+    }
+  }
+}
+set register_reset ""
+set best_distance 1e18
+lassign [centre $flop] flop_x flop_y
+foreach entry $reset_nets {
+  lassign $entry net active_high
+  lassign [centre [[driver $net] getInst]] x y
+  # An inverted copy costs a spare gate, taken as 5 um of wire.
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y) + ($active_high ? 0 : 5 * $dbu)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    lassign $entry register_reset reset_active_high
+  }
+}
+if {$register_reset eq ""} {
+  error "no net of the register reset below $::env(METAL_TOP_LAYER)"
+}
+puts "Register reset from [$register_reset getName], active [expr {$reset_active_high ? "high" : "low"}]"
+if {!$reset_active_high} {
+  set reset_high [new_net eco3_register_reset]
+  set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} [mean_point [list [driver $register_reset] $flop]]]
+  move [$gate findITerm A] $register_reset
+  move [$gate findITerm Y] $reset_high
+  set register_reset $reset_high
+}
+
 # Next value: reset sets the bit, a CTRL byte 0 write loads write data bit 1, else it holds.
 #   hold = !(write_enable & write_data[1] | reset)
 #   next = !((write_enable | !bit) & hold)
@@ -522,12 +599,17 @@ foreach iterm $read_loads {
   }
 }
 
-# Tracker: the ACK loads take the flag gated by the bit. The NOR takes QN of both flops.
+# Tracker: the ACK loads take the flag gated by the bit. The NOR takes QN of both flops, the bit's
+# through a buffer by its flop, so that the wire across the die does not load the flop's own paths.
 set ack [new_net eco3_holefill_ack]
 set ack_point [mean_point [concat [list $holefill] $ack_true $ack_inverted]]
 set gate [take_spare {NOR2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L} $ack_point]
+set enable_far [new_net eco3_holefill_en_n_far]
+set buffer [take_spare {BUFx2_ASAP7_75t_L} $flop_point]
+move [$buffer findITerm A] $enable_n
+move [$buffer findITerm Y] $enable_far
 move [$gate findITerm A] [output_net $holefill]
-move [$gate findITerm B] $enable_n
+move [$gate findITerm B] $enable_far
 move [$gate findITerm Y] $ack
 foreach iterm $ack_true {
   move $iterm $ack
@@ -551,12 +633,21 @@ foreach net [dict keys $changed] {
 }
 
 # Wires of the changed nets come off
+# They are routed again below the held layers, so a net that had a wire there can't be changed.
+set old_layers [dict create]
 foreach name [lsort [dict keys $changed]] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set net [$block findNet $name]
+  foreach layer [wire_layers $net] {
+    dict set old_layers [$layer getName] 1
+  }
+  if {![below_top $net]} {
+    error "changed net $name has a wire above $::env(METAL_TOP_LAYER)"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+puts "Layers of the removed wires: [lsort [dict keys $old_layers]]"
 
 # Edit summary
 set file [open $stage/changed_nets.txt w]
@@ -565,6 +656,7 @@ close $file
 set summary [open $reports/eco3_edit.txt w]
 puts $summary "spares_taken [llength $taken]"
 puts $summary "nets_changed [dict size $changed]"
+puts $summary "removed_wire_layers [lsort [dict keys $old_layers]]"
 foreach inst $taken {
   lassign [$inst getLocation] x y
   puts $summary [format "spare %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \

@@ -82,9 +82,15 @@ foreach net [$block getNets] {
       odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
       incr shapes
     }
+    dict unset patches [$net getName]
   }
   $net setSpecial
   incr held
+}
+foreach name [dict keys $patches] {
+  if {![dict exists $changed $name]} {
+    error "patches of $name found no net"
+  }
 }
 puts "Held nets: $held with $shapes shapes, changed nets: [dict size $changed]"
 
