@@ -8,7 +8,7 @@ ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MI
 ECO3_SCRIPTS := flow/eco3.tcl flow/metal_route.tcl flow/metal_splice.tcl flow/write_netlist.tcl flow/metal_final.tcl
 
 .PHONY: eco3
-eco3: build/eco3/final/rob.odb build/eco3/final/rob.gds designs/rob_eco3.json
+eco3: build/eco3/final/rob.odb build/eco3/final/rob.gds build/eco3/synth/rob.v designs/rob_eco3.json
 
 build/eco3/final/inputs.sha256: $(ECO_START_eco3) FORCE
 	@mkdir -p $(@D) build/eco3/reports
@@ -23,6 +23,7 @@ build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	  METAL_TOP_LAYER=$(ECO3_TOP_LAYER) $(OPENROAD) flow/metal_route.tcl > $(@D)/metal_route.log 2>&1 \
 	  || (tail -20 $(@D)/metal_route.log; exit 1)
 	STAGE_INPUT=$(@D)/edit.odb CHANGED_NETS=$(@D)/changed_nets.txt ROUTED_DEF=$(@D)/routed.def STAGE_OUTPUT=$(@D)/rob.odb \
+	  SPLICE_SUMMARY=build/eco3/reports/eco3_splice.txt \
 	  $(OPENROAD) flow/metal_splice.tcl > $(@D)/metal_splice.log 2>&1 || (tail -20 $(@D)/metal_splice.log; exit 1)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb $(OPENROAD) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || (tail -20 $(@D)/write_netlist.log; exit 1)

@@ -360,8 +360,9 @@ proc wire_layers {net} {
       set shape [$::path_shape cget -shape]
       if {[$shape isVia]} {
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        dict set result [$via getBottomLayer] 1
-        dict set result [$via getTopLayer] 1
+        foreach box [$via getBoxes] {
+          dict set result [$box getTechLayer] 1
+        }
       } else {
         dict set result [$shape getTechLayer] 1
       }

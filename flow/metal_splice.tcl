@@ -123,4 +123,32 @@ foreach name [lsort [dict keys $changed]] {
 }
 puts "Spliced wires of $spliced changed nets"
 
+# Layers of the new wires, cuts included
+set layers [dict create]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach name [dict keys $routes] {
+  set paths [odb::dbWirePathItr]
+  $paths begin [[$block findNet $name] getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        foreach box [$via getBoxes] {
+          dict incr layers [[$box getTechLayer] getName]
+        }
+      } else {
+        dict incr layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+}
+set summary [open $::env(SPLICE_SUMMARY) w]
+puts $summary "nets_spliced $spliced"
+foreach layer [lsort [dict keys $layers]] {
+  puts $summary "new_wire_shapes $layer [dict get $layers $layer]"
+}
+close $summary
+
 write_db $::env(STAGE_OUTPUT)
