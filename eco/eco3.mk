@@ -18,13 +18,23 @@ build/eco3/final/inputs.sha256: $(ECO_START_eco3) FORCE
 build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	STAGE_INPUT=$(ECO_START_eco3) STAGE_DIR=$(@D) REPORT_DIR=build/eco3/reports METAL_TOP_LAYER=$(ECO3_TOP_LAYER) \
 	  $(OPENROAD_STAGE) flow/eco3.tcl > $(@D)/eco3.log 2>&1 || (tail -20 $(@D)/eco3.log; exit 1)
-	STAGE_INPUT=$(@D)/edit.def CHANGED_NETS=$(@D)/changed_nets.txt STAGE_OUTPUT=$(@D)/routed.def \
-	  ROUTE_DRC=build/eco3/reports/eco3_route_drc.rpt ROUTE_SUMMARY=build/eco3/reports/eco3_route.txt \
-	  METAL_TOP_LAYER=$(ECO3_TOP_LAYER) $(OPENROAD) flow/metal_route.tcl > $(@D)/metal_route.log 2>&1 \
-	  || (tail -20 $(@D)/metal_route.log; exit 1)
-	STAGE_INPUT=$(@D)/edit.odb CHANGED_NETS=$(@D)/changed_nets.txt ROUTED_DEF=$(@D)/routed.def STAGE_OUTPUT=$(@D)/rob.odb \
-	  SPLICE_SUMMARY=build/eco3/reports/eco3_splice.txt \
-	  $(OPENROAD) flow/metal_splice.tcl > $(@D)/metal_splice.log 2>&1 || (tail -20 $(@D)/metal_splice.log; exit 1)
+	rm -f $(@D)/obstructions.txt
+	# The scratch router passes corner spacing to the held nets' special shapes. The splice checks every
+	# changed net among regular nets, and each marker comes back to the next round as an obstruction.
+	for round in 1 2 3 4 5; do \
+	  STAGE_INPUT=$(@D)/edit.def CHANGED_NETS=$(@D)/changed_nets.txt OBSTRUCTIONS=$(@D)/obstructions.txt \
+	    STAGE_OUTPUT=$(@D)/routed.def ROUTE_DRC=build/eco3/reports/eco3_route_drc.rpt ROUTE_SUMMARY=build/eco3/reports/eco3_route.txt \
+	    METAL_TOP_LAYER=$(ECO3_TOP_LAYER) $(OPENROAD) flow/metal_route.tcl > $(@D)/metal_route_$$round.log 2>&1 \
+	    || { tail -20 $(@D)/metal_route_$$round.log; exit 1; }; \
+	  STAGE_INPUT=$(@D)/edit.odb STAGE_DIR=$(@D) CHANGED_NETS=$(@D)/changed_nets.txt ROUTED_DEF=$(@D)/routed.def \
+	    STAGE_OUTPUT=$(@D)/rob.odb MARKERS=$(@D)/markers.txt SPLICE_SUMMARY=build/eco3/reports/eco3_splice.txt \
+	    $(OPENROAD) flow/metal_splice.tcl > $(@D)/metal_splice_$$round.log 2>&1 \
+	    || { tail -20 $(@D)/metal_splice_$$round.log; exit 1; }; \
+	  [ -s $(@D)/markers.txt ] || break; \
+	  cat $(@D)/markers.txt >> $(@D)/obstructions.txt; \
+	done; \
+	echo "rounds $$round" >> build/eco3/reports/eco3_splice.txt; \
+	[ ! -s $(@D)/markers.txt ] || { echo "markers at changed nets after $$round rounds:"; cat $(@D)/markers.txt; exit 1; }
 	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb $(OPENROAD) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || (tail -20 $(@D)/write_netlist.log; exit 1)
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb STAGE_NAME=eco3_final REPORT_DIR=build/eco3/reports \

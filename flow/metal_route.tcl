@@ -94,6 +94,24 @@ foreach name [dict keys $patches] {
 }
 puts "Held nets: $held with $shapes shapes, changed nets: [dict size $changed]"
 
+# Obstructions where an earlier round left a marker at a changed net, widened by the layer's spacing
+set obstructions 0
+if {[file exists $::env(OBSTRUCTIONS)]} {
+  set file [open $::env(OBSTRUCTIONS)]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
+    set space [$layer getSpacing]
+    odb::dbObstruction_create $block $layer [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]
+    incr obstructions
+  }
+  close $file
+}
+puts "Obstructions from earlier markers: $obstructions"
+
 # Global and detailed route of the changed nets below the held layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER)
 global_route -congestion_iterations 50 -verbose
@@ -111,6 +129,7 @@ puts "Router DRC markers: $markers"
 set summary [open $::env(ROUTE_SUMMARY) w]
 puts $summary "held_nets $held"
 puts $summary "changed_nets [dict size $changed]"
+puts $summary "obstructions $obstructions"
 puts $summary "router_drc_markers $markers"
 close $summary
 if {$markers > 0} {

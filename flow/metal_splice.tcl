@@ -1,6 +1,7 @@
 # Wires of the changed nets from the scratch route, spliced into the edited database
 # The DEF's routing statements are encoded as read_def encodes them. Every other net keeps the wire
 # that the database already holds.
+set_thread_count $::env(THREADS)
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -125,24 +126,30 @@ puts "Spliced wires of $spliced changed nets"
 
 # Layers of the new wires, cuts included
 set layers [dict create]
+set bounds [dict create]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach name [dict keys $routes] {
   set paths [odb::dbWirePathItr]
   $paths begin [[$block findNet $name] getWire]
+  set bound {1e18 1e18 -1e18 -1e18}
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
+      lassign $bound x1 y1 x2 y2
+      set bound [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
+        [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
       if {[$shape isVia]} {
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        foreach box [$via getBoxes] {
-          dict incr layers [[$box getTechLayer] getName]
+        foreach via_box [$via getBoxes] {
+          dict incr layers [[$via_box getTechLayer] getName]
         }
       } else {
         dict incr layers [[$shape getTechLayer] getName]
       }
     }
   }
+  dict set bounds $name $bound
 }
 set summary [open $::env(SPLICE_SUMMARY) w]
 puts $summary "nets_spliced $spliced"
@@ -152,3 +159,36 @@ foreach layer [lsort [dict keys $layers]] {
 close $summary
 
 write_db $::env(STAGE_OUTPUT)
+
+# Markers at the changed nets
+# In the scratch session the held nets are special, and the router's checker then passes corner
+# spacing to their shapes that sign-off fails. So each changed net is checked here, among regular
+# nets, in a box around its wire, and its markers go back to the scratch route as obstructions.
+set dbu [$block getDbUnitsPerMicron]
+set markers [dict create]
+set report $::env(STAGE_DIR)/splice_drc.rpt
+foreach name [lsort [dict keys $routes]] {
+  lassign [dict get $bounds $name] x1 y1 x2 y2
+  drt::check_drc -box [list [expr {$x1 - $dbu}] [expr {$y1 - $dbu}] [expr {$x2 + $dbu}] [expr {$y2 + $dbu}]] \
+    -output_file $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {"net:$name" ni [split $sources " "]} {
+      continue
+    }
+    set key [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+    dict set markers $key [list $type $sources]
+  }
+}
+set file [open $::env(MARKERS) w]
+dict for {key about} $markers {
+  puts $file $key
+  puts "Marker at a changed net: $key $about"
+}
+close $file
+set summary [open $::env(SPLICE_SUMMARY) a]
+puts $summary "changed_net_markers [dict size $markers]"
+close $summary
