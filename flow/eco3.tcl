@@ -504,6 +504,14 @@ set enable_n [[$flop findITerm QN] getNet]
 if {$enable_n eq "NULL"} {
   error "spare flop [$flop getName] has no scan net on QN"
 }
+
+# The flop's output net takes the register's RTL name. Sign-off's equivalence check pairs registers by
+# instance or output net name, and the spare keeps its instance name.
+if {[$block findNet u_csr.cfg_holefill_en] ne "NULL"} {
+  error "a net u_csr.cfg_holefill_en is already in the database"
+}
+puts "HOLEFILL_EN flop [$flop getName], its net [$enable_n getName] renamed u_csr.cfg_holefill_en"
+$enable_n rename u_csr.cfg_holefill_en
 mark $enable_n
 
 # Register reset, active high: the nearest net of the reset synchronizer's buffer tree that has no
