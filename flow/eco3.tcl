@@ -194,6 +194,22 @@ proc find_net {what iterm expected bias} {
   error "no net for $what in the cone of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The same for a net of either polarity, returned with 1 where it is the complement
+proc find_polar {what iterm expected bias} {
+  lassign [signatures [cone_nets $iterm] $expected $bias] found want
+  set complement [string map {0 1 1 0} $want]
+  if {[string first 1 $want] < 0 || [string first 0 $want] < 0} {
+    error "the runs for $what never change its value"
+  }
+  dict for {name signature} $found {
+    if {$signature eq $want || $signature eq $complement} {
+      puts "Found $what: $name[expr {$signature eq $want ? "" : ", inverted"}]"
+      return [list [$::block findNet $name] [expr {$signature ne $want}]]
+    }
+  }
+  error "no net for $what in the cone of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Existing nets
 # The CTRL write enable of byte 0 is in the cone of cfg_enable, and the read select of CTRL in the cone
 # of read data bit 0, where cfg_enable is read.
@@ -216,41 +232,11 @@ set read_ctrl [find_net "CTRL read select" [[register "u_csr.axil_rdata\[0\]"] f
   address_is u_csr.read_address $reg_ctrl
 } [address_bias u_csr.read_address $reg_ctrl]]
 
-# Read value of bit 1: the net that the read data flop loads while a read is performed out of reset
+# Read enable of the read data flops, in either polarity
 set read_data [register "u_csr.axil_rdata\[1\]"]
-force_register u_reg_rst_sync.sync_reset_n 1
-force_register u_csr.arready_q 0
-force_register u_csr.axil_rvalid 0
-set excluded [lmap name {u_reg_rst_sync.sync_reset_n u_csr.arready_q u_csr.axil_rvalid "u_csr.axil_rdata\[1\]"} {
-  [output_net [register $name]] getName
-}]
-set candidates {}
-foreach net [lrange [cone_nets [$read_data findITerm D]] 1 end] {
-  set sources [cone_sources $net]
-  set independent [expr {[llength $sources] > 1}]
-  foreach name $excluded {
-    if {$name in $sources} {
-      set independent 0
-    }
-  }
-  if {$independent} {
-    lappend candidates $net
-  }
-}
-lassign [signatures [concat [list [[$read_data findITerm D] getNet]] $candidates] {}] found
-set read_value ""
-set data_signature [dict get $found [[[$read_data findITerm D] getNet] getName]]
-foreach net $candidates {
-  if {[dict get $found [$net getName]] eq $data_signature} {
-    set read_value $net
-    break
-  }
-}
-array unset forced
-if {$read_value eq ""} {
-  error "no read value net for bit 1"
-}
-puts "Found read value of bit 1: [$read_value getName]"
+lassign [find_polar "read enable" [$read_data findITerm D] {
+  expr {![register_value u_csr.arready_q] && ![register_value u_csr.axil_rvalid]}
+} [dict create u_csr.arready_q 0 u_csr.axil_rvalid 0]] read_enable read_enable_inverted
 
 # Write data bit 1, straight from its flop
 set write_data_n [output_net [register "u_csr.write_data\[1\]"]]
@@ -494,7 +480,7 @@ proc move {iterm net} {
 }
 
 # The register domain part sits by the read data flop and the write enable.
-set csr_point [mean_point [list $read_data [driver $write_enable] [driver $read_ctrl] [driver $read_value]]]
+set csr_point [mean_point [list $read_data [driver $write_enable] [driver $read_ctrl]]]
 
 # HOLEFILL_EN flop on reg_clk. It keeps its scan chain (SI, QN, SE) and clock leaf, and its D leaves the
 # tie. Like every other flop it stores the value and gives QN, so its output is the inverted bit.
@@ -562,7 +548,6 @@ if {!$reset_active_high} {
 set write_data [new_net eco3_write_data_1]
 set hold [new_net eco3_holefill_en_hold]
 set next [new_net eco3_holefill_en_next]
-set enable [new_net eco3_holefill_en]
 set flop_point [centre $flop]
 set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} [mean_point [list [driver $write_data_n] $flop]]]
 move [$gate findITerm A] $write_data_n
@@ -579,34 +564,35 @@ move [$gate findITerm B] $hold
 move [$gate findITerm Y] $next
 move [$flop findITerm D] $next
 
-# Read of bit 1: the bit joins the read value at the read data flop while CTRL is selected.
-set read_loads [lmap iterm [$read_value getITerms] {
-  expr {[$iterm isInputSignal] && [$iterm getNet] eq $read_value ? $iterm : [continue]}
-}]
-set read_value_n [new_net eco3_read_value_1_n]
-set read_value_new [new_net eco3_read_value_1]
-set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} $flop_point]
+# Read of bit 1: while a read of CTRL is performed out of reset, the bit is ORed into the read data
+# flop's next value. The old next value is kept whole, so the read multiplexer is not touched.
+#   next = old or (select and bit and read enable and not reset)
+set read_next_old [[$read_data findITerm D] getNet]
+if {!$read_enable_inverted} {
+  set read_enable_n [new_net eco3_read_enable_n]
+  set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} [mean_point [list [driver $read_enable] $read_data]]]
+  move [$gate findITerm A] $read_enable
+  move [$gate findITerm Y] $read_enable_n
+  set read_enable $read_enable_n
+}
+set read_bit [new_net eco3_read_holefill_en]
+set read_next_n [new_net eco3_read_data_1_next_n]
+set read_next [new_net eco3_read_data_1_next]
+set read_point [centre $read_data]
+set gate [take_spare {NOR3x1_ASAP7_75t_L NOR3xp33_ASAP7_75t_L} [mean_point [list $read_data $flop]]]
 move [$gate findITerm A] $enable_n
-move [$gate findITerm Y] $enable
-set read_point [mean_point [concat $read_loads [list [driver $read_value]]]]
+move [$gate findITerm B] $read_enable
+move [$gate findITerm C] $register_reset
+move [$gate findITerm Y] $read_bit
 set gate [take_spare {AOI21x1_ASAP7_75t_L} $read_point]
 move [$gate findITerm A1] $read_ctrl
-move [$gate findITerm A2] $enable
-move [$gate findITerm B] $read_value
-move [$gate findITerm Y] $read_value_n
+move [$gate findITerm A2] $read_bit
+move [$gate findITerm B] $read_next_old
+move [$gate findITerm Y] $read_next_n
 set gate [take_spare {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L} $read_point]
-move [$gate findITerm A] $read_value_n
-move [$gate findITerm Y] $read_value_new
-# Only the loads in the read data flop's cone move; the counters' other reads keep the old net.
-set read_cone [dict create]
-foreach net [cone_nets [$read_data findITerm D]] {
-  dict set read_cone [$net getName] 1
-}
-foreach iterm $read_loads {
-  if {[dict exists $read_cone [[output_net [$iterm getInst]] getName]] || [$iterm getInst] eq $read_data} {
-    move $iterm $read_value_new
-  }
-}
+move [$gate findITerm A] $read_next_n
+move [$gate findITerm Y] $read_next
+move [$read_data findITerm D] $read_next
 
 # Tracker: the ACK loads take the flag gated by the bit. The NOR takes QN of both flops, the bit's
 # through a buffer by its flop, so that the wire across the die does not load the flop's own paths.
