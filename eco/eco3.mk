@@ -5,7 +5,7 @@
 ECO_START_eco3 := build/eco2/final/rob.odb
 ECO3_TOP_LAYER := M5
 ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MIN_ROUTING_LAYER) $(ECO3_TOP_LAYER) $(RCX_RULES)
-ECO3_SCRIPTS := flow/eco3.tcl flow/metal_route.tcl flow/metal_splice.tcl flow/write_netlist.tcl flow/metal_final.tcl
+ECO3_SCRIPTS := flow/eco3.tcl flow/metal_route.tcl flow/metal_splice.tcl flow/write_netlist.tcl flow/extract.tcl flow/metal_final.tcl
 
 .PHONY: eco3
 eco3: build/eco3/final/rob.odb build/eco3/final/rob.gds build/eco3/synth/rob.v designs/rob_eco3.json
@@ -37,6 +37,8 @@ build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	[ ! -s $(@D)/markers.txt ] || { echo "markers at changed nets after $$round rounds:"; cat $(@D)/markers.txt; exit 1; }
 	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb $(OPENROAD) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || (tail -20 $(@D)/write_netlist.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || (tail -20 $(@D)/extract.log; exit 1)
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb STAGE_NAME=eco3_final REPORT_DIR=build/eco3/reports \
 	  SPARES_TAKEN=build/eco3/reports/eco3_edit.txt $(OPENROAD_STAGE) flow/metal_final.tcl > $(@D)/metal_final.log 2>&1 \
 	  || (tail -20 $(@D)/metal_final.log; exit 1)

@@ -253,6 +253,11 @@ if {$holefill eq ""} {
 }
 puts "Hole-fill flop: [$holefill getName]"
 
+# Scan and clock pins of a flop carry no function
+proc is_test_pin {iterm} {
+  expr {[[$iterm getMTerm] getName] in {SI SE CLK}}
+}
+
 proc reaches {net} {
   set name [$net getName]
   if {[dict exists $::reach $name]} {
@@ -262,7 +267,7 @@ proc reaches {net} {
   set counter 0
   set other [expr {[llength [$net getBTerms]] > 0}]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal] || [is_test_pin $iterm]} {
       continue
     }
     set inst [$iterm getInst]
@@ -289,7 +294,7 @@ while {[llength $queue] > 0} {
   lassign [lindex $queue 0] net true_polarity
   set queue [lrange $queue 1 end]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [is_test_pin $iterm]} {
       continue
     }
     set inst [$iterm getInst]
@@ -471,12 +476,28 @@ proc new_net {name} {
   return $net
 }
 
+# The spares and their tie nets are do-not-touch, which odb enforces on every connection. The flag is
+# lifted for the move and put back.
 proc move {iterm net} {
-  mark [$iterm getNet]
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set flags [list [$inst isDoNotTouch] [expr {$old ne "NULL" && [$old isDoNotTouch]}] [$net isDoNotTouch]]
+  mark $old
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+  }
   $iterm disconnect
   $iterm connect $net
+  lassign $flags inst_flag old_flag net_flag
+  $inst setDoNotTouch $inst_flag
+  $net setDoNotTouch $net_flag
+  if {$old ne "NULL"} {
+    $old setDoNotTouch $old_flag
+  }
   mark $net
-  puts "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> [$net getName]"
+  puts "  [$inst getName]/[[$iterm getMTerm] getName] -> [$net getName]"
 }
 
 # The register domain part sits by the read data flop and the write enable.

@@ -1,11 +1,9 @@
-# Parasitics and timing of a metal-only revision
-# Extraction rewrites every wire, so this session writes the SPEF and reports, never the database.
+# Timing of a metal-only revision on its extracted parasitics
+# The SPEF comes from flow/extract.tcl. Read in the extracting session, the paths through the spares
+# crashed the timer (signal 11).
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/rob.spef
 read_extracted $::env(STAGE_DIR)/rob.spef
 hold_scan_enable
 
@@ -29,10 +27,13 @@ foreach spare $spares {
   foreach corner $::env(CORNERS) {
     report_checks -corner $corner -through $pins -path_delay max -digits 1 -fields {slew cap fanout} >> $report
     report_checks -corner $corner -through $pins -path_delay min -digits 1 >> $report
-    set setup [lindex [find_timing_paths -corner $corner -through $pins -path_delay max] 0]
-    set hold [lindex [find_timing_paths -corner $corner -through $pins -path_delay min] 0]
-    puts $summary [format "%-22s %-3s setup %8.1f ps  hold %8.1f ps" $spare $corner \
-      [get_property $setup slack] [get_property $hold slack]]
+    # A path end is freed by the next search, so each slack is read at once.
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -corner $corner -through $pins -path_delay $delay]
+      lappend slacks [expr {[llength $paths] > 0 ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts $summary [format "%-22s %-3s setup %8s ps  hold %8s ps" $spare $corner {*}$slacks]
   }
 }
 close $summary
