@@ -15,12 +15,12 @@ build/eco3/final/inputs.sha256: $(ECO_START_eco3) FORCE
 	@scripts/stamp $@ "$(strip $(ECO3_SETTINGS))" $(ECO3_SCRIPTS) $(FLOW_SCRIPTS) $(ECO_START_eco3)
 
 # Edit, scratch route of the changed nets, splice, netlist, then parasitics and timing
+# The scratch router passes corner spacing to the held nets' special shapes. The splice checks every
+# changed net among regular nets, and each marker comes back to the next round as an obstruction.
 build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	STAGE_INPUT=$(ECO_START_eco3) STAGE_DIR=$(@D) REPORT_DIR=build/eco3/reports METAL_TOP_LAYER=$(ECO3_TOP_LAYER) \
 	  $(OPENROAD_STAGE) flow/eco3.tcl > $(@D)/eco3.log 2>&1 || (tail -20 $(@D)/eco3.log; exit 1)
 	rm -f $(@D)/obstructions.txt
-	# The scratch router passes corner spacing to the held nets' special shapes. The splice checks every
-	# changed net among regular nets, and each marker comes back to the next round as an obstruction.
 	for round in 1 2 3 4 5; do \
 	  STAGE_INPUT=$(@D)/edit.def CHANGED_NETS=$(@D)/changed_nets.txt OBSTRUCTIONS=$(@D)/obstructions.txt \
 	    STAGE_OUTPUT=$(@D)/routed.def ROUTE_DRC=build/eco3/reports/eco3_route_drc.rpt ROUTE_SUMMARY=build/eco3/reports/eco3_route.txt \
