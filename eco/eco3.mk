@@ -4,7 +4,8 @@
 
 ECO_START_eco3 := build/eco2/final/rob.odb
 ECO3_TOP_LAYER := M5
-ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MIN_ROUTING_LAYER) $(ECO3_TOP_LAYER) $(RCX_RULES)
+ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MIN_ROUTING_LAYER) $(ECO3_TOP_LAYER) $(RCX_RULES) \
+  $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS)
 ECO3_SCRIPTS := flow/eco3.tcl flow/metal_route.tcl flow/metal_splice.tcl flow/write_netlist.tcl flow/extract.tcl flow/metal_final.tcl
 
 .PHONY: eco3
