@@ -6,8 +6,9 @@ source $::env(FLOW_DIR)/load.tcl
 
 set reports $::env(REPORT_DIR)
 set stage $::env(STAGE_DIR)
-set seed 1
-expr {srand($seed)}
+
+# Fixed seed, so that the net search repeats exactly
+expr {srand(1)}
 
 # Cell kinds
 proc is_register {master} {
@@ -59,7 +60,7 @@ proc driver {net} {
 # Logic values
 # A net is evaluated from the Liberty function of its driver, down to register outputs, macro outputs
 # and ports, which take random values. One run is one assignment, and a net's signature is its value
-# over 64 runs. Forced values hold a source at a constant.
+# over 256 runs. Forced values hold a source at a constant.
 set functions [dict create]
 proc function_expr {master pin} {
   set key [$master getName]/$pin
