@@ -118,6 +118,7 @@ CLOSURE_ECO_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) $(M
 $(BUILD)/closure/eco_inputs.sha256: $(BUILD)/route/rob.odb $(BUILD)/closure/route.spef FORCE
 	@mkdir -p $(@D) $(REPORT_DIR)
 	@scripts/stamp $@ "$(strip $(CLOSURE_ECO_SETTINGS))" flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl \
+	  scripts/route_retry flow/unroute_pins.tcl \
 	  flow/extract.tcl $(FLOW_SCRIPTS) $(BUILD)/route/rob.odb
 
 # Repair and route are sessions of their own. The closure ECO writes eco.odb itself when nothing needs
@@ -126,9 +127,9 @@ $(BUILD)/closure/eco.odb: $(BUILD)/closure/eco_inputs.sha256
 	rm -f $(@D)/eco.odb $(@D)/eco_guides.odb
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/route/rob.odb SPEF=$(@D)/route.spef \
 	  $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 || (tail -20 $(@D)/closure_eco.log; exit 1)
-	[ -f $(@D)/eco.odb ] || STAGE_INPUT=$(@D)/eco_guides.odb STAGE_OUTPUT=$(@D)/eco.odb ROUTE_DRC=$(REPORT_DIR)/closure_eco_drc.rpt \
-	  ROUTE_SUMMARY=$(REPORT_DIR)/closure_eco.txt ROUTE_CLEAN=1 $(OPENROAD_STAGE) flow/eco_route.tcl > $(@D)/eco_route.log 2>&1 \
-	  || (tail -20 $(@D)/eco_route.log; exit 1)
+	[ -f $(@D)/eco.odb ] || scripts/route_retry $(@D)/eco_guides.odb $(@D)/eco_route.log $(@D)/retry_pins.txt env \
+	  STAGE_INPUT=$(@D)/eco_guides.odb STAGE_OUTPUT=$(@D)/eco.odb ROUTE_DRC=$(REPORT_DIR)/closure_eco_drc.rpt \
+	  ROUTE_SUMMARY=$(REPORT_DIR)/closure_eco.txt ROUTE_CLEAN=1 $(OPENROAD_STAGE) flow/eco_route.tcl
 
 $(BUILD)/closure/inputs.sha256: $(BUILD)/closure/eco.odb
 $(BUILD)/closure/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \

@@ -80,16 +80,17 @@ $(1): build/$(1)/final/rob.odb build/$(1)/final/rob.gds designs/rob_$(1).json
 # ECO on the routed database
 build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
 	@mkdir -p $$(@D) build/$(1)/reports
-	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl flow/reroute.tcl flow/eco_route.tcl flow/closure.tcl flow/closure_apply.tcl flow/clock_slew.tcl flow/write_netlist.tcl flow/extract.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
+	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl flow/reroute.tcl flow/eco_route.tcl scripts/route_retry flow/unroute_pins.tcl flow/closure.tcl flow/closure_apply.tcl flow/clock_slew.tcl flow/write_netlist.tcl flow/extract.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
 
 build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	CORNERS="$$(CTS_CORNERS)" ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
 	  ECO_CHANGED='$(ECO_CHANGED_$(1))' ECO_NEW_REGISTERS='$(ECO_NEW_REGISTERS_$(1))' ECO_RENAMED='$(ECO_RENAMED_$(1))' \
 	  FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  REPORT_DIR=build/$(1)/reports $$(OPENROAD_STAGE) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
-	STAGE_INPUT=$$(@D)/eco_guides.odb STAGE_OUTPUT=$$(@D)/eco.odb ROUTE_DRC=build/$(1)/reports/$(1)_route_drc.rpt \
+	scripts/route_retry $$(@D)/eco_guides.odb $$(@D)/eco_route.log $$(@D)/retry_pins.txt env \
+	  STAGE_INPUT=$$(@D)/eco_guides.odb STAGE_OUTPUT=$$(@D)/eco.odb ROUTE_DRC=build/$(1)/reports/$(1)_route_drc.rpt \
 	  ROUTE_SUMMARY=build/$(1)/reports/$(1)_patch.txt ROUTE_CLEAN=0 FILL_START=$$(@D)/fill_start.txt FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  $$(OPENROAD_STAGE) flow/eco_route.tcl > $$(@D)/eco_route.log 2>&1 || (tail -20 $$(@D)/eco_route.log; exit 1)
+	  $$(OPENROAD_STAGE) flow/eco_route.tcl
 	CORNERS="$$(CTS_CORNERS)" STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/eco.odb REPORT_DIR=build/$(1)/reports \
 	  $$(OPENROAD_STAGE) flow/closure.tcl > $$(@D)/closure.log 2>&1 || (tail -20 $$(@D)/closure.log; exit 1)
 	STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/eco.odb $$(OPENROAD_STAGE) flow/closure_apply.tcl > $$(@D)/closure_apply.log 2>&1 \

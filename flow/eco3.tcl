@@ -506,8 +506,10 @@ set csr_point [mean_point [list $read_data [driver $write_enable] [driver $read_
 
 # HOLEFILL_EN flop on reg_clk. It keeps its scan chain (SI, QN, SE) and clock leaf, and its D leaves the
 # tie. Like every other flop it stores the value and gives QN, so its output is the inverted bit.
+# The flop nearest the ACK loads is taken: its path into clk launches up to 70 ps late and has one clk
+# period, while the write and read paths have a reg_clk period to cross the die (R27).
 set reg_clock [clock_root [[$read_data findITerm CLK] getNet]]
-set flop [take_spare {SDFHx1_ASAP7_75t_R} $csr_point $reg_clock]
+set flop [take_spare {SDFHx1_ASAP7_75t_R} [mean_point [concat [list $holefill] $ack_true $ack_inverted]] $reg_clock]
 set enable_n [[$flop findITerm QN] getNet]
 if {$enable_n eq "NULL"} {
   error "spare flop [$flop getName] has no scan net on QN"

@@ -1,7 +1,8 @@
 # Spare cells for metal-only changes
 # Each cluster holds one of every gate in SPARE_GATES, a scan flop and a tie cell that ties every
 # spare input low. Clusters sit on a grid of SPARE_PITCH_UM over the rows, and again at half that
-# pitch around the cells of each region in SPARE_DENSE. Gates and tie cells are dont_touch. The
+# pitch around the cells of each region in SPARE_DENSE, whose clock list is taken in turn by the four
+# clusters there. Gates and tie cells are dont_touch. The
 # flops are left free, because the tree builder stops on a dont_touch sink (ODB-0370).
 
 proc spare_cluster_fits {x y} {
@@ -111,9 +112,13 @@ proc insert_spares {} {
     set centre_y [expr {round($sum_y / $count)}]
     puts [format "Spare region %s: %d cells, centre %.2f %.2f um" $pattern $count \
       [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+    set clocks [split $clock ,]
+    set index 0
     foreach dx [list -$half $half] {
       foreach dy [list -$half $half] {
-        lappend points [list [expr {$centre_x + $dx / 2}] [expr {$centre_y + $dy / 2}] $clock]
+        set cluster_clock [lindex $clocks [expr {$index % [llength $clocks]}]]
+        lappend points [list [expr {$centre_x + $dx / 2}] [expr {$centre_y + $dy / 2}] $cluster_clock]
+        incr index
       }
     }
   }
