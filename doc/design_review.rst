@@ -228,3 +228,67 @@ The first review also recomputed the window loop (about 26 gate levels), the
 pin counts on the west and east edges, the port and macro paths, the area at
 45 to 48%, static IR drop fed from the M7 pins and macro hold at FF, and found
 them sound. Those figures are estimates from reading and not from runs.
+
+Release 1.2 plan
+================
+
+The plan for release 1.2 (spare cells in the base, ECOs that keep the wires of
+the nets they don't change, and ``CTRL.HOLEFILL_EN`` as the metal-only
+revision ``rob_eco3``) had one review of the same kind, which reported four
+serious faults. The plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 26 22 16
+
+   * - No.
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - SP-1
+     - eco3 routed like the other ECOs, with the detailed router over the
+       whole block, moves neighbours and clock trunks, so held layers change
+       and a moved trunk shifts eco2's hold with no repair possible on metal
+       alone. The ECO stage's filler removal and placement break
+       ``base_layers``.
+     - eco3 routes only the changed nets. Every other net, clock nets
+       included, is made special in a scratch session from the DEF, and the
+       routed nets are spliced back (``flow/metal_route.tcl``,
+       ``flow/metal_splice.tcl``). No filler is removed or placed.
+     - eco3's sign-off: ``frozen`` with ``base_layers``, ``clock_tree`` and
+       ``layers`` (M6, V6, M7), ``nets_rerouted`` against the edit's net list
+     - open: in R27 eco3 changed 23 nets, routed them alone in two rounds and left M6, V6 and M7 unchanged; its sign-off has not run
+   * - SP-2
+     - A clean release make fails sign-off's ``record`` check, because
+       ``runs/signoff.csv`` has no row for ``rob_eco3`` and the base's cell
+       area moves by more than the 2% bar once spares are in.
+     - All four revisions are built and recorded with ``--record`` before
+       the release commit, and the clean release run is made at that
+       commit.
+     - The release run's ``record`` check on all four revisions
+     - open: the base's ``record`` fails as expected in R27 (cell area
+       5,194.5 to 5,380.2 um2); no release run yet
+   * - SP-3
+     - Mapping eco3 by the ECO stage's cone copy would copy about 65 gates
+       onto weak spares up to 10 um away, with no resizing possible.
+     - eco3 is a netlist edit (``flow/eco3.tcl``): the new bit gates
+       ``upd_holefill`` into the loads that take the hole-fill ACK,
+       ``ev_holefill`` keeps the raw flag, and the bit's write, reset and read
+       take about ten spare gates and one spare flop on ``reg_clk``. Spares
+       come in x1 and x2 drives as well as the smallest.
+     - Sign-off's ``equiv`` on ``rob_eco3``, eco3's cell figures (no cell
+       added), setup and hold at sign-off
+     - open: the edit took 10 spares and added no cell (R27); eco3 misses setup by 36.9 ps at the flow's reading and had no sign-off run
+   * - SP-4
+     - The base's closure ECO runs before fill and sign-off, so no sign-off
+       SPEF exists for it in a clean make, and any SPEF found would belong to
+       another database.
+     - ``flow/extract.tcl`` extracts the routed database in a session that
+       saves no database, the repair session reads that SPEF for each corner
+       on the never-extracted database with ``scan_en`` low, and the route is
+       a session of its own.
+     - The closure reading against sign-off's timing on the same database
+     - pass for setup and for hold at FF (R26, within 0.3 ps); open for
+       hold at SS on the spared base, where the closure's swaps read 6.4 ps
+       and sign-off 2.4 ps on ``fab_tdata[232]`` (R27)

@@ -38,7 +38,7 @@ build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	[ ! -s $(@D)/markers.txt ] || { echo "markers at changed nets after $$round rounds:"; cat $(@D)/markers.txt; exit 1; }
 	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb $(OPENROAD) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || (tail -20 $(@D)/write_netlist.log; exit 1)
-	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	STAGE_INPUT=$(@D)/rob.odb SPEF=$(@D)/rob.spef $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 \
 	  || (tail -20 $(@D)/extract.log; exit 1)
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/rob.odb STAGE_NAME=eco3_final REPORT_DIR=build/eco3/reports \
 	  SPARES_TAKEN=build/eco3/reports/eco3_edit.txt $(OPENROAD_STAGE) flow/metal_final.tcl > $(@D)/metal_final.log 2>&1 \

@@ -259,3 +259,33 @@ corner named. Areas are standard-cell area plus macros.
      - 212 to 280 markers read back; 1,374,609 after extraction; 0 without clock rules
      - n/a
      - ``r24_eco_readback.rst``
+   * - R25
+     - ae6dd94
+     - the base with 60 spare clusters, global placement to GDS, sign-off; the closure ECO's repair crashed twice before it estimated from placement; spare supply pins found on no net
+     - +6.0 (signoff)
+     - 0.0
+     - +3.8 (signoff)
+     - 0
+     - 0 (routing and drc pass)
+     - 5,381 um2 of cells
+     - ``r25_spared_base.rst``
+   * - R26
+     - e562817 and trials of 7e9ea1b's scripts
+     - release 1.1 rebuilt for its ``nets_rerouted``; kept-wire reroute and the closure ECO's own extraction tried on it
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 markers after the kept-wire routes
+     - n/a
+     - ``r26_kept_wires.rst``
+   * - R27
+     - 7e9ea1b to 23b5d05
+     - the spared base with the new closure ECO, eco1 and eco2 with kept wires, eco3 on spares; sign-off of each
+     - +4.3 (signoff); eco1 +5.9, eco2 +5.5
+     - 0.0
+     - +2.4 (signoff); eco1 +5.0, eco2 +4.6
+     - 0
+     - 0 (routing and drc pass)
+     - 5,380 um2 of cells
+     - ``r27_release_1_2_build.rst``

@@ -1,0 +1,97 @@
+R27: the spared base and its ECOs with kept wires
+==================================================
+
+The base of R25 taken on from detailed routing with the closure ECO that reads sign-off's
+parasitics and routes only its changed nets (7e9ea1b), then eco1, eco2 and eco3 on it, 8 threads,
+one stage at a time in ``build/``. eco2's route and eco3 were run by hand where the recipe of the
+time stopped (below). This is a working build, not the release run: the flow's stamps were kept
+with ``make -o`` for eco3, because the spare plan changed after the base was built.
+
+Base
+----
+
+The closure ECO read setup -14.7 ps and hold -16.1 ps (SS) before repair, repaired to +10.2 and
++6.4 ps on its estimates, and took 253 cells (4 moved). It changed 577 nets, of which 324 lost
+their wires, and its route ended with 0 markers in 1,018 s. The threshold swaps then went from
+-6.2 to +4.6 ps of setup with 70 swaps.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rob (not signed off): 28 passed; failed: record
+     fail cell_area_um2: 5380.2, recorded as 5194.5 (within 104)
+   setup_slack_ns=0.004314 hold_slack_ns=0.002402 power_mw=211.06 ir_drop_pct=1.21
+
+``record`` fails as the plan expects, since the spares moved the cell area by 3.6%. Every other
+check passed. Hold at SS is +2.4 ps, below the plan's 3 ps. The path is a fabric input:
+
+.. code-block:: text
+
+   fab_tdata[232] -> u_in.stg_wr_data[232]    sign-off +2.4 ps, closure stage +6.4 ps
+   reference register arrival                  sign-off 338.2 ps, closure stage 342.1 ps
+   capture clock arrival                       both 400.1 ps
+
+The capture clock is the same in both readings, but the port budget counts from a reference
+register that sign-off places 3.9 ps earlier than the flow does. In R23 the two readings agreed to
+0.4 ps. The reference is a register behind one of the two SACK queue gates that the tree stage
+moved. We have not yet found why the two picks differ.
+
+ECOs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco1
+     - eco2
+     - eco3
+   * - Nets the edit touched / changed
+     - 166 / 112
+     - 72 / 64
+     - 23 / 23
+   * - Nets that lost their wires
+     - 42 (and 70 new)
+     - 48, and 1 more on a retry
+     - 23, routed alone
+   * - Route
+     - 840 s, 0 markers
+     - 692 s, 0 markers
+     - 2 rounds, 0 markers at changed nets
+   * - Sign-off ``nets_rerouted`` (release 1.1)
+     - 172 (20,289)
+     - 80 (20,322)
+     - not run (sign-off of eco3 not finished in R27)
+   * - Setup / hold at sign-off
+     - +5.9 / +5.0 ps
+     - +5.5 / +4.6 ps
+     - -36.9 / +4.6 ps (flow reading)
+   * - Verdict
+     - FAIL on ``record`` only (cell area)
+     - FAIL on ``record`` only (cell area)
+     - not signed off
+
+eco2's first route stopped at 50% of its first iteration with DRT-1231 on
+``u_stat.count_holefill[16]/SE``, a scan enable pin of a net that the edit never touched: the
+kept wires left it no access point. Its net (``net10238``) was taken off as well and the route
+went through. ``scripts/route_retry`` now does that for the ECO and closure routes, up to four
+times.
+
+eco3
+----
+
+``flow/eco3.tcl`` took 10 spares and changed 23 nets:
+
+.. code-block:: text
+
+   spare_052_flop     SDFHx1_ASAP7_75t_R  49.734 117.720   HOLEFILL_EN, reg_clk, chain kept
+   spare_052_gate_14  AOI21x1  spare_052_gate_15  OAI21x1  spare_053_gate_1  INVx1   write and reset
+   spare_052_gate_13  NOR3x1   spare_057_gate_14  AOI21x1  spare_057_gate_1  INVx1   read of axil_rdata[1]
+   spare_052_gate_3   BUFx2    spare_018_gate_9   NOR2x2   spare_018_gate_1  INVx1   gate into the ACK loads
+
+The removed wires lay on M1 to M5 and V1 to V4, and the new ones too (M1 254 shapes, M2 1,067,
+M3 963, M4 297, M5 39, V1 254, V2 461, V3 171, V4 26). M6, V6 and M7 did not change. The
+first scratch route left markers at the changed nets, which the second round routed round.
+
+-36.9 / +4.6 ps (flow reading)_TEXT
+
+Not run in R27: the own checks and views of eco1, eco2 and eco3, eco3's sign-off, and ``--record``.

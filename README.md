@@ -15,6 +15,40 @@ each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 The picture is the routed and filled base of the release run R23 (`runs/runs.rst`), wiring
 hidden. R21 drew the same file.
 
+## Release 1.2, in progress
+
+Release 1.2 puts spare cells into the base, makes every ECO keep the wires of the nets that it
+doesn't change, and adds `rob_eco3`, `CTRL.HOLEFILL_EN` made on metal alone. It is not released
+yet: no clean release run has been made, `runs/signoff.csv` has no row for `rob_eco3`, and the
+items under Open below stand. What is built so far (R25 to R27, `runs/runs.rst`):
+
+- Spare cells: 60 clusters of 20 LVT gates, a scan flop and a tie cell, 1,320 cells and 150.5 um2
+  (0.73% of the core), placed before the scan chains are stitched (Killdeer-ROB block plan,
+  Spare cells). The next base puts two of the update stage's spare flops on `reg_clk`, after R27.
+- ECOs keep their wires: only the nets whose pins changed, or that touch a new, moved or resized
+  cell, are routed again, with the clock nets' non-default rules off during the route. eco1's
+  `nets_rerouted` fell from 20,289 (release 1.1, rebuilt in R26) to 172 (R27).
+- The closure ECO reads sign-off's parasitics from an extraction session of its own, with
+  `scan_en` low, on a database that was never extracted.
+- `rob_eco3`: RTL and testbench patches, reference model, bench cases, coverage and mutants in
+  CI; the netlist edit on spares, the route of the changed nets alone with every other net held,
+  and the splice (`make eco3`).
+- Two of the SACK queue's clock gates move onto the register tree at the tree stage.
+
+Sign-off of R27's layouts (`runs/r27_release_1_2_build.rst`), against release 1.1 (R23, and R26
+for `nets_rerouted`):
+
+| Revision | Verdict (R27) | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1) |
+|---|---|---|---|---|---|
+| `rob` | `SIGNOFF FAIL`, 28 passed, `record` failed (cell area +3.6%) | +4.3 ps (+5.0) | +2.4 ps (+4.5) | 211.06 mW (210.95) | n/a |
+| `rob_eco1` | `SIGNOFF FAIL`, 29 passed, `record` failed | +5.9 ps (+3.9) | +5.0 ps (+4.6) | 211.33 mW (211.23) | 172 (20,289) |
+| `rob_eco2` | `SIGNOFF FAIL`, 29 passed, `record` failed | +5.5 ps (+5.7) | +4.6 ps (+4.1) | 211.34 mW (211.24) | 80 (20,322) |
+| `rob_eco3` | not signed off; the flow reads setup -36.9 ps at SS on the new bit's path into the tracker | -36.9 ps (flow) | +4.6 ps (flow) | n/a | 23 nets changed, routed alone |
+
+The base with spares, R27 against R23: 38,856 function cells and 1,320 spare cells (150.5 um2)
+against 38,471 cells, utilization 53.4% against 52.5%, SLVT share 4.6% against 3.6%, static IR
+drop 1.21% against 1.42%.
+
 ## Release 1.1
 
 Release 1.1 is commit e562817, tagged `v1.1` where tags are kept. The commits after it change
@@ -104,21 +138,38 @@ Closed:
   views read within 0.4 ps of flat timing on every port, at every corner of every revision (R23).
   `doc/integration.rst` says how to choose and integrate a revision and how to read the views.
 - DR-2 is closed: sign-off's gate-level runs start the macro models from random contents.
+- Every ECO keeps the wires of the nets that it doesn't change (R26, R27). Only nets whose pins
+  changed or that touch a new, moved or resized cell lose their wires, the clock nets' rules are
+  off during the route, and a pin that kept wires box in gets its net rerouted too.
+- The closure ECO times the routed database as sign-off does: its own extraction session, the
+  SPEF read for each corner, `scan_en` low. On release 1.1's rebuilt base its reading and
+  sign-off's agreed within 0.3 ps on the worst setup and hold paths (R26).
+- Spare cells in the base, counted apart from the function's cells (R25, R27).
 
 Open:
-- Every ECO still takes all signal wires off and routes the block again, which moved eco1's
-  worst path by 2.7 ps in release 1.0. The swaps now make up for it, but the cause remains. R24
-  found why a routed database could not be read back: `extract_parasitics`, run before the
-  closure ECO's reroute, rewrites every wire, while a never-extracted database reads back with
-  about 200 markers at the clock nets' non-default-rule tapers, and none with those rules off.
-  A reroute that keeps untouched wires is not built.
+- Release 1.2 has no release run. The four revisions were built in R25 to R27 at commits after
+  e562817, each stage once, and the base's spare plan changed after R27 was built, so the next
+  base differs from R27's. `runs/signoff.csv` still holds release 1.1's figures, so `record`
+  fails on every revision until all four are built and recorded with `--record`.
+- The spared base's hold at SS is +2.4 ps at sign-off (R27), below the plan's 3 ps. On the
+  fabric input `fab_tdata[232]` sign-off counts the port budget from a reference register 3.9 ps
+  earlier than the flow's closure reading, which read +6.4 ps. The cause is not found.
+- `rob_eco3` on R27's base misses setup by 36.9 ps at SS (flow reading) from the `HOLEFILL_EN`
+  spare flop, which sits in the register block, to `u_trk.ack_credit_free`. The spare plan is
+  corrected: the next base puts two of the update stage's spare flops on `reg_clk` and
+  `flow/eco3.tcl` takes the one nearest the ACK loads. That base and its eco3 have not been built,
+  and eco3 has had no sign-off run.
+- The own checks, views and hand-off of `rob_eco1`, `rob_eco2` and `rob_eco3` were not run on
+  R27's layouts. Those of `rob` passed (four-state, scan shift through 16 chains and 6,006 flops,
+  own figures, views, views at a top).
+- The DMA skid's spare-entry clock gate still clocks its registers up to 40 ps ahead of the
+  register tree's first percentile (R25). The tree stage reads it level with the free registers,
+  so it is not moved. The SACK queue's gates that were early are moved.
+- Sign-off's `nets_rerouted` counts clock nets whose geometry did not change, because the router
+  writes them back without their TAPER keywords while their rules are off (R26).
 - The views are pessimistic on some ports: setup up to 58 ps at SS on AXI4-Lite inputs (a 50 ps
   input edge is assumed) and hold up to 12 ps on inputs with long port wires. They were tried
   only at `check_views_top`'s top.
-- The closure ECO keeps the flow's earlier timing (SPEF read once, `scan_en` free), because with
-  sign-off's reading its repair crashed twice in the global router.
-- The gated spare-entry and SACK queue registers on the macro tree, up to 35 ps ahead of the
-  register tree's 1st percentile, are not moved onto the register tree.
 - DRC is judged on the command's sampled windows: each sign-off run checks 48 of the die's 238
   windows, as its report says. 55 further seeded draws on the release 1.0 layouts all passed (R22).
   The rest of the die has had no DRC run.
