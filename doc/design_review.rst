@@ -258,7 +258,7 @@ serious faults. The plan was changed for each.
        ``flow/metal_splice.tcl``). No filler is removed or placed.
      - eco3's sign-off: ``frozen`` with ``base_layers``, ``clock_tree`` and
        ``layers`` (M6, V6, M7), ``nets_rerouted`` against the edit's net list
-     - open: in R27 eco3 changed 23 nets, routed them alone in two rounds and left M6, V6 and M7 unchanged; its sign-off has not run
+     - open: in R27 eco3's ``frozen`` passed 10 of 10 with M6, V6 and M7 held; ``nets_rerouted`` is 24 against 23 edited nets
    * - SP-2
      - A clean release make fails sign-off's ``record`` check, because
        ``runs/signoff.csv`` has no row for ``rob_eco3`` and the base's cell
@@ -279,7 +279,7 @@ serious faults. The plan was changed for each.
        come in x1 and x2 drives as well as the smallest.
      - Sign-off's ``equiv`` on ``rob_eco3``, eco3's cell figures (no cell
        added), setup and hold at sign-off
-     - open: the edit took 10 spares and added no cell (R27); eco3 misses setup by 36.9 ps at the flow's reading and had no sign-off run
+     - open: ``equiv`` passes and no cell was added (R27), but eco3 misses setup by 36.9 ps and its ``rtl`` check fails
    * - SP-4
      - The base's closure ECO runs before fill and sign-off, so no sign-off
        SPEF exists for it in a clean make, and any SPEF found would belong to

@@ -60,15 +60,15 @@ ECOs
    * - Sign-off ``nets_rerouted`` (release 1.1)
      - 172 (20,289)
      - 80 (20,322)
-     - not run (sign-off of eco3 not finished in R27)
+     - 24 (none)
    * - Setup / hold at sign-off
      - +5.9 / +5.0 ps
      - +5.5 / +4.6 ps
-     - -36.9 / +4.6 ps (flow reading)
+     - -36.9 / +4.6 ps
    * - Verdict
      - FAIL on ``record`` only (cell area)
      - FAIL on ``record`` only (cell area)
-     - not signed off
+     - FAIL on ``slack``, ``rtl`` and ``record``; ``frozen`` 10 of 10 and ``equiv`` pass
 
 eco2's first route stopped at 50% of its first iteration with DRT-1231 on
 ``u_stat.count_holefill[16]/SE``, a scan enable pin of a net that the edit never touched: the
@@ -92,6 +92,25 @@ The removed wires lay on M1 to M5 and V1 to V4, and the new ones too (M1 254 sha
 M3 963, M4 297, M5 39, V1 254, V2 461, V3 171, V4 26). M6, V6 and M7 did not change. The
 first scratch route left markers at the changed nets, which the second round routed round.
 
--36.9 / +4.6 ps (flow reading)_TEXT
+-36.9 / +4.6 ps_TEXT
 
-Not run in R27: the own checks and views of eco1, eco2 and eco3, eco3's sign-off, and ``--record``.
+eco3's sign-off read the same -36.9 ps. Its ``frozen`` check passed 10 of 10 with
+``base_layers``, placement, clock tree, pins and layers M6, V6 and M7 held, and no cell was added,
+moved, removed or resized. ``nets_rerouted`` is 24 against the edit's 23 nets, and we have not
+found which net sign-off counts beyond them. ``equiv`` against the resynthesised RTL passed, but
+``rtl`` failed:
+
+.. code-block:: text
+
+   fail registers: 16 of 6000 registers' next states differ from the RTL: u_csr.axil_rdata[1],
+        u_trk.ack_req_valid, u_csr.cfg_holefill_en, u_in.ack_used[0], u_in.ack_used[1] and 11 more
+   note: 5 registers of the RTL have no partner: u_trk.upd_count[3..0], u_trk.upd_credit
+   note: 5 registers of the final netlist have no partner: u_trk.ack_credit_free, u_trk.state_word[24..27]
+
+eco2's ``rtl`` check pairs these registers, so the pairing is lost in eco3's edit, most likely
+through the nets that it renames. That is open.
+
+Not run to the end in R27: the own checks, views and hand-off of eco1, eco2 and eco3 (only the
+four-state runs of eco1 and eco2 finished, and passed), and ``--record``. The base's own checks
+all passed: four-state, scan shift through 16 chains and 6,006 flops, own figures, views and views
+at a top.

@@ -43,7 +43,7 @@ for `nets_rerouted`):
 | `rob` | `SIGNOFF FAIL`, 28 passed, `record` failed (cell area +3.6%) | +4.3 ps (+5.0) | +2.4 ps (+4.5) | 211.06 mW (210.95) | n/a |
 | `rob_eco1` | `SIGNOFF FAIL`, 29 passed, `record` failed | +5.9 ps (+3.9) | +5.0 ps (+4.6) | 211.33 mW (211.23) | 172 (20,289) |
 | `rob_eco2` | `SIGNOFF FAIL`, 29 passed, `record` failed | +5.5 ps (+5.7) | +4.6 ps (+4.1) | 211.34 mW (211.24) | 80 (20,322) |
-| `rob_eco3` | not signed off; the flow reads setup -36.9 ps at SS on the new bit's path into the tracker | -36.9 ps (flow) | +4.6 ps (flow) | n/a | 23 nets changed, routed alone |
+| `rob_eco3` | `SIGNOFF FAIL`, 27 passed, `slack`, `rtl` and `record` failed; `frozen` 10 of 10 and `equiv` pass | -36.9 ps | +4.6 ps | 211.34 mW | 24 (23 nets changed; no cell added, moved, removed or resized) |
 
 The base with spares, R27 against R23: 38,856 function cells and 1,320 spare cells (150.5 um2)
 against 38,471 cells, utilization 53.4% against 52.5%, SLVT share 4.6% against 3.6%, static IR
@@ -154,11 +154,14 @@ Open:
 - The spared base's hold at SS is +2.4 ps at sign-off (R27), below the plan's 3 ps. On the
   fabric input `fab_tdata[232]` sign-off counts the port budget from a reference register 3.9 ps
   earlier than the flow's closure reading, which read +6.4 ps. The cause is not found.
-- `rob_eco3` on R27's base misses setup by 36.9 ps at SS (flow reading) from the `HOLEFILL_EN`
-  spare flop, which sits in the register block, to `u_trk.ack_credit_free`. The spare plan is
+- `rob_eco3` on R27's base misses setup by 36.9 ps at SS (sign-off and flow agree) from the
+  `HOLEFILL_EN` spare flop, which sits in the register block, to `u_trk.ack_credit_free`. Its
+  `rtl` check also fails: 5 registers of the RTL (`u_trk.upd_count[0..3]`, `u_trk.upd_credit`)
+  find no partner in the final netlist, and 16 registers' next states then differ, while `equiv`
+  against the resynthesised RTL passes. eco2's `rtl` passes on the same registers, so the edit's
+  renamed nets are the likely cause, not yet found. `nets_rerouted` is 24 against 23 changed nets. The spare plan is
   corrected: the next base puts two of the update stage's spare flops on `reg_clk` and
-  `flow/eco3.tcl` takes the one nearest the ACK loads. That base and its eco3 have not been built,
-  and eco3 has had no sign-off run.
+  `flow/eco3.tcl` takes the one nearest the ACK loads. That base and its eco3 have not been built.
 - The own checks, views and hand-off of `rob_eco1`, `rob_eco2` and `rob_eco3` were not run on
   R27's layouts. Those of `rob` passed (four-state, scan shift through 16 chains and 6,006 flops,
   own figures, views, views at a top).
