@@ -107,8 +107,12 @@ found which net sign-off counts beyond them. ``equiv`` against the resynthesised
    note: 5 registers of the RTL have no partner: u_trk.upd_count[3..0], u_trk.upd_credit
    note: 5 registers of the final netlist have no partner: u_trk.ack_credit_free, u_trk.state_word[24..27]
 
-eco2's ``rtl`` check pairs these registers, so the pairing is lost in eco3's edit, most likely
-through the nets that it renames. That is open.
+eco2's ``rtl`` check pairs these registers, so the pairing is lost in eco3's edit.
+``u_csr.cfg_holefill_en`` is itself among the 16. The edit names the spare flop's QN net after the
+RTL register so that ``equiv`` can pair it, but QN carries the inverted bit, and we take it that
+``rtl`` pairs by that name with the true polarity, so every register in the bit's fan-out reads
+as different. A flop that stores the inverted bit, so that QN is the true one, would test that.
+Not tried.
 
 Not run to the end in R27: the own checks, views and hand-off of eco1, eco2 and eco3 (only the
 four-state runs of eco1 and eco2 finished, and passed), and ``--record``. The base's own checks

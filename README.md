@@ -158,8 +158,9 @@ Open:
   `HOLEFILL_EN` spare flop, which sits in the register block, to `u_trk.ack_credit_free`. Its
   `rtl` check also fails: 5 registers of the RTL (`u_trk.upd_count[0..3]`, `u_trk.upd_credit`)
   find no partner in the final netlist, and 16 registers' next states then differ, while `equiv`
-  against the resynthesised RTL passes. eco2's `rtl` passes on the same registers, so the edit's
-  renamed nets are the likely cause, not yet found. `nets_rerouted` is 24 against 23 changed nets. The spare plan is
+  against the resynthesised RTL passes. eco2's `rtl` passes on the same registers. The edit
+  names the spare flop's QN net, which carries the inverted bit, after the RTL register, which is
+  the likely cause (not tried). `nets_rerouted` is 24 against 23 changed nets. The spare plan is
   corrected: the next base puts two of the update stage's spare flops on `reg_clk` and
   `flow/eco3.tcl` takes the one nearest the ACK loads. That base and its eco3 have not been built.
 - The own checks, views and hand-off of `rob_eco1`, `rob_eco2` and `rob_eco3` were not run on
