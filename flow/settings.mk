@@ -59,7 +59,8 @@ export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
 # Spare cells
 # A cluster every 15 um over the rows, and four more at half that pitch on the tracker's update stage,
 # the register block and the status counters. LVT gates, because a spare can't be swapped once used.
-# Two of the update stage's flops are on reg_clk, for a register bit that gates the tracker (R27).
+# Two of the update stage's flops are on reg_clk, for a register bit that gates the tracker (R27). The
+# list starts with reg_clk because the fourth point there falls in a macro halo.
 export SPARE_PITCH_UM := 15
 export SPARE_GATES := INVxp33_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L \
   NAND2xp33_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L NOR2xp33_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
@@ -68,7 +69,7 @@ export SPARE_GATES := INVxp33_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BU
   XOR2x1_ASAP7_75t_L
 export SPARE_FLOP := SDFHx1_ASAP7_75t_R
 export SPARE_TIE_CELL := TIELOx1_ASAP7_75t_R
-export SPARE_DENSE := u_trk.upd_* clk,reg_clk u_csr.* reg_clk u_stat.* clk
+export SPARE_DENSE := u_trk.upd_* reg_clk,clk u_csr.* reg_clk u_stat.* clk
 
 # Power grid
 export POWER_NET := VDD
