@@ -951,8 +951,9 @@ about 11 um. A change of 10 to 20 gates can draw on the two to four nearest
 clusters. Three regions get four more clusters each, at half the pitch around
 the centre of their cells: the tracker's update stage (``u_trk.upd_*``), the
 register block (``u_csr``) and the status counters (``u_stat``). The four
-register-block clusters and two of the update stage's have their flop on
-``reg_clk``, the others on ``clk``. A register bit that gates the tracker is
+register-block clusters and the first of the update stage's have their flop
+on ``reg_clk``, the others on ``clk``. Two of the update stage's four points
+fall in macro halos, so it holds two clusters. A register bit that gates the tracker is
 best taken at the tracker: its path into ``clk`` launches up to 70 ps late and
 has one ``clk`` period, while its write and read paths have a ``reg_clk``
 period to reach the register block. R27 built ``rob_eco3`` on a base whose
@@ -968,7 +969,7 @@ is built from spare gates when one is needed. Gates and tie cells are
 tree builder stops on a ``dont_touch`` sink.
 
 The base flow places 60 clusters (48 on the grid, 12 in the dense regions):
-1,200 gates, 60 flops (6 on ``reg_clk``) and 60 tie cells, 1,320 cells of
+1,200 gates, 60 flops (5 on ``reg_clk``) and 60 tie cells, 1,320 cells of
 150.5 um2 in all, or 0.73% of the core (R25 and R27, with 4 flops on
 ``reg_clk``). The cell figures in the README count
 them apart from the function's cells.

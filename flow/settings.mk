@@ -59,8 +59,8 @@ export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
 # Spare cells
 # A cluster every 15 um over the rows, and four more at half that pitch on the tracker's update stage,
 # the register block and the status counters. LVT gates, because a spare can't be swapped once used.
-# Two of the update stage's flops are on reg_clk, for a register bit that gates the tracker (R27). The
-# list starts with reg_clk because the fourth point there falls in a macro halo.
+# One of the update stage's flops is on reg_clk, for a register bit that gates the tracker (R27). Only
+# its first two points fit outside the macro halos, so its list starts with reg_clk.
 export SPARE_PITCH_UM := 15
 export SPARE_GATES := INVxp33_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L \
   NAND2xp33_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L NOR2xp33_ASAP7_75t_L NOR2x1_ASAP7_75t_L \

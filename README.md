@@ -24,7 +24,7 @@ items under Open below stand. What is built so far (R25 to R27, `runs/runs.rst`)
 
 - Spare cells: 60 clusters of 20 LVT gates, a scan flop and a tie cell, 1,320 cells and 150.5 um2
   (0.73% of the core), placed before the scan chains are stitched (Killdeer-ROB block plan,
-  Spare cells). The next base puts two of the update stage's spare flops on `reg_clk`, after R27.
+  Spare cells). The next base puts a spare flop on `reg_clk` at the update stage, after R27.
 - ECOs keep their wires: only the nets whose pins changed, or that touch a new, moved or resized
   cell, are routed again, with the clock nets' non-default rules off during the route. eco1's
   `nets_rerouted` fell from 20,289 (release 1.1, rebuilt in R26) to 172 (R27).
@@ -161,7 +161,7 @@ Open:
   against the resynthesised RTL passes. eco2's `rtl` passes on the same registers. The edit
   names the spare flop's QN net, which carries the inverted bit, after the RTL register, which is
   the likely cause (not tried). `nets_rerouted` is 24 against 23 changed nets. The spare plan is
-  corrected: the next base puts two of the update stage's spare flops on `reg_clk` and
+  corrected: the next base puts one of the update stage's spare flops on `reg_clk` and
   `flow/eco3.tcl` takes the one nearest the ACK loads. That base and its eco3 have not been built.
 - The own checks, views and hand-off of `rob_eco1`, `rob_eco2` and `rob_eco3` were not run on
   R27's layouts. Those of `rob` passed (four-state, scan shift through 16 chains and 6,006 flops,
