@@ -92,7 +92,26 @@ The removed wires lay on M1 to M5 and V1 to V4, and the new ones too (M1 254 sha
 M3 963, M4 297, M5 39, V1 254, V2 461, V3 171, V4 26). M6, V6 and M7 did not change. The
 first scratch route left markers at the changed nets, which the second round routed round.
 
--36.9 / +4.6 ps_TEXT
+eco3's own timing reading (``flow/metal_final.tcl``, sign-off's extraction, both corners) misses
+setup at SS by 36.9 ps. Hold is +6.0 ps at SS and +4.6 ps at FF, and every path through the
+nine spare gates has over 1.3 ns of setup slack. The miss is the new bit's path into the tracker:
+
+.. code-block:: text
+
+   reg_clk launch at spare_052_flop          418.9 ps (clk reaches the tracker at 346.6 ps)
+   spare_052_flop/QN  SDFHx1, fanout 4        128.9
+   spare_052_gate_3   BUFx2                    55.2
+   spare_018_gate_9   NOR2x2                   58.8
+   eco1's hole-fill cone to ack_credit_free   570.2
+   required 1195.3 ps (inter-clock uncertainty 53 ps)    slack -36.9 ps
+
+The cone from ``upd_holefill`` had about 100 ps to spare, and the bit arrives 72 ps later than
+``clk``, from the register block 30 um away, through a weak flop and two spares. Every ``reg_clk``
+spare flop of this base sits in the register block, so no other choice of spare shortens that path
+much. The spare plan is corrected for the next base: one of the two clusters at the tracker's
+update stage carries a ``reg_clk`` flop, and ``flow/eco3.tcl`` takes the ``reg_clk`` flop nearest
+the ACK loads, which leaves the long wire on the write and read paths, timed at the ``reg_clk``
+period. That base has not been built, so whether eco3 then meets setup is not shown.
 
 eco3's sign-off read the same -36.9 ps. Its ``frozen`` check passed 10 of 10 with
 ``base_layers``, placement, clock tree, pins and layers M6, V6 and M7 held, and no cell was added,
