@@ -24,7 +24,7 @@ export RTL_FILES ?= $(shell scripts/design_files design.json)
 
 OPENROAD := openroad -no_init -no_splash -exit
 # The stages time the func mode with scan_en free (see the constraints); the views hold it by case analysis.
-OPENROAD_STAGE := ROB_SCAN_EN_FREE=1 $(OPENROAD)
+OPENROAD_STAGE := ROB_SCAN_EN_FREE=1 ROB_PORT_SPREAD=1 $(OPENROAD)
 FLOW_SCRIPTS := flow/load.tcl flow/reports.tcl $(SDC)
 OPENROAD_SETTINGS = $(THREADS) $(CORNERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)
 

@@ -70,6 +70,49 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
+# With both corners in one session, as in the flow's stages, the reference register is the one nearest the
+# mean at both corners together, and sign-off, which loads one corner a session, takes the one nearest at
+# each corner alone. Two registers with the same mean arrival can differ in their early and late arrivals:
+# on the spared base the flow's pick came 3.9 ps later than sign-off's at SS, and the flow read a fabric
+# input's hold that much better (R27). The stages set ROB_PORT_SPREAD to 1 and widen every port window by
+# the largest difference, at any corner and either side, between the early or late arrival of their own
+# pick and of the register that sign-off would take there. Sign-off and the hand-off views leave it unset
+# and time the exact budgets.
+proc reference_spread {clock words} {
+  if {![info exists ::env(ROB_PORT_SPREAD)] || !$::env(ROB_PORT_SPREAD) || [lsearch $words -reference_pin] < 0} {
+    return 0.0
+  }
+  set chosen [lindex $words [expr {[lsearch $words -reference_pin] + 1}]]
+  lassign [::clock_arrival::measure $clock] name pins means
+  # Nearest register to the mean at each corner alone, ranked as at_mean_arrival ranks them
+  set ranked [dict create]
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    dict for {corner time} [dict get $rising $name] {
+      dict lappend ranked $corner [list [expr {abs($time - [dict get $means $corner])}] [sta::get_full_name $pin] $pin]
+    }
+  }
+  set spread 0.0
+  dict for {corner list} $ranked {
+    set own [lindex [lsort -real -index 0 [lsort -index 1 $list]] 0 2]
+    foreach side {min max} {
+      set chosen_edges [::clock_arrival::edges [lindex [$chosen vertices] 0] rise $side]
+      set own_edges [::clock_arrival::edges [lindex [$own vertices] 0] rise $side]
+      set key [list $name $corner rise]
+      set spread [expr {max($spread, abs([dict get $chosen_edges $key] - [dict get $own_edges $key]))}]
+    }
+  }
+  return [sta::time_sta_ui $spread]
+}
+set core_spread [reference_spread clk $core]
+set register_spread [reference_spread reg_clk $register]
+if {$core_spread > 0 || $register_spread > 0} {
+  puts [format "rob.sdc: port windows widened by %.1f ps on clk and %.1f ps on reg_clk" $core_spread $register_spread]
+}
+
 # Resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
@@ -99,31 +142,31 @@ if {$mode eq "func"} {
 
 # Fabric stream, west
 set inputs [get_ports {fab_tvalid fab_tdata[*] fab_tkeep[*] fab_tlast}]
-set_input_delay {*}$core -min 0 $inputs
-set_input_delay {*}$core -max $fabric_budget $inputs
-set_output_delay {*}$core -min 0 [get_ports fab_tready]
-set_output_delay {*}$core -max $fabric_budget [get_ports fab_tready]
+set_input_delay {*}$core -min -$core_spread $inputs
+set_input_delay {*}$core -max [expr {$fabric_budget + $core_spread}] $inputs
+set_output_delay {*}$core -min -$core_spread [get_ports fab_tready]
+set_output_delay {*}$core -max [expr {$fabric_budget + $core_spread}] [get_ports fab_tready]
 
 # Placement to host DMA, east
 set outputs [get_ports {dma_valid dma_data[*] dma_keep[*] dma_addr[*] dma_last}]
-set_input_delay {*}$core -min 0 [get_ports dma_ready]
-set_input_delay {*}$core -max $dma_budget [get_ports dma_ready]
-set_output_delay {*}$core -min 0 $outputs
-set_output_delay {*}$core -max $dma_budget $outputs
+set_input_delay {*}$core -min -$core_spread [get_ports dma_ready]
+set_input_delay {*}$core -max [expr {$dma_budget + $core_spread}] [get_ports dma_ready]
+set_output_delay {*}$core -min -$core_spread $outputs
+set_output_delay {*}$core -max [expr {$dma_budget + $core_spread}] $outputs
 
 # ACK descriptors, south
 set outputs [get_ports {ack_valid ack_desc[*]}]
-set_input_delay {*}$core -min 0 [get_ports ack_ready]
-set_input_delay {*}$core -max $ack_budget [get_ports ack_ready]
-set_output_delay {*}$core -min 0 $outputs
-set_output_delay {*}$core -max $ack_budget $outputs
+set_input_delay {*}$core -min -$core_spread [get_ports ack_ready]
+set_input_delay {*}$core -max [expr {$ack_budget + $core_spread}] [get_ports ack_ready]
+set_output_delay {*}$core -min -$core_spread $outputs
+set_output_delay {*}$core -max [expr {$ack_budget + $core_spread}] $outputs
 
 # Completion notices, south
 set outputs [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports cpl_ready]
-set_input_delay {*}$core -max $cpl_budget [get_ports cpl_ready]
-set_output_delay {*}$core -min 0 $outputs
-set_output_delay {*}$core -max $cpl_budget $outputs
+set_input_delay {*}$core -min -$core_spread [get_ports cpl_ready]
+set_input_delay {*}$core -max [expr {$cpl_budget + $core_spread}] [get_ports cpl_ready]
+set_output_delay {*}$core -min -$core_spread $outputs
+set_output_delay {*}$core -max [expr {$cpl_budget + $core_spread}] $outputs
 
 # Scan chains 0 to 14 on clk
 set inputs {}
@@ -132,10 +175,10 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend inputs [get_ports "scan_in\[$chain\]"]
   lappend outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -min 0 $inputs
-set_input_delay {*}$core -max $scan_budget $inputs
-set_output_delay {*}$core -min 0 $outputs
-set_output_delay {*}$core -max $scan_budget $outputs
+set_input_delay {*}$core -min -$core_spread $inputs
+set_input_delay {*}$core -max [expr {$scan_budget + $core_spread}] $inputs
+set_output_delay {*}$core -min -$core_spread $outputs
+set_output_delay {*}$core -max [expr {$scan_budget + $core_spread}] $outputs
 
 # Scan enable, where the flow leaves it free: timed like a scan input, so that its tree is built and held
 if {[info exists ::env(ROB_SCAN_EN_FREE)] && $::env(ROB_SCAN_EN_FREE)} {
@@ -146,13 +189,13 @@ if {[info exists ::env(ROB_SCAN_EN_FREE)] && $::env(ROB_SCAN_EN_FREE)} {
 # AXI4-Lite, north
 set inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready axil_araddr[*] axil_arvalid axil_rready}]
 set outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready axil_rdata[*] axil_rresp[*] axil_rvalid}]
-set_input_delay {*}$register -min 0 $inputs
-set_input_delay {*}$register -max $axil_budget $inputs
-set_output_delay {*}$register -min 0 $outputs
-set_output_delay {*}$register -max $axil_budget $outputs
+set_input_delay {*}$register -min -$register_spread $inputs
+set_input_delay {*}$register -max [expr {$axil_budget + $register_spread}] $inputs
+set_output_delay {*}$register -min -$register_spread $outputs
+set_output_delay {*}$register -max [expr {$axil_budget + $register_spread}] $outputs
 
 # Scan chain 15 on reg_clk
-set_input_delay {*}$register -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$register -max $scan_register_budget [get_ports {scan_in[15]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$register -max $scan_register_budget [get_ports {scan_out[15]}]
+set_input_delay {*}$register -min -$register_spread [get_ports {scan_in[15]}]
+set_input_delay {*}$register -max [expr {$scan_register_budget + $register_spread}] [get_ports {scan_in[15]}]
+set_output_delay {*}$register -min -$register_spread [get_ports {scan_out[15]}]
+set_output_delay {*}$register -max [expr {$scan_register_budget + $register_spread}] [get_ports {scan_out[15]}]

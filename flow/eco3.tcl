@@ -515,13 +515,11 @@ if {$enable_n eq "NULL"} {
   error "spare flop [$flop getName] has no scan net on QN"
 }
 
-# The flop's output net takes the register's RTL name. Sign-off's equivalence check pairs registers by
-# instance or output net name, and the spare keeps its instance name.
-if {[$block findNet u_csr.cfg_holefill_en] ne "NULL"} {
-  error "a net u_csr.cfg_holefill_en is already in the database"
-}
-puts "HOLEFILL_EN flop [$flop getName], its net [$enable_n getName] renamed u_csr.cfg_holefill_en"
-$enable_n rename u_csr.cfg_holefill_en
+# The flop's output net keeps its name. Sign-off's rtl check reads a net named after the register as the
+# register's true value, and QN carries the inverted bit: named u_csr.cfg_holefill_en, it failed the bit and
+# the 15 registers in its fan-out (R27). Unnamed, the flop is paired with the RTL register by its function,
+# and both rtl and equiv pass on the R27 edit (checked with sign-off's --only on a copy of the database).
+puts "HOLEFILL_EN flop [$flop getName], its QN net [$enable_n getName]"
 mark $enable_n
 
 # Register reset, active high: the nearest net of the reset synchronizer's buffer tree that has no
