@@ -160,6 +160,14 @@ $(BUILD)/final/rob.gds: $(BUILD)/final/rob.odb $(BUILD)/final/rob.def $(BUILD)/f
 	  -rd tech_file=$(BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
 	  || (tail -20 $(@D)/gds.log; exit 1)
 
+# Layout picture of the base with its spare cells marked
+.PHONY: spare-picture
+spare-picture: $(BUILD)/reports/final_spares.png
+$(BUILD)/reports/final_spares.png: $(BUILD)/final/rob.odb flow/spare_boxes.tcl scripts/spare_picture
+	STAGE_INPUT=$< SPARE_BOXES=$(BUILD)/reports/final_spare_boxes.txt $(OPENROAD) flow/spare_boxes.tcl \
+	  > $(BUILD)/reports/spare_boxes.log 2>&1 || (tail -5 $(BUILD)/reports/spare_boxes.log; exit 1)
+	scripts/spare_picture $(BUILD)/reports/final_spare_boxes.txt $@
+
 # Hand-off views of each revision, one OpenROAD session a corner
 REVISIONS := rob rob_eco1 rob_eco2 rob_eco3
 revision_build = $(if $(filter rob,$(1)),$(BUILD),build/$(patsubst rob_%,%,$(1)))
@@ -257,7 +265,7 @@ signoff: $(addprefix signoff-,$(REVISIONS)) $(addprefix checked-,$(REVISIONS))
 	  for name in $(REVISIONS); do echo "$$name: signoff exit status $$(cat build/signoff/$$name.status)," \
 	    "own checks exit status $$(cat $(CHECKS_DIR)/$$name.status)"; \
 	    [ "$$(cat build/signoff/$$name.status)" = 0 ] && [ "$$(cat $(CHECKS_DIR)/$$name.status)" = 0 ] || status=1; done; \
-	  $(MAKE) --no-print-directory --keep-going $(KEEP_FINAL) handoff || status=1; \
+	  $(MAKE) --no-print-directory --keep-going $(KEEP_FINAL) handoff spare-picture || status=1; \
 	  $(MAKE) --no-print-directory own-checks-summary; \
 	  exit $$status
 

@@ -245,7 +245,9 @@ set write_data_n [output_net [register "u_csr.write_data\[1\]"]]
 # Hole-fill event and the loads that take its ACK
 # The flop's output tree of buffers and inverters is walked down to the first pin whose whole fan-out
 # takes the ACK (count restart, credit, ACK request), or takes only COUNT_HOLEFILL. That pin moves to
-# the gated event of its polarity. A pin that feeds both is followed into its own output net.
+# the gated event of its polarity. A pin that feeds both, or that also carries the scan chain to the next
+# flop's SI, is followed into its own output net, so that the chain keeps its path (R27 moved a buffer
+# that fed both an ACK load and the next scan input, and the chain then passed through the gate).
 set holefill [lindex [lmap name [dict keys $registers] {
   expr {[regexp {^u_trk\.(upd|ev)_holefill$} $name] ? [dict get $registers $name] : [continue]}
 }] 0]
@@ -259,16 +261,24 @@ proc is_test_pin {iterm} {
   expr {[[$iterm getMTerm] getName] in {SI SE CLK}}
 }
 
+# What a net reaches: {COUNT_HOLEFILL, any other function load, a scan input}
 proc reaches {net} {
   set name [$net getName]
   if {[dict exists $::reach $name]} {
     return [dict get $::reach $name]
   }
-  dict set ::reach $name {0 0}
+  dict set ::reach $name {0 0 0}
   set counter 0
   set other [expr {[llength [$net getBTerms]] > 0}]
+  set scan 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![$iterm isInputSignal] || [is_test_pin $iterm]} {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_test_pin $iterm]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set scan 1
+      }
       continue
     }
     set inst [$iterm getInst]
@@ -280,12 +290,13 @@ proc reaches {net} {
       }
       continue
     }
-    lassign [reaches [output_net $inst]] inst_counter inst_other
+    lassign [reaches [output_net $inst]] inst_counter inst_other inst_scan
     set counter [expr {$counter || $inst_counter}]
     set other [expr {$other || $inst_other}]
+    set scan [expr {$scan || $inst_scan}]
   }
-  dict set ::reach $name [list $counter $other]
-  return [list $counter $other]
+  dict set ::reach $name [list $counter $other $scan]
+  return [list $counter $other $scan]
 }
 set reach [dict create]
 
@@ -305,12 +316,12 @@ while {[llength $queue] > 0} {
       }
       continue
     }
-    lassign [reaches [output_net $inst]] counter other
-    if {$other && !$counter} {
+    lassign [reaches [output_net $inst]] counter other scan
+    if {$other && !$counter && !$scan} {
       lappend ack_loads [list $iterm $true_polarity]
-    } elseif {$other && $counter} {
+    } elseif {$other} {
       if {![is_repeater [$inst getMaster]]} {
-        error "[$inst getName] takes the hole-fill flag into both COUNT_HOLEFILL and the ACK"
+        error "[$inst getName] takes the hole-fill flag into the ACK and into COUNT_HOLEFILL or a scan input"
       }
       lappend queue [list [output_net $inst] [expr {$true_polarity ^ [string match INV* [[$inst getMaster] getName]]}]]
     }
