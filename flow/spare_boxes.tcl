@@ -13,7 +13,7 @@ proc box_um {box} {
 set file [open $::env(SPARE_BOXES) w]
 puts $file "die [box_um [$block getDieArea]]"
 puts $file "core [box_um [$block getCoreArea]]"
-set counts [dict create macro 0 cell 0 spare_gate 0 spare_flop 0]
+set counts [dict create macro 0 cell 0 spare_gate 0 spare_flop 0 spare_flop_reg_clk 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
   } elseif {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
   } elseif {[string match spare_*_flop $name]} {
-    set kind spare_flop
+    # A flop's clock is told by its leaf net, named after the clock by the tree builder
+    set clock [[$inst findITerm CLK] getNet]
+    set kind [expr {$clock ne "NULL" && [string match *reg_clk* [$clock getName]] ? "spare_flop_reg_clk" : "spare_flop"}]
   } elseif {[string match spare_* $name]} {
     set kind spare_gate
   } else {
@@ -33,6 +35,6 @@ foreach inst [$block getInsts] {
 }
 close $file
 puts "boxes: $counts"
-if {[dict get $counts spare_gate] == 0 || [dict get $counts spare_flop] == 0} {
+if {[dict get $counts spare_gate] == 0 || [dict get $counts spare_flop] + [dict get $counts spare_flop_reg_clk] == 0} {
   error "no spare cells in $::env(STAGE_INPUT)"
 }
