@@ -1,10 +1,15 @@
 # rob_eco3: CTRL.HOLEFILL_EN as a metal-only change on rob_eco2's database
 # The edit only connects spare cells, so no cell is added, moved, resized or swapped, and the fill
-# stays as it is. The changed nets are routed alone below M6, and every other wire is kept.
+# stays as it is. The changed nets are routed alone up to M5, and every other wire is kept.
 
 ECO_START_eco3 := build/eco2/final/rob.odb
 ECO3_TOP_LAYER := M5
-ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MIN_ROUTING_LAYER) $(ECO3_TOP_LAYER) $(RCX_RULES) \
+# A changed net may lose an old wire up to M6, which changes M6 by removal alone. The hole-fill flag
+# reaches one ACK load through a buffered net that it shares with the next flop's scan input, and
+# eco2's route put that net on M6 (R28), so gating the load takes that net's wire off.
+ECO3_REMOVE_TOP_LAYER := M6
+ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MIN_ROUTING_LAYER) $(ECO3_TOP_LAYER) \
+  $(ECO3_REMOVE_TOP_LAYER) $(RCX_RULES) \
   $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS)
 ECO3_SCRIPTS := flow/eco3.tcl flow/metal_route.tcl flow/metal_splice.tcl flow/write_netlist.tcl flow/extract.tcl flow/metal_final.tcl
 
@@ -20,6 +25,7 @@ build/eco3/final/inputs.sha256: $(ECO_START_eco3) FORCE
 # changed net among regular nets, and each marker comes back to the next round as an obstruction.
 build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	STAGE_INPUT=$(ECO_START_eco3) STAGE_DIR=$(@D) REPORT_DIR=build/eco3/reports METAL_TOP_LAYER=$(ECO3_TOP_LAYER) \
+	  ECO3_REMOVE_TOP_LAYER=$(ECO3_REMOVE_TOP_LAYER) \
 	  $(OPENROAD_STAGE) flow/eco3.tcl > $(@D)/eco3.log 2>&1 || (tail -20 $(@D)/eco3.log; exit 1)
 	rm -f $(@D)/obstructions.txt
 	for round in 1 2 3 4 5; do \

@@ -661,15 +661,26 @@ foreach net [dict keys $changed] {
 }
 
 # Wires of the changed nets come off
-# They are routed again below the held layers, so a net that had a wire there can't be changed.
+# They are routed again up to METAL_TOP_LAYER. A changed net may lose an old wire up to
+# ECO3_REMOVE_TOP_LAYER, which then changes that layer by removal alone; no net may reach above it.
+set remove_level [[[[ord::get_db] getTech] findLayer $::env(ECO3_REMOVE_TOP_LAYER)] getRoutingLevel]
 set old_layers [dict create]
+set removed_above {}
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
+  set above {}
   foreach layer [wire_layers $net] {
     dict set old_layers [$layer getName] 1
+    if {[$layer getRoutingLevel] > $remove_level} {
+      error "changed net $name has a wire on [$layer getName], above $::env(ECO3_REMOVE_TOP_LAYER)"
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend above [$layer getName]
+    }
   }
-  if {![below_top $net]} {
-    error "changed net $name has a wire above $::env(METAL_TOP_LAYER)"
+  if {[llength $above] > 0} {
+    lappend removed_above "$name [lsort $above]"
+    puts "Changed net $name loses its wire on [lsort $above], above $::env(METAL_TOP_LAYER)"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -685,6 +696,9 @@ set summary [open $reports/eco3_edit.txt w]
 puts $summary "spares_taken [llength $taken]"
 puts $summary "nets_changed [dict size $changed]"
 puts $summary "removed_wire_layers [lsort [dict keys $old_layers]]"
+foreach entry $removed_above {
+  puts $summary "removed_above_top $entry"
+}
 foreach inst $taken {
   lassign [$inst getLocation] x y
   puts $summary [format "spare %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \

@@ -117,20 +117,39 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_TOP_LAYER)
 global_route -congestion_iterations 50 -verbose
 detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1
 
+# A marker against one of this session's obstructions is no shape of the layout: the splice checks the
+# real wires, and a marker there comes back as an obstruction. Any other marker stops the round.
 set markers 0
+set obstruction_markers 0
 set drc [open $::env(ROUTE_DRC)]
+set type ""
 foreach line [split [read $drc] \n] {
   if {[string match "violation type*" $line]} {
-    incr markers
+    # A marker whose sources are not given counts in full
+    if {$type ne ""} {
+      incr markers
+    }
+    set type $line
+  } elseif {$type ne "" && [regexp {^\s*srcs:} $line]} {
+    if {[string match "*obstruction:*" $line]} {
+      incr obstruction_markers
+    } else {
+      incr markers
+    }
+    set type ""
   }
 }
 close $drc
-puts "Router DRC markers: $markers"
+if {$type ne ""} {
+  incr markers
+}
+puts "Router DRC markers: $markers, and $obstruction_markers against obstructions"
 set summary [open $::env(ROUTE_SUMMARY) w]
 puts $summary "held_nets $held"
 puts $summary "changed_nets [dict size $changed]"
 puts $summary "obstructions $obstructions"
 puts $summary "router_drc_markers $markers"
+puts $summary "router_markers_at_obstructions $obstruction_markers"
 close $summary
 if {$markers > 0} {
   error "$markers router DRC markers"

@@ -39,7 +39,7 @@ own-figures-$(1): $(2)/final/rob.odb
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	set -o pipefail; { THREADS=4 STAGE_INPUT=$(2)/final/rob.odb openroad -no_init -no_splash -exit scripts/own_figures.tcl \
 	  > $(CHECKS_DIR)/$(1)/own_figures_session.log 2>&1; status=$$$$?; \
-	  grep -E '^[a-z_]+ +[-0-9.]+$$$$|^OWN-FIGURES|rror' $(CHECKS_DIR)/$(1)/own_figures_session.log; \
+	  grep -E '^[a-z_][a-z0-9_]* +[-0-9.]+$$$$|^OWN-FIGURES|rror' $(CHECKS_DIR)/$(1)/own_figures_session.log; \
 	  [ $$$$status -eq 0 ] && grep -q '^OWN-FIGURES PASS' $(CHECKS_DIR)/$(1)/own_figures_session.log \
 	  || { echo "OWN-FIGURES FAIL: exit status $$$$status, log in $(CHECKS_DIR)/$(1)/own_figures_session.log"; exit 1; }; } \
 	  | tee $(CHECKS_DIR)/$(1)/own_figures.log
