@@ -267,8 +267,9 @@ serious faults. The plan was changed for each.
        the release commit, and the clean release run is made at that
        commit.
      - The release run's ``record`` check on all four revisions
-     - open: the base's ``record`` fails as expected in R27 (cell area
-       5,194.5 to 5,380.2 um2); no release run yet
+     - open: R28 recorded ``rob``, ``rob_eco1`` and ``rob_eco2`` with
+       ``--record`` (the base's cell area went from 5,194.5 to 5,390.6 um2);
+       eco3 is not recorded and no release run has been made
    * - SP-3
      - Mapping eco3 by the ECO stage's cone copy would copy about 65 gates
        onto weak spares up to 10 um away, with no resizing possible.
@@ -289,6 +290,10 @@ serious faults. The plan was changed for each.
        on the never-extracted database with ``scan_en`` low, and the route is
        a session of its own.
      - The closure reading against sign-off's timing on the same database
-     - pass for setup and for hold at FF (R26, within 0.3 ps); open for
-       hold at SS on the spared base, where the closure's swaps read 6.4 ps
-       and sign-off 2.4 ps on ``fab_tdata[232]`` (R27)
+     - pass: within 0.3 ps on release 1.1's base (R26). R27's 4 ps gap in
+       hold at SS on ``fab_tdata[232]`` came from the port budgets' reference
+       register, which a session with both corners picks apart from
+       sign-off; the flow now widens the port windows by that difference,
+       reads sign-off's +2.4 ps on R27's database, and R28's base signs off
+       at +5.7 ps setup and +5.9 ps hold against the final stage's +4.3 and
+       +5.7 ps

@@ -971,5 +971,13 @@ tree builder stops on a ``dont_touch`` sink.
 The base flow places 60 clusters (48 on the grid, 12 in the dense regions):
 1,200 gates, 60 flops (5 on ``reg_clk``) and 60 tie cells, 1,320 cells of
 150.5 um2 in all, or 0.73% of the core (R25 and R27, with 4 flops on
-``reg_clk``). The cell figures in the README count
+``reg_clk``; R28 with 5). The cell figures in the README count
 them apart from the function's cells.
+
+.. figure:: images/spares.png
+   :width: 420
+
+   The base of R28 drawn by ``make spare-picture`` (``flow/spare_boxes.tcl``
+   and ``scripts/spare_picture``): macros dark grey, the function's cells
+   light grey, spare gates and ties orange, spare flops on ``clk`` blue and on
+   ``reg_clk`` green.

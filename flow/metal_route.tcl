@@ -94,19 +94,50 @@ foreach name [dict keys $patches] {
 }
 puts "Held nets: $held with $shapes shapes, changed nets: [dict size $changed]"
 
-# Obstructions where an earlier round left a marker at a changed net, widened by the layer's spacing
+# Obstructions where an earlier round left a marker at a changed net
+# The router takes the held nets' special shapes without their corner spacing, which is most of the
+# markers. Each held shape that a marker names, on the marker's layer and within a micron of it, is
+# copied as an obstruction, to which the router keeps every rule. A marker that names no held net is
+# blocked itself, widened by the layer's spacing.
 set obstructions 0
 if {[file exists $::env(OBSTRUCTIONS)]} {
   set file [open $::env(OBSTRUCTIONS)]
+  set mirrored [dict create]
   foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} {
       continue
     }
-    lassign $line name x1 y1 x2 y2
+    set others [lassign $line name x1 y1 x2 y2]
     set layer [$tech findLayer $name]
-    set space [$layer getSpacing]
-    odb::dbObstruction_create $block $layer [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]
-    incr obstructions
+    if {[llength $others] == 0} {
+      set space [$layer getSpacing]
+      odb::dbObstruction_create $block $layer [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]
+      incr obstructions
+      continue
+    }
+    set reach [$block getDbUnitsPerMicron]
+    foreach other $others {
+      set net [$block findNet $other]
+      if {$net eq "NULL"} {
+        error "marker names net $other, which is not in the DEF"
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} {
+            continue
+          }
+          if {[$box xMin] > $x2 + $reach || [$box xMax] < $x1 - $reach || [$box yMin] > $y2 + $reach || [$box yMax] < $y1 - $reach} {
+            continue
+          }
+          set key [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {![dict exists $mirrored $key]} {
+            dict set mirrored $key 1
+            odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            incr obstructions
+          }
+        }
+      }
+    }
   }
   close $file
 }

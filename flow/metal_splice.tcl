@@ -179,7 +179,11 @@ foreach name [lsort [dict keys $routes]] {
     if {"net:$name" ni [split $sources " "]} {
       continue
     }
-    set key [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+    # Each marker is kept with the other nets that it names, which the next round mirrors as obstructions
+    set others [lmap source [split $sources " "] {
+      expr {[string match net:* $source] && $source ne "net:$name" ? [string range $source 4 end] : [continue]}
+    }]
+    set key [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] {*}$others]
     dict set markers $key [list $type $sources]
   }
 }

@@ -4,54 +4,54 @@ rob,bench_ack_per_kcycle,1000
 rob,bench_beat_per_kcycle,1000
 rob,bench_cycles,3318
 rob,bench_hdr_per_kcycle,1000
-rob,cell_area_um2,5194.5
+rob,cell_area_um2,5390.62
 rob,core_area_um2,20605.6
 rob,die_area_um2,21870
 rob,excepted_endpoints,16
 rob,exceptions,5
-rob,hold_slack_ns,0.004463
+rob,hold_slack_ns,0.005912
 rob,max_delays_ns,2.829
 rob,period_ns,0.943
-rob,power_mw,210.954
-rob,setup_slack_ns,0.005009
+rob,power_mw,211.094
+rob,setup_slack_ns,0.005674
 rob,synth_cells,31206
-rob,timed_endpoints,30082
-rob,wire_length_um,357510
+rob,timed_endpoints,30202
+rob,wire_length_um,359884
 rob_eco1,bench_ack_latency_cycles,9
 rob_eco1,bench_ack_per_kcycle,1000
 rob_eco1,bench_beat_per_kcycle,1000
 rob_eco1,bench_cycles,4860
 rob_eco1,bench_hdr_per_kcycle,1000
-rob_eco1,cell_area_um2,5196.36
+rob_eco1,cell_area_um2,5392.47
 rob_eco1,core_area_um2,20605.6
 rob_eco1,die_area_um2,21870
 rob_eco1,eco_cells,71
 rob_eco1,excepted_endpoints,16
 rob_eco1,exceptions,5
-rob_eco1,hold_slack_ns,0.004616
+rob_eco1,hold_slack_ns,0.005689
 rob_eco1,max_delays_ns,2.829
 rob_eco1,period_ns,0.943
-rob_eco1,power_mw,211.232
-rob_eco1,setup_slack_ns,0.003929
+rob_eco1,power_mw,211.368
+rob_eco1,setup_slack_ns,0.004109
 rob_eco1,synth_cells,31097
-rob_eco1,timed_endpoints,30082
-rob_eco1,wire_length_um,358883
+rob_eco1,timed_endpoints,30202
+rob_eco1,wire_length_um,361245
 rob_eco2,bench_ack_latency_cycles,9
 rob_eco2,bench_ack_per_kcycle,1000
 rob_eco2,bench_beat_per_kcycle,1000
 rob_eco2,bench_cycles,4860
 rob_eco2,bench_hdr_per_kcycle,1000
-rob_eco2,cell_area_um2,5197.51
+rob_eco2,cell_area_um2,5393.62
 rob_eco2,core_area_um2,20605.6
 rob_eco2,die_area_um2,21870
 rob_eco2,eco_cells,16
 rob_eco2,excepted_endpoints,16
 rob_eco2,exceptions,5
-rob_eco2,hold_slack_ns,0.004053
+rob_eco2,hold_slack_ns,0.00105
 rob_eco2,max_delays_ns,2.829
 rob_eco2,period_ns,0.943
-rob_eco2,power_mw,211.243
-rob_eco2,setup_slack_ns,0.005668
+rob_eco2,power_mw,211.372
+rob_eco2,setup_slack_ns,0.004362
 rob_eco2,synth_cells,31151
-rob_eco2,timed_endpoints,30086
-rob_eco2,wire_length_um,359475
+rob_eco2,timed_endpoints,30206
+rob_eco2,wire_length_um,361816

@@ -19,35 +19,43 @@ hidden. R21 drew the same file.
 
 Release 1.2 puts spare cells into the base, makes every ECO keep the wires of the nets that it
 doesn't change, and adds `rob_eco3`, `CTRL.HOLEFILL_EN` made on metal alone. It is not released
-yet: no clean release run has been made, `runs/signoff.csv` has no row for `rob_eco3`, and the
-items under Open below stand. What is built so far (R25 to R27, `runs/runs.rst`):
+yet: the clean release run at a release commit has not been made, and the items under Open below
+stand. The latest build of all four revisions is R28 (`runs/r28_release_1_2_candidate.rst`), at
+commits cab93dd to 6f6303c, each revision signed off once with `--record`:
+
+| Revision | Verdict (R28) | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1, R26) |
+|---|---|---|---|---|---|
+| `rob` | `SIGNOFF PASS`, 28 passed | +5.7 ps (R23 +5.0) | +5.9 ps (+4.5) | 211.09 mW (210.95) | n/a |
+| `rob_eco1` | `SIGNOFF PASS`, 29 passed | +4.1 ps (+3.9) | +5.7 ps (+4.6) | 211.37 mW (211.23) | 181 (20,289); 166 nets touched |
+| `rob_eco2` | `SIGNOFF PASS`, 29 passed; hold below the plan's 3 ps | +4.4 ps (+5.7) | +1.05 ps (+4.1) | 211.37 mW (211.24) | 88 (20,322); 72 nets touched |
+| `rob_eco3` | `SIGNOFF FAIL`, 28 passed, `slack` and `record` failed; `frozen` 9 of 9, `rtl` and `equiv` pass | -90.7 ps | +0.84 ps | 211.37 mW | 25 (25 nets changed; no cell added, moved, removed or resized) |
+
+`record` had nothing to compare in these runs, since `--record` wrote the figures that it
+compares; every other check ran. The own checks passed on `rob`, `rob_eco1` and `rob_eco2`
+(four-state, scan shift, own figures, views, views at a top, and the power grid of each ECO).
+
+What release 1.2 has built (R25 to R28, `runs/runs.rst`):
 
 - Spare cells: 60 clusters of 20 LVT gates, a scan flop and a tie cell, 1,320 cells and 150.5 um2
-  (0.73% of the core), placed before the scan chains are stitched (Killdeer-ROB block plan,
-  Spare cells). The next base puts a spare flop on `reg_clk` at the update stage, after R27.
+  (0.73% of the core), placed before the scan chains are stitched, denser at the tracker's update
+  stage, the register block and the status counters (Killdeer-ROB block plan, Spare cells). Five
+  spare flops are on `reg_clk`: the register block's four and one at the update stage. The base
+  with spares against release 1.1: 38,968 function cells and 1,320 spare cells against 38,471
+  cells, utilization 53.4% against 52.5%, SLVT share 4.0% against 3.6%, static IR drop 1.22%
+  against 1.42%, power 211.09 against 210.95 mW (R28 against R23). `make spare-picture` draws the
+  base with its spares marked (`doc/images/spares.png`, R28).
 - ECOs keep their wires: only the nets whose pins changed, or that touch a new, moved or resized
   cell, are routed again, with the clock nets' non-default rules off during the route. eco1's
-  `nets_rerouted` fell from 20,289 (release 1.1, rebuilt in R26) to 172 (R27).
+  `nets_rerouted` fell from 20,289 (release 1.1, rebuilt in R26) to 181, eco2's from 20,322 to 88.
 - The closure ECO reads sign-off's parasitics from an extraction session of its own, with
-  `scan_en` low, on a database that was never extracted.
+  `scan_en` low, on a database that was never extracted. The flow's stages widen each port window
+  by the distance between their reference register and sign-off's, which made the flow's hold
+  reading of a fabric input 4 ps better than sign-off's in R27; the base now signs off with 5.9 ps
+  of hold (R28).
 - `rob_eco3`: RTL and testbench patches, reference model, bench cases, coverage and mutants in
   CI; the netlist edit on spares, the route of the changed nets alone with every other net held,
   and the splice (`make eco3`).
 - Two of the SACK queue's clock gates move onto the register tree at the tree stage.
-
-Sign-off of R27's layouts (`runs/r27_release_1_2_build.rst`), against release 1.1 (R23, and R26
-for `nets_rerouted`):
-
-| Revision | Verdict (R27) | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1) |
-|---|---|---|---|---|---|
-| `rob` | `SIGNOFF FAIL`, 28 passed, `record` failed (cell area +3.6%) | +4.3 ps (+5.0) | +2.4 ps (+4.5) | 211.06 mW (210.95) | n/a |
-| `rob_eco1` | `SIGNOFF FAIL`, 29 passed, `record` failed | +5.9 ps (+3.9) | +5.0 ps (+4.6) | 211.33 mW (211.23) | 172 (20,289) |
-| `rob_eco2` | `SIGNOFF FAIL`, 29 passed, `record` failed | +5.5 ps (+5.7) | +4.6 ps (+4.1) | 211.34 mW (211.24) | 80 (20,322) |
-| `rob_eco3` | `SIGNOFF FAIL`, 27 passed, `slack`, `rtl` and `record` failed; `frozen` 10 of 10 and `equiv` pass | -36.9 ps | +4.6 ps | 211.34 mW | 24 (23 nets changed; no cell added, moved, removed or resized) |
-
-The base with spares, R27 against R23: 38,856 function cells and 1,320 spare cells (150.5 um2)
-against 38,471 cells, utilization 53.4% against 52.5%, SLVT share 4.6% against 3.6%, static IR
-drop 1.21% against 1.42%.
 
 ## Release 1.1
 
@@ -144,28 +152,30 @@ Closed:
 - The closure ECO times the routed database as sign-off does: its own extraction session, the
   SPEF read for each corner, `scan_en` low. On release 1.1's rebuilt base its reading and
   sign-off's agreed within 0.3 ps on the worst setup and hold paths (R26).
-- Spare cells in the base, counted apart from the function's cells (R25, R27).
+- Spare cells in the base, counted apart from the function's cells (R25, R27, R28), with the
+  base signed off at +5.7 ps of setup and +5.9 ps of hold (R28).
+- The flow's port budgets now read as sign-off's: a flow session loads both corners and takes
+  the reference register nearest the mean at both, sign-off takes the one nearest at each
+  corner alone, and the stages widen every port window by the difference (R28).
 
 Open:
-- Release 1.2 has no release run. The four revisions were built in R25 to R27 at commits after
-  e562817, each stage once, and the base's spare plan changed after R27 was built, so the next
-  base differs from R27's. `runs/signoff.csv` still holds release 1.1's figures, so `record`
-  fails on every revision until all four are built and recorded with `--record`.
-- The spared base's hold at SS is +2.4 ps at sign-off (R27), below the plan's 3 ps. On the
-  fabric input `fab_tdata[232]` sign-off counts the port budget from a reference register 3.9 ps
-  earlier than the flow's closure reading, which read +6.4 ps. The cause is not found.
-- `rob_eco3` on R27's base misses setup by 36.9 ps at SS (sign-off and flow agree) from the
-  `HOLEFILL_EN` spare flop, which sits in the register block, to `u_trk.ack_credit_free`. Its
-  `rtl` check also fails: 5 registers of the RTL (`u_trk.upd_count[0..3]`, `u_trk.upd_credit`)
-  find no partner in the final netlist, and 16 registers' next states then differ, while `equiv`
-  against the resynthesised RTL passes. eco2's `rtl` passes on the same registers. The edit
-  names the spare flop's QN net, which carries the inverted bit, after the RTL register, which is
-  the likely cause (not tried). `nets_rerouted` is 24 against 23 changed nets. The spare plan is
-  corrected: the next base puts one of the update stage's spare flops on `reg_clk` and
-  `flow/eco3.tcl` takes the one nearest the ACK loads. That base and its eco3 have not been built.
-- The own checks, views and hand-off of `rob_eco1`, `rob_eco2` and `rob_eco3` were not run on
-  R27's layouts. Those of `rob` passed (four-state, scan shift through 16 chains and 6,006 flops,
-  own figures, views, views at a top).
+- Release 1.2 has no release run. R28 built the four revisions one stage at a time in a working
+  `build/`, and `runs/signoff.csv` holds its figures (`--record`) for `rob`, `rob_eco1` and
+  `rob_eco2`. The clean `make -j2 signoff` at the release commit, `--release` on each revision,
+  the release record and the `v1.2` tag are still to come.
+- `rob_eco2` misses the plan's 3 ps of hold: +1.05 ps at FF on `fab_tdata[478]` (R28). The
+  detailed router moved `net479`, a 100 um net from the input buffer that eco2 never changed,
+  while it routed eco2's nets, and the wire's delay fell by 21 ps. The ECO's threshold swaps took
+  the flow's reading from -12.4 to -5.4 ps, and no later step of an ECO adds a delay cell. The fix
+  is a hold repair after the ECO's route, with the fill taken out and put back, or routing eco1
+  and eco2 as eco3 is routed, with every other net held; neither is built.
+- `rob_eco3` on R28's base misses setup by 90.7 ps at SS from the `HOLEFILL_EN` spare flop, a
+  `reg_clk` flop at the tracker, to `u_trk.ack_credit_free`: `reg_clk` reaches it 76 ps after
+  `clk` reaches the tracker, and the gated flag then has eco1's 570 ps cone ahead of it. No place of
+  a `reg_clk` flop meets that path; the bit has to reach the tracker in the clk domain. Its hold is
+  eco2's (+0.84 ps). Its M6 changes: one changed net that eco2 routed on M6 loses that wire, so
+  `[frozen]` holds V6 and M7 only.
+- The own checks, views and hand-off of `rob_eco3` have not run on a signed-off eco3.
 - The DMA skid's spare-entry clock gate still clocks its registers up to 40 ps ahead of the
   register tree's first percentile (R25). The tree stage reads it level with the free registers,
   so it is not moved. The SACK queue's gates that were early are moved.
@@ -191,7 +201,8 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
 | `make eco3` | The metal-only revision on `rob_eco2`'s database: the netlist edit on spare cells, the changed nets routed alone, their wires spliced in |
-| `make -j2 signoff` | Every stage from synthesis, GDS, views and both ECO revisions, `signoff run` on all three, the own checks of each revision as it is built, and the hand-off folders (2 h 57 min from an empty `build/` in R23; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars |
+| `make -j2 signoff` | Every stage from synthesis, GDS, views and the three ECO revisions, `signoff run` on all four, the own checks of each revision as it is built, the hand-off folders and the spare picture (2 h 57 min for three revisions from an empty `build/` in R23; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
 | `make check-views-top` | The late and early Liberty views of each revision against flat timing of its netlist and SPEF, at a top with a register on every port; one of the own checks of `make signoff` |
