@@ -68,28 +68,39 @@
  
    // PARSE slot
    input  logic                 slot_packet,
-@@ -87,6 +88,7 @@
+@@ -87,6 +88,8 @@
    logic [PSN_BITS-1:0]   upd_expected;
    logic [COUNT_BITS-1:0] upd_count;
    logic [COUNT_BITS-1:0] upd_count_final;
 +  logic                  upd_holefill_ack;
++  logic                  holefill_en_q;
  
    // WB stage
    logic                  wb_init;
-@@ -410,8 +412,10 @@
+@@ -410,8 +413,20 @@
    // A hole fill raises its ACK and restarts its count after the UPD registers, from the registered
    // event, to keep the head compare and the bitmap search out of the trigger. The restart is applied
    // wherever the registered count is read, so the next packet of the flow counts from 0.
 -  assign upd_count_final = upd_holefill ? '0 : upd_count;
 -  assign ack_credit_free = upd_credit & ~upd_holefill;
-+  // HOLEFILL_EN gates the ACK and the restart only. COUNT_HOLEFILL still takes every hole fill.
-+  assign upd_holefill_ack = upd_holefill & cfg_holefill_en;
++  // HOLEFILL_EN gates the ACK and the restart only. COUNT_HOLEFILL still takes every hole fill. The
++  // bit is taken into the clk domain here, one cycle after the register block, so that its path into
++  // the hole-fill trigger starts at the tracker; a change still takes effect within the CTRL rule.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      holefill_en_q <= 1'b1;
++    end else begin
++      holefill_en_q <= cfg_holefill_en;
++    end
++  end
++
++  assign upd_holefill_ack = upd_holefill & holefill_en_q;
 +  assign upd_count_final = upd_holefill_ack ? '0 : upd_count;
 +  assign ack_credit_free = upd_credit & ~upd_holefill_ack;
  
    // WB
    always_ff @(posedge clk) begin
-@@ -420,7 +424,7 @@
+@@ -420,7 +435,7 @@
        wb_ack <= 1'b0;
      end else begin
        wb_init <= upd_init;

@@ -515,12 +515,13 @@ proc move {iterm net} {
 # The register domain part sits by the read data flop and the write enable.
 set csr_point [mean_point [list $read_data [driver $write_enable] [driver $read_ctrl]]]
 
-# HOLEFILL_EN flop on reg_clk. It keeps its scan chain (SI, QN, SE) and clock leaf, and its D leaves the
-# tie. Like every other flop it stores the value and gives QN, so its output is the inverted bit.
-# The flop nearest the ACK loads is taken: its path into clk launches up to 70 ps late and has one clk
-# period, while the write and read paths have a reg_clk period to cross the die (R27).
+# HOLEFILL_EN flop on reg_clk, in the register block. It keeps its scan chain (SI, QN, SE) and clock
+# leaf, and its D leaves the tie. Like every other flop it stores the value and gives QN, so its output
+# is the inverted bit. The tracker takes the bit through a clk flop of its own (below): a reg_clk flop
+# at the tracker launched 76 ps after clk there and missed setup into the hole-fill trigger by 90.7 ps
+# (R28), as one in the register block had by 36.9 ps (R27).
 set reg_clock [clock_root [[$read_data findITerm CLK] getNet]]
-set flop [take_spare {SDFHx1_ASAP7_75t_R} [mean_point [concat [list $holefill] $ack_true $ack_inverted]] $reg_clock]
+set flop [take_spare {SDFHx1_ASAP7_75t_R} $csr_point $reg_clock]
 set enable_n [[$flop findITerm QN] getNet]
 if {$enable_n eq "NULL"} {
   error "spare flop [$flop getName] has no scan net on QN"
@@ -533,47 +534,54 @@ if {$enable_n eq "NULL"} {
 puts "HOLEFILL_EN flop [$flop getName], its QN net [$enable_n getName]"
 mark $enable_n
 
-# Register reset, active high: the nearest net of the reset synchronizer's buffer tree that has no
-# wire on the held layers, inverted by a spare where only the active-low reset is near.
-set reset_nets {}
-set queue [list [list [output_net [register u_reg_rst_sync.sync_reset_n]] 1]]
-while {[llength $queue] > 0} {
-  lassign [lindex $queue 0] net active_high
-  set queue [lrange $queue 1 end]
-  if {[below_top $net]} {
-    lappend reset_nets [list $net $active_high]
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_repeater [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
-      lappend queue [list [output_net $inst] [expr {$active_high ^ [string match INV* [[$inst getMaster] getName]]}]]
+# Resets: the nearest net of a reset synchronizer's buffer tree that has no wire on the held layers, in
+# the polarity asked for, inverted by a spare where only the other polarity is near. The synchronizer's
+# flop stores the active-low reset, so its QN net is high in reset.
+proc reset_net {sync_register point active_high name} {
+  set reset_nets {}
+  set queue [list [list [output_net [register $sync_register]] 1]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net net_high
+    set queue [lrange $queue 1 end]
+    if {[below_top $net]} {
+      lappend reset_nets [list $net $net_high]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
+        lappend queue [list [output_net $inst] [expr {$net_high ^ [string match INV* [[$inst getMaster] getName]]}]]
+      }
     }
   }
-}
-set register_reset ""
-set best_distance 1e18
-lassign [centre $flop] flop_x flop_y
-foreach entry $reset_nets {
-  lassign $entry net active_high
-  lassign [centre [[driver $net] getInst]] x y
-  # An inverted copy costs a spare gate, taken as 5 um of wire.
-  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y) + ($active_high ? 0 : 5 * $dbu)}]
-  if {$distance < $best_distance} {
-    set best_distance $distance
-    lassign $entry register_reset reset_active_high
+  set found ""
+  set best_distance 1e18
+  lassign $point point_x point_y
+  foreach entry $reset_nets {
+    lassign $entry net net_high
+    lassign [centre [[driver $net] getInst]] x y
+    # An inverted copy costs a spare gate, taken as 5 um of wire.
+    set distance [expr {abs($x - $point_x) + abs($y - $point_y) + ($net_high == $active_high ? 0 : 5 * $::dbu)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      lassign $entry found found_high
+    }
   }
+  if {$found eq ""} {
+    error "no net of $sync_register's reset below $::env(METAL_TOP_LAYER)"
+  }
+  puts "Reset for $name from [$found getName], [expr {$found_high ? "high" : "low"}] in reset"
+  if {$found_high != $active_high} {
+    set inverted [new_net $name]
+    set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} [mean_point [list [driver $found] [lindex $point 2]]]]
+    move [$gate findITerm A] $found
+    move [$gate findITerm Y] $inverted
+    set found $inverted
+  }
+  return $found
 }
-if {$register_reset eq ""} {
-  error "no net of the register reset below $::env(METAL_TOP_LAYER)"
-}
-puts "Register reset from [$register_reset getName], active [expr {$reset_active_high ? "high" : "low"}]"
-if {!$reset_active_high} {
-  set reset_high [new_net eco3_register_reset]
-  set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} [mean_point [list [driver $register_reset] $flop]]]
-  move [$gate findITerm A] $register_reset
-  move [$gate findITerm Y] $reset_high
-  set register_reset $reset_high
-}
+
+# Register reset, high in reset, by the flop. The synchronizer's output is low in reset.
+set register_reset [reset_net u_reg_rst_sync.sync_reset_n [concat [centre $flop] $flop] 1 eco3_register_reset]
 
 # Next value: reset sets the bit, a CTRL byte 0 write loads write data bit 1, else it holds.
 #   hold = !(write_enable & write_data[1] | reset)
@@ -627,17 +635,38 @@ move [$gate findITerm A] $read_next_n
 move [$gate findITerm Y] $read_next
 move [$read_data findITerm D] $read_next
 
-# Tracker: the ACK loads take the flag gated by the bit. The NOR takes QN of both flops, the bit's
-# through a buffer by its flop, so that the wire across the die does not load the flop's own paths.
+# Tracker: the bit in the clk domain, then the ACK loads take the flag gated by it.
+# The register block's QN crosses the die through a buffer by its flop, so that the long wire does not
+# load the flop's own paths. A clk spare flop by the ACK loads takes the bit, set in the core reset:
+#   next = !(enable_n & core_reset_n) = enable | reset
+# Its QN is the inverted bit, and the NOR takes it with QN of the hole-fill flop.
 set ack [new_net eco3_holefill_ack]
 set ack_point [mean_point [concat [list $holefill] $ack_true $ack_inverted]]
-set gate [take_spare {NOR2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L} $ack_point]
+set core_clock [clock_root [[$holefill findITerm CLK] getNet]]
+set core_flop [take_spare {SDFHx1_ASAP7_75t_R} $ack_point $core_clock]
+set core_enable_n [[$core_flop findITerm QN] getNet]
+if {$core_enable_n eq "NULL"} {
+  error "spare flop [$core_flop getName] has no scan net on QN"
+}
+puts "HOLEFILL_EN clk flop [$core_flop getName], its QN net [$core_enable_n getName]"
+mark $core_enable_n
+set core_point [centre $core_flop]
+set core_reset_n [reset_net u_rst_sync.sync_reset_n [concat $core_point $core_flop] 0 eco3_core_reset_n]
+
 set enable_far [new_net eco3_holefill_en_n_far]
 set buffer [take_spare {BUFx2_ASAP7_75t_L} $flop_point]
 move [$buffer findITerm A] $enable_n
 move [$buffer findITerm Y] $enable_far
+set core_next [new_net eco3_holefill_en_q_next]
+set gate [take_spare {NAND2x1_ASAP7_75t_L NAND2xp33_ASAP7_75t_L} $core_point]
+move [$gate findITerm A] $enable_far
+move [$gate findITerm B] $core_reset_n
+move [$gate findITerm Y] $core_next
+move [$core_flop findITerm D] $core_next
+
+set gate [take_spare {NOR2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L} $ack_point]
 move [$gate findITerm A] [output_net $holefill]
-move [$gate findITerm B] $enable_far
+move [$gate findITerm B] $core_enable_n
 move [$gate findITerm Y] $ack
 foreach iterm $ack_true {
   move $iterm $ack
