@@ -258,7 +258,11 @@ serious faults. The plan was changed for each.
        ``flow/metal_splice.tcl``). No filler is removed or placed.
      - eco3's sign-off: ``frozen`` with ``base_layers``, ``clock_tree`` and
        ``layers`` (M6, V6, M7), ``nets_rerouted`` against the edit's net list
-     - open: in R27 eco3's ``frozen`` passed 10 of 10 with M6, V6 and M7 held; ``nets_rerouted`` is 24 against 23 edited nets
+     - pass in R28: ``frozen`` 9 of 9 with ``base_layers``, ``clock_tree``
+       and V6 and M7 held, ``nets_rerouted`` 28 against the edit's 28 nets
+       (R27's extra net was a renamed QN net). M6 is no longer held: one
+       changed net loses the M6 wire that eco2 routed, and no M6 shape is
+       added
    * - SP-2
      - A clean release make fails sign-off's ``record`` check, because
        ``runs/signoff.csv`` has no row for ``rob_eco3`` and the base's cell
@@ -267,9 +271,9 @@ serious faults. The plan was changed for each.
        the release commit, and the clean release run is made at that
        commit.
      - The release run's ``record`` check on all four revisions
-     - open: R28 recorded ``rob``, ``rob_eco1`` and ``rob_eco2`` with
-       ``--record`` (the base's cell area went from 5,194.5 to 5,390.6 um2);
-       eco3 is not recorded and no release run has been made
+     - open: R28 recorded all four revisions with ``--record`` (the
+       base's cell area went from 5,194.5 to 5,390.6 um2); no release run
+       has been made
    * - SP-3
      - Mapping eco3 by the ECO stage's cone copy would copy about 65 gates
        onto weak spares up to 10 um away, with no resizing possible.
@@ -280,7 +284,10 @@ serious faults. The plan was changed for each.
        come in x1 and x2 drives as well as the smallest.
      - Sign-off's ``equiv`` on ``rob_eco3``, eco3's cell figures (no cell
        added), setup and hold at sign-off
-     - open: ``equiv`` passes and no cell was added (R27), but eco3 misses setup by 36.9 ps and its ``rtl`` check fails
+     - pass in R28: ``equiv`` and ``rtl`` pass, no cell is added, setup
+       +4.4 ps with the bit taken into ``clk`` at the tracker on a spare flop
+       (13 spares). Hold +1.17 ps is eco2's path, below the plan's 3 ps
+       (open with eco2)
    * - SP-4
      - The base's closure ECO runs before fill and sign-off, so no sign-off
        SPEF exists for it in a clean make, and any SPEF found would belong to

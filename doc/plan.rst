@@ -958,7 +958,12 @@ best taken at the tracker: its path into ``clk`` launches up to 70 ps late and
 has one ``clk`` period, while its write and read paths have a ``reg_clk``
 period to reach the register block. R27 built ``rob_eco3`` on a base whose
 only ``reg_clk`` spares sat in the register block, and the gated hole-fill
-path then missed setup (see the run record).
+path then missed setup (see the run record). R28 showed that a ``reg_clk``
+flop at the tracker misses by more (90.7 ps): ``reg_clk`` reaches it 76 ps
+after ``clk`` reaches the tracker. Such a bit is taken into ``clk`` at the
+tracker on the update stage's ``clk`` spare flop, one cycle after the
+register block, and the ``reg_clk`` flop at the update stage can go back to
+``clk`` in the next base.
 
 The clusters are placed after global placement and before the scan chains are
 stitched, so each spare flop is a sink of its clock's tree and sits on a

@@ -203,16 +203,19 @@ write-strobe case and read it back as 0.
      - f5bbbf1
    * - ``rob_eco3``
      - 7 runs pass
-     - 580 of 580
-     - 222 of 224
+     - 585 of 585
+     - 224 of 226
      - 30 of 30, 20 of 20
-     - a19db0e
+     - f5d681e
 
 The figures come from ``signoff run signoff/rob_ecoN.toml --only
 design,bench,coverage,mutants`` at the commit shown, which is what CI runs.
 The two branches left are the ``else`` arms of the ``INIT_CMD`` byte strobes
-in ``rob_csr``. eco3's draw put one control mutant on the new register
-(``cfg_holefill_en`` stuck at 0), and the ``review`` run caught it. Its bench
+in ``rob_csr``. At a19db0e eco3's draw put one control mutant on the new
+register (``cfg_holefill_en`` stuck at 0), and the ``review`` run caught it.
+f5d681e takes the bit into the clk domain at the tracker (``holefill_en_q``,
+set by the core reset), and the draw there found one control mutant
+equivalent, which the command leaves out of the count. Its bench
 prints the same figures as eco2's: 1000 headers and 1000 beats per 1000
 cycles, 1000 ACKs per 1000 cycles and a worst ACK latency of 9 cycles.
 

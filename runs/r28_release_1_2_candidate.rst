@@ -3,7 +3,7 @@ R28: release 1.2 candidate build of all four revisions
 
 The base built again from synthesis with the corrected spare plan and the port windows of the flow's
 stages widened by the reference register's spread (cab93dd), then eco1, eco2 and eco3 on it (eco3
-at 6f6303c), 8 threads, in ``build/``, one make target at a time with the upstream databases held by
+at 6f6303c and again at f5d681e), 8 threads, in ``build/``, one make target at a time with the upstream databases held by
 ``make -o``. Each revision was signed off once with ``--record``, which wrote its figures into
 ``runs/signoff.csv``, and its own checks were run. This is the working build before the release
 commit, not the release run.
@@ -178,3 +178,55 @@ wires to the read term and the write logic in the register block (157 ps at 154 
 path through the gate into eco1's cone to ``ack_credit_free`` then needs 570 ps more, against a
 clk period less 53 ps of inter-clock uncertainty. No placement of a ``reg_clk`` flop meets it: the
 bit has to reach the tracker in the clk domain.
+
+The second eco3 (f5d681e with fb66f2a's route and splice scripts, which the merge ce6b34e joins, in a
+worktree whose ``build/`` took the base, eco1 and eco2 of this run as they are) takes the bit into the clk domain at the tracker. ``rob_eco3``'s RTL now holds
+``holefill_en_q`` in ``rob_trk``, on ``clk``, set by the core reset and loaded from
+``cfg_holefill_en`` each cycle, and the gate takes it in place of the register block's bit. The bit
+then acts one ``clk`` cycle later, within the ``CTRL`` rule, and the bench's mid-traffic case holds
+to that rule: bench, coverage (585 of 585 lines, 224 of 226 branches) and mutants (30 of 30, 20 of
+20) pass. ``flow/eco3.tcl`` keeps the ``reg_clk`` spare flop in the register block for the bit and
+takes a ``clk`` spare flop by the ACK loads for ``holefill_en_q``, with a NAND2 that sets it from the
+nearest net of the core reset. It took 13 spares and changed 28 nets:
+
+.. code-block:: text
+
+   spare_052_flop     SDFHx1   49.7 117.7  HOLEFILL_EN, reg_clk, register block, chain kept
+   spare_052_gate_14  AOI21x1  spare_052_gate_15 OAI21x1  spare_053_gate_1 INVx1     write and reset
+   spare_052_gate_13  NOR3x1   spare_057_gate_14 AOI21x1  spare_057_gate_1 INVx1     read of axil_rdata[1]
+   spare_052_gate_3   BUFx2                                                          the bit across the die
+   spare_018_flop     SDFHx1   55.6  85.1  holefill_en_q, clk, by the ACK loads, chain kept
+   spare_018_gate_5   NAND2x1  spare_019_gate_1 INVx1                                its next value and core reset
+   spare_018_gate_9   NOR2x2   spare_018_gate_1 INVx1                                gate into the ACK loads
+
+The scratch route took three rounds (11 markers, then 2, then none). New wires: M1 308 shapes, M2
+1,241, M3 1,038, M4 266, M5 44, V1 308, V2 524, V3 148, V4 29. Removed: wires of the changed nets on
+M1 to M6 and V1 to V5, the M6 and V5 ones all of ``net15007``. eco3's own reading had setup +4.4 ps
+(eco2's worst path) and the spare paths +107.9 ps from ``spare_018_flop`` and +568.3 ps from
+``spare_052_flop`` at SS.
+
+.. code-block:: text
+
+   SIGNOFF PASS rob_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.004362 hold_slack_ns=0.001174 power_mw=211.37
+   frozen 9 of 9 (base_layers, placement, clock_tree, ports, pins, pin_order, outline, V6, M7)
+   cells added, moved, removed and resized: 0; nets_rerouted 28, the edit changed 28 nets
+   setup/func/SS +4.4 ps  u_trk.ack_req_psn[0]$_DFF_P_/QN to u_sack.edge_block_starts[1]$_DFF_P_/D
+   hold/func/FF  +1.17 ps fab_tdata[478] to u_in.stg_wr_data[478]$_DFF_P_/D (eco2's path)
+
+This run was made with ``--record``, and its rows were added to ``runs/signoff.csv``. Its hold is
+eco2's, below the plan's 3 ps, and stays so until eco2 is repaired, since eco3 can't add a cell.
+Its own checks all passed: four-state on RTL and netlist, scan shift through 16 chains and 6,007
+flops with both taken flops on their chains, own figures, views, views within 5 ps of flat timing
+at a top, and the power grid unchanged against eco2. ``make handoff`` built its folder.
+
+Spare plan: the ``reg_clk`` spare flop at the update stage (``SPARE_DENSE``) served no purpose in the
+end, since a bit that gates the tracker has to be taken there on ``clk``; the update stage's ``clk``
+spare flop served. The next base can put that cluster's flop back on ``clk``.
+
+Not yet run
+-----------
+
+The release run: one ``make -j2 signoff`` from an empty ``build/`` at the release commit, then
+``--release`` on each revision. eco2's hold margin is to be repaired first, which changes eco2 and
+eco3 and their recorded figures.

@@ -290,11 +290,11 @@ corner named. Areas are standard-cell area plus macros.
      - 5,380 um2 of cells
      - ``r27_release_1_2_build.rst``
    * - R28
-     - cab93dd to 6f6303c
-     - the base from synthesis with the corrected spare plan and the widened port windows, eco1, eco2 and eco3 on it; sign-off of each with ``--record``
-     - +5.7 (signoff); eco1 +4.1, eco2 +4.4
+     - cab93dd to f5d681e
+     - the base from synthesis with the corrected spare plan and the widened port windows, eco1, eco2 and eco3 on it (eco3 twice, the second with the bit taken into clk at the tracker); sign-off of each with ``--record``
+     - +5.7 (signoff); eco1 +4.1, eco2 +4.4, eco3 +4.4 (first eco3 -90.7)
      - 0.0
-     - +5.9 (signoff); eco1 +5.7, eco2 +1.05
+     - +5.9 (signoff); eco1 +5.7, eco2 +1.05, eco3 +1.17
      - 0
      - 0 (routing and drc pass)
      - 5,391 um2 of cells

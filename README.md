@@ -21,18 +21,21 @@ Release 1.2 puts spare cells into the base, makes every ECO keep the wires of th
 doesn't change, and adds `rob_eco3`, `CTRL.HOLEFILL_EN` made on metal alone. It is not released
 yet: the clean release run at a release commit has not been made, and the items under Open below
 stand. The latest build of all four revisions is R28 (`runs/r28_release_1_2_candidate.rst`), at
-commits cab93dd to 6f6303c, each revision signed off once with `--record`:
+commits cab93dd to f5d681e, each revision signed off with `--record`:
 
 | Revision | Verdict (R28) | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1, R26) |
 |---|---|---|---|---|---|
 | `rob` | `SIGNOFF PASS`, 28 passed | +5.7 ps (R23 +5.0) | +5.9 ps (+4.5) | 211.09 mW (210.95) | n/a |
 | `rob_eco1` | `SIGNOFF PASS`, 29 passed | +4.1 ps (+3.9) | +5.7 ps (+4.6) | 211.37 mW (211.23) | 181 (20,289); 166 nets touched |
 | `rob_eco2` | `SIGNOFF PASS`, 29 passed; hold below the plan's 3 ps | +4.4 ps (+5.7) | +1.05 ps (+4.1) | 211.37 mW (211.24) | 88 (20,322); 72 nets touched |
-| `rob_eco3` | `SIGNOFF FAIL`, 28 passed, `slack` and `record` failed; `frozen` 9 of 9, `rtl` and `equiv` pass | -90.7 ps | +0.84 ps | 211.37 mW | 25 (25 nets changed; no cell added, moved, removed or resized) |
+| `rob_eco3` | `SIGNOFF PASS`, 29 passed; hold below the plan's 3 ps (eco2's path) | +4.4 ps | +1.17 ps | 211.37 mW | 28 (28 nets changed; no cell added, moved, removed or resized) |
 
 `record` had nothing to compare in these runs, since `--record` wrote the figures that it
-compares; every other check ran. The own checks passed on `rob`, `rob_eco1` and `rob_eco2`
-(four-state, scan shift, own figures, views, views at a top, and the power grid of each ECO).
+compares; every other check ran, and `runs/signoff.csv` holds all four. The own checks passed on
+every revision (four-state, scan shift, own figures, views, views at a top, and the power grid of
+each ECO), and `make handoff` built the four folders. `rob_eco3` takes 13 spare cells, keeps every
+cell, its place and the fill, and changes wires on M1 to M6 and vias V1 to V5; M6 and V5 only lose
+the wire of one changed net that eco2 had routed on M6, and V6 and M7 are held.
 
 What release 1.2 has built (R25 to R28, `runs/runs.rst`):
 
@@ -154,28 +157,31 @@ Closed:
   sign-off's agreed within 0.3 ps on the worst setup and hold paths (R26).
 - Spare cells in the base, counted apart from the function's cells (R25, R27, R28), with the
   base signed off at +5.7 ps of setup and +5.9 ps of hold (R28).
+- `rob_eco3` signs off as a metal-only change of `rob_eco2` (R28): 13 spare cells wired in, no
+  cell added, moved, removed or resized, `nets_rerouted` equal to the 28 changed nets, `rtl` and
+  `equiv` passing, V6 and M7 held.
 - The flow's port budgets now read as sign-off's: a flow session loads both corners and takes
   the reference register nearest the mean at both, sign-off takes the one nearest at each
   corner alone, and the stages widen every port window by the difference (R28).
 
 Open:
 - Release 1.2 has no release run. R28 built the four revisions one stage at a time in a working
-  `build/`, and `runs/signoff.csv` holds its figures (`--record`) for `rob`, `rob_eco1` and
-  `rob_eco2`. The clean `make -j2 signoff` at the release commit, `--release` on each revision,
-  the release record and the `v1.2` tag are still to come.
-- `rob_eco2` misses the plan's 3 ps of hold: +1.05 ps at FF on `fab_tdata[478]` (R28). The
-  detailed router moved `net479`, a 100 um net from the input buffer that eco2 never changed,
-  while it routed eco2's nets, and the wire's delay fell by 21 ps. The ECO's threshold swaps took
-  the flow's reading from -12.4 to -5.4 ps, and no later step of an ECO adds a delay cell. The fix
-  is a hold repair after the ECO's route, with the fill taken out and put back, or routing eco1
-  and eco2 as eco3 is routed, with every other net held; neither is built.
-- `rob_eco3` on R28's base misses setup by 90.7 ps at SS from the `HOLEFILL_EN` spare flop, a
-  `reg_clk` flop at the tracker, to `u_trk.ack_credit_free`: `reg_clk` reaches it 76 ps after
-  `clk` reaches the tracker, and the gated flag then has eco1's 570 ps cone ahead of it. No place of
-  a `reg_clk` flop meets that path; the bit has to reach the tracker in the clk domain. Its hold is
-  eco2's (+0.84 ps). Its M6 changes: one changed net that eco2 routed on M6 loses that wire, so
-  `[frozen]` holds V6 and M7 only.
-- The own checks, views and hand-off of `rob_eco3` have not run on a signed-off eco3.
+  `build/`, and `runs/signoff.csv` holds its figures (`--record`) for all four revisions.
+  The clean `make -j2 signoff` at the release commit, `--release` on each revision, the
+  release record and the `v1.2` tag are still to come.
+- `rob_eco2` misses the plan's 3 ps of hold: +1.05 ps at FF on `fab_tdata[478]` (R28), and
+  `rob_eco3` carries that path (+1.17 ps). The detailed router moved `net479`, a 100 um net
+  from the input buffer that eco2 never changed, while it routed eco2's nets, and the wire's
+  delay fell by 21 ps. The ECO's threshold swaps took the flow's reading from -12.4 to -5.4 ps,
+  and no later step of an ECO adds a delay cell. The fix is a hold repair after the ECO's route,
+  with the fill taken out and put back, or routing eco1 and eco2 as eco3 is routed, with every
+  other net held; neither is built.
+- `rob_eco3` holds M6 by its new wires only: one changed net loses the M6 wire that eco2 routed,
+  so `[frozen]` holds V6 and M7 (R28). Gating that ACK load without it would take about five
+  more spares (a cofactor of the load cell and a select), which was not built. eco3's first build
+  on R28's base, with a `reg_clk` flop at the tracker, missed setup by 90.7 ps; the bit now
+  reaches the tracker on a `clk` spare flop one cycle after the register block, and the RTL patch
+  carries that register.
 - The DMA skid's spare-entry clock gate still clocks its registers up to 40 ps ahead of the
   register tree's first percentile (R25). The tree stage reads it level with the free registers,
   so it is not moved. The SACK queue's gates that were early are moved.
