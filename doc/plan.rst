@@ -905,7 +905,21 @@ when every wire was taken off. Then the closure stage repairs setup by
 threshold swaps alone (R, L and SL cells of one size share a footprint), which
 change no placement or wiring, and swaps cells on failing hold paths back to R
 where setup allows.
-Each ECO revision ends with the same threshold swaps after its reroute.
+Each ECO revision closes its timing in three steps after its reroute. The
+threshold swaps run first. Then ``flow/closure_eco.tcl`` runs with
+``CLOSURE_ECO_HOLD_ONLY=1``. It extracts the swapped database in a session of
+its own, adds delay cells only where hold is still under the swaps' 4 ps
+margin, legalizes them with the fill taken out, and routes their nets as the
+ECO routed its own. The swaps then run a second time, for the nets that this
+route moved. The delay cells count among the ECO's cells. This step is needed
+because an ECO's route can move a net that the edit never changed, and
+swapping the cells of that path can't always give back the hold that the move
+took. In R28, eco2's route shortened the wire from ``input479`` to
+``u_in.stg_wr_data[478]`` from 34.5 to 13.1 ps. The path's only cell was
+already RVT, and the path signed off with 1.05 ps of hold. Setup and slew
+repair are left out of this step, because they would resize start cells on
+paths that the ECO never touched. When the step ran before the swaps, it added
+95 delay cells to eco1, for misses that swaps alone had mended in R28.
 
 Spare cells
 -----------

@@ -80,7 +80,7 @@ $(1): build/$(1)/final/rob.odb build/$(1)/final/rob.gds designs/rob_$(1).json
 # ECO on the routed database
 build/$(1)/final/inputs.sha256: build/$(1)/synth/rob.v $(ECO_START_$(1)) FORCE
 	@mkdir -p $$(@D) build/$(1)/reports
-	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl flow/reroute.tcl flow/eco_route.tcl scripts/route_retry flow/unroute_pins.tcl flow/closure.tcl flow/closure_apply.tcl flow/clock_slew.tcl flow/write_netlist.tcl flow/extract.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
+	@scripts/stamp $$@ "$$(strip $$(ECO_SETTINGS) $(ECO_FILL_CELLS) $(ECO_CHANGED_$(1)) $(ECO_NEW_REGISTERS_$(1)) $(ECO_RENAMED_$(1)))" flow/eco.tcl flow/reroute.tcl flow/eco_route.tcl flow/closure_eco.tcl scripts/route_retry flow/unroute_pins.tcl flow/closure.tcl flow/closure_apply.tcl flow/clock_slew.tcl flow/write_netlist.tcl flow/extract.tcl $$(FLOW_SCRIPTS) build/$(1)/synth/rob.v $(ECO_START_$(1))
 
 build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	CORNERS="$$(CTS_CORNERS)" ECO_NAME=$(1) ECO_NETLIST=build/$(1)/synth/rob.v STAGE_INPUT=$(ECO_START_$(1)) STAGE_DIR=$$(@D) \
@@ -88,8 +88,23 @@ build/$(1)/final/rob.odb: build/$(1)/final/inputs.sha256
 	  FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  REPORT_DIR=build/$(1)/reports $$(OPENROAD_STAGE) flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
 	scripts/route_retry $$(@D)/eco_guides.odb $$(@D)/eco_route.log $$(@D)/retry_pins.txt env \
-	  STAGE_INPUT=$$(@D)/eco_guides.odb STAGE_OUTPUT=$$(@D)/eco.odb ROUTE_DRC=build/$(1)/reports/$(1)_route_drc.rpt \
+	  STAGE_INPUT=$$(@D)/eco_guides.odb STAGE_OUTPUT=$$(@D)/eco_routed.odb ROUTE_DRC=build/$(1)/reports/$(1)_route_drc.rpt \
 	  ROUTE_SUMMARY=build/$(1)/reports/$(1)_patch.txt ROUTE_CLEAN=0 FILL_START=$$(@D)/fill_start.txt FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  $$(OPENROAD_STAGE) flow/eco_route.tcl
+	mkdir -p $$(@D)/swaps build/$(1)/reports/swaps
+	CORNERS="$$(CTS_CORNERS)" STAGE_DIR=$$(@D)/swaps STAGE_INPUT=$$(@D)/eco_routed.odb REPORT_DIR=build/$(1)/reports/swaps \
+	  $$(OPENROAD_STAGE) flow/closure.tcl > $$(@D)/swaps/closure.log 2>&1 || (tail -20 $$(@D)/swaps/closure.log; exit 1)
+	STAGE_DIR=$$(@D)/swaps STAGE_INPUT=$$(@D)/eco_routed.odb $$(OPENROAD_STAGE) flow/closure_apply.tcl > $$(@D)/swaps/closure_apply.log 2>&1 \
+	  || (tail -20 $$(@D)/swaps/closure_apply.log; exit 1)
+	STAGE_INPUT=$$(@D)/swaps/rob.odb SPEF=$$(@D)/swaps/rob.spef $$(OPENROAD_STAGE) flow/extract.tcl > $$(@D)/swaps/extract.log 2>&1 \
+	  || (tail -20 $$(@D)/swaps/extract.log; exit 1)
+	rm -f $$(@D)/eco.odb $$(@D)/hold_guides.odb
+	CORNERS="$$(CTS_CORNERS)" CLOSURE_ECO_HOLD_ONLY=1 STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/swaps/rob.odb SPEF=$$(@D)/swaps/rob.spef \
+	  REPORT_DIR=build/$(1)/reports \
+	  $$(OPENROAD_STAGE) flow/closure_eco.tcl > $$(@D)/hold_eco.log 2>&1 || (tail -20 $$(@D)/hold_eco.log; exit 1)
+	[ -f $$(@D)/eco.odb ] || scripts/route_retry $$(@D)/hold_guides.odb $$(@D)/hold_route.log $$(@D)/hold_retry_pins.txt env \
+	  STAGE_INPUT=$$(@D)/hold_guides.odb STAGE_OUTPUT=$$(@D)/eco.odb ROUTE_DRC=build/$(1)/reports/$(1)_hold_route_drc.rpt \
+	  ROUTE_SUMMARY=build/$(1)/reports/closure_eco.txt ROUTE_CLEAN=0 FILL_START=$$(@D)/fill_start.txt FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  $$(OPENROAD_STAGE) flow/eco_route.tcl
 	CORNERS="$$(CTS_CORNERS)" STAGE_DIR=$$(@D) STAGE_INPUT=$$(@D)/eco.odb REPORT_DIR=build/$(1)/reports \
 	  $$(OPENROAD_STAGE) flow/closure.tcl > $$(@D)/closure.log 2>&1 || (tail -20 $$(@D)/closure.log; exit 1)

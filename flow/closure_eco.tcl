@@ -33,10 +33,26 @@ foreach inst [$block getInsts] {
   dict set before_width [$inst getName] [[$inst getMaster] getWidth]
 }
 
+# An ECO revision runs the hold repair alone (CLOSURE_ECO_HOLD_ONLY=1) on its routed database after a first
+# round of threshold swaps, to the swaps' own hold margin, so that delay cells go only where swaps could not
+# reach. Its route moves nets that it never changed, and swaps can't always mend the hold that such a move
+# takes: eco2's route shortened the wire from input479 to u_in.stg_wr_data[478] from 34.5 to 13.1 ps, and
+# the path signed off at +1.05 ps after its only cell took RVT (R28). Run before the swaps, the repair
+# added 95 delay cells to eco1 for misses that swaps alone had mended in R28. Setup and slew repair are
+# left out here, because they would resize the start cells of paths that the ECO never touched.
+set hold_only [expr {[info exists ::env(CLOSURE_ECO_HOLD_ONLY)] && $::env(CLOSURE_ECO_HOLD_ONLY)}]
+# Its database with the changed nets unrouted is hold_guides.odb, beside the ECO stage's eco_guides.odb.
+set prefix [expr {$hold_only ? "hold_" : "eco_"}]
+set hold_margin_ps [expr {$hold_only ? $::env(CLOSURE_HOLD_SWAP_MARGIN_PS) : $::env(CLOSURE_HOLD_MARGIN_PS)}]
 set setup_floor [expr {min([sta::worst_slack_cmd max], 0)}]
 set hold_start [sta::worst_slack_cmd min]
 set slew_start [sta::max_slew_violation_count]
-if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MARGIN_PS)] && $slew_start == 0} {
+if {$hold_only} {
+  set repair [expr {$hold_start < [sta::time_ui_sta $hold_margin_ps]}]
+} else {
+  set repair [expr {$setup_floor < 0 || $hold_start < [sta::time_ui_sta $hold_margin_ps] || $slew_start > 0}]
+}
+if {!$repair} {
   puts $summary "no repair needed"
   close $summary
   write_db $::env(STAGE_DIR)/eco.odb
@@ -53,15 +69,17 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
 
   # Slew: the drivers of failing nets take a stronger size, then repair buffers the rest. scan_en is free
   # here, because repair passes over a net held by case analysis and its tree has most of the misses.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN)
-  hold_scan_enable
-  # Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14).
-  # Buffer removal is skipped, because its slew estimate crashed the resizer on the spared base (R25).
-  repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
-    -skip_buffer_removal
+  if {!$hold_only} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN)
+    hold_scan_enable
+    # Setup by sizing and buffers, with a margin for the reroute, which moved the worst path by 7 ps (R14).
+    # Buffer removal is skipped, because its slew estimate crashed the resizer on the spared base (R25).
+    repair_timing -setup -setup_margin $::env(CLOSURE_ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+      -skip_buffer_removal
+  }
   # Hold: delay cells where setup has room for them
-  repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $::env(MAX_UTILIZATION)
   puts $summary "repaired (estimated wires on changed nets) [eco_figures]"
   flush $summary
   if {[sta::worst_slack_cmd max] < $setup_floor} {
@@ -70,6 +88,11 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
   rename ::design_is_routed {}
   rename ::design_is_routed_checked ::design_is_routed
 
+  # An ECO revision's database is filled, so the fill comes out for the new cells, and flow/eco_route.tcl
+  # puts it back after the route and counts it against the ECO's start.
+  if {$hold_only} {
+    remove_fillers
+  }
   # Only new and resized cells move: the rest are locked while the placement is legalised.
   set locked {}
   set added 0
@@ -103,8 +126,8 @@ if {$setup_floor >= 0 && $hold_start >= [sta::time_ui_sta $::env(CLOSURE_HOLD_MA
   global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/closure_eco_congestion.rpt
   set names [changed_nets $snapshot]
   set unrouted [unroute_changed $names $guides]
-  write_net_list $names $::env(STAGE_DIR)/unrouted_nets.txt
+  write_net_list $names $::env(STAGE_DIR)/${prefix}unrouted_nets.txt
   puts $summary "cells_added $added cells_moved $moved nets_changed [llength $names] nets_unrouted $unrouted"
   close $summary
-  write_db $::env(STAGE_DIR)/eco_guides.odb
+  write_db $::env(STAGE_DIR)/${prefix}guides.odb
 }
