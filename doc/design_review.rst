@@ -284,10 +284,10 @@ serious faults. The plan was changed for each.
        come in x1 and x2 drives as well as the smallest.
      - Sign-off's ``equiv`` on ``rob_eco3``, eco3's cell figures (no cell
        added), setup and hold at sign-off
-     - pass in R28: ``equiv`` and ``rtl`` pass, no cell is added, setup
+     - pass in R29: ``equiv`` and ``rtl`` pass, no cell is added, setup
        +4.4 ps with the bit taken into ``clk`` at the tracker on a spare flop
-       (13 spares). Hold +1.17 ps is eco2's path, below the plan's 3 ps
-       (open with eco2)
+       (13 spares), hold +5.3 ps. In R28 its hold was eco2's +1.17 ps, which
+       eco2's hold repair after its route mended.
    * - SP-4
      - The base's closure ECO runs before fill and sign-off, so no sign-off
        SPEF exists for it in a clean make, and any SPEF found would belong to

@@ -299,3 +299,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,391 um2 of cells
      - ``r28_release_1_2_candidate.rst``
+   * - R29
+     - 1de46f3
+     - eco1, eco2 and eco3 built again on R28's base with the hold repair after each ECO's route; sign-off of each with ``--record``
+     - eco1 +4.1, eco2 +4.4, eco3 +4.4 (signoff)
+     - 0.0
+     - eco1 +5.7, eco2 +5.3, eco3 +5.3 (signoff)
+     - 0
+     - 0 (routing and drc pass)
+     - 5,394 um2 of cells (eco3)
+     - ``r29_eco_hold_repair.rst``

@@ -20,24 +20,25 @@ hidden. R21 drew the same file.
 Release 1.2 puts spare cells into the base, makes every ECO keep the wires of the nets that it
 doesn't change, and adds `rob_eco3`, `CTRL.HOLEFILL_EN` made on metal alone. It is not released
 yet: the clean release run at a release commit has not been made, and the items under Open below
-stand. The latest build of all four revisions is R28 (`runs/r28_release_1_2_candidate.rst`), at
-commits cab93dd to f5d681e, each revision signed off with `--record`:
+stand. The latest build is R28's base (`runs/r28_release_1_2_candidate.rst`, commits cab93dd to
+f5d681e) with eco1, eco2 and eco3 built again on it in R29 (`runs/r29_eco_hold_repair.rst`, 1de46f3)
+after the ECOs gained a hold repair. Each revision was signed off with `--record`:
 
-| Revision | Verdict (R28) | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1, R26) |
+| Revision | Verdict | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1, R26) |
 |---|---|---|---|---|---|
-| `rob` | `SIGNOFF PASS`, 28 passed | +5.7 ps (R23 +5.0) | +5.9 ps (+4.5) | 211.09 mW (210.95) | n/a |
-| `rob_eco1` | `SIGNOFF PASS`, 29 passed | +4.1 ps (+3.9) | +5.7 ps (+4.6) | 211.37 mW (211.23) | 181 (20,289); 166 nets touched |
-| `rob_eco2` | `SIGNOFF PASS`, 29 passed; hold below the plan's 3 ps | +4.4 ps (+5.7) | +1.05 ps (+4.1) | 211.37 mW (211.24) | 88 (20,322); 72 nets touched |
-| `rob_eco3` | `SIGNOFF PASS`, 29 passed; hold below the plan's 3 ps (eco2's path) | +4.4 ps | +1.17 ps | 211.37 mW | 28 (28 nets changed; no cell added, moved, removed or resized) |
+| `rob` | `SIGNOFF PASS`, 28 passed (R28) | +5.7 ps (R23 +5.0) | +5.9 ps (+4.5) | 211.09 mW (210.95) | n/a |
+| `rob_eco1` | `SIGNOFF PASS`, 29 passed (R29) | +4.1 ps (+3.9) | +5.7 ps (+4.6) | 211.37 mW (211.23) | 197 (20,289); 166 nets touched by the edit, 8 delay cells |
+| `rob_eco2` | `SIGNOFF PASS`, 29 passed (R29) | +4.4 ps (+5.7) | +5.3 ps (+4.1) | 211.37 mW (211.24) | 90 (20,322); 72 nets touched by the edit, 1 delay cell |
+| `rob_eco3` | `SIGNOFF PASS`, 29 passed (R29) | +4.4 ps | +5.3 ps | 211.38 mW | 28 (28 nets changed; no cell added, moved, removed or resized) |
 
 `record` had nothing to compare in these runs, since `--record` wrote the figures that it
 compares; every other check ran, and `runs/signoff.csv` holds all four. The own checks passed on
 every revision (four-state, scan shift, own figures, views, views at a top, and the power grid of
-each ECO), and `make handoff` built the four folders. `rob_eco3` takes 13 spare cells, keeps every
-cell, its place and the fill, and changes wires on M1 to M6 and vias V1 to V5; M6 and V5 only lose
-the wire of one changed net that eco2 had routed on M6, and V6 and M7 are held.
+each ECO), and `make handoff` built the four folders (R29). `rob_eco3` takes 13 spare cells, keeps
+every cell, its place and the fill, and changes wires on M1 to M6 and vias V1 to V5; M6 and V5 only
+lose the wire of one changed net that eco2 had routed on M6, and V6 and M7 are held.
 
-What release 1.2 has built (R25 to R28, `runs/runs.rst`):
+What release 1.2 has built (R25 to R29, `runs/runs.rst`):
 
 - Spare cells: 60 clusters of 20 LVT gates, a scan flop and a tie cell, 1,320 cells and 150.5 um2
   (0.73% of the core), placed before the scan chains are stitched, denser at the tracker's update
@@ -59,6 +60,8 @@ What release 1.2 has built (R25 to R28, `runs/runs.rst`):
   CI; the netlist edit on spares, the route of the changed nets alone with every other net held,
   and the splice (`make eco3`).
 - Two of the SACK queue's clock gates move onto the register tree at the tree stage.
+- Each ECO revision repairs hold after its route, with delay cells where the threshold swaps
+  fall short (R29).
 
 ## Release 1.1
 
@@ -157,25 +160,23 @@ Closed:
   sign-off's agreed within 0.3 ps on the worst setup and hold paths (R26).
 - Spare cells in the base, counted apart from the function's cells (R25, R27, R28), with the
   base signed off at +5.7 ps of setup and +5.9 ps of hold (R28).
-- `rob_eco3` signs off as a metal-only change of `rob_eco2` (R28): 13 spare cells wired in, no
+- `rob_eco3` signs off as a metal-only change of `rob_eco2` (R28, R29): 13 spare cells wired in, no
   cell added, moved, removed or resized, `nets_rerouted` equal to the 28 changed nets, `rtl` and
   `equiv` passing, V6 and M7 held.
+- Every ECO revision repairs hold after its route (R29). The threshold swaps run first, then
+  delay cells go where hold is still under the swaps' 4 ps margin, their nets are routed alone
+  with the fill taken out and put back, and the swaps run again. R28's eco2 signed off at +1.05 ps
+  of hold, because its route had shortened an input wire that the edit never changed. With the
+  repair (one delay cell) it signs off at +5.3 ps, and eco3 with it.
 - The flow's port budgets now read as sign-off's: a flow session loads both corners and takes
   the reference register nearest the mean at both, sign-off takes the one nearest at each
   corner alone, and the stages widen every port window by the difference (R28).
 
 Open:
-- Release 1.2 has no release run. R28 built the four revisions one stage at a time in a working
-  `build/`, and `runs/signoff.csv` holds its figures (`--record`) for all four revisions.
+- Release 1.2 has no release run. R28 and R29 built the four revisions one stage at a time in a
+  working `build/`, and `runs/signoff.csv` holds their figures (`--record`) for all four revisions.
   The clean `make -j2 signoff` at the release commit, `--release` on each revision, the
   release record and the `v1.2` tag are still to come.
-- `rob_eco2` misses the plan's 3 ps of hold: +1.05 ps at FF on `fab_tdata[478]` (R28), and
-  `rob_eco3` carries that path (+1.17 ps). The detailed router moved `net479`, a 100 um net
-  from the input buffer that eco2 never changed, while it routed eco2's nets, and the wire's
-  delay fell by 21 ps. The ECO's threshold swaps took the flow's reading from -12.4 to -5.4 ps,
-  and no later step of an ECO adds a delay cell. The fix is a hold repair after the ECO's route,
-  with the fill taken out and put back, or routing eco1 and eco2 as eco3 is routed, with every
-  other net held; neither is built.
 - `rob_eco3` holds M6 by its new wires only: one changed net loses the M6 wire that eco2 routed,
   so `[frozen]` holds V6 and M7 (R28). Gating that ACK load without it would take about five
   more spares (a cofactor of the load cell and a select), which was not built. eco3's first build
