@@ -921,6 +921,17 @@ repair are left out of this step, because they would resize start cells on
 paths that the ECO never touched. When the step ran before the swaps, it added
 95 delay cells to eco1, for misses that swaps alone had mended in R28.
 
+The metal-only revision ``rob_eco3`` connects spare cells and routes only the
+nets that its edit changed, with every other net held (``flow/metal_route.tcl``
+and ``flow/metal_splice.tcl``). A net whose only change is a lost scan input
+keeps the rest of its wire. Where a buffer feeds both an ACK load and the next
+flop's ``SI``, the buffer takes the gated flag at its input, the ``SI`` moves
+to the buffer's input net, and ``flow/trim_wire.py`` removes only the branch
+to that ``SI`` from the buffer's wire. In R28 the edit moved the ACK load
+``eco1_cell_41/A2`` instead. It sits 31 um from its buffer, on a net that eco2
+had routed on M6, so moving it removed that M6 wire. With the trim, V5 to M7
+stay as eco2 drew them (R30).
+
 Spare cells
 -----------
 

@@ -4,14 +4,13 @@
 
 ECO_START_eco3 := build/eco2/final/rob.odb
 ECO3_TOP_LAYER := M5
-# A changed net may lose an old wire up to M6, which changes M6 by removal alone. The hole-fill flag
-# reaches one ACK load through a buffered net that it shares with the next flop's scan input, and
-# eco2's route put that net on M6 (R28), so gating the load takes that net's wire off.
-ECO3_REMOVE_TOP_LAYER := M6
+# A changed net may lose old wires up to M5. A net that only loses a scan input keeps the rest of its
+# wire (flow/trim_wire.py), so the buffered hole-fill net that eco2 routed on M6 keeps it.
+ECO3_REMOVE_TOP_LAYER := M5
 ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MIN_ROUTING_LAYER) $(ECO3_TOP_LAYER) \
   $(ECO3_REMOVE_TOP_LAYER) $(RCX_RULES) \
   $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS)
-ECO3_SCRIPTS := flow/eco3.tcl flow/metal_route.tcl flow/metal_splice.tcl flow/write_netlist.tcl flow/extract.tcl flow/metal_final.tcl
+ECO3_SCRIPTS := flow/eco3.tcl flow/trim_wire.py flow/metal_route.tcl flow/metal_splice.tcl flow/write_netlist.tcl flow/extract.tcl flow/metal_final.tcl
 
 .PHONY: eco3
 eco3: build/eco3/final/rob.odb build/eco3/final/rob.gds build/eco3/synth/rob.v designs/rob_eco3.json
@@ -27,6 +26,8 @@ build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	STAGE_INPUT=$(ECO_START_eco3) STAGE_DIR=$(@D) REPORT_DIR=build/eco3/reports METAL_TOP_LAYER=$(ECO3_TOP_LAYER) \
 	  ECO3_REMOVE_TOP_LAYER=$(ECO3_REMOVE_TOP_LAYER) \
 	  $(OPENROAD_STAGE) flow/eco3.tcl > $(@D)/eco3.log 2>&1 || (tail -20 $(@D)/eco3.log; exit 1)
+	python3 flow/trim_wire.py --def $(@D)/edit.def --pins $(@D)/trimmed_pins.txt > $(@D)/trim_wire.log 2>&1 \
+	  || (tail -20 $(@D)/trim_wire.log; exit 1)
 	rm -f $(@D)/obstructions.txt
 	for round in 1 2 3 4 5; do \
 	  STAGE_INPUT=$(@D)/edit.def CHANGED_NETS=$(@D)/changed_nets.txt OBSTRUCTIONS=$(@D)/obstructions.txt \
@@ -34,6 +35,7 @@ build/eco3/final/rob.odb: build/eco3/final/inputs.sha256
 	    METAL_TOP_LAYER=$(ECO3_TOP_LAYER) $(OPENROAD) flow/metal_route.tcl > $(@D)/metal_route_$$round.log 2>&1 \
 	    || { tail -20 $(@D)/metal_route_$$round.log; exit 1; }; \
 	  STAGE_INPUT=$(@D)/edit.odb STAGE_DIR=$(@D) CHANGED_NETS=$(@D)/changed_nets.txt ROUTED_DEF=$(@D)/routed.def \
+	    TRIMMED_NETS=$(@D)/trimmed_nets.txt TRIMMED_DEF=$(@D)/edit.def \
 	    STAGE_OUTPUT=$(@D)/rob.odb MARKERS=$(@D)/markers.txt SPLICE_SUMMARY=build/eco3/reports/eco3_splice.txt \
 	    $(OPENROAD) flow/metal_splice.tcl > $(@D)/metal_splice_$$round.log 2>&1 \
 	    || { tail -20 $(@D)/metal_splice_$$round.log; exit 1; }; \

@@ -300,7 +300,31 @@ proc reaches {net} {
 }
 set reach [dict create]
 
+# A buffer whose net feeds ACK loads and, on that net itself, the next flop's SI takes the gated flag
+# at its input instead, and the SI moves to the buffer's input net, which keeps the raw flag. The
+# buffer's net then only loses its branch to the SI, and its other wires stay. In R28 the ACK load
+# eco1_cell_41/A2 sat 31 um from such a buffer, on a net that eco2 had routed on M6, and moving the
+# load took that M6 wire off.
+proc scan_only_here {net} {
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set found 1
+    } elseif {![is_test_pin $iterm] && ![is_source_cell [[$iterm getInst] getMaster]]} {
+      lassign [reaches [output_net [$iterm getInst]]] counter other scan
+      if {$counter || $scan} {
+        return 0
+      }
+    }
+  }
+  return $found
+}
+
 set ack_loads {}
+set split_buffers {}
 set queue [list [list [output_net $holefill] 0]]
 while {[llength $queue] > 0} {
   lassign [lindex $queue 0] net true_polarity
@@ -319,6 +343,10 @@ while {[llength $queue] > 0} {
     lassign [reaches [output_net $inst]] counter other scan
     if {$other && !$counter && !$scan} {
       lappend ack_loads [list $iterm $true_polarity]
+    } elseif {$other && !$counter && [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]] \
+        && [scan_only_here [output_net $inst]]} {
+      lappend ack_loads [list $iterm $true_polarity]
+      lappend split_buffers [list $inst $net]
     } elseif {$other} {
       if {![is_repeater [$inst getMaster]]} {
         error "[$inst getName] takes the hole-fill flag into the ACK and into COUNT_HOLEFILL or a scan input"
@@ -681,6 +709,35 @@ if {[llength $ack_inverted] > 0} {
   }
 }
 
+# Scan inputs of the split buffers' nets move to the buffers' input nets. The buffer's net is trimmed,
+# not routed again: flow/trim_wire.py takes the branch to each moved SI off its wire in the DEF.
+set trimmed [dict create]
+set trim_file [open $stage/trimmed_pins.txt w]
+foreach entry $split_buffers {
+  lassign $entry inst raw_net
+  set net [output_net $inst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      set box [$iterm getBBox]
+      puts $trim_file [list [$net getName] removed [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      move $iterm $raw_net
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    puts $trim_file [list [$net getName] kept [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    error "split buffer [$inst getName] drives a port"
+  }
+  dict set trimmed [$net getName] 1
+  dict unset changed [$net getName]
+}
+close $trim_file
+set file [open $stage/trimmed_nets.txt w]
+puts -nonewline $file [join [lsort [dict keys $trimmed]] \n]
+close $file
+
 # Nothing else may differ from the start: every cell keeps its master and place.
 foreach net [dict keys $changed] {
   set net [$block findNet $net]
@@ -723,7 +780,9 @@ puts $file [join [lsort [dict keys $changed]] \n]
 close $file
 set summary [open $reports/eco3_edit.txt w]
 puts $summary "spares_taken [llength $taken]"
-puts $summary "nets_changed [dict size $changed]"
+puts $summary "nets_changed [expr {[dict size $changed] + [dict size $trimmed]}]"
+puts $summary "nets_routed [dict size $changed]"
+puts $summary "nets_trimmed [dict size $trimmed]"
 puts $summary "removed_wire_layers [lsort [dict keys $old_layers]]"
 foreach entry $removed_above {
   puts $summary "removed_above_top $entry"
@@ -736,8 +795,11 @@ foreach inst $taken {
 foreach name [lsort [dict keys $changed]] {
   puts $summary "net $name"
 }
+foreach name [lsort [dict keys $trimmed]] {
+  puts $summary "trimmed $name"
+}
 close $summary
-puts "Spares taken: [llength $taken], nets changed: [dict size $changed]"
+puts "Spares taken: [llength $taken], nets routed again: [dict size $changed], trimmed: [dict size $trimmed]"
 
 write_db $stage/edit.odb
 write_def $stage/edit.def

@@ -14,24 +14,39 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 
 # Routing statements of the changed nets
-set file [open $::env(ROUTED_DEF)]
-set text [read $file]
-close $file
-set start [string first "\nNETS " $text]
-set end [string first "\nEND NETS" $text]
-if {$start < 0 || $end < 0} {
-  error "no NETS section in $::env(ROUTED_DEF)"
-}
-set routes [dict create]
-foreach statement [split [string range $text $start $end] ";"] {
-  if {![regexp {^\s*-\s+(\S+)} $statement -> name] || ![dict exists $changed $name]} {
-    continue
+proc read_routes {def_file names} {
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start < 0 || $end < 0} {
+    error "no NETS section in $def_file"
   }
-  set routed [string first "+ ROUTED" $statement]
-  if {$routed >= 0} {
-    dict set routes $name [string range $statement [expr {$routed + 8}] end]
+  set routes [dict create]
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name] || ![dict exists $names $name]} {
+      continue
+    }
+    set routed [string first "+ ROUTED" $statement]
+    if {$routed >= 0} {
+      dict set routes $name [string range $statement [expr {$routed + 8}] end]
+    }
   }
+  return $routes
 }
+set routes [read_routes $::env(ROUTED_DEF) $changed]
+
+# Trimmed nets keep their wires but for the branches that flow/trim_wire.py took off in the edit's DEF
+set trimmed [dict create]
+if {[info exists ::env(TRIMMED_NETS)]} {
+  set file [open $::env(TRIMMED_NETS)]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set trimmed $name 1
+  }
+  close $file
+}
+set trimmed_routes [expr {[dict size $trimmed] > 0 ? [read_routes $::env(TRIMMED_DEF) $trimmed] : {}}]
 
 proc find_via {name} {
   set via [$::tech findVia $name]
@@ -123,6 +138,13 @@ foreach name [lsort [dict keys $changed]] {
   incr spliced
 }
 puts "Spliced wires of $spliced changed nets"
+foreach name [lsort [dict keys $trimmed]] {
+  if {![dict exists $trimmed_routes $name]} {
+    error "trimmed net $name has no route"
+  }
+  encode_route [$block findNet $name] [dict get $trimmed_routes $name]
+}
+puts "Trimmed wires of [dict size $trimmed] nets"
 
 # Layers of the new wires, cuts included
 set layers [dict create]
@@ -153,6 +175,7 @@ foreach name [dict keys $routes] {
 }
 set summary [open $::env(SPLICE_SUMMARY) w]
 puts $summary "nets_spliced $spliced"
+puts $summary "nets_trimmed [dict size $trimmed]"
 foreach layer [lsort [dict keys $layers]] {
   puts $summary "new_wire_shapes $layer [dict get $layers $layer]"
 }
