@@ -258,11 +258,10 @@ serious faults. The plan was changed for each.
        ``flow/metal_splice.tcl``). No filler is removed or placed.
      - eco3's sign-off: ``frozen`` with ``base_layers``, ``clock_tree`` and
        ``layers`` (M6, V6, M7), ``nets_rerouted`` against the edit's net list
-     - pass in R28: ``frozen`` 9 of 9 with ``base_layers``, ``clock_tree``
-       and V6 and M7 held, ``nets_rerouted`` 28 against the edit's 28 nets
-       (R27's extra net was a renamed QN net). M6 is no longer held: one
-       changed net loses the M6 wire that eco2 routed, and no M6 shape is
-       added
+     - pass in R30: ``frozen`` 11 of 11 with ``base_layers``,
+       ``clock_tree`` and V5, M6, V6 and M7 held, ``nets_rerouted`` 29
+       against the edit's 28 routed nets and one trimmed net. In R28 one
+       changed net lost the M6 wire that eco2 routed, so M6 was not held
    * - SP-2
      - A clean release make fails sign-off's ``record`` check, because
        ``runs/signoff.csv`` has no row for ``rob_eco3`` and the base's cell

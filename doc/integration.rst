@@ -41,16 +41,14 @@ instances on a chip are of the same revision.
    * - ``rob_eco3``
      - eco2 and ``CTRL.HOLEFILL_EN``
      - ``CTRL`` bit 1 turns the hole-fill ACK off when written 0 (reset 1,
-       ``CTRL`` reads 0x00000403). No port changes. Signed off in R28 and R29, not
+       ``CTRL`` reads 0x00000403). No port changes. Signed off in R28 to R30, not
        yet released.
 
 ``rob_eco3`` is a metal-only change of ``rob_eco2``: it uses spare cells
 that the base already holds, so its cells, their places and the fill are
-exactly eco2's. Its new wires lie on M1 to M5 and V1 to V4. One net that eco2
-routed on M6, and that the change moves a pin off, loses its M6 wire and the
-V5 vias to it, so M6 and V5 also change, by removal alone; V6 and M7 are
-eco2's, which sign-off holds (R28, R29). A chip that has taped out with eco2 takes
-eco3 with new masks for M1 to M6 and V1 to V5. The tracker takes the new bit
+exactly eco2's. Its wires differ from eco2's on M1 to M5 and V1 to V4 only.
+V5, M6, V6 and M7 are eco2's, which sign-off holds (R30). A chip that has
+taped out with eco2 takes eco3 with new masks for M1 to M5 and V1 to V4. The tracker takes the new bit
 one ``clk`` cycle after the register block, on a spare flop of its own, which
 the ``CTRL`` rule allows for (Changing ``HOLEFILL_EN``, in the interface
 document).

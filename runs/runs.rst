@@ -309,3 +309,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,394 um2 of cells (eco3)
      - ``r29_eco_hold_repair.rst``
+   * - R30
+     - 796452e
+     - eco3 built again with the split buffer and the trimmed net, so that V5 to M7 stay eco2's; sign-off with ``--record``
+     - eco3 +4.4 (signoff)
+     - 0.0
+     - eco3 +5.3 (signoff)
+     - 0
+     - 0 (routing and drc pass)
+     - 5,394 um2 of cells
+     - ``r30_eco3_keeps_m6.rst``

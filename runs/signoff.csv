@@ -66,11 +66,11 @@ rob_eco3,die_area_um2,21870
 rob_eco3,eco_cells,0
 rob_eco3,excepted_endpoints,16
 rob_eco3,exceptions,5
-rob_eco3,hold_slack_ns,0.005293
+rob_eco3,hold_slack_ns,0.005291
 rob_eco3,max_delays_ns,2.829
 rob_eco3,period_ns,0.943
-rob_eco3,power_mw,211.376
-rob_eco3,setup_slack_ns,0.004407
+rob_eco3,power_mw,211.377
+rob_eco3,setup_slack_ns,0.004398
 rob_eco3,synth_cells,31024
 rob_eco3,timed_endpoints,30210
-rob_eco3,wire_length_um,362011
+rob_eco3,wire_length_um,362040

@@ -22,23 +22,24 @@ doesn't change, and adds `rob_eco3`, `CTRL.HOLEFILL_EN` made on metal alone. It 
 yet: the clean release run at a release commit has not been made, and the items under Open below
 stand. The latest build is R28's base (`runs/r28_release_1_2_candidate.rst`, commits cab93dd to
 f5d681e) with eco1, eco2 and eco3 built again on it in R29 (`runs/r29_eco_hold_repair.rst`, 1de46f3)
-after the ECOs gained a hold repair. Each revision was signed off with `--record`:
+after the ECOs gained a hold repair, and eco3 once more in R30 (`runs/r30_eco3_keeps_m6.rst`) so that
+it keeps M6. Each revision was signed off with `--record`:
 
 | Revision | Verdict | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1, R26) |
 |---|---|---|---|---|---|
 | `rob` | `SIGNOFF PASS`, 28 passed (R28) | +5.7 ps (R23 +5.0) | +5.9 ps (+4.5) | 211.09 mW (210.95) | n/a |
 | `rob_eco1` | `SIGNOFF PASS`, 29 passed (R29) | +4.1 ps (+3.9) | +5.7 ps (+4.6) | 211.37 mW (211.23) | 197 (20,289); 166 nets touched by the edit, 8 delay cells |
 | `rob_eco2` | `SIGNOFF PASS`, 29 passed (R29) | +4.4 ps (+5.7) | +5.3 ps (+4.1) | 211.37 mW (211.24) | 90 (20,322); 72 nets touched by the edit, 1 delay cell |
-| `rob_eco3` | `SIGNOFF PASS`, 29 passed (R29) | +4.4 ps | +5.3 ps | 211.38 mW | 28 (28 nets changed; no cell added, moved, removed or resized) |
+| `rob_eco3` | `SIGNOFF PASS`, 29 passed (R30) | +4.4 ps | +5.3 ps | 211.38 mW | 29 (28 nets routed, 1 trimmed; no cell added, moved, removed or resized) |
 
 `record` had nothing to compare in these runs, since `--record` wrote the figures that it
 compares; every other check ran, and `runs/signoff.csv` holds all four. The own checks passed on
 every revision (four-state, scan shift, own figures, views, views at a top, and the power grid of
 each ECO), and `make handoff` built the four folders (R29). `rob_eco3` takes 13 spare cells, keeps
-every cell, its place and the fill, and changes wires on M1 to M6 and vias V1 to V5; M6 and V5 only
-lose the wire of one changed net that eco2 had routed on M6, and V6 and M7 are held.
+every cell, its place and the fill, and changes wires on M1 to M5 and vias V1 to V4 only; V5, M6,
+V6 and M7 are held (R30).
 
-What release 1.2 has built (R25 to R29, `runs/runs.rst`):
+What release 1.2 has built (R25 to R30, `runs/runs.rst`):
 
 - Spare cells: 60 clusters of 20 LVT gates, a scan flop and a tie cell, 1,320 cells and 150.5 um2
   (0.73% of the core), placed before the scan chains are stitched, denser at the tracker's update
@@ -62,6 +63,8 @@ What release 1.2 has built (R25 to R29, `runs/runs.rst`):
 - Two of the SACK queue's clock gates move onto the register tree at the tree stage.
 - Each ECO revision repairs hold after its route, with delay cells where the threshold swaps
   fall short (R29).
+- eco3 trims a net that only loses a scan input instead of routing it again, and so keeps every
+  wire on V5 to M7 (R30).
 
 ## Release 1.1
 
@@ -160,9 +163,10 @@ Closed:
   sign-off's agreed within 0.3 ps on the worst setup and hold paths (R26).
 - Spare cells in the base, counted apart from the function's cells (R25, R27, R28), with the
   base signed off at +5.7 ps of setup and +5.9 ps of hold (R28).
-- `rob_eco3` signs off as a metal-only change of `rob_eco2` (R28, R29): 13 spare cells wired in, no
-  cell added, moved, removed or resized, `nets_rerouted` equal to the 28 changed nets, `rtl` and
-  `equiv` passing, V6 and M7 held.
+- `rob_eco3` signs off as a metal-only change of `rob_eco2` (R28 to R30): 13 spare cells wired in,
+  no cell added, moved, removed or resized, `nets_rerouted` equal to the 29 nets that the edit
+  changed, `rtl` and `equiv` passing. Since R30 it changes only M1 to M5 and V1 to V4, and V5, M6,
+  V6 and M7 are held: a net that only loses a scan input keeps the rest of its wire.
 - Every ECO revision repairs hold after its route (R29). The threshold swaps run first, then
   delay cells go where hold is still under the swaps' 4 ps margin, their nets are routed alone
   with the fill taken out and put back, and the swaps run again. R28's eco2 signed off at +1.05 ps
@@ -173,16 +177,10 @@ Closed:
   corner alone, and the stages widen every port window by the difference (R28).
 
 Open:
-- Release 1.2 has no release run. R28 and R29 built the four revisions one stage at a time in a
+- Release 1.2 has no release run. R28 to R30 built the four revisions one stage at a time in a
   working `build/`, and `runs/signoff.csv` holds their figures (`--record`) for all four revisions.
   The clean `make -j2 signoff` at the release commit, `--release` on each revision, the
   release record and the `v1.2` tag are still to come.
-- `rob_eco3` holds M6 by its new wires only: one changed net loses the M6 wire that eco2 routed,
-  so `[frozen]` holds V6 and M7 (R28). Gating that ACK load without it would take about five
-  more spares (a cofactor of the load cell and a select), which was not built. eco3's first build
-  on R28's base, with a `reg_clk` flop at the tracker, missed setup by 90.7 ps; the bit now
-  reaches the tracker on a `clk` spare flop one cycle after the register block, and the RTL patch
-  carries that register.
 - The DMA skid's spare-entry clock gate still clocks its registers up to 40 ps ahead of the
   register tree's first percentile (R25). The tree stage reads it level with the free registers,
   so it is not moved. The SACK queue's gates that were early are moved.
