@@ -88,6 +88,48 @@ own checks passed: four-state on RTL and netlist, scan shift through 16 chains a
      - 13
      - 13
 
+Own checks on bad inputs
+------------------------
+
+``make check-negatives`` ran on R28's base after this change. Its SLVT case first failed to build
+its bad input, because odb refused to swap a spare gate (``ODB-0368`` at ``spare_014_gate_4``,
+dont_touch). The case has stopped at the spares since R25, and the script now leaves them out
+(08a3ac3). After that fix, all 12 cases failed on their bad inputs, the trim's among them:
+
+.. code-block:: text
+
+   NEGATIVE PASS own_figures/slvt_share: OWN-FIGURES FAIL: slvt_share_percent 52.05 is above 35
+   NEGATIVE PASS trim_wire/kept_pin_unreached: trim_wire: no wire reaches the kept pin at (5950, 950, 6050, 1050)
+   CHECK-NEGATIVES PASS: all 12 checks failed on their bad inputs
+
+Sampled DRC draws
+-----------------
+
+Each sign-off run's ``drc`` checks 48 of the die's 238 windows, and ``--seed`` draws others. Beside
+R29 and R30, ``signoff run signoff/NAME.toml --only drc -j 6 --seed N``, each with its own
+``--out``, ran two at a time on the layouts in ``build/``. Every draw passed with ``PASS drc 3 of 3
+items passed``, in 289 to 352 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Seeds
+   * - ``rob``, R28
+     - 2 to 9
+   * - ``rob_eco1``, R29
+     - 2 to 9
+   * - ``rob_eco2``, R29
+     - 2 to 9
+   * - ``rob_eco3``, R29
+     - 2 to 7
+   * - ``rob_eco3``, R30
+     - 1 to 9
+
+One more draw with seed 8 started 45 s before R30's eco3 took the place of R29's in ``build/eco3``.
+Which of the two it read is not known, so it is not counted above. As in R22, which windows each draw picked was not read, so the draws' overlap is not known.
+The rest of each die has had no DRC run.
+
 Not checked
 -----------
 

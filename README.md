@@ -148,7 +148,7 @@ Closed:
 - Own checks on every revision in `make signoff`, each with a PASS or FAIL line: four-state reset
   simulation on RTL and final netlist, scan shift through the 16 chains, the figures that
   `signoff` does not measure, the views check, the views against flat timing at a top, and the
-  power grid of each ECO. `make check-negatives` shows each failing on a faulty input.
+  power grid of each ECO. `make check-negatives` shows each failing on a faulty input (12 cases, R30).
 - Hand-off: `make handoff` (run by `make signoff`) builds `build/handoff/NAME/` for each revision
   with the final database, GDS, LEF, netlist, SPEF, late and early Liberty at SS, TT and FF, SDC,
   timing, IR and power reports and a SHA-256 manifest. At a top with a register on every port the
@@ -190,8 +190,8 @@ Open:
   input edge is assumed) and hold up to 12 ps on inputs with long port wires. They were tried
   only at `check_views_top`'s top.
 - DRC is judged on the command's sampled windows: each sign-off run checks 48 of the die's 238
-  windows, as its report says. 55 further seeded draws on the release 1.0 layouts all passed (R22).
-  The rest of the die has had no DRC run.
+  windows, as its report says. 55 further seeded draws on the release 1.0 layouts all passed (R22),
+  and 39 on the release 1.2 candidate layouts (R30). The rest of the die has had no DRC run.
 
 ## Using the repository
 
