@@ -258,7 +258,7 @@ serious faults. The plan was changed for each.
        ``flow/metal_splice.tcl``). No filler is removed or placed.
      - eco3's sign-off: ``frozen`` with ``base_layers``, ``clock_tree`` and
        ``layers`` (M6, V6, M7), ``nets_rerouted`` against the edit's net list
-     - pass in R30: ``frozen`` 11 of 11 with ``base_layers``,
+     - pass in R30 and in the release run R31: ``frozen`` 11 of 11 with ``base_layers``,
        ``clock_tree`` and V5, M6, V6 and M7 held, ``nets_rerouted`` 29
        against the edit's 28 routed nets and one trimmed net. In R28 one
        changed net lost the M6 wire that eco2 routed, so M6 was not held
@@ -270,9 +270,9 @@ serious faults. The plan was changed for each.
        the release commit, and the clean release run is made at that
        commit.
      - The release run's ``record`` check on all four revisions
-     - open: R28 recorded all four revisions with ``--record`` (the
-       base's cell area went from 5,194.5 to 5,390.6 um2); no release run
-       has been made
+     - pass in R31: R28 to R30 recorded all four revisions with
+       ``--record`` (the base's cell area went from 5,194.5 to 5,390.6
+       um2), and the release run at c363a8e passed ``record`` on all four
    * - SP-3
      - Mapping eco3 by the ECO stage's cone copy would copy about 65 gates
        onto weak spares up to 10 um away, with no resizing possible.
@@ -283,7 +283,7 @@ serious faults. The plan was changed for each.
        come in x1 and x2 drives as well as the smallest.
      - Sign-off's ``equiv`` on ``rob_eco3``, eco3's cell figures (no cell
        added), setup and hold at sign-off
-     - pass in R29: ``equiv`` and ``rtl`` pass, no cell is added, setup
+     - pass in R29 and in the release run R31: ``equiv`` and ``rtl`` pass, no cell is added, setup
        +4.4 ps with the bit taken into ``clk`` at the tracker on a spare flop
        (13 spares), hold +5.3 ps. In R28 its hold was eco2's +1.17 ps, which
        eco2's hold repair after its route mended.

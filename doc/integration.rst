@@ -13,11 +13,11 @@ document, and this note covers what the chip has to do around the block.
 Revisions
 =========
 
-Three revisions are delivered, all from one routed base in one frozen
+Four revisions are delivered, all from one routed base in one frozen
 outline. The ECOs were made on the routed database, so pins, pin order,
-outline, macros, clock tree and power grid are the same in all three, and
+outline, macros, clock tree and power grid are the same in all four, and
 any of them drops into the same place. Sign-off checks the frozen items for
-both ECO revisions. All three use the cell name ``rob_top``, so both
+the three ECO revisions. All four use the cell name ``rob_top``, so both
 instances on a chip are of the same revision.
 
 .. list-table::
@@ -41,8 +41,7 @@ instances on a chip are of the same revision.
    * - ``rob_eco3``
      - eco2 and ``CTRL.HOLEFILL_EN``
      - ``CTRL`` bit 1 turns the hole-fill ACK off when written 0 (reset 1,
-       ``CTRL`` reads 0x00000403). No port changes. Signed off in R28 to R30, not
-       yet released.
+       ``CTRL`` reads 0x00000403). No port changes. Released in 1.2 (R31).
 
 ``rob_eco3`` is a metal-only change of ``rob_eco2``: it uses spare cells
 that the base already holds, so its cells, their places and the fill are
@@ -123,7 +122,7 @@ wins, and a read during the clear behaves as for ``DUP_SEEN``. Writing bits
 16 and 17 together clears both in the same strobe. Only ``rst_n`` resets it,
 and ``reg_rst_n`` leaves it as it is. In ``rob`` and ``rob_eco1`` bit 17
 reads 0 and a write to it does nothing. ``COUNT_OVERRUN`` (0x01C) counts
-overruns in all three revisions, so software on the base can poll that
+overruns in all four revisions, so software on the base can poll that
 counter instead.
 
 The new flop sits on an existing ``clk`` leaf and is stitched into an
@@ -133,10 +132,10 @@ Hand-off folders
 ================
 
 ``make handoff`` builds one folder for each revision, ``build/handoff/rob``,
-``build/handoff/rob_eco1`` and ``build/handoff/rob_eco2``, from a clean
-checkout with the installed tools. None of these files is committed. The
-file names are the same in all three folders, so a chip takes one folder
-whole.
+``build/handoff/rob_eco1``, ``build/handoff/rob_eco2`` and
+``build/handoff/rob_eco3``, from a clean checkout with the installed tools.
+None of these files is committed. The file names are the same in all four
+folders, so a chip takes one folder whole.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +178,8 @@ Start with the ``MANIFEST``. Check the hashes, and check that the commit and
 sign-off run are the ones the chip expects, because the reports belong to
 that run and not to a later rebuild. The ECO stage repeats byte for byte
 from one checkout to another (R19, and every stage of all three
-revisions in R20 and R21, release 1.0), but a revision rebuilt at another commit
+revisions in R20 and R21, release 1.0; every database of all four revisions
+in R31, release 1.2, against the working build), but a revision rebuilt at another commit
 still needs a sign-off run of its own before its reports apply.
 
 Each corner has a late and an early Liberty view, written in one OpenROAD
@@ -235,12 +235,12 @@ extraction.
 Figures at hand-off
 -------------------
 
-All three revisions gave ``SIGNOFF PASS`` in the release run R23, one
-``make -j2 signoff`` from an empty build folder at commit e562817 (release
-1.1), with nothing pending. Setup and hold were checked in both modes at SS,
+All four revisions gave ``SIGNOFF PASS`` in the release run R31, one
+``make -j2 signoff`` from an empty build folder at commit c363a8e (release
+1.2), with nothing pending. Setup and hold were checked in both modes at SS,
 TT and FF, with extracted parasitics and 5% OCV.
 
-.. list-table:: Sign-off figures (R23)
+.. list-table:: Sign-off figures (R31)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -249,21 +249,25 @@ TT and FF, with extracted parasitics and 5% OCV.
      - Hold WNS
      - Power at TT, workload
    * - ``rob``
-     - +5.0 ps
-     - +4.5 ps
-     - 211.0 mW
-   * - ``rob_eco1``
-     - +3.9 ps
-     - +4.6 ps
-     - 211.2 mW
-   * - ``rob_eco2``
      - +5.7 ps
+     - +5.9 ps
+     - 211.1 mW
+   * - ``rob_eco1``
      - +4.1 ps
-     - 211.2 mW
+     - +5.7 ps
+     - 211.4 mW
+   * - ``rob_eco2``
+     - +4.4 ps
+     - +5.3 ps
+     - 211.4 mW
+   * - ``rob_eco3``
+     - +4.4 ps
+     - +5.3 ps
+     - 211.4 mW
 
-The static IR drop in R23 is at most 1.42% (9.96 mV) on VDD and 1.24%
-(8.65 mV) on VSS in all three revisions, fed at the M7 pins. The timing slack is a few
-picoseconds in all three revisions, so the limits under `Clocks`_ and `Port
+The static IR drop in R31 is at most 1.22% (8.56 mV) on VDD and 1.10%
+(7.68 mV) on VSS in all four revisions, fed at the M7 pins. The timing slack is a few
+picoseconds in all four revisions, so the limits under `Clocks`_ and `Port
 budgets`_ must be met as stated and leave nothing to trade.
 
 Figures that are estimates
@@ -278,7 +282,7 @@ rest on it and are estimates:
   macro pin. These are the tracker and staging read and write paths, and the
   worst slack of a revision includes them.
 - The power figure at TT, of which 187.7 mW is the macros' Liberty power
-  (R23).
+  (R31).
 - The static IR drop, which rests on that power and on the specification's
   power for each macro (see `Power`_).
 

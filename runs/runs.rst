@@ -319,3 +319,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,394 um2 of cells
      - ``r30_eco3_keeps_m6.rst``
+   * - R31
+     - c363a8e
+     - one ``make -j2 signoff`` from an empty ``build/`` (3 h 11 min): all four revisions SIGNOFF PASS with ``lock`` and ``record``, every own check passes, hand-off built; ``--release`` on each; release 1.2
+     - +5.7 (signoff); eco1 +4.1, eco2 +4.4, eco3 +4.4
+     - 0.0
+     - +5.9 (signoff); eco1 +5.7, eco2 +5.3, eco3 +5.3
+     - 0
+     - 0 (routing and drc pass)
+     - 5,391 um2 of cells (base)
+     - ``r31_release_1_2.rst``

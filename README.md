@@ -12,34 +12,34 @@ each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the routed and filled base of the release run R23 (`runs/runs.rst`), wiring
-hidden. R21 drew the same file.
+The picture is the routed and filled base of the release run R31 (`runs/runs.rst`), wiring
+hidden.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 puts spare cells into the base, makes every ECO keep the wires of the nets that it
-doesn't change, and adds `rob_eco3`, `CTRL.HOLEFILL_EN` made on metal alone. It is not released
-yet: the clean release run at a release commit has not been made, and the items under Open below
-stand. The latest build is R28's base (`runs/r28_release_1_2_candidate.rst`, commits cab93dd to
-f5d681e) with eco1, eco2 and eco3 built again on it in R29 (`runs/r29_eco_hold_repair.rst`, 1de46f3)
-after the ECOs gained a hold repair, and eco3 once more in R30 (`runs/r30_eco3_keeps_m6.rst`) so that
-it keeps M6. Each revision was signed off with `--record`:
+Release 1.2 is commit c363a8e, tagged `v1.2` where tags are kept. The commits after it change
+only `README.md`, `doc/` and `runs/`. Run R31 (`runs/r31_release_1_2.rst`) built all four
+revisions at c363a8e with one `make -j2 signoff` from an empty `build/`, in a checkout beside the
+locked limits, in 3 h 11 min, and signed them off:
 
-| Revision | Verdict | Setup WNS | Hold WNS | Power at TT | `nets_rerouted` (1.1, R26) |
-|---|---|---|---|---|---|
-| `rob` | `SIGNOFF PASS`, 28 passed (R28) | +5.7 ps (R23 +5.0) | +5.9 ps (+4.5) | 211.09 mW (210.95) | n/a |
-| `rob_eco1` | `SIGNOFF PASS`, 29 passed (R29) | +4.1 ps (+3.9) | +5.7 ps (+4.6) | 211.37 mW (211.23) | 197 (20,289); 166 nets touched by the edit, 8 delay cells |
-| `rob_eco2` | `SIGNOFF PASS`, 29 passed (R29) | +4.4 ps (+5.7) | +5.3 ps (+4.1) | 211.37 mW (211.24) | 90 (20,322); 72 nets touched by the edit, 1 delay cell |
-| `rob_eco3` | `SIGNOFF PASS`, 29 passed (R30) | +4.4 ps | +5.3 ps | 211.38 mW | 29 (28 nets routed, 1 trimmed; no cell added, moved, removed or resized) |
+| Revision | `make -j2 signoff` (R31) | `signoff run --release` (R31) | Setup WNS (R23) | Hold WNS (R23) | Power at TT | `nets_rerouted` (1.1, R26) |
+|---|---|---|---|---|---|---|
+| `rob` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks | +5.7 ps (+5.0) | +5.9 ps (+4.5) | 211.09 mW | n/a |
+| `rob_eco1` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +4.1 ps (+3.9) | +5.7 ps (+4.6) | 211.37 mW | 197 (20,289); 166 nets touched by the edit, 8 delay cells |
+| `rob_eco2` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +4.4 ps (+5.7) | +5.3 ps (+4.1) | 211.37 mW | 90 (20,322); 72 nets touched by the edit, 1 delay cell |
+| `rob_eco3` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +4.4 ps | +5.3 ps | 211.38 mW | 29 (28 nets routed, 1 trimmed; no cell added, moved, removed or resized) |
 
-`record` had nothing to compare in these runs, since `--record` wrote the figures that it
-compares; every other check ran, and `runs/signoff.csv` holds all four. The own checks passed on
-every revision (four-state, scan shift, own figures, views, views at a top, and the power grid of
-each ECO), and `make handoff` built the four folders (R29). `rob_eco3` takes 13 spare cells, keeps
-every cell, its place and the fill, and changes wires on M1 to M5 and vias V1 to V4 only; V5, M6,
-V6 and M7 are held (R30).
+`lock`, `goals` and `record` passed on all four revisions; `record` compared with the figures that
+`--record` wrote into `runs/signoff.csv` in the working build (R28 to R30), and every database of
+R31 repeated that build's byte for byte. Every own check passed on every revision in the same make
+(four-state, scan shift through 16 chains, own figures, views, views against flat timing at a top,
+and the power grid of each ECO), and the four hand-off folders were built. `rob_eco3` takes 13 spare
+cells, keeps every cell, its place and the fill, and changes wires on M1 to M5 and vias V1 to V4
+only; V5, M6, V6 and M7 are held. What release 1.2 leaves open is listed under Open below,
+the DMA skid's spare-entry clock gate among it.
 
-What release 1.2 has built (R25 to R30, `runs/runs.rst`):
+Changes from release 1.1 (commit e562817, run R23, tag `v1.1`), built in R25 to R30
+(`runs/runs.rst`):
 
 - Spare cells: 60 clusters of 20 LVT gates, a scan flop and a tie cell, 1,320 cells and 150.5 um2
   (0.73% of the core), placed before the scan chains are stitched, denser at the tracker's update
@@ -47,42 +47,38 @@ What release 1.2 has built (R25 to R30, `runs/runs.rst`):
   spare flops are on `reg_clk`: the register block's four and one at the update stage. The base
   with spares against release 1.1: 38,968 function cells and 1,320 spare cells against 38,471
   cells, utilization 53.4% against 52.5%, SLVT share 4.0% against 3.6%, static IR drop 1.22%
-  against 1.42%, power 211.09 against 210.95 mW (R28 against R23). `make spare-picture` draws the
-  base with its spares marked (`doc/images/spares.png`, R28).
+  against 1.42%, power 211.09 against 210.95 mW (R31 against R23). `make spare-picture` draws the
+  base with its spares marked (`doc/images/spares.png`, R28, whose base R31 repeated).
 - ECOs keep their wires: only the nets whose pins changed, or that touch a new, moved or resized
   cell, are routed again, with the clock nets' non-default rules off during the route. eco1's
-  `nets_rerouted` fell from 20,289 (release 1.1, rebuilt in R26) to 181, eco2's from 20,322 to 88.
-- The closure ECO reads sign-off's parasitics from an extraction session of its own, with
-  `scan_en` low, on a database that was never extracted. The flow's stages widen each port window
-  by the distance between their reference register and sign-off's, which made the flow's hold
-  reading of a fabric input 4 ps better than sign-off's in R27; the base now signs off with 5.9 ps
-  of hold (R28).
-- `rob_eco3`: RTL and testbench patches, reference model, bench cases, coverage and mutants in
-  CI; the netlist edit on spares, the route of the changed nets alone with every other net held,
-  and the splice (`make eco3`).
-- Two of the SACK queue's clock gates move onto the register tree at the tree stage.
+  `nets_rerouted` fell from 20,289 (release 1.1, rebuilt in R26) to 197, eco2's from 20,322 to 90.
 - Each ECO revision repairs hold after its route, with delay cells where the threshold swaps
   fall short (R29).
-- eco3 trims a net that only loses a scan input instead of routing it again, and so keeps every
-  wire on V5 to M7 (R30).
+- The closure ECO reads sign-off's parasitics from an extraction session of its own, with
+  `scan_en` low, on a database that was never extracted. The flow's stages widen each port window
+  by the distance between their reference register and sign-off's (R28).
+- `rob_eco3`, `CTRL.HOLEFILL_EN` on metal alone: RTL and testbench patches, reference model, bench
+  cases, coverage and mutants in CI; the netlist edit on spares, the route of the changed nets
+  alone with every other net held, the splice, and the trim of a net that only loses a scan input
+  (`make eco3`).
+- Two of the SACK queue's clock gates move onto the register tree at the tree stage.
 
 ## Release 1.1
 
-Release 1.1 is commit e562817, tagged `v1.1` where tags are kept. The commits after it change
-only `README.md`, `doc/`, `runs/` and a comment in `flow/reroute.tcl`. Run R23
+Release 1.1 is commit e562817, tagged `v1.1` where tags are kept. Run R23
 (`runs/r23_release.rst`) built all three revisions at e562817 with one `make -j2 signoff` from an
 empty `build/`, in a checkout beside the locked limits, in 2 h 57 min, and signed them off:
 
 | Revision | `make -j2 signoff` (R23) | `signoff run --release` (R23) | Setup WNS | Hold WNS | Power at TT |
 |---|---|---|---|---|---|
-| `rob` | `SIGNOFF PASS`, 29 checks, lock and record pass | `SIGNOFF PASS`, 29 checks | +5.0 ps | +4.5 ps | 210.95 mW |
+| `rob` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks | +5.0 ps | +4.5 ps | 210.95 mW |
 | `rob_eco1` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +3.9 ps | +4.6 ps | 211.23 mW |
 | `rob_eco2` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | +5.7 ps | +4.1 ps | 211.24 mW |
 
 Every own check passed on every revision in the same make (four-state, scan shift through 16
 chains, own figures, views, views against flat timing at a top, and the power grid of each ECO),
-and the three hand-off folders were built. `runs/signoff.csv` holds R23's figures
-(`signoff run --record`).
+and the three hand-off folders were built. R23's figures were written into `runs/signoff.csv`
+by `signoff run --record`; the release 1.2 figures have taken their place.
 
 Changes from release 1.0 (commit 97b12d7, run R21, tag `v1.0`):
 - Hand-off views: a late and an early Liberty view for each corner, with figures from the
@@ -96,31 +92,32 @@ Changes from release 1.0 (commit 97b12d7, run R21, tag `v1.0`):
   stages up to detailed routing are byte for byte those of R21.
 - The window counting script for sign-off's DRC samples is gone (see Open).
 
-RTL freeze is commit 4b138b4; `rtl/` and `design.json` have not changed since. The tags
-`rtl-freeze`, `v1.0` and `v1.1` mark the three commits where tags are kept.
+RTL freeze is commit 4b138b4; `rtl/` and `design.json` have not changed since, and the ECO
+revisions' RTL changes are patches under `eco/`. The tags `rtl-freeze`, `v1.0`, `v1.1` and `v1.2`
+mark the four commits where tags are kept.
 
 ## Targets and results
 
-Every figure is from R23 (commit e562817) unless the last column says otherwise.
+Every figure is from R31 (commit c363a8e) unless the last column says otherwise.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | base +5.0 ps, eco1 +3.9 ps, eco2 +5.7 ps, both modes at SS, TT and FF on `signoff`'s extraction | R23 |
-| Hold at SS and FF | >= 0 | base +4.5 ps, eco1 +4.6 ps, eco2 +4.1 ps, both modes, every corner | R23 |
-| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -20.5 ps | R23 (`make own-figures`) |
-| Headers accepted per 1000 cycles | 1000 | 1000 | R23 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | R23 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R23 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | R23 (bench) |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | R23 |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in both ECOs | `make ci`, R23 |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R23 |
-| Static IR drop | 3% per rail | 1.42% (9.93 mV) on the base, at most 1.42% on the ECOs, fed at the M7 pins; power 211.0 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R23 |
-| SLVT share | <= 35% of cells | 3.6% (base), 3.7% (ECOs); utilization 52.5% | R23 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis, 38,471 placed and routed plus 4,845 taps | R23 |
-| ECO size | <= 300 cells each | eco1 71 (70 added, 1 moved; 54 removed), eco2 16 (16 added; 7 removed) | R23 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | R23, `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | R23 |
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | base +5.7 ps, eco1 +4.1 ps, eco2 +4.4 ps, eco3 +4.4 ps, both modes at SS, TT and FF on `signoff`'s extraction | R31 |
+| Hold at SS and FF | >= 0 | base +5.9 ps, eco1 +5.7 ps, eco2 +5.3 ps, eco3 +5.3 ps, both modes, every corner | R31 |
+| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -25.1 ps | R31 (`make own-figures`) |
+| Headers accepted per 1000 cycles | 1000 | 1000 | R31 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | R31 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R31 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | R31 (bench) |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | R31 |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `make ci`, R31 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R31 |
+| Static IR drop | 3% per rail | 1.22% (8.53 mV) on the base, at most 1.22% (8.56 mV) on the ECOs, fed at the M7 pins; power 211.1 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R31 |
+| SLVT share | <= 35% of cells | 4.0% (base), 4.1% (ECOs); utilization 53.4% | R31 (`make own-figures`) |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis; 38,968 function cells and 1,320 spare cells placed and routed, plus 4,845 taps | R31 |
+| ECO size | <= 300 cells each | eco1 79 (78 added, 1 moved; 54 removed), eco2 17 (17 added; 7 removed), eco3 0 (13 spares wired in) | R31 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches | R31, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | R31 |
 
 ## Status
 
@@ -138,11 +135,13 @@ Closed:
   held: sign-off's `[frozen]` check keeps ports, pins, pin order, outline, clock tree and
   placement (every macro; the ECO stage lists the standard cells that it removes or moves), and
   `make check-power-grid` compares every VDD and VSS special wire and via with the start.
-- One `make -j2 signoff` at one commit, from an empty `build/`, rebuilds all three revisions,
-  signs them off and builds the hand-off (R23, and R21 for release 1.0). The flow repeats: R21
-  and R20, in two checkouts at different paths, gave byte for byte the same databases for every
-  stage of all three revisions, and R23 repeated R21's base up to detailed routing.
-- Every revision signs off with at least 3 ps of setup and hold (R23). The threshold swaps aim at
+- One `make -j2 signoff` at one commit, from an empty `build/`, rebuilds all four revisions,
+  signs them off and builds the hand-off (R31 for release 1.2, R23 for 1.1, R21 for 1.0). The
+  flow repeats: R21 and R20, in two checkouts at different paths, gave byte for byte the same
+  databases for every stage of all three revisions then built, R23 repeated R21's base up to
+  detailed routing, and R31 repeated the working build of R28 to R30 byte for byte, from the
+  synthesis netlist to each revision's final database.
+- Every revision signs off with at least 3 ps of setup and hold (R31). The threshold swaps aim at
   4 ps, from their measured offset to sign-off (0.3 ps setup, 0.4 ps hold), as derived in the
   plan, and take flops when a path's logic is all SLVT.
 - Own checks on every revision in `make signoff`, each with a PASS or FAIL line: four-state reset
@@ -152,7 +151,8 @@ Closed:
 - Hand-off: `make handoff` (run by `make signoff`) builds `build/handoff/NAME/` for each revision
   with the final database, GDS, LEF, netlist, SPEF, late and early Liberty at SS, TT and FF, SDC,
   timing, IR and power reports and a SHA-256 manifest. At a top with a register on every port the
-  views read within 0.4 ps of flat timing on every port, at every corner of every revision (R23).
+  views read within 0.4 ps of flat timing on every port, at every corner of every revision (R23),
+  and within the check's 5 ps on all four revisions in R31.
   `doc/integration.rst` says how to choose and integrate a revision and how to read the views.
 - DR-2 is closed: sign-off's gate-level runs start the macro models from random contents.
 - Every ECO keeps the wires of the nets that it doesn't change (R26, R27). Only nets whose pins
@@ -177,10 +177,6 @@ Closed:
   corner alone, and the stages widen every port window by the difference (R28).
 
 Open:
-- Release 1.2 has no release run. R28 to R30 built the four revisions one stage at a time in a
-  working `build/`, and `runs/signoff.csv` holds their figures (`--record`) for all four revisions.
-  The clean `make -j2 signoff` at the release commit, `--release` on each revision, the
-  release record and the `v1.2` tag are still to come.
 - The DMA skid's spare-entry clock gate still clocks its registers up to 40 ps ahead of the
   register tree's first percentile (R25). The tree stage reads it level with the free registers,
   so it is not moved. The SACK queue's gates that were early are moved.
@@ -206,7 +202,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
 | `make eco3` | The metal-only revision on `rob_eco2`'s database: the netlist edit on spare cells, the changed nets routed alone, their wires spliced in |
-| `make -j2 signoff` | Every stage from synthesis, GDS, views and the three ECO revisions, `signoff run` on all four, the own checks of each revision as it is built, the hand-off folders and the spare picture (2 h 57 min for three revisions from an empty `build/` in R23; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make -j2 signoff` | Every stage from synthesis, GDS, views and the three ECO revisions, `signoff run` on all four, the own checks of each revision as it is built, the hand-off folders and the spare picture (3 h 11 min for four revisions from an empty `build/` in R31; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
