@@ -235,7 +235,8 @@ Release runs
 ------------
 
 ``signoff run signoff/NAME.toml --release --out build/signoff-release/NAME`` in the release
-checkout, each revision as soon as the make had signed it off, beside the make:
+checkout, each revision as soon as the make had signed it off, beside the make, whose time above
+includes their load:
 
 .. code-block:: text
 
@@ -244,8 +245,8 @@ checkout, each revision as soon as the make had signed it off, beside the make:
    --release SIGNOFF PASS rob_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults      05:55 to 06:05
    --release SIGNOFF PASS rob_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults      06:25 to 06:34
 
-``runs/signoff.csv`` was not written again: the make's ``record`` checks passed against it, and
-``--release`` read it as committed at c363a8e.
+``lock`` and ``record`` passed in each. ``runs/signoff.csv`` was not written again: the make's
+``record`` checks passed against it, and ``--release`` read it as committed at c363a8e.
 
 Not checked
 -----------
