@@ -14,6 +14,7 @@ include flow/settings.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include eco/eco3.mk
+-include grade/fast.mk
 include ci.mk
 
 BUILD := build/flow
@@ -84,7 +85,7 @@ $(BUILD)/place/rob.odb: $(BUILD)/place/inputs.sha256
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/rob.odb
 $(BUILD)/cts/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(GATE_EARLY_PS) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
+  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(GATE_EARLY_PS) $(REGISTER_TREE_GATES) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
 $(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
 $(BUILD)/cts/rob.odb: $(BUILD)/cts/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD_STAGE) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
@@ -169,7 +170,7 @@ $(BUILD)/reports/final_spares.png: $(BUILD)/final/rob.odb flow/spare_boxes.tcl s
 	scripts/spare_picture $(BUILD)/reports/final_spare_boxes.txt $@
 
 # Hand-off views of each revision, one OpenROAD session a corner
-REVISIONS := rob rob_eco1 rob_eco2 rob_eco3
+REVISIONS := rob rob_eco1 rob_eco2 rob_eco3 rob_fast
 revision_build = $(if $(filter rob,$(1)),$(BUILD),build/$(patsubst rob_%,%,$(1)))
 revision_design = $(if $(filter rob,$(1)),design.json,designs/$(1).json)
 VIEWS := $(BUILD)/views
@@ -177,6 +178,7 @@ VIEW_FILES := rob.lef rob.v rob.spef rob_func.sdc rob_shift.sdc $(foreach corner
 views: views-rob
 
 revision_spef = $(call revision_build,$(1))/final/rob.spef
+revision_sdc = $(if $(filter rob_fast,$(1)),$(FAST_SDC),$(SDC))
 
 define revision_views
 .PHONY: views-$(1)
@@ -184,7 +186,7 @@ views-$(1): $(addprefix $(2)/views/,$(VIEW_FILES))
 $(2)/views/%: VIEW_SESSION = STAGE_INPUT=$(2)/final/rob.odb SPEF=$(3) VIEWS_DIR=$(2)/views SDC=$(2)/views/rob_views.sdc
 
 # write_timing_model counts an input's driving cell into every arc, so the views are written without one.
-$(2)/views/rob_views.sdc: $(SDC)
+$(2)/views/rob_views.sdc: $(4)
 	@mkdir -p $$(@D)
 	sed '/^set_driving_cell/d' $$< > $$@
 
@@ -216,9 +218,9 @@ $(2)/views/rob_shift.sdc: $(2)/final/rob.odb $(2)/views/rob_views.sdc flow/views
 	  || (tail -20 $(2)/views/views_shift.log; exit 1)
 endef
 
-$(foreach name,$(REVISIONS),$(eval $(call revision_views,$(name),$(call revision_build,$(name)),$(call revision_spef,$(name)))))
+$(foreach name,$(REVISIONS),$(eval $(call revision_views,$(name),$(call revision_build,$(name)),$(call revision_spef,$(name)),$(call revision_sdc,$(name)))))
 
-# Sign-off of the base and the three ECO revisions from a clean checkout. Each run goes ahead whatever the
+# Sign-off of the base, the three ECO revisions and the speed grade from a clean checkout. Each run goes ahead whatever the
 # verdicts of the others. With -j2 the base's run goes on beside the ECO stages. SIGNOFF_FLAGS passes
 # --release or --record on.
 SIGNOFF_FLAGS ?=
@@ -227,6 +229,7 @@ signoff-rob: gds views-rob
 signoff-rob_eco1: eco1 views-rob_eco1
 signoff-rob_eco2: eco2 views-rob_eco2
 signoff-rob_eco3: eco3 views-rob_eco3
+signoff-rob_fast: fast views-rob_fast
 $(addprefix signoff-,$(REVISIONS)):
 	@mkdir -p build/signoff
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) --out build/signoff/$(@:signoff-%=%) > build/signoff/$(@:signoff-%=%).log 2>&1; \
@@ -235,7 +238,7 @@ $(addprefix signoff-,$(REVISIONS)):
 # Own checks and hand-off of every revision
 include scripts/handoff.mk
 -include scripts/grid.mk
-$(foreach name,$(REVISIONS),$(eval $(call revision_checks,$(name),$(call revision_build,$(name)),$(call revision_design,$(name)))))
+$(foreach name,$(REVISIONS),$(eval $(call revision_checks,$(name),$(call revision_build,$(name)),$(call revision_design,$(name)),$(call revision_sdc,$(name)))))
 $(foreach name,$(REVISIONS),$(eval $(call revision_handoff,$(name),$(call revision_build,$(name)))))
 
 # Own checks of each revision as soon as it is built, beside the sign-off runs, with their status kept
@@ -247,11 +250,13 @@ OWN_CHECK_TARGETS_rob := own-checks-rob
 OWN_CHECK_TARGETS_rob_eco1 := own-checks-rob_eco1 check-power-grid-eco1
 OWN_CHECK_TARGETS_rob_eco2 := own-checks-rob_eco2 check-power-grid-eco2
 OWN_CHECK_TARGETS_rob_eco3 := own-checks-rob_eco3 check-power-grid-eco3
+OWN_CHECK_TARGETS_rob_fast := own-checks-rob_fast check-pins-rob_fast
 .PHONY: $(addprefix checked-,$(REVISIONS))
 checked-rob: gds views-rob
 checked-rob_eco1: eco1 views-rob_eco1
 checked-rob_eco2: eco2 views-rob_eco2
 checked-rob_eco3: eco3 views-rob_eco3
+checked-rob_fast: fast views-rob_fast views-rob
 $(addprefix checked-,$(REVISIONS)):
 	@mkdir -p $(CHECKS_DIR)/$(@:checked-%=%)
 	rm -f $(CHECKS_DIR)/$(@:checked-%=%)/*.log

@@ -1,0 +1,78 @@
+# Speed grade rob_fast: rob_eco3's function at 1.2 GHz, from its own patched copy of the sources
+
+FAST_RTL_PATCHES := $(ECO_RTL_PATCHES_eco3) grade/fast_rtl.patch
+FAST_TB_PATCHES := $(ECO_TB_PATCHES_eco3)
+FAST_RTL_FILES = $(addprefix build/fast/src/,$(RTL_FILES))
+FAST_SDC := build/fast/src/rob_fast.sdc
+
+# ABC's delay target scales with the period (700 ps at 943 ps)
+FAST_ABC_DELAY_PS := 618
+
+.PHONY: fast fast-sources fast-synth fast-place
+fast: build/fast/final/rob.odb build/fast/final/rob.gds designs/rob_fast.json
+fast-sources: build/fast/src/rtl.done build/fast/src/tb.done $(FAST_SDC) designs/rob_fast.json
+
+# Patched copies of rtl/ and tb/
+build/fast/src/rtl.done: $(filter rtl/%,$(ECO_SOURCES)) $(FAST_RTL_PATCHES)
+	rm -rf build/fast/src/rtl
+	mkdir -p build/fast/src
+	cp -r rtl build/fast/src/
+	for patch in $(FAST_RTL_PATCHES); do patch -d build/fast/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+build/fast/src/tb.done: $(filter tb/%,$(ECO_SOURCES)) $(FAST_TB_PATCHES)
+	rm -rf build/fast/src/tb
+	mkdir -p build/fast/src
+	cp -r tb build/fast/src/
+	for patch in $(FAST_TB_PATCHES); do patch -d build/fast/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+designs/rob_fast.json: design.json build/fast/src/rtl.done build/fast/src/tb.done
+	mkdir -p designs
+	sed -e 's#"rtl/#"build/fast/src/rtl/#g' -e 's#"tb/#"build/fast/src/tb/#g' design.json > $@
+
+# The grade's constraints differ from the base's in the title and the three period lines only.
+$(FAST_SDC): constraints/rob.sdc grade/rob_fast_sdc.sed
+	@mkdir -p $(@D)
+	sed -f grade/rob_fast_sdc.sed $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" -eq 4 || { echo "$@: the base constraints changed shape"; exit 1; }
+	mv $@.new $@
+
+# The base's stages after synthesis, run in build/fast on the grade's netlist and constraints
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=build/fast SDC=$(FAST_SDC) RTL_FILES="$(FAST_RTL_FILES)" \
+  ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) REGISTER_TREE_GATES=u_plc.u_dma_skid.u_spare_gate.u_icg -o build/fast/synth/rob.v
+
+fast-synth: build/fast/synth/rob.v
+
+fast-place: fast-sources build/fast/synth/rob.v
+	$(FAST_MAKE) place
+
+# The nested make owns build/fast's stages, so its own copy of these rules is left out.
+ifneq ($(BUILD),build/fast)
+
+# Synthesis in the copy, as for the ECO revisions, so that the netlist does not depend on the build
+# folder's path, which names Yosys's internal cells and so sets their order.
+build/fast/synth/inputs.sha256: build/fast/src/rtl.done FORCE
+	@mkdir -p $(@D) build/fast/reports
+	@scripts/stamp $@ "$(strip $(ECO_SYNTH_SETTINGS) $(FAST_ABC_DELAY_PS))" flow/synth.tcl $(addprefix build/fast/src/,$(RTL_FILES))
+
+build/fast/synth/rob.v: build/fast/synth/inputs.sha256
+	cd build/fast/src && STAGE_DIR=../synth REPORT_DIR=../reports ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) yosys -c $(abspath flow/synth.tcl) \
+	  > ../synth/synth.log 2>&1 || (tail -20 ../synth/synth.log; exit 1)
+
+build/fast/final/rob.odb: fast-sources build/fast/synth/rob.v FORCE
+	$(FAST_MAKE) gds
+
+build/fast/final/rob.gds build/fast/final/rob.def build/fast/final/rob.v build/fast/final/rob.spef: build/fast/final/rob.odb
+endif
+
+# Worst path of each class on one of the grade's databases, at SS
+CLASSES_INPUT ?= build/fast/place/rob.odb
+CLASSES_SPEF ?=
+CLASSES_OUT ?= build/fast/reports/path_classes.txt
+.PHONY: fast-classes
+fast-classes:
+	@mkdir -p $(dir $(CLASSES_OUT))
+	STAGE_INPUT=$(CLASSES_INPUT) SPEF=$(CLASSES_SPEF) PATH_CLASSES=$(CLASSES_OUT) SDC=$(FAST_SDC) CORNERS=ss \
+	  $(OPENROAD_STAGE) scripts/path_classes.tcl > $(CLASSES_OUT:.txt=.log) 2>&1 || (tail -20 $(CLASSES_OUT:.txt=.log); exit 1)
+	cat $(CLASSES_OUT)

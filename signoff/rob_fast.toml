@@ -1,0 +1,80 @@
+# Killdeer-ROB speed grade rob_fast: rob_eco3's function at 1.2 GHz, a full mask set with the base's outline and pins
+include = "signoff/rob_fast.limits.toml"
+design = "designs/rob_fast.json"
+patience = 4
+
+[files]
+synth = "build/fast/synth/rob.v"
+odb = "build/fast/final/rob.odb"
+gds = "build/fast/final/rob.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/fast/src/rob_fast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/fast/src/rob_fast.sdc"]
+
+# Own behavioural models: the kit's fakeregfile models have other pin names
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+# Scan ports in func mode: held idle by scan_en, timed at the shift budget's 40% of their clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Reserved descriptor and completion fields, and AXI4-Lite responses that are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["ack_desc[9]", "ack_desc[10]", "ack_desc[11]", "ack_desc[12]", "ack_desc[13]", "ack_desc[14]", "ack_desc[15]",
+         "ack_desc[44]", "ack_desc[45]", "ack_desc[46]", "ack_desc[47]",
+         "ack_desc[55]", "ack_desc[71]", "ack_desc[87]", "ack_desc[103]",
+         "ack_desc[112]", "ack_desc[113]", "ack_desc[114]", "ack_desc[115]", "ack_desc[116]", "ack_desc[117]",
+         "ack_desc[118]", "ack_desc[119]", "ack_desc[120]", "ack_desc[121]", "ack_desc[122]", "ack_desc[123]",
+         "ack_desc[124]", "ack_desc[125]", "ack_desc[126]", "ack_desc[127]",
+         "cpl_data[9]", "cpl_data[10]", "cpl_data[11]", "cpl_data[12]", "cpl_data[13]", "cpl_data[14]", "cpl_data[15]",
+         "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]",
+         "axil_bresp", "axil_rresp"]
+reason = "the interface defines these descriptor and completion bits as zero, the completion status as 8'h01 with its upper bits zero, and every AXI4-Lite response as OKAY"
+
+# No register has a field in byte 3
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]",
+         "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "the register map has no field above bit 23, so write data byte 3 and its strobe are not used"
+
+# Resets: asserted asynchronously, released through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.first_stage", "u_rst_sync.sync_reset_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released on clk through u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.first_stage", "u_reg_rst_sync.sync_reset_n"]
+modes = ["func"]
+reason = "reg_rst_n is asserted asynchronously and released through u_reg_rst_sync, whose clock reg_clk is generated from clk"
