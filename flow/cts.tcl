@@ -285,8 +285,39 @@ proc prune_clock_net {net} {
 set feed_report [open $::env(REPORT_DIR)/cts_gate_feeds.txt w]
 puts $feed_report [format "free register mean %.1f ps, gates earlier than %.1f ps move" $free_mean \
   [expr {$free_mean - $::env(GATE_EARLY_PS)}]]
+
+# Gates named in REGISTER_TREE_GATES hang from their nearest free leaf whatever the estimate reads,
+# because the estimate here has read some of them level while their registers lead on the routed block.
+set leaf_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  set name [$inst getName]
+  set named 0
+  foreach pattern $::env(REGISTER_TREE_GATES) {
+    if {[string match $pattern $name]} {
+      set named 1
+    }
+  }
+  if {!$named || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend leaf_gates $name
+  set pins [registers_below [[$inst findITerm GCLK] getNet]]
+  set before [mean_ps $pins]
+  set old_net [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  set leaf_net [[[nearest_leaf $leaves $x $y] findITerm Y] getNet]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $leaf_net
+  if {$leaf_net ne $old_net} {
+    prune_clock_net $old_net
+  }
+  estimate_parasitics -placement
+  puts $feed_report [format "%-44s registers %4d, mean %.1f ps before, %.1f ps after, leaf %s" $name \
+    [llength $pins] $before [mean_ps $pins] [$leaf_net getName]]
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $leaf_gates} {
     continue
   }
   set pins [registers_below [[$inst findITerm GCLK] getNet]]

@@ -97,6 +97,8 @@ export MACRO_TAP_REACH_UM := 30
 export HOLD_MARGIN_PS := 5
 # A clock gate whose registers see the edge more than this ahead of the free registers is moved down
 export GATE_EARLY_PS := 10
+# Clock gates hung from their nearest free leaf, by instance name pattern
+export REGISTER_TREE_GATES :=
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
 export CLOCK_SLEW_PS := 70
 # Margins of the closure stage on extracted parasitics. The closure ECO's reroute moved the worst hold
