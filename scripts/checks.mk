@@ -10,10 +10,11 @@ VIEWS_DIR ?= build/flow/views
 NEGATIVE_NETLIST ?= build/flow/final/rob.v
 NEGATIVE_SPEF ?= build/flow/final/rob.spef
 FLOORPLAN_DATABASE ?= build/flow/global_place/rob.odb
+NEGATIVE_LEF ?= build/handoff/rob/rob.lef
 
 .PHONY: own-checks own-checks-summary four-state scan-shift own-figures check-views check-views-top check-negatives
 
-# The checks of one revision: name, build folder and design file
+# The checks of one revision: name, build folder, design file and constraints
 # Every check writes its output to build/checks/NAME and keeps a copy of what it prints in CHECK.log.
 define revision_checks
 .PHONY: own-checks-$(1) four-state-$(1) scan-shift-$(1) own-figures-$(1) check-views-$(1) check-views-top-$(1)
@@ -37,7 +38,7 @@ scan-shift-$(1): $(2)/final/rob.odb
 # A run that ends without its verdict line fails too.
 own-figures-$(1): $(2)/final/rob.odb
 	@mkdir -p $(CHECKS_DIR)/$(1)
-	set -o pipefail; { THREADS=4 STAGE_INPUT=$(2)/final/rob.odb openroad -no_init -no_splash -exit scripts/own_figures.tcl \
+	set -o pipefail; { THREADS=4 SDC=$(4) STAGE_INPUT=$(2)/final/rob.odb openroad -no_init -no_splash -exit scripts/own_figures.tcl \
 	  > $(CHECKS_DIR)/$(1)/own_figures_session.log 2>&1; status=$$$$?; \
 	  grep -E '^[a-z_][a-z0-9_]* +[-0-9.]+$$$$|^OWN-FIGURES|rror' $(CHECKS_DIR)/$(1)/own_figures_session.log; \
 	  [ $$$$status -eq 0 ] && grep -q '^OWN-FIGURES PASS' $(CHECKS_DIR)/$(1)/own_figures_session.log \
@@ -60,12 +61,20 @@ own-checks: $(addprefix own-checks-,$(REVISIONS))
 # Verdict lines of the last run of each check. A check that did not run leaves no log, because
 # make signoff clears them first.
 own-checks-summary:
-	@for name in $(REVISIONS); do checks="$(OWN_CHECKS)"; [ $$name = rob ] || checks="$$checks power_grid"; \
+	@for name in $(REVISIONS); do checks="$(OWN_CHECKS)"; \
+	case $$name in rob_eco*) checks="$$checks power_grid" ;; rob_fast) checks="$$checks check_pins" ;; esac; \
 	for check in $$checks; do \
 	  lines=$$(grep -h -E '^[A-Z-]+ (PASS|FAIL)' $(CHECKS_DIR)/$$name/$$check.log 2> /dev/null); \
 	  if [ -z "$$lines" ]; then echo "$$name $$check: no result"; fi; \
 	  while read -r line; do [ -n "$$line" ] && echo "$$name $$check: $$line"; done <<< "$$lines"; \
 	done; done
+
+# The speed grade's footprint: its hand-off LEF against the base's, pin for pin
+.PHONY: check-pins-rob_fast
+check-pins-rob_fast: views-rob views-rob_fast
+	@mkdir -p $(CHECKS_DIR)/rob_fast
+	set -o pipefail; scripts/check_pins build/flow/views/rob.lef build/fast/views/rob.lef 2>&1 \
+	  | tee $(CHECKS_DIR)/rob_fast/check_pins.log
 
 # The base revision's checks under their short names
 four-state: four-state-rob
@@ -80,4 +89,5 @@ check-views-top:
 # Every own check on a copy of its input with one fault, where it must fail
 check-negatives:
 	scripts/check_negatives --out $(CHECKS_DIR)/negatives --figures-database $(FIGURES_DATABASE) \
-	  --floorplan-database $(FLOORPLAN_DATABASE) --netlist $(NEGATIVE_NETLIST) --views $(VIEWS_DIR) --spef $(NEGATIVE_SPEF)
+	  --floorplan-database $(FLOORPLAN_DATABASE) --netlist $(NEGATIVE_NETLIST) --views $(VIEWS_DIR) --spef $(NEGATIVE_SPEF) \
+	  --lef $(NEGATIVE_LEF)
