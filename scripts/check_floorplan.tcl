@@ -78,9 +78,16 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
+if {$stage eq "floorplan" && [info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE)} {
+  # A speed grade takes the base's outline, so its netlist fills it to whatever it needs.
+  judge [expr {$utilization <= $::env(MAX_UTILIZATION)}] utilization \
+    [format "%.1f%% of the base's core against at most %s%%" $utilization $::env(MAX_UTILIZATION)]
+}
 if {$stage eq "floorplan"} {
-  judge [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 2.0}] utilization \
-    [format "%.1f%% of the core against %s%% within 2 points" $utilization $::env(CORE_UTILIZATION)]
+  if {![info exists ::env(FIXED_OUTLINE)] || !$::env(FIXED_OUTLINE)} {
+    judge [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 2.0}] utilization \
+      [format "%.1f%% of the core against %s%% within 2 points" $utilization $::env(CORE_UTILIZATION)]
+  }
   set width [expr {double([$core dx]) / $dbu}]
   set height [expr {double([$core dy]) / $dbu}]
   judge [expr {abs($height / $width - $::env(CORE_ASPECT)) <= 0.02}] outline \
