@@ -27,9 +27,14 @@ build/fast/src/tb.done: $(filter tb/%,$(ECO_SOURCES)) $(FAST_TB_PATCHES)
 	for patch in $(FAST_TB_PATCHES); do patch -d build/fast/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
+# The design file with the grade's sources, clocks and constraints
 designs/rob_fast.json: design.json build/fast/src/rtl.done build/fast/src/tb.done
 	mkdir -p designs
-	sed -e 's#"rtl/#"build/fast/src/rtl/#g' -e 's#"tb/#"build/fast/src/tb/#g' design.json > $@
+	sed -e 's#"rtl/#"build/fast/src/rtl/#g' -e 's#"tb/#"build/fast/src/tb/#g' \
+	  -e 's#"constraints/rob.sdc"#"$(FAST_SDC)"#' \
+	  -e 's#"\(period\|target\)_ns": 0.943#"\1_ns": 0.833#' -e 's#"\(period\|target\)_ns": 1.886#"\1_ns": 1.666#' design.json > $@.new
+	test "$$(grep -c '_ns": 0.833\|_ns": 1.666\|$(FAST_SDC)' $@.new)" -eq 5 || { echo "$@: design.json changed shape"; exit 1; }
+	mv $@.new $@
 
 # The grade's constraints differ from the base's in the title and the three period lines only.
 $(FAST_SDC): constraints/rob.sdc grade/rob_fast_sdc.sed
