@@ -85,14 +85,14 @@ $(BUILD)/place/rob.odb: $(BUILD)/place/inputs.sha256
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/rob.odb
 $(BUILD)/cts/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(GATE_EARLY_PS) $(REGISTER_TREE_GATES) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
+  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(GATE_EARLY_PS) $(REGISTER_TREE_GATES) $(SLVT_PORT_CONES) $(LATE_CLOCK_REGISTERS) $(LATE_CLOCK_BUFFER) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
 $(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
 $(BUILD)/cts/rob.odb: $(BUILD)/cts/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD_STAGE) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
 
 $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/rob.odb
 $(BUILD)/global_route/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
-  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN_PS) $(GLOBAL_ROUTE_REPAIR_OPTIONS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
 $(BUILD)/global_route/inputs.sha256: STAGE_INPUTS = flow/global_route.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/rob.odb
 $(BUILD)/global_route/rob.odb: $(BUILD)/global_route/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/cts/rob.odb $(OPENROAD_STAGE) flow/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -20 $(@D)/global_route.log; exit 1)
@@ -170,7 +170,7 @@ $(BUILD)/reports/final_spares.png: $(BUILD)/final/rob.odb flow/spare_boxes.tcl s
 	scripts/spare_picture $(BUILD)/reports/final_spare_boxes.txt $@
 
 # Hand-off views of each revision, one OpenROAD session a corner
-REVISIONS := rob rob_eco1 rob_eco2 rob_eco3 rob_fast
+REVISIONS := rob rob_eco1 rob_eco2 rob_eco3 $(if $(filter build/fast,$(BUILD)),,rob_fast)
 revision_build = $(if $(filter rob,$(1)),$(BUILD),build/$(patsubst rob_%,%,$(1)))
 revision_design = $(if $(filter rob,$(1)),design.json,designs/$(1).json)
 VIEWS := $(BUILD)/views

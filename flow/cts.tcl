@@ -286,43 +286,21 @@ set feed_report [open $::env(REPORT_DIR)/cts_gate_feeds.txt w]
 puts $feed_report [format "free register mean %.1f ps, gates earlier than %.1f ps move" $free_mean \
   [expr {$free_mean - $::env(GATE_EARLY_PS)}]]
 
-# Gates named in REGISTER_TREE_GATES hang from their nearest free leaf whatever the estimate reads,
-# because the estimate here has read some of them level while their registers lead on the routed block.
-set leaf_gates {}
+# A gate named in REGISTER_TREE_GATES moves whatever the estimate reads, because the estimate has read
+# some of them level while their registers lead on the routed block (R25).
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
   set named 0
   foreach pattern $::env(REGISTER_TREE_GATES) {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern [$inst getName]]} {
       set named 1
     }
   }
-  if {!$named || ![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lappend leaf_gates $name
   set pins [registers_below [[$inst findITerm GCLK] getNet]]
   set before [mean_ps $pins]
-  set old_net [[$inst findITerm CLK] getNet]
-  lassign [$inst getLocation] x y
-  set leaf_net [[[nearest_leaf $leaves $x $y] findITerm Y] getNet]
-  [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect $leaf_net
-  if {$leaf_net ne $old_net} {
-    prune_clock_net $old_net
-  }
-  estimate_parasitics -placement
-  puts $feed_report [format "%-44s registers %4d, mean %.1f ps before, %.1f ps after, leaf %s" $name \
-    [llength $pins] $before [mean_ps $pins] [$leaf_net getName]]
-}
-
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $leaf_gates} {
-    continue
-  }
-  set pins [registers_below [[$inst findITerm GCLK] getNet]]
-  set before [mean_ps $pins]
-  if {[llength $pins] == 0 || $before >= $free_mean - $::env(GATE_EARLY_PS)} {
+  if {[llength $pins] == 0 || ($before >= $free_mean - $::env(GATE_EARLY_PS) && !$named)} {
     continue
   }
   set old_net [[$inst findITerm CLK] getNet]
@@ -353,7 +331,7 @@ foreach inst [$block getInsts] {
     }
   }
   set best $old_net
-  set best_error [expr {abs($before - $free_mean)}]
+  set best_error [expr {$named ? 1e9 : abs($before - $free_mean)}]
   dict for {index arrival} $arrivals {
     if {abs($arrival - $free_mean) < $best_error} {
       set best [lindex $candidates $index]
@@ -370,6 +348,41 @@ foreach inst [$block getInsts] {
     [llength $pins] $before [mean_ps $pins] [$best getName]]
 }
 close $feed_report
+
+# Late clock for port registers
+# A register named in LATE_CLOCK_REGISTERS takes its clock through one more buffer beside it on its
+# leaf. The skid head registers meet a late ready at the port, and their outputs have time to spare.
+set late_clock_buffers 0
+set late_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      set iterm [$inst findITerm CLK]
+      dict lappend late_clock_pins [[$iterm getNet] getName] $iterm
+      break
+    }
+  }
+}
+dict for {net iterms} $late_clock_pins {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $iterms]
+  insert_buffer -buffer_cell $::env(LATE_CLOCK_BUFFER) -net [get_nets $net] \
+    -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] \
+    -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+    -buffer_name late_clock_$late_clock_buffers -net_name late_clock_net_$late_clock_buffers
+  incr late_clock_buffers
+}
+if {$late_clock_buffers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Late clock: $late_clock_buffers buffers for [llength [concat {*}[dict values $late_clock_pins]]] registers"
+}
 
 # reg_clk root delay
 # reg_clk has a small tree, so buffers are added at its root until its mean register arrival is within half a buffer of clk's.
@@ -396,6 +409,44 @@ set ::clock_tree_built 1
 source $::env(SDC)
 report_clock_latency -clocks {clk reg_clk} > $::env(REPORT_DIR)/cts_latency_before_repair.txt
 write_stage_reports cts_tree
+
+# Port cones on SLVT
+# A late ready that selects a wide register reaches it after the port budget and the clock's OCV have
+# taken most of the cycle, and repair stops on those paths with the rest of the block unrepaired (R33).
+# The cells from each port named in SLVT_PORT_CONES to its registers, and the registers, go to SLVT first.
+set cone_cells 0
+foreach port $::env(SLVT_PORT_CONES) {
+  set pending [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> function]} {
+        $inst swapMaster [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
+        incr cone_cells
+      }
+      if {[$master isSequential]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+if {$cone_cells > 0} {
+  puts "SLVT port cones: $cone_cells cells swapped"
+  estimate_parasitics -placement
+}
 
 # Functional repair
 repair_design

@@ -24,7 +24,10 @@ write_stage_reports global_route_before_repair
 # Repair with incremental rerouting
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+# GLOBAL_ROUTE_REPAIR_OPTIONS can keep repair from removing buffers, which stopped the incremental
+# router with GRT-0228 (an edge usage of 65535) on the speed grade (R33).
+repair_timing -setup {*}$::env(GLOBAL_ROUTE_REPAIR_OPTIONS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_clock_slew $::env(CLOCK_SLEW_PS) -global_routing
 detailed_placement

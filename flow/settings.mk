@@ -79,6 +79,8 @@ export GROUND_NET := VSS
 export PLACE_DENSITY := 0.62
 export SLVT_MAX_SHARE := 35
 export SETUP_MARGIN_PS := 0
+# Extra options of the setup repair at global route
+export GLOBAL_ROUTE_REPAIR_OPTIONS :=
 export MAX_UTILIZATION := 70
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
@@ -97,8 +99,13 @@ export MACRO_TAP_REACH_UM := 30
 export HOLD_MARGIN_PS := 5
 # A clock gate whose registers see the edge more than this ahead of the free registers is moved down
 export GATE_EARLY_PS := 10
-# Clock gates hung from their nearest free leaf, by instance name pattern
+# Clock gates moved onto the register tree whatever the estimate reads, by instance name pattern
 export REGISTER_TREE_GATES :=
+# Input ports whose cones to the registers go to SLVT ahead of the tree stage's repair
+export SLVT_PORT_CONES :=
+# Registers clocked one buffer later than their leaf, by instance name pattern, and that buffer
+export LATE_CLOCK_REGISTERS :=
+export LATE_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
 export CLOCK_SLEW_PS := 70
 # Margins of the closure stage on extracted parasitics. The closure ECO's reroute moved the worst hold

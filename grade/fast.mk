@@ -45,12 +45,20 @@ $(FAST_SDC): constraints/rob.sdc grade/rob_fast_sdc.sed
 
 # The base's stages after synthesis, run in build/fast on the grade's netlist and constraints
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=build/fast SDC=$(FAST_SDC) RTL_FILES="$(FAST_RTL_FILES)" \
-  ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) REGISTER_TREE_GATES=u_plc.u_dma_skid.u_spare_gate.u_icg -o build/fast/synth/rob.v
+  ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) REGISTER_TREE_GATES=u_plc.u_dma_skid.u_spare_gate.u_icg \
+  SLVT_PORT_CONES="dma_ready ack_ready cpl_ready" LATE_CLOCK_REGISTERS="$(FAST_LATE_CLOCK_REGISTERS)" \
+  GLOBAL_ROUTE_REPAIR_OPTIONS=-skip_buffer_removal -o build/fast/synth/rob.v
+FAST_LATE_CLOCK_REGISTERS := u_plc.u_dma_skid.out_data* u_plc.u_dma_skid.out_valid* u_cpl.u_cpl_skid.out_data* \
+  u_cpl.u_cpl_skid.out_valid*
 
 fast-synth: build/fast/synth/rob.v
 
 fast-place: fast-sources build/fast/synth/rob.v
 	$(FAST_MAKE) place
+
+# Any base stage on the grade, for example make fast-stage-global_route
+fast-stage-%: fast-sources build/fast/synth/rob.v
+	$(FAST_MAKE) $*
 
 # The nested make owns build/fast's stages, so its own copy of these rules is left out.
 ifneq ($(BUILD),build/fast)
@@ -74,10 +82,11 @@ endif
 # Worst path of each class on one of the grade's databases, at SS
 CLASSES_INPUT ?= build/fast/place/rob.odb
 CLASSES_SPEF ?=
+CLASSES_PROPAGATED ?= 0
 CLASSES_OUT ?= build/fast/reports/path_classes.txt
 .PHONY: fast-classes
 fast-classes:
 	@mkdir -p $(dir $(CLASSES_OUT))
-	STAGE_INPUT=$(CLASSES_INPUT) SPEF=$(CLASSES_SPEF) PATH_CLASSES=$(CLASSES_OUT) SDC=$(FAST_SDC) CORNERS=ss \
+	STAGE_INPUT=$(CLASSES_INPUT) SPEF=$(CLASSES_SPEF) PROPAGATED=$(CLASSES_PROPAGATED) PATH_CLASSES=$(CLASSES_OUT) SDC=$(FAST_SDC) CORNERS=ss \
 	  $(OPENROAD_STAGE) scripts/path_classes.tcl > $(CLASSES_OUT:.txt=.log) 2>&1 || (tail -20 $(CLASSES_OUT:.txt=.log); exit 1)
 	cat $(CLASSES_OUT)

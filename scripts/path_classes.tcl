@@ -1,6 +1,6 @@
 # Worst setup path of each path class, with its cells by threshold, at SS
 # STAGE_INPUT is a placed or routed database. With SPEF set, the routed parasitics are read and the
-# clocks propagated; without it the placement estimate is used, with the clocks as the stage left them.
+# clocks propagated. Without it the placement estimate is used, with ideal clocks unless PROPAGATED is 1.
 # scan_en is held low in both, as in sign-off's func mode.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
@@ -10,6 +10,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   hold_scan_enable
   set parasitics "extracted from $::env(SPEF)"
 } else {
+  # The tree's trunks run on M5, as the clock tree stage estimates them
+  if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+    set_wire_rc -clock -layer M5
+    set ::clock_tree_built 1
+    source $::env(SDC)
+  }
   estimate_parasitics -placement
   hold_scan_enable
   set parasitics "placement estimate"
