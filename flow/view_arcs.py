@@ -82,7 +82,7 @@ for line in Path(arguments.figures).read_text().splitlines():
     else:
         # Latest and earliest arrival at the port from an ideal edge at the clock port, and its slew
         delay = period - setup - slack if analysis == "max" else slack + hold
-        outputs.setdefault((port, rf, analysis), {})[number(load, arguments.figures)] = (delay, extra)
+        outputs.setdefault((port, rf, analysis), {})[round(number(load, arguments.figures), 2)] = (delay, extra)
 if not constraints or not outputs:
     fail(f"{arguments.figures}: no input or no output figures")
 
@@ -156,10 +156,11 @@ for line in Path(arguments.model).read_text().splitlines(keepends=True):
     for analysis, out in (("max", late), ("min", early)):
         key = (pin, rf, analysis)
         found = outputs.get(key, {})
-        missing = [load for load in index if load not in found]
+        # The model prints 184.32 fF as 184.32001, so loads are matched to 0.01 fF
+        missing = [load for load in index if round(load, 2) not in found]
         if missing:
             fail(f"{arguments.model}: {pin} {table} has no port figure at {missing[0]} fF ({analysis})")
-        values = [found[load][0 if quantity == "delay" else 1] for load in index]
+        values = [found[round(load, 2)][0 if quantity == "delay" else 1] for load in index]
         out.append(f'{head}values("{",".join(f"{value:.5f}" for value in values)}{tail}')
         used.add(key)
     counts["output tables"] += 1
