@@ -85,7 +85,7 @@ $(BUILD)/place/rob.odb: $(BUILD)/place/inputs.sha256
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/rob.odb
 $(BUILD)/cts/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(GATE_EARLY_PS) $(REGISTER_TREE_GATES) $(SLVT_PORT_CONES) $(LATE_CLOCK_REGISTERS) $(LATE_CLOCK_BUFFER) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
+  $(BALANCE_BUFFER) $(MACRO_TAP_BUFFER) $(BALANCE_STEP_PS) $(GATE_EARLY_PS) $(REGISTER_TREE_GATES) $(SLVT_PORT_CONES) $(LATE_CLOCK_REGISTERS) $(LATE_CLOCK_BUFFER) $(LATE_CLOCK_STAGES) $(CTS_REPAIR_SLEW_MARGIN) $(MACRO_CLOCK_LEAD_PS) $(MACRO_TAP_REACH_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CLOCK_SLEW_PS) $(MAX_UTILIZATION)
 $(BUILD)/cts/inputs.sha256: STAGE_INPUTS = flow/cts.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) $(BUILD)/place/rob.odb
 $(BUILD)/cts/rob.odb: $(BUILD)/cts/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/place/rob.odb $(OPENROAD_STAGE) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
@@ -140,11 +140,13 @@ $(BUILD)/closure/rob.odb: $(BUILD)/closure/inputs.sha256
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/eco.odb $(OPENROAD_STAGE) flow/closure.tcl > $(@D)/closure.log 2>&1 || (tail -20 $(@D)/closure.log; exit 1)
 	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/eco.odb $(OPENROAD_STAGE) flow/closure_apply.tcl > $(@D)/closure_apply.log 2>&1 || (tail -20 $(@D)/closure_apply.log; exit 1)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/closure/rob.odb
+# A speed grade may put a second closure round ahead of the final stage
+FINAL_INPUT ?= $(BUILD)/closure/rob.odb
+$(BUILD)/final/inputs.sha256: $(FINAL_INPUT)
 $(BUILD)/final/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(FILL_CELLS) $(RCX_RULES)
-$(BUILD)/final/inputs.sha256: STAGE_INPUTS = flow/final.tcl $(FLOW_SCRIPTS) $(BUILD)/closure/rob.odb
+$(BUILD)/final/inputs.sha256: STAGE_INPUTS = flow/final.tcl $(FLOW_SCRIPTS) $(FINAL_INPUT)
 $(BUILD)/final/rob.odb: $(BUILD)/final/inputs.sha256
-	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/closure/rob.odb $(OPENROAD_STAGE) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(FINAL_INPUT) $(OPENROAD_STAGE) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 $(BUILD)/final/rob.def $(BUILD)/final/rob.v $(BUILD)/final/rob.spef: $(BUILD)/final/rob.odb
 
 # GDS from the DEF and the kit's cell layouts

@@ -350,7 +350,7 @@ foreach inst [$block getInsts] {
 close $feed_report
 
 # Late clock for port registers
-# A register named in LATE_CLOCK_REGISTERS takes its clock through one more buffer beside it on its
+# A register named in LATE_CLOCK_REGISTERS takes its clock through LATE_CLOCK_STAGES more buffers beside it on its
 # leaf. The skid head registers meet a late ready at the port, and their outputs have time to spare.
 set late_clock_buffers 0
 set late_clock_pins [dict create]
@@ -372,11 +372,15 @@ dict for {net iterms} $late_clock_pins {
     incr y $inst_y
   }
   set count [llength $iterms]
-  insert_buffer -buffer_cell $::env(LATE_CLOCK_BUFFER) -net [get_nets $net] \
-    -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] \
-    -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-    -buffer_name late_clock_$late_clock_buffers -net_name late_clock_net_$late_clock_buffers
-  incr late_clock_buffers
+  set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+  set feed $net
+  for {set stage 0} {$stage < $::env(LATE_CLOCK_STAGES)} {incr stage} {
+    insert_buffer -buffer_cell $::env(LATE_CLOCK_BUFFER) -net [get_nets $feed] \
+      -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] -location $location \
+      -buffer_name late_clock_$late_clock_buffers -net_name late_clock_net_$late_clock_buffers
+    set feed [[[lindex $iterms 0] getNet] getName]
+    incr late_clock_buffers
+  }
 }
 if {$late_clock_buffers > 0} {
   detailed_placement
@@ -449,7 +453,13 @@ if {$cone_cells > 0} {
 }
 
 # Functional repair
-repair_design
+# CTS_REPAIR_SLEW_MARGIN tightens the slew limit here. On the speed grade a 47-load net of the dma_ready
+# tree reached one of its loads 33 um away with a 196 ps edge, which the limit allows (R34).
+if {$::env(CTS_REPAIR_SLEW_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(CTS_REPAIR_SLEW_MARGIN)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_clock_slew $::env(CLOCK_SLEW_PS) -placement

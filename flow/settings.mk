@@ -103,9 +103,12 @@ export GATE_EARLY_PS := 10
 export REGISTER_TREE_GATES :=
 # Input ports whose cones to the registers go to SLVT ahead of the tree stage's repair
 export SLVT_PORT_CONES :=
-# Registers clocked one buffer later than their leaf, by instance name pattern, and that buffer
+# Registers clocked later than their leaf, by instance name pattern, through buffers in series
 export LATE_CLOCK_REGISTERS :=
 export LATE_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
+export LATE_CLOCK_STAGES := 1
+# Slew margin of the tree stage's design repair in percent, empty for the tool's default
+export CTS_REPAIR_SLEW_MARGIN :=
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
 export CLOCK_SLEW_PS := 70
 # Margins of the closure stage on extracted parasitics. The closure ECO's reroute moved the worst hold

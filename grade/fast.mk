@@ -47,7 +47,8 @@ $(FAST_SDC): constraints/rob.sdc grade/rob_fast_sdc.sed
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=build/fast SDC=$(FAST_SDC) RTL_FILES="$(FAST_RTL_FILES)" \
   ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) REGISTER_TREE_GATES=u_plc.u_dma_skid.u_spare_gate.u_icg \
   SLVT_PORT_CONES="dma_ready ack_ready cpl_ready" LATE_CLOCK_REGISTERS="$(FAST_LATE_CLOCK_REGISTERS)" \
-  GLOBAL_ROUTE_REPAIR_OPTIONS=-skip_buffer_removal -o build/fast/synth/rob.v
+  LATE_CLOCK_STAGES=2 CTS_REPAIR_SLEW_MARGIN=50 GLOBAL_ROUTE_REPAIR_OPTIONS=-skip_buffer_removal FINAL_INPUT=build/fast/closure2/rob.odb \
+  -o build/fast/synth/rob.v
 FAST_LATE_CLOCK_REGISTERS := u_plc.u_dma_skid.out_data* u_plc.u_dma_skid.out_valid* u_cpl.u_cpl_skid.out_data* \
   u_cpl.u_cpl_skid.out_valid*
 
@@ -59,6 +60,45 @@ fast-place: fast-sources build/fast/synth/rob.v
 # Any base stage on the grade, for example make fast-stage-global_route
 fast-stage-%: fast-sources build/fast/synth/rob.v
 	$(FAST_MAKE) $*
+
+# Second closure round
+# The closure ECO's repair reads estimated wires on the nets that it changes, and on the grade one
+# rebuffered dma_ready net came back from the route 33 um long (R34). The closure ECO, its route and
+# the threshold swaps run once more on the closed database, with reports of their own.
+CLOSURE2 := build/fast/closure2
+$(CLOSURE2)/spef_inputs.sha256: build/fast/closure/rob.odb FORCE
+	@mkdir -p $(@D)/reports
+	@scripts/stamp $@ "$(strip $(OPENROAD_SETTINGS) $(RCX_RULES))" flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
+
+$(CLOSURE2)/route.spef: $(CLOSURE2)/spef_inputs.sha256
+	STAGE_INPUT=build/fast/closure/rob.odb SPEF=$@ $(OPENROAD_STAGE) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || (tail -20 $(@D)/extract.log; exit 1)
+
+$(CLOSURE2)/eco_inputs.sha256: build/fast/closure/rob.odb $(CLOSURE2)/route.spef FORCE
+	@mkdir -p $(@D)/reports
+	@scripts/stamp $@ "$(strip $(CLOSURE_ECO_SETTINGS))" flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl \
+	  scripts/route_retry flow/unroute_pins.tcl flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
+
+$(CLOSURE2)/eco.odb: $(CLOSURE2)/eco_inputs.sha256
+	rm -f $(@D)/eco.odb $(@D)/eco_guides.odb
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=build/fast/closure/rob.odb SPEF=$(@D)/route.spef \
+	  REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 \
+	  || (tail -20 $(@D)/closure_eco.log; exit 1)
+	[ -f $(@D)/eco.odb ] || scripts/route_retry $(@D)/eco_guides.odb $(@D)/eco_route.log $(@D)/retry_pins.txt env \
+	  STAGE_INPUT=$(@D)/eco_guides.odb STAGE_OUTPUT=$(@D)/eco.odb ROUTE_DRC=$(@D)/reports/closure_eco_drc.rpt \
+	  ROUTE_SUMMARY=$(@D)/reports/closure_eco.txt ROUTE_CLEAN=1 REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) flow/eco_route.tcl
+
+$(CLOSURE2)/inputs.sha256: $(CLOSURE2)/eco.odb
+$(CLOSURE2)/inputs.sha256: STAGE_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) \
+  $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS) $(CLOCK_SLEW_PS) $(RCX_RULES)
+$(CLOSURE2)/inputs.sha256: STAGE_INPUTS = flow/closure.tcl flow/closure_apply.tcl flow/clock_slew.tcl $(FLOW_SCRIPTS) \
+  $(CLOSURE2)/eco.odb
+
+$(CLOSURE2)/rob.odb: $(CLOSURE2)/inputs.sha256
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/eco.odb REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) \
+	  flow/closure.tcl > $(@D)/closure.log 2>&1 || (tail -20 $(@D)/closure.log; exit 1)
+	STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/eco.odb REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) flow/closure_apply.tcl \
+	  > $(@D)/closure_apply.log 2>&1 || (tail -20 $(@D)/closure_apply.log; exit 1)
 
 # The nested make owns build/fast's stages, so its own copy of these rules is left out.
 ifneq ($(BUILD),build/fast)
