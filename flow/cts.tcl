@@ -385,7 +385,30 @@ dict for {net iterms} $late_clock_pins {
 if {$late_clock_buffers > 0} {
   detailed_placement
   estimate_parasitics -placement
-  puts "Late clock: $late_clock_buffers buffers for [llength [concat {*}[dict values $late_clock_pins]]] registers"
+
+  # Sign-off holds port registers within 5% of the period of the mean arrival, so a group that lands
+  # later than LATE_CLOCK_LIMIT_PS after the free mean takes the faster LATE_CLOCK_FAST_BUFFER.
+  set faster 0
+  set late_limit [expr {$free_mean + $::env(LATE_CLOCK_LIMIT_PS)}]
+  dict for {net iterms} $late_clock_pins {
+    set latest [tcl::mathfunc::max {*}[lmap iterm $iterms {arrival_ps [[$iterm getInst] getName]/CLK}]]
+    if {$latest > $late_limit} {
+      foreach driver [[[lindex $iterms 0] getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(LATE_CLOCK_FAST_BUFFER)]
+          incr faster
+        }
+      }
+    }
+  }
+  if {$faster > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set latest [tcl::mathfunc::max {*}[lmap iterm [concat {*}[dict values $late_clock_pins]] \
+    {arrival_ps [[$iterm getInst] getName]/CLK}]]
+  puts [format "Late clock: %d buffers for %d registers, %d made faster, latest %.1f ps against a free mean of %.1f ps" \
+    $late_clock_buffers [llength [concat {*}[dict values $late_clock_pins]]] $faster $latest $free_mean]
 }
 
 # reg_clk root delay

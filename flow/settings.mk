@@ -107,6 +107,9 @@ export SLVT_PORT_CONES :=
 export LATE_CLOCK_REGISTERS :=
 export LATE_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
 export LATE_CLOCK_STAGES := 1
+# Latest arrival allowed after the free mean, and the buffer that takes a group back under it
+export LATE_CLOCK_LIMIT_PS := 30
+export LATE_CLOCK_FAST_BUFFER := BUFx12f_ASAP7_75t_R
 # Slew margin of the tree stage's design repair in percent, empty for the tool's default
 export CTS_REPAIR_SLEW_MARGIN :=
 # Register clock pin slew at the slow corner; sign-off's limit is 60 ps at the typical one
