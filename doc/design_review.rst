@@ -303,3 +303,67 @@ serious faults. The plan was changed for each.
        reads sign-off's +2.4 ps on R27's database, and R28's base signs off
        at +5.7 ps setup and +5.9 ps hold against the final stage's +4.3 and
        +5.7 ps
+
+Speed grade plan
+================
+
+The plan for the speed grade ``rob_fast`` at 1.2 GHz (833 ps) had one review
+of the same kind, by a reader with the specification, the plan and the
+released project with its run records. It reported three serious faults, all
+in the setup budgets, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 26 22 16
+
+   * - No.
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - SG-1
+     - The plan took the window loop as mostly RVT logic that LVT would
+       speed up. The signed-off loop path (``rdq_match_1`` to the bitmap
+       write register, +3.2 ps at 943 ps) already has 12 of its 19 logic
+       cells on SLVT, so swaps gain about 100 ps against the 104 to 107 ps
+       that 833 ps takes, and the plan's 150 ps of wire was below the block
+       plan's 183 ps.
+     - The loop's forwarding select is held in 20 registers, each a module
+       of its own and driving at most eight selects. Closure takes the
+       remaining cells and the flops to SLVT. The logic budget is 575 ps
+       with 183 ps of wire, and placed timing at SS must come within about
+       5% of 833 ps before routing.
+     - Placed timing of ``rob_fast`` at SS (worst loop path with its cells
+       by threshold), then its sign-off setup
+     - pass for the loop, open for the grade: placed +0.3 ps with 15 logic
+       cells, 4 RVT, 8 LVT, 3 SLVT (R32), +9.5 ps on R34's closed database
+       with its extraction, where sign-off failed only on ``dma_ready``
+   * - SG-2
+     - The DMA row covered only the outputs. ``dma_ready`` has the same
+       285 ps inside the block at 833 ps, and its path to the skid head took
+       300.6 ps at 943 ps with all logic on SLVT, so it fails with nothing
+       left to swap.
+     - ``dma_ready`` is the last select before the skid's head registers,
+       picking between next values formed from registers and the producer.
+       Its cone goes to SLVT at the tree stage, and the heads take one more
+       clock buffer, held within sign-off's port skew bar. The skid's valid
+       flags take the ready as their last select too (R36).
+     - Sign-off's port timing of ``dma_ready`` on ``rob_fast``, and the
+       locked testbench's DMA back-pressure runs
+     - open: sign-off of R34 reads -24.1 ps, through the ready tree into
+       the skid's valid flags, and the heads' late clock stops at the
+       41.65 ps port skew bar; the testbench's back-pressure runs pass
+   * - SG-3
+     - The block's worst paths (tracker ACK request to the SACK edge
+       registers, and the queue grant to the ACK counter) had no budget row
+       and sit about 105 ps short at 833 ps. One more EDGE stage passes the
+       11-cycle latency check but breaks throughput, because ``ACK_DEPTH``
+       of 12 is exactly the credit span plus two.
+     - The encoder registers the rotated bitmap and counts the run starts a
+       cycle later, and ``ACK_DEPTH`` goes to 13. Each counter takes its
+       event from a register beside it, which the counter read rule allows.
+     - The locked testbench's throughput and latency figures on
+       ``rob_fast``, and its sign-off setup
+     - pass: 1000 headers, beats and ACKs per 1000 cycles and an ACK
+       latency of 10 cycles on the grade's sources; the edge path has
+       +28.2 ps on R34's closed database, and sign-off found no miss there

@@ -2,8 +2,8 @@
 Killdeer-ROB integration notes
 ==============================
 
-Killdeer-ROB (``rob_top``) is a flat ASAP7 hard block at 1.06 GHz with 21
-fakeregfile macros, placed once for each of the NIC's two 400G fabric ports.
+Killdeer-ROB (``rob_top``) is a flat ASAP7 hard block at 1.06 GHz, or 1.2 GHz
+in the speed grade ``rob_fast``, with 21 fakeregfile macros, placed once for each of the NIC's two 400G fabric ports.
 It sits between the MAC on its west side and the host DMA engine across the
 die to the east, sends ACK descriptors and completion notices south, and is
 configured over AXI4-Lite from the north. The two instances share nothing.
@@ -128,14 +128,39 @@ counter instead.
 The new flop sits on an existing ``clk`` leaf and is stitched into an
 existing scan chain.
 
+Speed grades
+------------
+
+The block comes in two speed grades. The revisions above run ``clk`` at
+1.06 GHz. ``rob_fast`` runs it at 1.2 GHz (833 ps), with ``reg_clk`` at
+600 MHz, and has the function of ``rob_eco3``. It is a mask set of its own,
+placed and routed anew, so nothing but its outline and pins is shared with
+``rob``. Choose it for a port whose fabric runs ``clk`` above 1.06 GHz, and
+one of the 1.06 GHz revisions otherwise, since ``rob_fast`` draws more power
+for the same work and takes one more cycle of ACK latency (10 against 9
+cycles in the testbench).
+
+Both grades share one footprint: the same cell name ``rob_top``, the same die
+of 135 x 162 um, and the same pin names, sides, positions and layers.
+``make check-pins-rob_fast`` compares the two hand-off LEF files pin for pin
+and fails on any difference, so a floorplan made for one grade takes the
+other unchanged. The port budgets in picoseconds are the same, so the
+chip's interface timing is met at 833 ps if each side's own budget is.
+What differs at the chip is the clock, the timing views and the power, and
+the grade's ACK latency and counter timing (Speed grade rob_fast, in the
+interface document).
+
 Hand-off folders
 ================
 
-``make handoff`` builds one folder for each revision, ``build/handoff/rob``,
-``build/handoff/rob_eco1``, ``build/handoff/rob_eco2`` and
-``build/handoff/rob_eco3``, from a clean checkout with the installed tools.
-None of these files is committed. The file names are the same in all four
-folders, so a chip takes one folder whole.
+``make handoff`` builds one folder for each revision and grade,
+``build/handoff/rob``, ``build/handoff/rob_eco1``, ``build/handoff/rob_eco2``,
+``build/handoff/rob_eco3`` and ``build/handoff/rob_fast``, from a clean
+checkout with the installed tools. None of these files is committed. The
+file names are the same in all five folders, so a chip takes one folder
+whole. The views of ``rob_fast`` are timed at its own clocks: its Liberty
+files carry 833 ps paths, and its ``rob_func.sdc`` creates ``clk`` at 833 ps
+and ``reg_clk`` at 1666 ps.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +329,8 @@ What was not checked
 Clocks
 ======
 
-``clk`` runs at 943 ps. ``reg_clk`` is ``clk`` divided by two upstream of the
-block and must be phase aligned with it at the block's ports, so that every
+``clk`` runs at 943 ps, or 833 ps for ``rob_fast``. ``reg_clk`` is ``clk``
+divided by two upstream of the block and must be phase aligned with it at the block's ports, so that every
 rising edge of ``reg_clk`` coincides with one of ``clk``. The AXI4-Lite master
 must run on that same ``reg_clk``.
 

@@ -21,6 +21,27 @@ The core clock ``clk`` runs at 1.06 GHz (943 ps). The register clock
 port, so every rising edge of ``reg_clk`` falls on a rising edge of ``clk``.
 Both clocks must run whenever either reset is asserted or released.
 
+The speed grade ``rob_fast`` runs the same two clocks faster, with the same
+relation between them. Its port budgets are the same in picoseconds, so only
+the periods change (see `Speed grade rob_fast`_).
+
+.. list-table:: Clocks of each grade
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Clock
+     - ``rob`` to ``rob_eco3``
+     - ``rob_fast``
+   * - ``clk``
+     - 1.06 GHz (943 ps)
+     - 1.2 GHz (833 ps)
+   * - ``reg_clk``
+     - 530 MHz (1886 ps)
+     - 600 MHz (1666 ps)
+   * - Scan shift, both clocks
+     - 100 MHz
+     - 100 MHz
+
 Every stream and register port is registered inside the block, with one
 exception. The ready outputs ``fab_tready``, ``axil_awready``, ``axil_wready``
 and ``axil_arready`` are gated by the reset of their domain and fall as soon as
@@ -767,3 +788,38 @@ gets exactly one descriptor, the count restarts at 0, and its later hole fills
 raise their ACKs at once. The same holds when the write that sets the bit also
 lowers ``ACK_EVERY`` below the flow's count. No change of the bit ever loses
 or repeats a descriptor.
+
+Speed grade rob_fast
+====================
+
+``rob_fast`` has the function of ``rob_eco3`` (the hole-fill ACK,
+``STATUS.OVERRUN`` and ``CTRL.HOLEFILL_EN``) and the ports, pins and outline
+of ``rob``, so that a chip can take either grade into one footprint. To close
+833 ps, its RTL adds one pipeline stage to the SACK encoder and registers the
+counter events, and three things change at the ports and registers.
+
+.. list-table:: Behaviour of ``rob_fast`` against ``rob_eco3``
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - ``rob_fast``
+     - ``rob_eco3``
+   * - ACK latency, uncontended (testbench figure)
+     - 10 cycles
+     - 9 cycles
+   * - ACK descriptors held ahead of ``ack_valid``
+     - 13
+     - 12
+   * - Extra delay of a counter behind its event
+     - 1 cycle
+     - none
+
+The ACK latency still meets the limit of 11 cycles, and the extra queue entry
+keeps one header a cycle at ``ACK_EVERY`` of 1, because a header holds its
+ACK credit one cycle longer. A counter read follows the rules under
+`Registers`_ unchanged: the read returns a value that the counter held at one
+clock edge, and 16 ``clk`` cycles after the last transfer every counter
+includes every event. Every other figure and rule in this document holds for
+both grades.
+

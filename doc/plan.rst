@@ -1011,3 +1011,226 @@ them apart from the function's cells.
    and ``scripts/spare_picture``): macros dark grey, the function's cells
    light grey, spare gates and ties orange, spare flops on ``clk`` blue and on
    ``reg_clk`` green.
+
+Speed grade rob_fast
+====================
+
+``rob_fast`` is a second mask set for ports whose fabric runs faster. ``clk``
+runs at 1.2 GHz (833 ps) and ``reg_clk`` at 600 MHz (1666 ps), still ``clk``
+divided by two. The grade carries the function of ``rob_eco3`` and takes the
+base's outline, pins, macros, floorplan, scan plan, spare plan, modes,
+uncertainty, port budgets in picoseconds, threshold limit and IR drop limit.
+It is synthesized anew from ``rtl/`` with the three ECO RTL patches and a
+timing patch of its own (``grade/fast_rtl.patch``) on a copy in
+``build/fast/src``. Its constraints are ``rob.sdc`` with the two periods and
+the reset bounds set to 833 and 1666 ps (``grade/rob_fast_sdc.sed``). The
+released revisions and their sources do not change.
+
+Budgets at 833 ps
+-----------------
+
+The budgets are derived as those at 943 ps were. For the window loop the scan
+flop cost (18 ps), the 5% OCV on the logic and the 183 ps of wire stay, which
+leaves (833 - 28 - 18 - 183) / 1.05 = 575 ps of logic, clock to output and
+setup against the 680 ps that the loop took at 943 ps. The macro read leaves
+833 - 28 - 240 + 50 = 615 ps and the write 833 - 28 - 55 - 50 = 700 ps. A port
+leaves the period less its outside delay and the 28 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Path
+     - At 943 ps
+     - At 833 ps
+     - How it is met
+   * - Window loop, ``rdq_match_1`` to the UPD bitmap register
+     - 680 ps logic
+     - 575 ps logic
+     - Select copies (below), SLVT in closure
+   * - ``dma_ready`` to the DMA skid head
+     - 395 ps
+     - 285 ps
+     - Ready as the last select (below)
+   * - Tracker ACK request to the SACK edge registers
+     - one cycle
+     - two cycles
+     - TURN stage (below)
+   * - SACK queue grant to the ACK counter
+     - one cycle
+     - one cycle, from a register beside the counter
+     - Registered events (below)
+   * - Macro read
+     - 725 ps
+     - 615 ps
+     - Lane select and RDQ patch on LVT or SLVT
+   * - Macro write
+     - 810 ps
+     - 700 ps
+     - As in the base
+   * - Fabric in (west)
+     - 535 ps
+     - 425 ps
+     - Registers within 15 um of the edge
+   * - DMA out (east)
+     - 395 ps
+     - 285 ps
+     - Registers within 15 um of the edge
+   * - ACK out (south)
+     - 495 ps
+     - 385 ps
+     - Descriptor registers by the pins
+   * - Completion out (south)
+     - 445 ps
+     - 335 ps
+     - Notice registers by the pins
+   * - AXI4-Lite (north, ``reg_clk``)
+     - 918 ps
+     - 698 ps
+     - As in the base
+
+Each budget applies to the handshake in the other direction as well, so
+``ack_ready`` and ``cpl_ready`` get 385 and 335 ps. In func mode the scan ports
+are timed at 40% of their clock (333 ps for the ``clk`` chains, 666 ps for the
+``reg_clk`` chain).
+
+RTL timing changes
+------------------
+
+At 833 ps the rob_eco3 RTL, placed unchanged, read -62.2 ps on the loop,
+-50.0 ps on ``dma_ready``, -59.9 ps on the edge path and -2.1 ps into the
+counters (SS, placement estimate, ideal clocks). Each change below answers
+one of those reports. Trial 0 is the unchanged RTL, trial 1 has every change
+but with the select copies merged by synthesis, and trial 2 is the timing
+patch (R32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Path
+     - Change
+     - Placed slack in trials 0, 1 and 2 of R32
+   * - Window loop
+     - ``rdq_match_1`` is held in 20 registers (``gen_match_1``), each driving
+       at most eight of the 156 forwarding selects. Each copy is a module of
+       its own, because synthesis merges equal registers in one module. This
+       removes the four buffers (140 ps) between the register and the first
+       select.
+     - -62.2, -42.7, -10.0 ps
+   * - ``dma_ready``
+     - The skid forms the head's next value for ready high and for ready low
+       from registers and the producer, and the ready picks between them in
+       a module of its own (``rob_select``), so that it is the last select.
+       The completion skid shares the module. The head and the spare entry
+       take about 3,650 more cells.
+     - -50.0, -1.1, +4.1 ps
+   * - Edge path
+     - The encoder registers the rotated bitmap (``turn_*``) and counts the
+       run starts a cycle later. The ACK latency grows from 9 to 10 cycles,
+       and ``ACK_DEPTH`` from 12 to 13, because a header holds its credit one
+       cycle longer.
+     - -59.9, +55.0, +80.3 ps
+   * - Counters
+     - Each event is registered beside its counter, so a count lands one
+       cycle later, which the counter read rule allows.
+     - -2.1, +89.6, +76.9 ps
+   * - Window loop, window test
+     - The window test by equal compares on both expected candidates,
+       ahead of the select (below).
+     - +0.3 ps in trial 4
+   * - ``dma_ready`` to the skid's valid flags
+     - The two valid flags are formed for ready high and for ready low, and
+       the ready picks between them, as for the head data. Their path went
+       through three gates after the ready tree and read -24.1 ps at
+       sign-off (R34), and the flags feed the producer's ready, so no late
+       clock can help them.
+     - Placed and clocked in R36
+
+Trial 2 met the placement gate, but with the tree built the loop read
+-60.2 ps at global route, through the select copies, the 24-bit subtract that
+forms the PSN distance and the zero test of its upper bits (R33). The window
+test is therefore made without a subtract. A PSN is in the window when its
+upper 17 bits equal the expected PSN's and its lower 7 bits are not below
+them, or when its upper bits are one more and its lower bits are below. The
+PSN's upper bits less one are registered at RDQ beside the existing plus-one
+value, and the window and head tests are made for both candidates of the
+expected PSN ahead of the select, so that only a 2:1 select by a select copy
+follows them. The duplicate test still uses the subtract, which feeds only
+the UPD event registers. Placed, the loop then read +0.3 ps with 15 logic
+cells, 4 of them RVT, 8 LVT and 3 SLVT (trial 4 of R32).
+
+One change was tried and taken out. Comparing the PSN with both candidates
+through two 24-bit subtracts ahead of the select made synthesis map the
+bitmap search as gate chains, and the loop read -43.7 ps against -10.0
+(trial 3 of R32).
+
+The timing patch synthesizes to 34,785 cells with 9,750.0 um2 (macros
+included, R36), against 31,227 cells and 9,360.0 um2 for the base. The skids
+account for most of it (``u_plc`` 10,548 cells against 7,603).
+
+Thresholds, hold and area
+-------------------------
+
+Synthesis maps to RVT and LVT against 833 ps, with ABC's target scaled from
+700 to 618 ps. Placement repair and the closure swaps take SLVT where a path
+needs it, counted against the 35% limit by the placement stage and by the own
+figures. The closure margins are the base's (4 ps setup and hold at the
+swaps for 3 ps at sign-off). Faster cells shorten the short paths, so hold at
+FF is watched at every stage, and the closure ECO adds delay cells where the
+swaps leave hold under its margin.
+
+In the base's core (130.68 x 157.68 um) the grade's netlist starts at 50.9%
+utilization after the scan swap, against 48.1% for the base, and the flow's
+ceiling of 70% still leaves room for repair.
+
+Power and IR drop
+-----------------
+
+The macro powers scale with the clock: 3.5 x 943 / 833 = 3.96 mW per
+128x64 macro and 2.83 mW per 64x64 macro, 73.0 mW in all, or 104 mA at
+0.70 V. Against the 21 mV limit the grid must then stay below about
+0.20 ohm effective, against 0.23 ohm in the base. The released base reads
+1.22% on VDD, so the grade is expected near 1.4 to 1.5%, still well inside
+3%. The grid is the base's.
+
+Clock tree and port registers
+-----------------------------
+
+The tree keeps the 50 ps macro clock lead. The DMA skid's spare-entry clock
+gate is moved onto the register tree (``REGISTER_TREE_GATES``) whatever the
+estimate reads, because the tree stage's estimate reads it level with the
+free registers while on the routed base its registers lead by up to 40 ps
+(R25). It is fed from the register tree's root net, which puts its 641
+registers about 15 ps after the free mean by the estimate.
+
+A port budget counts from the mean clock arrival at the registers, taken
+late, while the capturing register's clock is taken early. With 5% OCV on a
+tree of about 435 ps at SS, that costs a port input about 45 ps before any
+skew. The late ready inputs therefore get two more measures at the tree
+stage, both named in the grade's settings and empty for the other revisions:
+
+- The cells from ``dma_ready``, ``ack_ready`` and ``cpl_ready`` to their
+  registers, and those registers, go to SLVT before the tree stage's repair
+  (``SLVT_PORT_CONES``, 2,629 cells in R33). Without it, repair stopped at
+  -48.7 ps on ``dma_ready`` and left the rest of the block unrepaired.
+- The DMA and completion skid head registers take their clock through one
+  more buffer beside them on each leaf (``LATE_CLOCK_REGISTERS``). Their
+  outputs had 77 ps to spare after the tree, and one BUFx4 moves about 30 ps
+  from the outputs to the ready inputs. Sign-off holds every port register
+  within 5% of the period of the mean arrival (41.65 ps), and with one BUFx4
+  37 heads stood over it (44.0 ps, R34). A leaf group whose latest register
+  lands more than 30 ps after the free mean therefore takes a BUFx12f
+  (``LATE_CLOCK_LIMIT_PS``, ``LATE_CLOCK_FAST_BUFFER``), which left the heads
+  40.1 ps after the mean by the tree stage's estimate against 49.1 ps with
+  BUFx4 alone (R35).
+
+The setup repair at global route keeps buffers in this grade
+(``GLOBAL_ROUTE_REPAIR_OPTIONS``), because buffer removal stopped the
+incremental router with GRT-0228 (R33).
+
+The closure ECO repairs on estimated wires for the nets that it changes. On
+the grade one rebuffered ``dma_ready`` net came back from its route 33 um long
+and the closed block read -33.1 ps (R34), so the grade runs the closure ECO,
+its route and the threshold swaps a second time on the closed database
+(``build/fast/closure2``) before fill.

@@ -207,6 +207,12 @@ write-strobe case and read it back as 0.
      - 224 of 226
      - 30 of 30, 20 of 20
      - f5d681e
+   * - ``rob_fast``
+     - 7 runs pass
+     - 617 of 617
+     - 238 of 240
+     - 30 of 30, 20 of 20
+     - f27e8ff
 
 The figures come from ``signoff run signoff/rob_ecoN.toml --only
 design,bench,coverage,mutants`` at the commit shown, which is what CI runs.
@@ -218,6 +224,13 @@ set by the core reset), and the draw there found one control mutant
 equivalent, which the command leaves out of the count. Its bench
 prints the same figures as eco2's: 1000 headers and 1000 beats per 1000
 cycles, 1000 ACKs per 1000 cycles and a worst ACK latency of 9 cycles.
+
+The speed grade ``rob_fast`` runs eco3's bench unchanged, with the clock at
+833 ps (``+period_ns=0.833``). It prints 1000 headers, beats and ACKs per 1000
+cycles and a worst ACK latency of 10 cycles, one more than eco3 because of the
+encoder's TURN stage. A counter read during traffic only has to stay at or
+below the reference model's count and never fall, and the reads after the
+streams go quiet are exact, so the counters' extra cycle passes both.
 
 Protocol models
 ===============
@@ -238,7 +251,7 @@ Sign-off and CI
 Every landing runs ``signoff run --only lock,design,bench``, with mutants
 added from the first landing whose bench passes and coverage from RTL freeze.
 CI runs the same design, bench, coverage and mutant checks on ``rob_eco1``,
-``rob_eco2`` and ``rob_eco3``, from their patched sources. It runs eco1 and
+``rob_eco2``, ``rob_eco3`` and ``rob_fast``, from their patched sources. It runs eco1 and
 eco2 with ``-D frozen_list=/dev/null``, because their configurations include
 the ECO stage's list of moved cells, which only a layout build writes and
 which these checks do not read.
@@ -248,7 +261,9 @@ lines and branches over all runs. CI also runs the flow through global
 placement, ``signoff run --early`` on the placed database, and the floorplan
 check (``scripts/check_floorplan``), which holds the placed design to the
 utilization, keep-outs, pin sides, macro orientation, routing layers and scan
-chains of the plan.
+chains of the plan. It does the same for ``rob_fast`` (``make ci-fast``), whose
+floorplan is held to the utilization ceiling, because it takes the base's
+outline.
 
 The full sign-off (``make signoff``) rebuilds each revision from a clean
 checkout and adds the gate-level runs on the synthesized and final netlists,

@@ -329,3 +329,54 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,391 um2 of cells (base)
      - ``r31_release_1_2.rst``
+   * - R32
+     - 7ff9b4d
+     - ``rob_fast`` placement trials at 833 ps: the unchanged ``rob_eco3`` RTL, then the timing patch (TURN stage, ready as the last skid select, registered counter events, 20 select copies, window test by equal compares), and two ideas taken out
+     - -62.2 unchanged, +0.3 with the patch (placement, ideal clocks)
+     - -38,186, 0.0
+     - +14.3 (placement)
+     - n/a
+     - n/a
+     - 9,800 (synthesis, with the patch)
+     - ``r32_fast_placement.rst``
+   * - R33
+     - bfb167e
+     - ``rob_fast`` tree stage and global route, five trials: the spare gate onto the register tree, GRT-0228 met and passed by, the ready cones on SLVT, the skid heads one clock buffer later
+     - -1.1 (tree stage), -14.2 without ``scan_en`` (global route)
+     - -1.6, -1,276
+     - +0.4 (global route, SS)
+     - 0
+     - n/a
+     - n/a
+     - ``r33_fast_tree.rst``
+   * - R34
+     - d1e923a
+     - ``rob_fast`` routed and closed, two closure rounds, sign-off: SIGNOFF FAIL on ``slack`` (``dma_ready`` to the DMA skid), ``clocks`` (port skew) and ``record`` (no row yet); every own check run passes
+     - -24.1 (signoff)
+     - -502.2 (final stage)
+     - +6.0 (signoff)
+     - 0
+     - 0 (routing and drc pass)
+     - 5,826 um2 of cells
+     - ``r34_fast_route.rst``
+   * - R35
+     - b234894
+     - ``rob_fast`` third attempt: one late clock buffer held under 30 ps after the mean, halved slew limit at the tree stage; routed with no marker, still in its closure rounds when recorded
+     - -5.2 (tree stage), -25.4 (global route), -23.7 (routed, before the closure ECO)
+     - -122.8 (tree stage)
+     - -6.8 (routed, SS)
+     - 0
+     - 0 (router)
+     - n/a
+     - ``r35_fast_third_attempt.rst``
+   * - R36
+     - dbb6f95
+     - ``rob_fast`` with the skid's valid flags behind the ready's last select, R35's settings: placed, tree, global route; not routed
+     - +0.5 (placement), -8.2 (tree stage), -19.9 (global route)
+     - 0.0, -17.5, -1,747
+     - +4.5 (global route, SS)
+     - 0
+     - n/a
+     - 9,750 (synthesis)
+     - ``r36_valid_flags.rst``
+

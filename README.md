@@ -8,17 +8,66 @@ the transmit scheduler. It is one flat ASAP7 block at 1.06 GHz with 21 fakeregfi
 in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revisions: the base
 `rob`, `rob_eco1` (hole-fill ACK), `rob_eco2` (hole-fill ACK and the `STATUS.OVERRUN` flag),
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
-(`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells.
+(`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
+speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. It is built
+and checked, but not yet signed off (see Speed grade rob_fast below).
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
 The picture is the routed and filled base of the release run R31 (`runs/runs.rst`), wiring
 hidden.
 
+## Speed grade rob_fast
+
+`rob_fast` is a mask set of its own with the core clock at 1.2 GHz (833 ps) and `reg_clk` at
+600 MHz, for ports whose fabric runs faster. It carries `rob_eco3`'s function and the base's outline,
+pins, macros, floorplan, scan and spare plans, modes, uncertainty and port budgets in picoseconds
+(Killdeer-ROB block plan, Speed grade rob_fast). It is built from `rtl/` with the three ECO RTL
+patches and a timing patch of its own (`grade/fast_rtl.patch`) in `build/fast/src`, with
+`rob.sdc`'s periods set to 833 and 1666 ps (`grade/rob_fast_sdc.sed`), by `make fast`. The
+released revisions and their sources do not change. Release 1.3 (the grade signed off with the
+four released revisions in one clean make) has not been made.
+
+The timing patch, each change answering a placement report (R32):
+
+- The window loop's forwarding select is held in 20 registers, each a module of its own and
+  driving at most eight selects (SG-1).
+- The window test is made by equal compares on both expected PSN candidates ahead of the select,
+  so that no 24-bit subtract is left in the loop.
+- `dma_ready` is the last select before the DMA and completion skid heads (SG-2).
+- The SACK encoder registers the rotated bitmap a cycle before it counts the run starts, and
+  `ACK_DEPTH` goes from 12 to 13 (SG-3). The ACK latency is 10 cycles, one more than `rob_eco3`'s.
+- Each counter event is registered beside its counter, so a count lands a cycle later.
+
+Placed at SS with ideal clocks the unchanged RTL read -62.2 ps and the patched RTL +0.3 ps. The
+tree stage adds, for this grade only: the DMA skid's spare-entry clock gate on the register tree,
+the cones of `dma_ready`, `ack_ready` and `cpl_ready` on SLVT before repair, the skid heads' clock
+one buffer later, and a halved slew limit in repair. Global route skips buffer removal in repair
+(GRT-0228), and the closure ECO runs twice (R33 to R35).
+
+`rob_fast` is not signed off. Its first routed attempt (R34, commit d1e923a) passed every sign-off
+check but three: `slack` at -24.1 ps, from `dma_ready` into the DMA skid's `spare_valid` flag;
+`clocks`, whose port skew bar (5% of the period, 41.65 ps) 37 of the skid heads passed by up to
+2.4 ps because of their late clock; and `record`, since the grade has no row in
+`runs/signoff.csv` yet. Hold was +6.0 ps, power 241.1 mW at TT, static IR drop 1.61%, utilization
+55.5% and SLVT 8.4%, and every own check passed on it, the footprint check among them. A second
+attempt was stopped in its route, because it would have put the heads further past the port skew
+bar. The third (R35) holds the heads' late clock under 30 ps at the tree stage and halves the
+repair's slew limit. It came out of its first closure round at -23.7 ps, all on `dma_ready`, and
+was still closing when this commit was made. R36 then takes the ready as the last select of the
+skid's valid flags too (commit dbb6f95): it places at +0.5 ps and reads -4.7 ps after the tree, and
+has not been routed. What limits the grade is the `dma_ready` port: 285 ps inside the block, from
+which the clock's OCV takes about 45 ps, for a 650-load tree and the select.
+
 ## Release 1.2
 
-Release 1.2 is commit c363a8e, tagged `v1.2` where tags are kept. The commits after it change
-only `README.md`, `doc/` and `runs/`. Run R31 (`runs/r31_release_1_2.rst`) built all four
+Release 1.2 is commit c363a8e, tagged `v1.2` where tags are kept. The commits after it add the
+speed grade `rob_fast` and change flow scripts (`flow/cts.tcl`, `flow/global_route.tcl`,
+`flow/views.tcl`, `flow/view_arcs.py`, the Makefile and the checks) behind settings that are empty
+for the four released revisions. The base's tree stage and global route, rebuilt with the
+changed scripts, came out byte for byte as in R31's working build, whose later stages and ECO
+revisions take no changed script, and the base's SS views came out the same from its port figures
+(R33, R34). The clean make that would show all four databases equal to R31's has not been run. Run R31 (`runs/r31_release_1_2.rst`) built all four
 revisions at c363a8e with one `make -j2 signoff` from an empty `build/`, in a checkout beside the
 locked limits, in 3 h 11 min, and signed them off:
 
@@ -98,26 +147,28 @@ mark the four commits where tags are kept.
 
 ## Targets and results
 
-Every figure is from R31 (commit c363a8e) unless the last column says otherwise.
+Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e) unless the last column says
+otherwise. The `rob_fast` column is from R34 (commit d1e923a) unless the cell says otherwise, the grade's own limits being those of the
+base with the clocks at 833 and 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 
-| Target (specification) | Limit | Measured | From |
-|---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps | base +5.7 ps, eco1 +4.1 ps, eco2 +4.4 ps, eco3 +4.4 ps, both modes at SS, TT and FF on `signoff`'s extraction | R31 |
-| Hold at SS and FF | >= 0 | base +5.9 ps, eco1 +5.7 ps, eco2 +5.3 ps, eco3 +5.3 ps, both modes, every corner | R31 |
-| Register clock | 530 MHz, clk/2, synchronous | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -25.1 ps | R31 (`make own-figures`) |
-| Headers accepted per 1000 cycles | 1000 | 1000 | R31 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | R31 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | R31 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | R31 (bench) |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | R31 |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `make ci`, R31 |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | R31 |
-| Static IR drop | 3% per rail | 1.22% (8.53 mV) on the base, at most 1.22% (8.56 mV) on the ECOs, fed at the M7 pins; power 211.1 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | R31 |
-| SLVT share | <= 35% of cells | 4.0% (base), 4.1% (ECOs); utilization 53.4% | R31 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis; 38,968 function cells and 1,320 spare cells placed and routed, plus 4,845 taps | R31 |
-| ECO size | <= 300 cells each | eco1 79 (78 added, 1 moved; 54 removed), eco2 17 (17 added; 7 removed), eco3 0 (13 spares wired in) | R31 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | R31, `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | R31 |
+| Target (specification) | Limit | Measured, `rob` to `rob_eco3` | `rob_fast` | From |
+|---|---|---|---|---|
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps (833 ps for `rob_fast`) | base +5.7 ps, eco1 +4.1 ps, eco2 +4.4 ps, eco3 +4.4 ps, both modes at SS, TT and FF on `signoff`'s extraction | **-24.1 ps** at 833 ps, SS, `dma_ready` into the DMA skid; every other path meets it (R34, not signed off) | R31 |
+| Hold at SS and FF | >= 0 | base +5.9 ps, eco1 +5.7 ps, eco2 +5.3 ps, eco3 +5.3 ps, both modes, every corner | +6.0 ps, both modes, every corner | R31 |
+| Register clock | clk/2, synchronous (530 MHz, 600 MHz for `rob_fast`) | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -25.1 ps | generated clock; `clk` to `reg_clk` skew 3.8 ps (`make own-figures-rob_fast`) | R31 (`make own-figures`) |
+| Headers accepted per 1000 cycles | 1000 | 1000 | 1000 | R31 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | 1000 | R31 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | 1000 | R31 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | 10 cycles | R31 (bench) |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | the base's outline; 50.9% of the core at the floorplan | R31 |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes in CI | `make ci`, R31 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | routing and grid pass | R31 |
+| Static IR drop | 3% per rail | 1.22% (8.53 mV) on the base, at most 1.22% (8.56 mV) on the ECOs, fed at the M7 pins; power 211.1 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | 1.61% (11.26 mV) on the worse rail, with the macros at 3.96 and 2.83 mW; power 241.1 mW at TT, 212.2 mW of it the macros' (estimate) | R31 |
+| SLVT share | <= 35% of cells | 4.0% (base), 4.1% (ECOs); utilization 53.4% | 8.4%; utilization 55.5% | R31 (`make own-figures`) |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis; 38,968 function cells and 1,320 spare cells placed and routed, plus 4,845 taps | 34,785 after synthesis (R36); 42,324 function cells and 1,276 spare cells routed, plus 4,845 taps | R31 |
+| ECO size | <= 300 cells each | eco1 79 (78 added, 1 moved; 54 removed), eco2 17 (17 added; 7 removed), eco3 0 (13 spares wired in) | n/a | R31 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines, 99.2% branches | R31, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | 30 of 30, 20 of 20 | R31, `make ci` |
 
 ## Status
 
@@ -176,10 +227,32 @@ Closed:
   the reference register nearest the mean at both, sign-off takes the one nearest at each
   corner alone, and the stages widen every port window by the difference (R28).
 
+- `rob_fast`'s sources, constraints and build (`make fast`): the timing patch, with the locked
+  testbench passing on it unchanged at 833 ps (1000 headers, beats and ACKs per 1000 cycles, ACK
+  latency 10 cycles), coverage and mutants; placement within the plan's gate (+0.3 ps, R32); the
+  worst path of each class by threshold (`make fast-classes`, `runs/r32_place_classes.txt`).
+- CI covers `rob_fast` as the others: `lock`, `design`, `bench`, coverage and mutants on its
+  patched sources, its floorplan and placement held to the floorplan and scan targets, and
+  `signoff run --early` on its placed database (8 of 8 steps in 14 min 46 s at d1e923a).
+- The footprint check (`make check-pins-rob_fast`, `scripts/check_pins`) compares `rob_fast`'s
+  hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives` (13
+  cases, all failing as they must).
+- `rob_fast` routed, closed and checked (R34): sign-off passes every check but `slack`, `clocks` and
+  `record` (above), and every own check passes on it: four-state on RTL and netlist, scan shift
+  through 16 chains (6,309 flops), own figures, views, views at a top and the footprint check.
+
 Open:
-- The DMA skid's spare-entry clock gate still clocks its registers up to 40 ps ahead of the
-  register tree's first percentile (R25). The tree stage reads it level with the free registers,
-  so it is not moved. The SACK queue's gates that were early are moved.
+- `rob_fast` is not signed off. R34, the best routed attempt, misses setup by 24.1 ps on `dma_ready` into the DMA
+  skid and the port skew bar by 2.4 ps. R35 was still closing at this commit, and R36's RTL
+  change (the skid's valid flags) is placed and clocked but not routed. The hand-off folder is not
+  built, because `make handoff` builds none for a failing sign-off.
+- Release 1.3 has not been made: `--record` on `rob_fast`, the clean `make signoff` of all five
+  levels with the four released databases compared to R31's, `--release` on each, the release
+  record, the README's release section and the tag `v1.3`.
+- The DMA skid's spare-entry clock gate of `rob` to `rob_eco3` still clocks its registers up to
+  40 ps ahead of the register tree's first percentile (R25). The tree stage reads it level with
+  the free registers, so it is not moved there. The SACK queue's gates that were early are moved.
+  In `rob_fast` the gate is moved onto the register tree.
 - Sign-off's `nets_rerouted` counts clock nets whose geometry did not change, because the router
   writes them back without their TAPER keywords while their rules are off (R26).
 - The views are pessimistic on some ports: setup up to 58 ps at SS on AXI4-Lite inputs (a 50 ps
@@ -197,12 +270,14 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the base and `--only design,bench,coverage,mutants` on each ECO revision's patched sources, the flow through global placement with `check_floorplan`, and `signoff run --early` on the placed database |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the base and on `rob_fast`'s patched sources and `--only design,bench,coverage,mutants` on each ECO revision's, the flow of `rob` and of `rob_fast` through global placement with `check_floorplan`, and `signoff run --early` on each placed database. It leaves out everything after placement, which `make signoff` runs |
 | `make sim` | The testbench runs in Verilator, locally |
 | `make place`, `make route`, `make gds` | Synthesis, floorplan, grid, placement, clock tree, global and detailed route, fill and GDS; each stage reruns when its inputs' content changes |
 | `make eco1`, `make eco2` | The ECO revisions on the routed base |
 | `make eco3` | The metal-only revision on `rob_eco2`'s database: the netlist edit on spare cells, the changed nets routed alone, their wires spliced in |
-| `make -j2 signoff` | Every stage from synthesis, GDS, views and the three ECO revisions, `signoff run` on all four, the own checks of each revision as it is built, the hand-off folders and the spare picture (3 h 11 min for four revisions from an empty `build/` in R31; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make fast` | The speed grade `rob_fast` from its patched sources to GDS, in `build/fast`; `make fast-stage-STAGE` runs one base stage on it, `make fast-classes` reports the worst path of each class |
+| `make check-pins-rob_fast` | `rob_fast`'s hand-off LEF against `rob`'s, pin for pin |
+| `make -j2 signoff` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (3 h 11 min for the four revisions from an empty `build/` in R31; the five together have not been run; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
