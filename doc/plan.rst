@@ -1212,7 +1212,7 @@ stage, both named in the grade's settings and empty for the other revisions:
 
 - The cells from ``dma_ready``, ``ack_ready`` and ``cpl_ready`` to their
   registers, and those registers, go to SLVT before the tree stage's repair
-  (``SLVT_PORT_CONES``, 2,629 cells in R33). Without it, repair stopped at
+  (``SLVT_PORT_CONES``, 2,793 cells in R33). Without it, repair stopped at
   -48.7 ps on ``dma_ready`` and left the rest of the block unrepaired.
 - The DMA and completion skid head registers take their clock through one
   more buffer beside them on each leaf (``LATE_CLOCK_REGISTERS``). Their

@@ -33,6 +33,7 @@ R34) with the tree stage changed in two ways, each from R34's sign-off:
 With less late clock, ``dma_ready`` into the heads is 11 ps worse at global route, as expected.
 Detailed route ended with no marker. Before the closure ECO the routed block read -23.7 ps of setup
 and -6.8 and -6.9 ps of hold (SS, FF). The closure ECO's repair reached -6.4 ps of setup on its
-own estimate, on ``dma_ready`` again, and the run was still in its closure rounds when this record
-was committed, so its final figures and sign-off are not recorded. R34's closure came back 20 to
-37 ps worse than the closure ECO's estimate, so this attempt is expected to miss as well.
+own estimate, on ``dma_ready`` again, and after its route and the swaps the block read -31.8 ps
+(TNS -2,935 ps, hold +6.5 and +5.4 ps), every path under 0 from ``dma_ready``. The run was in its
+second closure round when this record was committed, so its final figures and sign-off are not
+recorded. R34's second round gained 8.9 ps, which would leave this attempt well short as well.

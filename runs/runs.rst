@@ -362,7 +362,7 @@ corner named. Areas are standard-cell area plus macros.
    * - R35
      - b234894
      - ``rob_fast`` third attempt: one late clock buffer held under 30 ps after the mean, halved slew limit at the tree stage; routed with no marker, still in its closure rounds when recorded
-     - -5.2 (tree stage), -25.4 (global route), -23.7 (routed, before the closure ECO)
+     - -5.2 (tree stage), -25.4 (global route), -23.7 (routed), -31.8 (first closure round)
      - -122.8 (tree stage)
      - -6.8 (routed, SS)
      - 0

@@ -47,16 +47,16 @@ one buffer later, and a halved slew limit in repair. Global route skips buffer r
 
 `rob_fast` is not signed off. Its first routed attempt (R34, commit d1e923a) passed every sign-off
 check but three: `slack` at -24.1 ps, from `dma_ready` into the DMA skid's `spare_valid` flag;
-`clocks`, whose port skew bar (5% of the period, 41.65 ps) 37 of the skid heads passed by up to
-2.4 ps because of their late clock; and `record`, since the grade has no row in
+`clocks`, because with their late clock 37 skid heads stood up to 2.4 ps past its port skew bar
+(5% of the period, 41.65 ps); and `record`, since the grade has no row in
 `runs/signoff.csv` yet. Hold was +6.0 ps, power 241.1 mW at TT, static IR drop 1.61%, utilization
 55.5% and SLVT 8.4%, and every own check passed on it, the footprint check among them. A second
 attempt was stopped in its route, because it would have put the heads further past the port skew
 bar. The third (R35) holds the heads' late clock under 30 ps at the tree stage and halves the
-repair's slew limit. It came out of its first closure round at -23.7 ps, all on `dma_ready`, and
-was still closing when this commit was made. R36 then takes the ready as the last select of the
-skid's valid flags too (commit dbb6f95): it places at +0.5 ps and reads -4.7 ps after the tree, and
-has not been routed. What limits the grade is the `dma_ready` port: 285 ps inside the block, from
+repair's slew limit. Routed, it read -23.7 ps ahead of its closure and -31.8 ps after the first
+closure round, all on `dma_ready`, and it was in its second round when this commit was made. R36 then takes the ready as the last select of the skid's
+valid flags too (commit dbb6f95): it places at +0.5 ps, reads -4.7 ps on `dma_ready` after the tree
+and -19.9 ps at global route, all of it into the skid heads, and has not been routed. What limits the grade is the `dma_ready` port: 285 ps inside the block, from
 which the clock's OCV takes about 45 ps, for a 650-load tree and the select.
 
 ## Release 1.2
@@ -233,7 +233,8 @@ Closed:
   worst path of each class by threshold (`make fast-classes`, `runs/r32_place_classes.txt`).
 - CI covers `rob_fast` as the others: `lock`, `design`, `bench`, coverage and mutants on its
   patched sources, its floorplan and placement held to the floorplan and scan targets, and
-  `signoff run --early` on its placed database (8 of 8 steps in 14 min 46 s at d1e923a).
+  `signoff run --early` on its placed database (8 of 8 steps in 14 min 59 s at 8ef12e1, in a clean
+  clone with an empty HOME).
 - The footprint check (`make check-pins-rob_fast`, `scripts/check_pins`) compares `rob_fast`'s
   hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives` (13
   cases, all failing as they must).
