@@ -45,12 +45,9 @@ $(FAST_SDC): constraints/rob.sdc grade/rob_fast_sdc.sed
 
 # The base's stages after synthesis, run in build/fast on the grade's netlist and constraints
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=build/fast SDC=$(FAST_SDC) RTL_FILES="$(FAST_RTL_FILES)" \
-  ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) REGISTER_TREE_GATES=u_plc.u_dma_skid.u_spare_gate.u_icg \
-  SLVT_PORT_CONES="dma_ready ack_ready cpl_ready" LATE_CLOCK_REGISTERS="$(FAST_LATE_CLOCK_REGISTERS)" \
-  CTS_REPAIR_SLEW_MARGIN=50 GLOBAL_ROUTE_REPAIR_OPTIONS=-skip_buffer_removal FINAL_INPUT=build/fast/closure2/rob.odb \
+  ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) SLVT_PORT_CONES="dma_ready ack_ready cpl_ready" \
+  GLOBAL_ROUTE_REPAIR_OPTIONS=-skip_buffer_removal FINAL_INPUT=build/fast/closure2/rob.odb \
   -o build/fast/synth/rob.v
-FAST_LATE_CLOCK_REGISTERS := u_plc.u_dma_skid.out_data* u_plc.u_dma_skid.out_valid* u_cpl.u_cpl_skid.out_data* \
-  u_cpl.u_cpl_skid.out_valid*
 
 fast-synth: build/fast/synth/rob.v
 
