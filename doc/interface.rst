@@ -45,7 +45,9 @@ the periods change (see `Speed grade rob_fast`_).
 Every stream and register port is registered inside the block, with one
 exception. The ready outputs ``fab_tready``, ``axil_awready``, ``axil_wready``
 and ``axil_arready`` are gated by the reset of their domain and fall as soon as
-that reset is asserted.
+that reset is asserted. In ``rob_fast`` the DMA and completion outputs also
+pass a 2:1 select between two registers, switched by a register (see
+`Speed grade rob_fast`_).
 
 .. list-table:: Ports of ``rob_top``
    :header-rows: 1
@@ -795,8 +797,9 @@ Speed grade rob_fast
 ``rob_fast`` has the function of ``rob_eco3`` (the hole-fill ACK,
 ``STATUS.OVERRUN`` and ``CTRL.HOLEFILL_EN``) and the ports, pins and outline
 of ``rob``, so that a chip can take either grade into one footprint. To close
-833 ps, its RTL adds one pipeline stage to the SACK encoder and registers the
-counter events, and three things change at the ports and registers.
+833 ps, its RTL adds one pipeline stage to the SACK encoder, registers the
+counter events and rebuilds the DMA and completion skids, and four things
+change at the ports and registers.
 
 .. list-table:: Behaviour of ``rob_fast`` against ``rob_eco3``
    :header-rows: 1
@@ -814,10 +817,19 @@ counter events, and three things change at the ports and registers.
    * - Extra delay of a counter behind its event
      - 1 cycle
      - none
+   * - Source of ``dma_valid``, ``dma_data``, ``dma_keep``, ``dma_addr``,
+       ``dma_last``, ``cpl_valid`` and ``cpl_data``
+     - The valid from a register; each data bit from a 2:1 select between
+       two entry registers, switched by a register
+     - Registers
 
 The ACK latency still meets the limit of 11 cycles, and the extra queue entry
 keeps one header a cycle at ``ACK_EVERY`` of 1, because a header holds its
-ACK credit one cycle longer. A counter read follows the rules under
+ACK credit one cycle longer. The skid outputs carry the same values in
+the same cycles in both grades, including the last beat held while the
+valid is low and zero until the first beat after reset, and no input reaches
+them within a cycle; in ``rob_fast`` their clock-to-output time includes the
+select. A counter read follows the rules under
 `Registers`_ unchanged: the read returns a value that the counter held at one
 clock edge, and 16 ``clk`` cycles after the last transfer every counter
 includes every event. Every other figure and rule in this document holds for

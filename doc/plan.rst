@@ -1122,8 +1122,7 @@ patch (R32).
      - The skid forms the head's next value for ready high and for ready low
        from registers and the producer, and the ready picks between them in
        a module of its own (``rob_select``), so that it is the last select.
-       The completion skid shares the module. The head and the spare entry
-       take about 3,650 more cells.
+       The completion skid shares the module. Replaced in R37 (below).
      - -50.0, -1.1, +4.1 ps
    * - Edge path
      - The encoder registers the rotated bitmap (``turn_*``) and counts the
@@ -1145,7 +1144,12 @@ patch (R32).
        through three gates after the ready tree and read -24.1 ps at
        sign-off (R34), and the flags feed the producer's ready, so no late
        clock can help them.
-     - Placed and clocked in R36
+     - +17.9 ps after the tree (R36)
+   * - ``dma_ready``, R37
+     - The skid's two entries take turns at the outputs behind a registered
+       pointer (below), so that the ready reaches the two valid flags and 22
+       pointer registers instead of 650 head registers.
+     - +42.0 ps placed, +44.0 ps after the tree (R37)
 
 Trial 2 met the placement gate, but with the tree built the loop read
 -60.2 ps at global route, through the select copies, the 24-bit subtract that
@@ -1165,9 +1169,47 @@ through two 24-bit subtracts ahead of the select made synthesis map the
 bitmap search as gate chains, and the loop read -43.7 ps against -10.0
 (trial 3 of R32).
 
-The timing patch synthesizes to 34,785 cells with 9,750.0 um2 (macros
-included, R36), against 31,227 cells and 9,360.0 um2 for the base. The skids
-account for most of it (``u_plc`` 10,548 cells against 7,603).
+With the ready as the last select before 650 head registers, the port
+stayed short after the tree however the heads were clocked: R34 signed off
+at -24.1 ps, R35 routed at -23.7 ps, and R36 read -19.9 ps into the heads at
+global route. The heads' late clock is bounded by sign-off's port skew bar
+(41.65 ps about the mean), and their capture comes about 45 ps of OCV early
+against the budget's reference, so the ready tree itself had to shrink. In
+R37 the grade's ``rob_skid`` therefore keeps its two entries in place and
+lets them take turns at the outputs:
+
+- A registered pointer names the entry that drives the outputs. Each output
+  bit is a 2:1 select between the two entries, and the pointer is held in one
+  register for each 32 bits (21 for the DMA skid, 2 for the completion skid),
+  each a ``rob_copy_bit`` so that synthesis keeps them apart. ``rob_select``
+  and ``rob_copy_bit`` are files of their own in the grade's sources.
+- The other entry takes the producer's beat when the producer is let in
+  (``in_valid`` with the spare empty). Its enable is formed from the
+  producer's valid and registered state, so no data register waits for the
+  ready, and both entries load through a multiplexer on the free clock,
+  which keeps them on the register tree with the other port registers.
+- The pointer moves to the other entry where the shifting skid's head would
+  load: on a transfer, or while the outputs are empty, when a beat waits in
+  the spare or arrives. The ready picks between the pointer's two next values
+  and between the flags' two next values (``rob_select``), so it reaches 24
+  registers through its port buffer, the select and one buffer (four cells
+  on the worst path after the tree, R37).
+- Without a transfer the pointer stays, so the outputs hold their last beat
+  while the valid is low, and both entries clear in reset. The outputs
+  therefore carry the same values in the same cycles as the base's skid,
+  which the locked testbench's back-pressure runs check on the DMA and
+  completion ports.
+
+The output path now runs from a pointer register through its select tree
+and the 2:1 select to the pin. At placement it read -27.2 ps, through RVT
+cells that the tree stage and closure take to SLVT, and +44.0 ps was left on
+``dma_ready`` after the tree. Groups of 16 and 8 bits were placed as well:
+``dma_ready`` read +10.6 and +1.6 ps and the outputs -7.7 and -0.5 ps, so
+the sum of the two sides was best at 32 bits.
+
+The timing patch synthesizes to 33,903 cells with 9,660.0 um2 (macros
+included, R37), against 31,227 cells and 9,360.0 um2 for the base. The skids
+account for most of it (``u_plc`` 9,815 cells against 7,603).
 
 Thresholds, hold and area
 -------------------------
@@ -1197,33 +1239,36 @@ The macro powers scale with the clock: 3.5 x 943 / 833 = 3.96 mW per
 Clock tree and port registers
 -----------------------------
 
-The tree keeps the 50 ps macro clock lead. The DMA skid's spare-entry clock
-gate is moved onto the register tree (``REGISTER_TREE_GATES``) whatever the
-estimate reads, because the tree stage's estimate reads it level with the
-free registers while on the routed base its registers lead by up to 40 ps
-(R25). It is fed from the register tree's root net, which puts its 641
-registers about 15 ps after the free mean by the estimate.
+The tree keeps the 50 ps macro clock lead. Until R36 the DMA skid's
+spare-entry clock gate was moved onto the register tree
+(``REGISTER_TREE_GATES``) whatever the estimate read, because the tree stage's
+estimate reads it level with the free registers while on the routed base its
+registers lead by up to 40 ps (R25). From R37 the grade's skid has no gated
+entry: both entries are port registers and load through a multiplexer on the
+free clock, so they stand on the register tree with the other port registers
+and the setting is left empty.
 
 A port budget counts from the mean clock arrival at the registers, taken
 late, while the capturing register's clock is taken early. With 5% OCV on a
 tree of about 435 ps at SS, that costs a port input about 45 ps before any
-skew. The late ready inputs therefore get two more measures at the tree
-stage, both named in the grade's settings and empty for the other revisions:
+skew. The late ready inputs therefore get one more measure at the tree
+stage, named in the grade's settings and empty for the other revisions: the
+cells from ``dma_ready``, ``ack_ready`` and ``cpl_ready`` to their registers,
+and those registers, go to SLVT before the tree stage's repair
+(``SLVT_PORT_CONES``, 2,793 cells in R33 and 751 in R37). Without it, repair
+stopped at -48.7 ps on ``dma_ready`` and left the rest of the block
+unrepaired (R33).
 
-- The cells from ``dma_ready``, ``ack_ready`` and ``cpl_ready`` to their
-  registers, and those registers, go to SLVT before the tree stage's repair
-  (``SLVT_PORT_CONES``, 2,793 cells in R33). Without it, repair stopped at
-  -48.7 ps on ``dma_ready`` and left the rest of the block unrepaired.
-- The DMA and completion skid head registers take their clock through one
-  more buffer beside them on each leaf (``LATE_CLOCK_REGISTERS``). Their
-  outputs had 77 ps to spare after the tree, and one BUFx4 moves about 30 ps
-  from the outputs to the ready inputs. Sign-off holds every port register
-  within 5% of the period of the mean arrival (41.65 ps), and with one BUFx4
-  37 heads stood over it (44.0 ps, R34). A leaf group whose latest register
-  lands more than 30 ps after the free mean therefore takes a BUFx12f
-  (``LATE_CLOCK_LIMIT_PS``, ``LATE_CLOCK_FAST_BUFFER``), which left the heads
-  40.1 ps after the mean by the tree stage's estimate against 49.1 ps with
-  BUFx4 alone (R35).
+Up to R36 the skid heads also took their clock through one more buffer beside
+them on each leaf (``LATE_CLOCK_REGISTERS``), which moved about 30 ps from
+their outputs to the ready inputs. Sign-off holds every port register within
+5% of the period of the mean arrival (41.65 ps), and with one BUFx4 37 heads
+stood over it (44.0 ps, R34); a BUFx12f for groups more than 30 ps late
+(``LATE_CLOCK_LIMIT_PS``, ``LATE_CLOCK_FAST_BUFFER``) left them 40.1 ps after
+the mean by the tree stage's estimate (R35). R35 also halved the slew limit of
+the tree stage's repair (``CTS_REPAIR_SLEW_MARGIN`` of 50). Since R37 no
+register waits for a ready through a wide tree, and these settings are left
+empty in the grade as in the base.
 
 The setup repair at global route keeps buffers in this grade
 (``GLOBAL_ROUTE_REPAIR_OPTIONS``), because buffer removal stopped the

@@ -2,7 +2,9 @@
 
 FAST_RTL_PATCHES := $(ECO_RTL_PATCHES_eco3) grade/fast_rtl.patch
 FAST_TB_PATCHES := $(ECO_TB_PATCHES_eco3)
-FAST_RTL_FILES = $(addprefix build/fast/src/,$(RTL_FILES))
+# Modules that the timing patch adds, each in a file of its own
+FAST_EXTRA_RTL := rtl/rob_copy_bit.sv rtl/rob_select.sv
+FAST_RTL_FILES = $(addprefix build/fast/src/,$(RTL_FILES) $(FAST_EXTRA_RTL))
 FAST_SDC := build/fast/src/rob_fast.sdc
 
 # ABC's delay target scales with the period (700 ps at 943 ps)
@@ -32,8 +34,9 @@ designs/rob_fast.json: design.json build/fast/src/rtl.done build/fast/src/tb.don
 	mkdir -p designs
 	sed -e 's#"rtl/#"build/fast/src/rtl/#g' -e 's#"tb/#"build/fast/src/tb/#g' \
 	  -e 's#"constraints/rob.sdc"#"$(FAST_SDC)"#' \
-	  -e 's#"\(period\|target\)_ns": 0.943#"\1_ns": 0.833#' -e 's#"\(period\|target\)_ns": 1.886#"\1_ns": 1.666#' design.json > $@.new
-	test "$$(grep -c '_ns": 0.833\|_ns": 1.666\|$(FAST_SDC)' $@.new)" -eq 5 || { echo "$@: design.json changed shape"; exit 1; }
+	  -e 's#"\(period\|target\)_ns": 0.943#"\1_ns": 0.833#' -e 's#"\(period\|target\)_ns": 1.886#"\1_ns": 1.666#' \
+	  -e 's#^\( *\)"build/fast/src/rtl/rob_trk.sv"$$#&,\n\1"build/fast/src/rtl/rob_copy_bit.sv",\n\1"build/fast/src/rtl/rob_select.sv"#' design.json > $@.new
+	test "$$(grep -c '_ns": 0.833\|_ns": 1.666\|$(FAST_SDC)\|rob_copy_bit.sv\|rob_select.sv' $@.new)" -eq 7 || { echo "$@: design.json changed shape"; exit 1; }
 	mv $@.new $@
 
 # The grade's constraints differ from the base's in the title and the three period lines only.
@@ -104,10 +107,11 @@ ifneq ($(BUILD),build/fast)
 # folder's path, which names Yosys's internal cells and so sets their order.
 build/fast/synth/inputs.sha256: build/fast/src/rtl.done FORCE
 	@mkdir -p $(@D) build/fast/reports
-	@scripts/stamp $@ "$(strip $(ECO_SYNTH_SETTINGS) $(FAST_ABC_DELAY_PS))" flow/synth.tcl $(addprefix build/fast/src/,$(RTL_FILES))
+	@scripts/stamp $@ "$(strip $(ECO_SYNTH_SETTINGS) $(FAST_ABC_DELAY_PS) $(FAST_EXTRA_RTL))" flow/synth.tcl $(FAST_RTL_FILES)
 
 build/fast/synth/rob.v: build/fast/synth/inputs.sha256
-	cd build/fast/src && STAGE_DIR=../synth REPORT_DIR=../reports ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) yosys -c $(abspath flow/synth.tcl) \
+	cd build/fast/src && STAGE_DIR=../synth REPORT_DIR=../reports ABC_DELAY_PS=$(FAST_ABC_DELAY_PS) \
+	  RTL_FILES="$(RTL_FILES) $(FAST_EXTRA_RTL)" yosys -c $(abspath flow/synth.tcl) \
 	  > ../synth/synth.log 2>&1 || (tail -20 ../synth/synth.log; exit 1)
 
 build/fast/final/rob.odb: fast-sources build/fast/synth/rob.v FORCE
