@@ -115,7 +115,7 @@ $(BUILD)/closure/route.spef: $(BUILD)/closure/spef_inputs.sha256
 # route the closure ECO again. The SPEF is stamped by its own inputs, since it carries a date.
 CLOSURE_ECO_SETTINGS = $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(CLOSURE_HOLD_MARGIN_PS) $(CLOSURE_ECO_SETUP_MARGIN_PS) $(CLOSURE_SLEW_MARGIN) \
-  $(MAX_UTILIZATION) $(RCX_RULES)
+  $(MAX_UTILIZATION) $(RCX_RULES) $(CLOSURE_ECO_REPEATER_UM) $(CLOSURE_ECO_REPEATER_CELL)
 $(BUILD)/closure/eco_inputs.sha256: $(BUILD)/route/rob.odb $(BUILD)/closure/route.spef FORCE
 	@mkdir -p $(@D) $(REPORT_DIR)
 	@scripts/stamp $@ "$(strip $(CLOSURE_ECO_SETTINGS))" flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl \

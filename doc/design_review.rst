@@ -367,3 +367,67 @@ in the setup budgets, and the plan was changed for each.
      - pass: 1000 headers, beats and ACKs per 1000 cycles and an ACK
        latency of 10 cycles on the grade's sources; the edge path has
        +28.2 ps on R34's closed database, and sign-off found no miss there
+
+Skid rework of the speed grade
+==============================
+
+From R37 the grade's DMA and completion skids let their two entries take turns
+at the outputs behind a registered pointer, so that ``dma_ready`` no longer
+fans out to 650 head registers (Killdeer-ROB block plan, Speed grade
+rob_fast). The change had a review of the same kind, with the plan, the
+grade's sources and its placed and clocked databases. It worked the
+handshake cases against the base's skid in a cycle model and by k-induction
+on the outputs (WIDTH 50 and 641), and reported no functional fault, but the
+five below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 26 22 16
+
+   * - No.
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - SR-1
+     - The DMA outputs read -19.5 ps after the tree (placement estimate)
+       and down to -34.2 ps with global-route estimates, through RVT entry
+       registers and selects, while the plan gave a figure for the ready
+       side only. Serious.
+     - The tree stage, global route and closure repair the outputs with the
+       rest. The second closure round puts a repeater on a long net of a
+       path that sign-off's parasitics still read under the margin
+       (``CLOSURE_ECO_REPEATER_UM``), since repair times a changed net on
+       placement estimates.
+     - Sign-off's ``output_setup`` on ``rob_fast``
+     - see R37
+   * - SR-2
+     - Each output has three port registers (two entries and a pointer
+       copy), and two of them were clocked 48 and 67 ps after the
+       reference register on the global-route database, past the 41.65 ps
+       port skew bar. Moderate.
+     - None in the tree: the entries stand on the register tree with the
+       free registers, and the bar is judged on the routed block.
+     - Sign-off's ``clocks`` on ``rob_fast``
+     - pass: port skew 37.4 ps on R37's first final database
+   * - SR-3
+     - ``rob_select`` and ``rob_copy_bit`` shared files with other modules.
+       Minor.
+     - Each is a file of its own in the grade's sources. The netlist is the
+       same byte for byte.
+     - Sign-off's ``design`` and the locked bench on the grade's sources
+     - pass
+   * - SR-4
+     - The plan said that the ready reaches its registers through one gate,
+       where the worst path has four cells. Minor.
+     - The plan says four cells.
+     - Placed and clocked path of ``dma_ready`` (R37)
+     - pass
+   * - SR-5
+     - The entries load through a multiplexer on the free clock, so 691
+       more registers see every clock edge than with the spare's gate, and
+       the plan gave no power figure for it. Minor.
+     - Kept, because a gated entry would leave the port registers on a
+       branch of their own. The power at TT is given in R37 against R34's.
+     - Sign-off's ``power`` on ``rob_fast``
+     - see R37

@@ -67,6 +67,54 @@ if {!$repair} {
     return 0
   }
 
+  # Repeaters (CLOSURE_ECO_REPEATER_UM, empty to skip): a net with one load, longer than this from driver
+  # to load, on a path under the setup margin by sign-off's parasitics, takes a buffer at its middle. Repair
+  # below times the nets that it changes on placement estimates, which read such a net about 20 ps faster
+  # than its route: on rob_fast a 73 um net from the DMA skid to dma_data[202] came back at -9.3 ps from
+  # an estimate of +10.1 ps, with its port buffer upsized (R37).
+  set repeaters 0
+  if {!$hold_only && $::env(CLOSURE_ECO_REPEATER_UM) ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(CLOSURE_ECO_REPEATER_UM) * $dbu}]
+    set long_nets {}
+    foreach path [find_timing_paths -path_delay max -slack_max [sta::time_ui_sta $::env(CLOSURE_ECO_SETUP_MARGIN_PS)] \
+        -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $long_nets $net] >= 0} {
+          continue
+        }
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $reach} {
+          lappend long_nets $net
+          set middle [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+          incr repeaters
+          insert_buffer -net [$net getName] -buffer_cell $::env(CLOSURE_ECO_REPEATER_CELL) -location $middle \
+            -buffer_name repeater_$repeaters -net_name repeater_net_$repeaters
+        }
+      }
+    }
+    puts $summary "repeaters $repeaters"
+    flush $summary
+  }
+
   # Slew: the drivers of failing nets take a stronger size, then repair buffers the rest. scan_en is free
   # here, because repair passes over a net held by case analysis and its tree has most of the misses.
   if {!$hold_only} {

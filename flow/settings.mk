@@ -118,6 +118,9 @@ export CLOCK_SLEW_PS := 70
 # path by 4.7 ps and the worst setup path by 7 ps (R14), so its repair keeps margins above both.
 export CLOSURE_HOLD_MARGIN_PS := 6
 export CLOSURE_ECO_SETUP_MARGIN_PS := 10
+# A net longer than this on a path under the margin takes a buffer at its middle (empty to skip)
+export CLOSURE_ECO_REPEATER_UM :=
+export CLOSURE_ECO_REPEATER_CELL := BUFx8_ASAP7_75t_SL
 # The threshold swaps move no wire. Their timing reads up to 0.3 ps (setup) and 0.4 ps (hold) more
 # slack than sign-off's, so margins of 3 ps at sign-off need 4 ps here.
 export CLOSURE_SETUP_MARGIN_PS := 4

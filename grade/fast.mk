@@ -66,6 +66,9 @@ fast-stage-%: fast-sources build/fast/synth/rob.v
 # rebuffered dma_ready net came back from the route 33 um long (R34). The closure ECO, its route and
 # the threshold swaps run once more on the closed database, with reports of their own.
 CLOSURE2 := build/fast/closure2
+# Its repair times changed nets on placement estimates too, so the long nets of paths that sign-off's
+# parasitics still read under the margin take a repeater first (R37).
+FAST_REPEATER_UM := 50
 $(CLOSURE2)/spef_inputs.sha256: build/fast/closure/rob.odb FORCE
 	@mkdir -p $(@D)/reports
 	@scripts/stamp $@ "$(strip $(OPENROAD_SETTINGS) $(RCX_RULES))" flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
@@ -76,12 +79,13 @@ $(CLOSURE2)/route.spef: $(CLOSURE2)/spef_inputs.sha256
 
 $(CLOSURE2)/eco_inputs.sha256: build/fast/closure/rob.odb $(CLOSURE2)/route.spef FORCE
 	@mkdir -p $(@D)/reports
-	@scripts/stamp $@ "$(strip $(CLOSURE_ECO_SETTINGS))" flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl \
+	@scripts/stamp $@ "$(strip $(CLOSURE_ECO_SETTINGS) $(FAST_REPEATER_UM))" flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl \
 	  scripts/route_retry flow/unroute_pins.tcl flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
 
 $(CLOSURE2)/eco.odb: $(CLOSURE2)/eco_inputs.sha256
 	rm -f $(@D)/eco.odb $(@D)/eco_guides.odb
 	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=build/fast/closure/rob.odb SPEF=$(@D)/route.spef \
+	  CLOSURE_ECO_REPEATER_UM=$(FAST_REPEATER_UM) \
 	  REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 \
 	  || (tail -20 $(@D)/closure_eco.log; exit 1)
 	[ -f $(@D)/eco.odb ] || scripts/route_retry $(@D)/eco_guides.odb $(@D)/eco_route.log $(@D)/retry_pins.txt env \
