@@ -31,8 +31,9 @@ if {$mode eq "func"} {
   # so the arrival at the first pin inside is taken off again; the port's wire goes with it, which
   # makes the hold time larger, never smaller. Outputs are timed at each load of the model's tables, so
   # that the views' tables are the block's own figures at every index. A port driven by a buffer
-  # above x2, as some of rob_fast's DMA outputs are, has its table up to 184.32 fF.
-  set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32}
+  # above x2, as some of rob_fast's DMA outputs are, has its table up to 184.32 fF, and a BUFx24 up to
+  # 1474.56 fF.
+  set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28 1474.56}
   set port_clock [dict create]
   set sdc [open $views/rob_$mode.sdc]
   foreach line [split [read $sdc] \n] {
