@@ -335,24 +335,25 @@ in the setup budgets, and the plan was changed for each.
        5% of 833 ps before routing.
      - Placed timing of ``rob_fast`` at SS (worst loop path with its cells
        by threshold), then its sign-off setup
-     - pass for the loop, open for the grade: placed +0.3 ps with 15 logic
-       cells, 4 RVT, 8 LVT, 3 SLVT (R32), +9.5 ps on R34's closed database
-       with its extraction, where sign-off failed only on ``dma_ready``
+     - pass: placed +0.3 ps with 15 logic cells, 4 RVT, 8 LVT, 3 SLVT
+       (R32); +6.5 ps with 18 logic cells, 7 LVT and 11 SLVT on R37's final
+       database with its extraction, where the grade signs off
    * - SG-2
      - The DMA row covered only the outputs. ``dma_ready`` has the same
        285 ps inside the block at 833 ps, and its path to the skid head took
        300.6 ps at 943 ps with all logic on SLVT, so it fails with nothing
        left to swap.
-     - ``dma_ready`` is the last select before the skid's head registers,
-       picking between next values formed from registers and the producer.
-       Its cone goes to SLVT at the tree stage, and the heads take one more
-       clock buffer, held within sign-off's port skew bar. The skid's valid
-       flags take the ready as their last select too (R36).
+     - Until R36 ``dma_ready`` was the last select before the skid's head
+       registers, with a late clock on the heads, and missed by 19.9 to
+       24.1 ps (R34 to R36). From R37 the skid's two entries take turns at
+       the outputs behind a registered pointer held in 21 copies, so the
+       ready reaches 24 registers, and its cone goes to SLVT at the tree
+       stage.
      - Sign-off's port timing of ``dma_ready`` on ``rob_fast``, and the
        locked testbench's DMA back-pressure runs
-     - open: sign-off of R34 reads -24.1 ps, through the ready tree into
-       the skid's valid flags, and the heads' late clock stops at the
-       41.65 ps port skew bar; the testbench's back-pressure runs pass
+     - pass: SIGNOFF PASS on R37 with +6.5 ps of setup; ``dma_ready`` has
+       +27.8 ps on its final database, port skew is 37.4 ps, and the
+       testbench's back-pressure runs pass
    * - SG-3
      - The block's worst paths (tracker ACK request to the SACK edge
        registers, and the queue grant to the ACK counter) had no budget row
@@ -366,7 +367,7 @@ in the setup budgets, and the plan was changed for each.
        ``rob_fast``, and its sign-off setup
      - pass: 1000 headers, beats and ACKs per 1000 cycles and an ACK
        latency of 10 cycles on the grade's sources; the edge path has
-       +28.2 ps on R34's closed database, and sign-off found no miss there
+       +64.1 ps and the counters +34.1 ps on R37's final database
 
 Skid rework of the speed grade
 ==============================
@@ -400,7 +401,9 @@ five below.
        (``CLOSURE_ECO_REPEATER_UM``), since repair times a changed net on
        placement estimates.
      - Sign-off's ``output_setup`` on ``rob_fast``
-     - see R37
+     - pass: one output was left at -5.2 ps by sign-off before the
+       repeater, none after; the DMA outputs' worst is +17.3 ps on R37's
+       final database
    * - SR-2
      - Each output has three port registers (two entries and a pointer
        copy), and two of them were clocked 48 and 67 ps after the
@@ -409,7 +412,7 @@ five below.
      - None in the tree: the entries stand on the register tree with the
        free registers, and the bar is judged on the routed block.
      - Sign-off's ``clocks`` on ``rob_fast``
-     - pass: port skew 37.4 ps on R37's first final database
+     - pass: port skew 37.4 ps on R37's final database
    * - SR-3
      - ``rob_select`` and ``rob_copy_bit`` shared files with other modules.
        Minor.
@@ -430,4 +433,4 @@ five below.
      - Kept, because a gated entry would leave the port registers on a
        branch of their own. The power at TT is given in R37 against R34's.
      - Sign-off's ``power`` on ``rob_fast``
-     - see R37
+     - pass: 241.0 mW at TT against R34's 241.1 mW

@@ -137,10 +137,10 @@ The block comes in two speed grades. The revisions above run ``clk`` at
 placed and routed anew, so nothing but its outline and pins is shared with
 ``rob``. Choose it for a port whose fabric runs ``clk`` above 1.06 GHz, and
 one of the 1.06 GHz revisions otherwise, since ``rob_fast`` draws more power
-(241.1 against 211.1 mW at TT on the testbench's workload, R34 against R31)
+(241.0 against 211.1 mW at TT on the testbench's workload, R37 against R31)
 and takes one more cycle of ACK latency (10 against 9 cycles in the
-testbench). ``rob_fast`` is not signed off yet, so its folder is not built
-(see the README).
+testbench). Its DMA and completion outputs pass a 2:1 select after their
+registers, which its views' clock-to-output figures include.
 
 Both grades share one footprint: the same cell name ``rob_top``, the same die
 of 135 x 162 um, and the same pin names, sides, positions and layers.

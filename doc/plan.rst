@@ -1236,6 +1236,13 @@ The macro powers scale with the clock: 3.5 x 943 / 833 = 3.96 mW per
 1.22% on VDD, so the grade is expected near 1.4 to 1.5%, still well inside
 3%. The grid is the base's.
 
+Signed off, the grade reads 1.67% (11.72 mV) on the worse rail and 241.0 mW
+at TT on the testbench's workload, 212.1 mW of it the macros' (R37). The
+drop came out above the estimate of 1.4 to 1.5%, and the difference has not
+been traced. With the skid entries on the free clock (691 registers that the
+base gates) the power is level with R34's 241.1 mW, which had the gated
+spare entry and the heads' late clock.
+
 Clock tree and port registers
 -----------------------------
 

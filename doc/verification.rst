@@ -209,10 +209,10 @@ write-strobe case and read it back as 0.
      - f5d681e
    * - ``rob_fast``
      - 7 runs pass
-     - 617 of 617
-     - 238 of 240
+     - 630 of 630
+     - 244 of 246
      - 30 of 30, 20 of 20
-     - f27e8ff
+     - 8287fcf
 
 The figures come from ``signoff run signoff/rob_ecoN.toml --only
 design,bench,coverage,mutants`` at the commit shown, which is what CI runs.
@@ -230,7 +230,10 @@ The speed grade ``rob_fast`` runs eco3's bench unchanged, with the clock at
 cycles and a worst ACK latency of 10 cycles, one more than eco3 because of the
 encoder's TURN stage. A counter read during traffic only has to stay at or
 below the reference model's count and never fall, and the reads after the
-streams go quiet are exact, so the counters' extra cycle passes both.
+streams go quiet are exact, so the counters' extra cycle passes both. From
+R37 the grade's skids let two entries take turns at the outputs, and the
+same bench, with its back-pressure on the DMA and completion ports, checks
+that the outputs still carry the base's values in the base's cycles.
 
 Protocol models
 ===============

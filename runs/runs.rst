@@ -380,3 +380,13 @@ corner named. Areas are standard-cell area plus macros.
      - 9,750 (synthesis)
      - ``r36_valid_flags.rst``
 
+   * - R37
+     - 5ff23ff to 8287fcf
+     - ``rob_fast`` with the skid entries taking turns behind a registered pointer: routed, two closure rounds (the second with one repeater), views, sign-off with ``--record``: SIGNOFF PASS; every own check passes and the hand-off folder is built
+     - +6.5 (signoff), -27.2 (placement), -1.3 (global route)
+     - 0.0 (final stage)
+     - +6.0 (signoff)
+     - 0
+     - 0 (routing and drc pass)
+     - 5,734 um2 of cells
+     - ``r37_fast_skid_entries.rst``

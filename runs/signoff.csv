@@ -74,3 +74,21 @@ rob_eco3,setup_slack_ns,0.004398
 rob_eco3,synth_cells,31024
 rob_eco3,timed_endpoints,30210
 rob_eco3,wire_length_um,362040
+rob_fast,bench_ack_latency_cycles,10
+rob_fast,bench_ack_per_kcycle,1000
+rob_fast,bench_beat_per_kcycle,1000
+rob_fast,bench_cycles,4860
+rob_fast,bench_hdr_per_kcycle,1000
+rob_fast,cell_area_um2,5733.66
+rob_fast,core_area_um2,20605.6
+rob_fast,die_area_um2,21870
+rob_fast,excepted_endpoints,16
+rob_fast,exceptions,5
+rob_fast,hold_slack_ns,0.006032
+rob_fast,max_delays_ns,2.499
+rob_fast,period_ns,0.833
+rob_fast,power_mw,240.996
+rob_fast,setup_slack_ns,0.006548
+rob_fast,synth_cells,33882
+rob_fast,timed_endpoints,31518
+rob_fast,wire_length_um,369134

@@ -9,8 +9,9 @@ in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revi
 `rob`, `rob_eco1` (hole-fill ACK), `rob_eco2` (hole-fill ACK and the `STATUS.OVERRUN` flag),
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 (`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
-speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. It is built
-and checked, but not yet signed off (see Speed grade rob_fast below).
+speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. It signs off
+in the working build (R37), and release 1.3, which builds it with the four released revisions in
+one clean make, has not been made yet (see Speed grade rob_fast below).
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
@@ -28,46 +29,45 @@ patches and a timing patch of its own (`grade/fast_rtl.patch`) in `build/fast/sr
 released revisions and their sources do not change. Release 1.3 (the grade signed off with the
 four released revisions in one clean make) has not been made.
 
-The timing patch, each change answering a placement report (R32):
+The timing patch, each change answering a placement or sign-off report (R32 to R37):
 
 - The window loop's forwarding select is held in 20 registers, each a module of its own and
   driving at most eight selects (SG-1).
 - The window test is made by equal compares on both expected PSN candidates ahead of the select,
   so that no 24-bit subtract is left in the loop.
-- `dma_ready` is the last select before the DMA and completion skid heads (SG-2).
+- The DMA and completion skids let their two entries take turns at the outputs behind a
+  registered pointer, held in one register for each 32 data bits, so that `dma_ready` reaches 24
+  registers instead of 650 (SG-2, R37). The outputs carry the same values in the same cycles as
+  the base's, and each passes a 2:1 select after its registers.
 - The SACK encoder registers the rotated bitmap a cycle before it counts the run starts, and
   `ACK_DEPTH` goes from 12 to 13 (SG-3). The ACK latency is 10 cycles, one more than `rob_eco3`'s.
 - Each counter event is registered beside its counter, so a count lands a cycle later.
 
-Placed at SS with ideal clocks the unchanged RTL read -62.2 ps and the patched RTL +0.3 ps. The
-tree stage adds, for this grade only: the DMA skid's spare-entry clock gate on the register tree,
-the cones of `dma_ready`, `ack_ready` and `cpl_ready` on SLVT before repair, the skid heads' clock
-one buffer later, and a halved slew limit in repair. Global route skips buffer removal in repair
-(GRT-0228), and the closure ECO runs twice (R33 to R35).
+The tree stage puts the cones of `dma_ready`, `ack_ready` and `cpl_ready` on SLVT before its
+repair, global route skips buffer removal in repair (GRT-0228), and the closure ECO runs twice,
+the second round with a repeater on a long net of a path that the extracted parasitics still read
+under its margin (`CLOSURE_ECO_REPEATER_UM`). These settings are empty for the other revisions.
 
-`rob_fast` is not signed off. Its first routed attempt (R34, commit d1e923a) passed every sign-off
-check but three: `slack` at -24.1 ps, from `dma_ready` into the DMA skid's `spare_valid` flag;
-`clocks`, because with their late clock 37 skid heads stood up to 2.4 ps past its port skew bar
-(5% of the period, 41.65 ps); and `record`, since the grade has no row in
-`runs/signoff.csv` yet. Hold was +6.0 ps, power 241.1 mW at TT, static IR drop 1.61%, utilization
-55.5% and SLVT 8.4%, and every own check passed on it, the footprint check among them. A second
-attempt was stopped in its route, because it would have put the heads further past the port skew
-bar. The third (R35) holds the heads' late clock under 30 ps at the tree stage and halves the
-repair's slew limit. Routed, it read -23.7 ps ahead of its closure and -31.8 ps after the first
-closure round, all on `dma_ready`, and it was in its second round when this commit was made. R36 then takes the ready as the last select of the skid's
-valid flags too (commit dbb6f95): it places at +0.5 ps, reads -4.7 ps on `dma_ready` after the tree
-and -19.9 ps at global route, all of it into the skid heads, and has not been routed. What limits the grade is the `dma_ready` port: 285 ps inside the block, from
-which the clock's OCV takes about 45 ps, for a 650-load tree and the select.
+`rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build): `SIGNOFF PASS`
+with 28 checks passing, setup +6.5 ps and hold +6.0 ps, port skew 37.4 ps against the 41.65 ps
+bar, power 241.0 mW at TT, static IR drop 1.67% (11.72 mV), utilization 55.1% and SLVT 5.5%.
+Every own check passes on it (four-state, scan shift through 16 chains, own figures, views, views
+at a top, footprint), and `make handoff-rob_fast` builds its folder. Its figures are in
+`runs/signoff.csv`, written by `--record`. Three earlier attempts kept `dma_ready` as the last
+select before 650 skid head registers and missed: R34 signed off at -24.1 ps with 37 heads past
+the port skew bar, R35 routed at -23.7 ps and R36 read -19.9 ps at global route (`runs/runs.rst`).
 
 ## Release 1.2
 
 Release 1.2 is commit c363a8e, tagged `v1.2` where tags are kept. The commits after it add the
 speed grade `rob_fast` and change flow scripts (`flow/cts.tcl`, `flow/global_route.tcl`,
-`flow/views.tcl`, `flow/view_arcs.py`, the Makefile and the checks) behind settings that are empty
-for the four released revisions. The base's tree stage and global route, rebuilt with the
-changed scripts, came out byte for byte as in R31's working build, whose later stages and ECO
-revisions take no changed script, and the base's SS views came out the same from its port figures
-(R33, R34). The clean make that would show all four databases equal to R31's has not been run. Run R31 (`runs/r31_release_1_2.rst`) built all four
+`flow/closure_eco.tcl`, `flow/views.tcl`, `flow/view_arcs.py`, the Makefile and the checks) behind
+settings that are empty for the four released revisions. The base's tree stage and global route,
+rebuilt with the changed scripts, came out byte for byte as in R31's working build (R33, R34), and
+the base's eleven views, rebuilt from its final database with R37's scripts, came out the same
+files as with the scripts before R37. The closure ECO's repeater step is skipped with its setting empty, and the base's closure
+has not been rebuilt with it. The clean make that would show all four databases equal to R31's has
+not been run. Run R31 (`runs/r31_release_1_2.rst`) built all four
 revisions at c363a8e with one `make -j2 signoff` from an empty `build/`, in a checkout beside the
 locked limits, in 3 h 11 min, and signed them off:
 
@@ -148,27 +148,28 @@ mark the four commits where tags are kept.
 ## Targets and results
 
 Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e) unless the last column says
-otherwise. The `rob_fast` column is from R34 (commit d1e923a) unless the cell says otherwise, the grade's own limits being those of the
-base with the clocks at 833 and 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
+otherwise. The `rob_fast` column is from R37 (commits 5ff23ff to 8287fcf, working build) unless the
+cell says otherwise, the grade's own limits being those of the base with the clocks at 833 and
+1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 
 | Target (specification) | Limit | Measured, `rob` to `rob_eco3` | `rob_fast` | From |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps (833 ps for `rob_fast`) | base +5.7 ps, eco1 +4.1 ps, eco2 +4.4 ps, eco3 +4.4 ps, both modes at SS, TT and FF on `signoff`'s extraction | **-24.1 ps** at 833 ps, SS, `dma_ready` into the DMA skid; every other path meets it (R34, not signed off) | R31 |
-| Hold at SS and FF | >= 0 | base +5.9 ps, eco1 +5.7 ps, eco2 +5.3 ps, eco3 +5.3 ps, both modes, every corner | +6.0 ps, both modes, every corner | R31 |
-| Register clock | clk/2, synchronous (530 MHz, 600 MHz for `rob_fast`) | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -25.1 ps | generated clock; `clk` to `reg_clk` skew 3.8 ps (`make own-figures-rob_fast`) | R31 (`make own-figures`) |
-| Headers accepted per 1000 cycles | 1000 | 1000 | 1000 | R31 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | 1000 | R31 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | 1000 | R31 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | 10 cycles | R31 (bench) |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | the base's outline; 50.9% of the core at the floorplan | R31 |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes in CI | `make ci`, R31 |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | routing and grid pass | R31 |
-| Static IR drop | 3% per rail | 1.22% (8.53 mV) on the base, at most 1.22% (8.56 mV) on the ECOs, fed at the M7 pins; power 211.1 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | 1.61% (11.26 mV) on the worse rail, with the macros at 3.96 and 2.83 mW; power 241.1 mW at TT, 212.2 mW of it the macros' (estimate) | R31 |
-| SLVT share | <= 35% of cells | 4.0% (base), 4.1% (ECOs); utilization 53.4% | 8.4%; utilization 55.5% | R31 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis; 38,968 function cells and 1,320 spare cells placed and routed, plus 4,845 taps | 34,785 after synthesis (R36); 42,324 function cells and 1,276 spare cells routed, plus 4,845 taps | R31 |
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps (833 ps for `rob_fast`) | base +5.7 ps, eco1 +4.1 ps, eco2 +4.4 ps, eco3 +4.4 ps, both modes at SS, TT and FF on `signoff`'s extraction | +6.5 ps at 833 ps, both modes at SS, TT and FF | R31, R37 |
+| Hold at SS and FF | >= 0 | base +5.9 ps, eco1 +5.7 ps, eco2 +5.3 ps, eco3 +5.3 ps, both modes, every corner | +6.0 ps, both modes, every corner | R31, R37 |
+| Register clock | clk/2, synchronous (530 MHz, 600 MHz for `rob_fast`) | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -25.1 ps | generated clock; `clk` to `reg_clk` skew -15.0 ps (`make own-figures-rob_fast`) | R31, R37 (`make own-figures`) |
+| Headers accepted per 1000 cycles | 1000 | 1000 | 1000 | R31, R37 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | 1000 | R31, R37 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | 1000 | R31, R37 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | 10 cycles | R31, R37 (bench) |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | the base's outline; 50.9% of the core at the floorplan (R32) | R31, R37 |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes in CI | `make ci`, R31, R37 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | routing and grid pass | R31, R37 |
+| Static IR drop | 3% per rail | 1.22% (8.53 mV) on the base, at most 1.22% (8.56 mV) on the ECOs, fed at the M7 pins; power 211.1 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | 1.67% (11.72 mV) on the worse rail, with the macros at 3.96 and 2.83 mW; power 241.0 mW at TT, 212.1 mW of it the macros' (estimate) | R31, R37 |
+| SLVT share | <= 35% of cells | 4.0% (base), 4.1% (ECOs); utilization 53.4% | 5.5%; utilization 55.1% | R31, R37 (`make own-figures`) |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis; 38,968 function cells and 1,320 spare cells placed and routed, plus 4,845 taps | 33,903 after synthesis; 41,388 function cells and 1,276 spare cells routed, plus 4,845 taps | R31, R37 |
 | ECO size | <= 300 cells each | eco1 79 (78 added, 1 moved; 54 removed), eco2 17 (17 added; 7 removed), eco3 0 (13 spares wired in) | n/a | R31 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines, 99.2% branches | R31, `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | 30 of 30, 20 of 20 | R31, `make ci` |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines (630 of 630), 99.2% branches (244 of 246) | R31, R37, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | 30 of 30, 20 of 20 | R31, R37, `make ci` |
 
 ## Status
 
@@ -238,22 +239,25 @@ Closed:
 - The footprint check (`make check-pins-rob_fast`, `scripts/check_pins`) compares `rob_fast`'s
   hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives` (13
   cases, all failing as they must).
-- `rob_fast` routed, closed and checked (R34): sign-off passes every check but `slack`, `clocks` and
-  `record` (above), and every own check passes on it: four-state on RTL and netlist, scan shift
-  through 16 chains (6,309 flops), own figures, views, views at a top and the footprint check.
+- `rob_fast` signs off (R37): `SIGNOFF PASS`, setup +6.5 ps and hold +6.0 ps, its row in
+  `runs/signoff.csv` written by `--record`, every own check passing on it (four-state on RTL and
+  netlist, scan shift through 16 chains with 6,334 flops, own figures, views, views at a top and
+  the footprint check) and its hand-off folder built (`HANDOFF PASS`, 33 files). The grade's DMA
+  skid has no gated entry, so the spare-entry gate that the grade was to move onto the register
+  tree is gone from it (Killdeer-ROB block plan, Speed grade rob_fast).
+- The speed grade's review rows SG-1 to SG-3 and the skid rework's SR-1 to SR-5 are closed by R37
+  (`doc/design_review.rst`).
 
 Open:
-- `rob_fast` is not signed off. R34, the best routed attempt, misses setup by 24.1 ps on `dma_ready` into the DMA
-  skid and the port skew bar by 2.4 ps. R35 was still closing at this commit, and R36's RTL
-  change (the skid's valid flags) is placed and clocked but not routed. The hand-off folder is not
-  built, because `make handoff` builds none for a failing sign-off.
-- Release 1.3 has not been made: `--record` on `rob_fast`, the clean `make signoff` of all five
-  levels with the four released databases compared to R31's, `--release` on each, the release
-  record, the README's release section and the tag `v1.3`.
+- Release 1.3 has not been made: the clean `make signoff` of all five levels from an empty `build/`
+  with the four released databases compared to R31's, `--release` on each, the release record,
+  the README's release section and the tag `v1.3`. R37 signed `rob_fast` off in the working build,
+  whose stages before the change of skid were run at earlier commits, and the grade has not yet
+  been built from an empty `build/`.
 - The DMA skid's spare-entry clock gate of `rob` to `rob_eco3` still clocks its registers up to
   40 ps ahead of the register tree's first percentile (R25). The tree stage reads it level with
   the free registers, so it is not moved there. The SACK queue's gates that were early are moved.
-  In `rob_fast` the gate is moved onto the register tree.
+  `rob_fast` has no such gate.
 - Sign-off's `nets_rerouted` counts clock nets whose geometry did not change, because the router
   writes them back without their TAPER keywords while their rules are off (R26).
 - The views are pessimistic on some ports: setup up to 58 ps at SS on AXI4-Lite inputs (a 50 ps
