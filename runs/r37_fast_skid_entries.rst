@@ -190,6 +190,7 @@ R31's files here, which did not survive a change of machine.
 Files
 -----
 
-``runs/r37_classes.txt`` is the worst path of each class, ``runs/r37_signoff.txt`` the end of the
-sign-off log, and ``doc/images/rob_fast_r37.png`` the final layout with wiring hidden
+``runs/r37_place_classes.txt`` is the worst path of each class at placement (the plan's gate is
+-42 ps; the worst was -27.2 ps), ``runs/r37_classes.txt`` the same on the final database,
+``runs/r37_signoff.txt`` the end of the sign-off log, and ``doc/images/rob_fast_r37.png`` the final layout with wiring hidden
 (``build/fast/reports/final_cells.png``).
