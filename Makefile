@@ -252,7 +252,7 @@ OWN_CHECK_TARGETS_rob := own-checks-rob
 OWN_CHECK_TARGETS_rob_eco1 := own-checks-rob_eco1 check-power-grid-eco1
 OWN_CHECK_TARGETS_rob_eco2 := own-checks-rob_eco2 check-power-grid-eco2
 OWN_CHECK_TARGETS_rob_eco3 := own-checks-rob_eco3 check-power-grid-eco3
-OWN_CHECK_TARGETS_rob_fast := own-checks-rob_fast check-pins-rob_fast
+OWN_CHECK_TARGETS_rob_fast := own-checks-rob_fast check-pins-rob_fast check-skids
 .PHONY: $(addprefix checked-,$(REVISIONS))
 checked-rob: gds views-rob
 checked-rob_eco1: eco1 views-rob_eco1

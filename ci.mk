@@ -22,6 +22,7 @@ $(CI_ECO_STEPS): ci-function-%: eco-designs
 ci-function-rob_fast: fast-sources
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/rob_fast.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rob_fast
+	grade/check_skids --out $(CI_DIR)/rob_fast_skids
 
 ci-early: global_place
 	@mkdir -p $(CI_DIR)

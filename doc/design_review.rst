@@ -352,8 +352,9 @@ in the setup budgets, and the plan was changed for each.
      - Sign-off's port timing of ``dma_ready`` on ``rob_fast``, and the
        locked testbench's DMA back-pressure runs
      - pass: SIGNOFF PASS on R37 with +6.5 ps of setup; ``dma_ready`` has
-       +27.8 ps on its final database, port skew is 37.4 ps, and the
-       testbench's back-pressure runs pass
+       +27.8 ps on its final database, port skew is 37.4 ps, the
+       testbench's back-pressure runs pass, and ``make check-skids`` finds
+       the skid's outputs equal to the base's in every cycle
    * - SG-3
      - The block's worst paths (tracker ACK request to the SACK edge
        registers, and the queue grant to the ACK counter) had no budget row

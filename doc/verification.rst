@@ -234,6 +234,14 @@ streams go quiet are exact, so the counters' extra cycle passes both. From
 R37 the grade's skids let two entries take turns at the outputs, and the
 same bench, with its back-pressure on the DMA and completion ports, checks
 that the outputs still carry the base's values in the base's cycles.
+``make check-skids`` (``grade/check_skids``, in CI and among the grade's own
+checks) compares the two skids directly in Icarus, the base's with the kit's
+clock gate model: at the DMA and completion widths (641 and 50 bits), three
+seeds of 20,000 cycles each, with random valid, ready and data, a producer
+that now and then drops or changes a waiting beat, unknown data while the
+valid is low and a reset about every 500 cycles. Both ready outputs, both
+valids and every data bit must be equal and known in every cycle. It
+passes with 68,937 transfers in all.
 
 Protocol models
 ===============
@@ -576,6 +584,10 @@ inputs, because every revision runs the same scripts.
      - Routed base against its copy with one ``VDD`` strap on M5 moved
        0.5 um east
      - two ``VDD`` shapes differ
+   * - ``grade/check_skids``
+     - The grade's skid with its pointer moved on a stalled transfer too
+     - outputs differ from the base's skid (6,775 of 20,000 cycles at
+       width 641, seed 1)
 
 The floorplan check runs on the placed database as in CI, so its
 floorplan-stage items (utilization and core outline) and the four-state run

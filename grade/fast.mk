@@ -10,7 +10,7 @@ FAST_SDC := build/fast/src/rob_fast.sdc
 # ABC's delay target scales with the period (700 ps at 943 ps)
 FAST_ABC_DELAY_PS := 618
 
-.PHONY: fast fast-sources fast-synth fast-place
+.PHONY: fast fast-sources fast-synth fast-place check-skids
 fast: build/fast/final/rob.odb build/fast/final/rob.gds designs/rob_fast.json
 fast-sources: build/fast/src/rtl.done build/fast/src/tb.done $(FAST_SDC) designs/rob_fast.json
 
@@ -135,3 +135,8 @@ fast-classes:
 	STAGE_INPUT=$(CLASSES_INPUT) SPEF=$(CLASSES_SPEF) PROPAGATED=$(CLASSES_PROPAGATED) PATH_CLASSES=$(CLASSES_OUT) SDC=$(FAST_SDC) CORNERS=ss \
 	  $(OPENROAD_STAGE) scripts/path_classes.tcl > $(CLASSES_OUT:.txt=.log) 2>&1 || (tail -20 $(CLASSES_OUT:.txt=.log); exit 1)
 	cat $(CLASSES_OUT)
+
+# The grade's skid against the base's under random traffic, back-pressure and resets
+check-skids: fast-sources
+	@mkdir -p $(CHECKS_DIR)/rob_fast
+	set -o pipefail; grade/check_skids --out $(CHECKS_DIR)/rob_fast/skids 2>&1 | tee $(CHECKS_DIR)/rob_fast/check_skids.log

@@ -238,7 +238,12 @@ Closed:
   clone with an empty HOME, beside a layout run).
 - The footprint check (`make check-pins-rob_fast`, `scripts/check_pins`) compares `rob_fast`'s
   hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives` (13
-  cases, all failing as they must).
+  cases, all failing as they must, at 8ef12e1).
+- `make check-skids` compares `rob_fast`'s skid with the base's in Icarus, at 641 and 50 bits,
+  three seeds of 20,000 cycles each under random traffic, back-pressure and resets: every output
+  equal and known in every cycle. It runs in CI and among the grade's own checks, and fails on a
+  skid whose pointer also moves on a stalled transfer, a case added to `make check-negatives`
+  (that case run alone; the whole target has not been run since it was added).
 - `rob_fast` signs off (R37): `SIGNOFF PASS`, setup +6.5 ps and hold +6.0 ps, its row in
   `runs/signoff.csv` written by `--record`, every own check passing on it (four-state on RTL and
   netlist, scan shift through 16 chains with 6,334 flops, own figures, views, views at a top and
@@ -282,6 +287,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make eco3` | The metal-only revision on `rob_eco2`'s database: the netlist edit on spare cells, the changed nets routed alone, their wires spliced in |
 | `make fast` | The speed grade `rob_fast` from its patched sources to GDS, in `build/fast`; `make fast-stage-STAGE` runs one base stage on it, `make fast-classes` reports the worst path of each class |
 | `make check-pins-rob_fast` | `rob_fast`'s hand-off LEF against `rob`'s, pin for pin |
+| `make check-skids` | `rob_fast`'s DMA and completion skid against the base's, cycle by cycle in Icarus |
 | `make -j2 signoff` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (3 h 11 min for the four revisions from an empty `build/` in R31; the five together have not been run; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
