@@ -234,8 +234,8 @@ Closed:
   worst path of each class by threshold (`make fast-classes`, `runs/r32_place_classes.txt`).
 - CI covers `rob_fast` as the others: `lock`, `design`, `bench`, coverage and mutants on its
   patched sources, its floorplan and placement held to the floorplan and scan targets, and
-  `signoff run --early` on its placed database (8 of 8 steps in 20 min 42 s at 63186f5, in a clean
-  clone with an empty HOME, beside a layout run).
+  `signoff run --early` on its placed database (8 of 8 steps in 31 min 48 s at 934b28a, in a clean
+  clone with an empty HOME, beside two layout runs and a sign-off run).
 - The footprint check (`make check-pins-rob_fast`, `scripts/check_pins`) compares `rob_fast`'s
   hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives` (13
   cases, all failing as they must, at 8ef12e1).
