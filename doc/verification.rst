@@ -539,8 +539,9 @@ The inputs are set by make variables, so the target runs on any build:
 ``FIGURES_DATABASE`` (routed database), ``FLOORPLAN_DATABASE`` (placed
 database, ``build/flow/global_place/rob.odb`` by default),
 ``NEGATIVE_NETLIST`` (final netlist), ``NEGATIVE_SPEF`` (its SPEF) and
-``VIEWS_DIR``. It takes about 12 minutes, most of them in the scan simulation. The cases use the base's
-inputs, because every revision runs the same scripts.
+``VIEWS_DIR``. It takes about 16 minutes, most of them in the scan simulation. The cases use the base's
+inputs, because every revision runs the same scripts, and the skid case the
+grade's sources in ``build/fast/src``.
 
 .. list-table::
    :header-rows: 1

@@ -184,8 +184,11 @@ the footprint (1,563 pins, the same as ``rob``'s, against the base's views rebui
 database at c363a8e). ``make handoff-rob_fast`` built its folder (``HANDOFF PASS``, 33 files).
 
 The base's final database that the footprint check and its views came from was built at c363a8e
-in a second checkout on this machine, as a reference for the release run. It is not compared with
-R31's files here, which did not survive a change of machine.
+in a second checkout on this machine (``make -j2 gds eco1 eco2 eco3``), as a reference for the
+release run. R31's own files did not survive a change of machine, so they could not be compared
+with ``cmp``. ``make signoff-rob`` on that base, with the commit's ``runs/signoff.csv``, gave
+``SIGNOFF PASS`` with ``record`` passing 20 of 20 items: setup +5.7 ps, hold +5.9 ps and 211.09 mW,
+as in R31.
 
 Files
 -----

@@ -199,7 +199,8 @@ Closed:
 - Own checks on every revision in `make signoff`, each with a PASS or FAIL line: four-state reset
   simulation on RTL and final netlist, scan shift through the 16 chains, the figures that
   `signoff` does not measure, the views check, the views against flat timing at a top, and the
-  power grid of each ECO. `make check-negatives` shows each failing on a faulty input (12 cases, R30).
+  power grid of each ECO. `make check-negatives` shows each failing on a faulty input (14 cases, all
+  failing as they must, in 16 min 18 s at a43474f on the base rebuilt at c363a8e).
 - Hand-off: `make handoff` (run by `make signoff`) builds `build/handoff/NAME/` for each revision
   with the final database, GDS, LEF, netlist, SPEF, late and early Liberty at SS, TT and FF, SDC,
   timing, IR and power reports and a SHA-256 manifest. At a top with a register on every port the
@@ -237,13 +238,11 @@ Closed:
   `signoff run --early` on its placed database (8 of 8 steps in 31 min 48 s at 934b28a, in a clean
   clone with an empty HOME, beside two layout runs and a sign-off run).
 - The footprint check (`make check-pins-rob_fast`, `scripts/check_pins`) compares `rob_fast`'s
-  hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives` (13
-  cases, all failing as they must, at 8ef12e1).
+  hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives`.
 - `make check-skids` compares `rob_fast`'s skid with the base's in Icarus, at 641 and 50 bits,
   three seeds of 20,000 cycles each under random traffic, back-pressure and resets: every output
   equal and known in every cycle. It runs in CI and among the grade's own checks, and fails on a
-  skid whose pointer also moves on a stalled transfer, a case added to `make check-negatives`
-  (that case run alone; the whole target has not been run since it was added).
+  skid whose pointer also moves on a stalled transfer, a case of `make check-negatives`.
 - `rob_fast` signs off (R37): `SIGNOFF PASS`, setup +6.5 ps and hold +6.0 ps, its row in
   `runs/signoff.csv` written by `--record`, every own check passing on it (four-state on RTL and
   netlist, scan shift through 16 chains with 6,334 flops, own figures, views, views at a top and
@@ -294,7 +293,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
 | `make check-views-top` | The late and early Liberty views of each revision against flat timing of its netlist and SPEF, at a top with a register on every port; one of the own checks of `make signoff` |
 | `make check-power-grid` | The power grid of each ECO revision against its start |
-| `make check-negatives` | Each own check on a faulty copy of its input, expecting it to fail (about 12 minutes) |
+| `make check-negatives` | Each own check on a faulty copy of its input, expecting it to fail (about 16 minutes) |
 | `make model` | The Murphi protocol models (outside CI) |
 
 Documents: `doc/plan.rst` (the plan, with floorplan, clocking and closure margins),
