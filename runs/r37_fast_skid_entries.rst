@@ -197,3 +197,15 @@ Files
 -42 ps; the worst was -27.2 ps), ``runs/r37_classes.txt`` the same on the final database,
 ``runs/r37_signoff.txt`` the end of the sign-off log, and ``doc/images/rob_fast_r37.png`` the final layout with wiring hidden
 (``build/fast/reports/final_cells.png``).
+
+Clean rebuild
+-------------
+
+A clean checkout of 63186f5, with ``build/`` linked to an empty folder, ran ``make -j2 gds fast``.
+Every database that it had written when this record was committed was the same file as its
+counterpart, by ``cmp``: the base's synthesis netlist and its databases from the floorplan to the
+closure stage against the rebuild of c363a8e, and ``rob_fast``'s netlist and databases from the
+floorplan to the first closure round against R37's working build, whose first round ran before the
+repeater step was added to the closure ECO. The rest of that make (the base's fill and GDS,
+``rob_fast``'s second round and final stage) had not ended.
+

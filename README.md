@@ -52,7 +52,7 @@ under its margin (`CLOSURE_ECO_REPEATER_UM`). These settings are empty for the o
 with 28 checks passing, setup +6.5 ps and hold +6.0 ps, port skew 37.4 ps against the 41.65 ps
 bar, power 241.0 mW at TT, static IR drop 1.67% (11.72 mV), utilization 55.1% and SLVT 5.5%.
 Every own check passes on it (four-state, scan shift through 16 chains, own figures, views, views
-at a top, footprint), and `make handoff-rob_fast` builds its folder. Its figures are in
+at a top, footprint, skid comparison), and `make handoff-rob_fast` builds its folder. Its figures are in
 `runs/signoff.csv`, written by `--record`. Three earlier attempts kept `dma_ready` as the last
 select before 650 skid head registers and missed: R34 signed off at -24.1 ps with 37 heads past
 the port skew bar, R35 routed at -23.7 ps and R36 read -19.9 ps at global route (`runs/runs.rst`).
@@ -65,8 +65,9 @@ speed grade `rob_fast` and change flow scripts (`flow/cts.tcl`, `flow/global_rou
 settings that are empty for the four released revisions. The base's tree stage and global route,
 rebuilt with the changed scripts, came out byte for byte as in R31's working build (R33, R34), and
 the base's eleven views, rebuilt from its final database with R37's scripts, came out the same
-files as with the scripts before R37. The closure ECO's repeater step is skipped with its setting empty, and the base's closure
-has not been rebuilt with it. The clean make that would show all four databases equal to R31's has
+files as with the scripts before R37. A clean checkout of 63186f5 built the base through its
+closure stage byte for byte as a rebuild of c363a8e on the same machine, the closure ECO's new
+repeater step being skipped with its setting empty (R37). The clean make that would show all four databases equal to R31's has
 not been run. Run R31 (`runs/r31_release_1_2.rst`) built all four
 revisions at c363a8e with one `make -j2 signoff` from an empty `build/`, in a checkout beside the
 locked limits, in 3 h 11 min, and signed them off:
