@@ -204,8 +204,8 @@ Clean rebuild
 A clean checkout of 63186f5, with ``build/`` linked to an empty folder, ran ``make -j2 gds fast``.
 Every database that it had written when this record was committed was the same file as its
 counterpart, by ``cmp``: the base's synthesis netlist and its databases from the floorplan to the
-closure stage against the rebuild of c363a8e, and ``rob_fast``'s netlist and databases from the
-floorplan to the first closure round against R37's working build, whose first round ran before the
-repeater step was added to the closure ECO. The rest of that make (the base's fill and GDS,
-``rob_fast``'s second round and final stage) had not ended.
+final stage (its DEF too) against the rebuild of c363a8e, and ``rob_fast``'s netlist and databases
+from the floorplan to the first closure round against R37's working build, whose first round ran
+before the repeater step was added to the closure ECO. The GDS files differ in their header's time
+stamp. ``rob_fast``'s second round and final stage had not ended.
 

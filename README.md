@@ -65,8 +65,8 @@ speed grade `rob_fast` and change flow scripts (`flow/cts.tcl`, `flow/global_rou
 settings that are empty for the four released revisions. The base's tree stage and global route,
 rebuilt with the changed scripts, came out byte for byte as in R31's working build (R33, R34), and
 the base's eleven views, rebuilt from its final database with R37's scripts, came out the same
-files as with the scripts before R37. A clean checkout of 63186f5 built the base through its
-closure stage byte for byte as a rebuild of c363a8e on the same machine, the closure ECO's new
+files as with the scripts before R37. A clean checkout of 63186f5 built the base to its final
+database byte for byte as a rebuild of c363a8e on the same machine, the closure ECO's new
 repeater step being skipped with its setting empty (R37). The clean make that would show all four databases equal to R31's has
 not been run. Run R31 (`runs/r31_release_1_2.rst`) built all four
 revisions at c363a8e with one `make -j2 signoff` from an empty `build/`, in a checkout beside the
