@@ -205,7 +205,8 @@ A clean checkout of 63186f5, with ``build/`` linked to an empty folder, ran ``ma
 Every database that it had written when this record was committed was the same file as its
 counterpart, by ``cmp``: the base's synthesis netlist and its databases from the floorplan to the
 final stage (its DEF too) against the rebuild of c363a8e, and ``rob_fast``'s netlist and databases
-from the floorplan to the first closure round against R37's working build, whose first round ran
-before the repeater step was added to the closure ECO. The GDS files differ in their header's time
-stamp. ``rob_fast``'s second round and final stage had not ended.
+from the floorplan to the final stage against R37's working build, whose first closure round ran
+before the repeater step was added to the closure ECO and whose views and sign-off were made with
+``-o`` on the final database. The GDS files differ in their header's time stamp. The signed-off
+``rob_fast`` therefore comes from its committed files alone.
 

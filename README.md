@@ -48,7 +48,8 @@ repair, global route skips buffer removal in repair (GRT-0228), and the closure 
 the second round with a repeater on a long net of a path that the extracted parasitics still read
 under its margin (`CLOSURE_ECO_REPEATER_UM`). These settings are empty for the other revisions.
 
-`rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build): `SIGNOFF PASS`
+`rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build, whose final database
+a clean checkout of 63186f5 repeated byte for byte): `SIGNOFF PASS`
 with 28 checks passing, setup +6.5 ps and hold +6.0 ps, port skew 37.4 ps against the 41.65 ps
 bar, power 241.0 mW at TT, static IR drop 1.67% (11.72 mV), utilization 55.1% and SLVT 5.5%.
 Every own check passes on it (four-state, scan shift through 16 chains, own figures, views, views
