@@ -136,6 +136,17 @@ fast-classes:
 	  $(OPENROAD_STAGE) scripts/path_classes.tcl > $(CLASSES_OUT:.txt=.log) 2>&1 || (tail -20 $(CLASSES_OUT:.txt=.log); exit 1)
 	cat $(CLASSES_OUT)
 
+# Cells of a final database by kind and threshold, hold buffers and repair buffers apart
+CELL_MIX_INPUT ?= build/fast/final/rob.odb
+CELL_MIX_OUT ?= build/fast/reports/cell_mix.txt
+.PHONY: cell-mix
+cell-mix:
+	@mkdir -p $(dir $(CELL_MIX_OUT))
+	CELL_MIX_INPUT=$(CELL_MIX_INPUT) $(OPENROAD) scripts/cell_mix.tcl > $(CELL_MIX_OUT:.txt=.log) 2>&1 || (tail -20 $(CELL_MIX_OUT:.txt=.log); exit 1)
+	sed -n '/^# Cells by kind/,$$p' $(CELL_MIX_OUT:.txt=.log) > $(CELL_MIX_OUT)
+	test -s $(CELL_MIX_OUT)
+	cat $(CELL_MIX_OUT)
+
 # The grade's skid against the base's under random traffic, back-pressure and resets
 check-skids: fast-sources
 	@mkdir -p $(CHECKS_DIR)/rob_fast
