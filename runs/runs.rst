@@ -390,3 +390,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,734 um2 of cells
      - ``r37_fast_skid_entries.rst``
+   * - R38
+     - ef1642d
+     - release 1.3 candidate: one ``make -j3 signoff SIGNOFF_FLAGS="-j 3"`` from an empty ``build/`` (not ended after 4 h 58 min): 3 of 5 levels SIGNOFF PASS in the make; the four released revisions' databases equal to a rebuild of c363a8e and ``rob_fast``'s to R37's by ``cmp``; ``--release`` on the levels that had signed off; a first attempt ran out of memory in eco1's route
+     - +5.7 (base), +6.5 (``rob_fast``), signoff
+     - 0.0
+     - +5.9 (base), +6.0 (``rob_fast``), signoff
+     - 0
+     - 0 (routing and drc pass)
+     - 5,391 (base) and 5,734 (``rob_fast``) um2 of cells
+     - ``r38_release_1_3.rst``

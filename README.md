@@ -9,9 +9,9 @@ in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revi
 `rob`, `rob_eco1` (hole-fill ACK), `rob_eco2` (hole-fill ACK and the `STATUS.OVERRUN` flag),
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 (`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
-speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. It signs off
-in the working build (R37), and release 1.3, which builds it with the four released revisions in
-one clean make, has not been made yet (see Speed grade rob_fast below).
+speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. The clean make of
+release 1.3 (run R38, at ef1642d) had not ended when this README was committed, so release 1.3 is
+not complete (see Release 1.3 below).
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
@@ -26,8 +26,12 @@ pins, macros, floorplan, scan and spare plans, modes, uncertainty and port budge
 (Killdeer-ROB block plan, Speed grade rob_fast). It is built from `rtl/` with the three ECO RTL
 patches and a timing patch of its own (`grade/fast_rtl.patch`) in `build/fast/src`, with
 `rob.sdc`'s periods set to 833 and 1666 ps (`grade/rob_fast_sdc.sed`), by `make fast`. The
-released revisions and their sources do not change. Release 1.3 (the grade signed off with the
-four released revisions in one clean make) has not been made.
+released revisions and their sources do not change.
+
+<img src="doc/images/rob_fast_r37.png" width="320" alt="Routed rob_fast, wiring hidden, with the base's macro placement">
+
+The picture is the routed and filled `rob_fast` of R37, wiring hidden. The release run R38 drew
+the same file from its own final database.
 
 The timing patch, each change answering a placement or sign-off report (R32 to R37):
 
@@ -49,7 +53,7 @@ the second round with a repeater on a long net of a path that the extracted para
 under its margin (`CLOSURE_ECO_REPEATER_UM`). These settings are empty for the other revisions.
 
 `rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build, whose final database
-a clean checkout of 63186f5 repeated byte for byte): `SIGNOFF PASS`
+the release run R38 repeated byte for byte): `SIGNOFF PASS`
 with 28 checks passing, setup +6.5 ps and hold +6.0 ps, port skew 37.4 ps against the 41.65 ps
 bar, power 241.0 mW at TT, static IR drop 1.67% (11.72 mV), utilization 55.1% and SLVT 5.5%.
 Every own check passes on it (four-state, scan shift through 16 chains, own figures, views, views
@@ -58,18 +62,59 @@ at a top, footprint, skid comparison), and `make handoff-rob_fast` builds its fo
 select before 650 skid head registers and missed: R34 signed off at -24.1 ps with 37 heads past
 the port skew bar, R35 routed at -23.7 ps and R36 read -19.9 ps at global route (`runs/runs.rst`).
 
+## Release 1.3
+
+Release 1.3 is not complete and has no tag. Its candidate is commit ef1642d. Run R38
+(`runs/r38_release_1_3.rst`) started one `make -j3 signoff SIGNOFF_FLAGS="-j 3"` at ef1642d from
+an empty `build/`, in a checkout beside the locked limits. It had not ended when this README was
+committed (4 h 58 min after its start), and its state then was:
+
+| Level | `make -j3 signoff` (R38) | `signoff run --release` (R38) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop |
+|---|---|---|---|---|---|---|---|
+| `rob` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks | 943 ps | +5.7 ps | +5.9 ps | 211.09 mW | 1.22% |
+| `rob_eco1` | `SIGNOFF PASS`, 30 checks | not finished | 943 ps | +4.1 ps | +5.7 ps | 211.37 mW | 1.22% |
+| `rob_eco2` | not run | not run | | | | | |
+| `rob_eco3` | not run | not run | | | | | |
+| `rob_fast` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks | 833 ps | +6.5 ps | +6.0 ps | 241.00 mW | 1.67% |
+
+Every sign-off run that had ended passed `lock`, `goals` and `record`, and the own checks that
+had ended passed (`runs/r38_release_1_3.rst` lists them). Still to come were the rest of the
+sign-off runs, `--release` runs and own checks, the hand-off folders and the tag `v1.3`. The four
+released revisions' databases, from
+each synthesis netlist to each final database, are the same files by `cmp` as those of a rebuild
+of c363a8e (R31's commit) on this machine, whose base signed off with `record` passing against
+R31's figures (R37). R31's own files were lost with a change of machine and could not be
+compared. `rob_fast`'s databases are the same files as R37's working build. Each sign-off run is
+held to three cores because a first attempt, with every sign-off run on all cores, ran out of
+memory in eco1's route (R38).
+
+`rob_fast` against `rob` (R38):
+
+| Figure | `rob` | `rob_fast` |
+|---|---|---|
+| Clock (`clk`, `reg_clk`) | 943 ps, 1886 ps | 833 ps, 1666 ps |
+| Setup, hold WNS | +5.7 ps, +5.9 ps | +6.5 ps, +6.0 ps |
+| Worst class at SS | edge +5.7 ps, `dma_ready` +5.9 ps, loop +7.7 ps | loop +6.5 ps, `dma_out` +17.3 ps, `macro_write` +20.7 ps |
+| Power at TT, IR drop | 211.09 mW, 1.22% | 241.00 mW, 1.67% |
+| Utilization, function cells, SLVT | 53.4%, 38,968, 4.0% | 55.1%, 41,388, 5.5% |
+| Hold buffers, closure swaps | 4,072, 23 | 3,783, 0 |
+| `clk` insertion mean, port skew | 459.4 ps, 25.7 ps | 413.7 ps, 37.4 ps |
+| Stage time, synthesis to final database | 95 min | 131 min (two closure rounds) |
+
+Changes from release 1.2 (commit c363a8e, run R31, tag `v1.2`), built in R32 to R37
+(`runs/runs.rst`):
+
+- The speed grade `rob_fast` (above): its timing patch, constraints, build, flow settings, own
+  checks (`make check-pins-rob_fast`, `make check-skids`) and CI steps.
+- Flow scripts changed behind settings that are empty for the four released revisions
+  (`flow/cts.tcl`, `flow/global_route.tcl`, `flow/closure_eco.tcl`, `flow/views.tcl`,
+  `flow/view_arcs.py`, the Makefile and the checks). The views' load list runs to 1474.56 fF, and
+  the base's eleven views came out the same files with it.
+- `make check-negatives` has 14 cases, the footprint and skid checks among them.
+
 ## Release 1.2
 
-Release 1.2 is commit c363a8e, tagged `v1.2` where tags are kept. The commits after it add the
-speed grade `rob_fast` and change flow scripts (`flow/cts.tcl`, `flow/global_route.tcl`,
-`flow/closure_eco.tcl`, `flow/views.tcl`, `flow/view_arcs.py`, the Makefile and the checks) behind
-settings that are empty for the four released revisions. The base's tree stage and global route,
-rebuilt with the changed scripts, came out byte for byte as in R31's working build (R33, R34), and
-the base's eleven views, rebuilt from its final database with R37's scripts, came out the same
-files as with the scripts before R37. A clean checkout of 63186f5 built the base to its final
-database byte for byte as a rebuild of c363a8e on the same machine, the closure ECO's new
-repeater step being skipped with its setting empty (R37). The clean make that would show all four databases equal to R31's has
-not been run. Run R31 (`runs/r31_release_1_2.rst`) built all four
+Release 1.2 is commit c363a8e, tagged `v1.2` where tags are kept. Run R31 (`runs/r31_release_1_2.rst`) built all four
 revisions at c363a8e with one `make -j2 signoff` from an empty `build/`, in a checkout beside the
 locked limits, in 3 h 11 min, and signed them off:
 
@@ -149,8 +194,9 @@ mark the four commits where tags are kept.
 
 ## Targets and results
 
-Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e) unless the last column says
-otherwise. The `rob_fast` column is from R37 (commits 5ff23ff to 8287fcf, working build) unless the
+Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R38's databases repeat,
+unless the last column says otherwise. The `rob_fast` column is from R37 (commits 5ff23ff to
+8287fcf, working build), whose databases R38 at ef1642d repeated byte for byte, unless the
 cell says otherwise, the grade's own limits being those of the base with the clocks at 833 and
 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 
@@ -189,12 +235,14 @@ Closed:
   held: sign-off's `[frozen]` check keeps ports, pins, pin order, outline, clock tree and
   placement (every macro; the ECO stage lists the standard cells that it removes or moves), and
   `make check-power-grid` compares every VDD and VSS special wire and via with the start.
-- One `make -j2 signoff` at one commit, from an empty `build/`, rebuilds all four revisions,
-  signs them off and builds the hand-off (R31 for release 1.2, R23 for 1.1, R21 for 1.0). The
+- One `make signoff` at one commit, from an empty `build/`, rebuilds every revision and grade,
+  signs them off and builds the hand-off (R38 for release 1.3, R31 for 1.2, R23 for 1.1, R21 for
+  1.0). The
   flow repeats: R21 and R20, in two checkouts at different paths, gave byte for byte the same
   databases for every stage of all three revisions then built, R23 repeated R21's base up to
   detailed routing, and R31 repeated the working build of R28 to R30 byte for byte, from the
-  synthesis netlist to each revision's final database.
+  synthesis netlist to each revision's final database. R38 repeated the four released revisions of
+  a rebuild of c363a8e and `rob_fast`'s working build of R37 byte for byte in the same way.
 - Every revision signs off with at least 3 ps of setup and hold (R31). The threshold swaps aim at
   4 ps, from their measured offset to sign-off (0.3 ps setup, 0.4 ps hold), as derived in the
   plan, and take flops when a path's logic is all SLVT.
@@ -253,13 +301,15 @@ Closed:
   tree is gone from it (Killdeer-ROB block plan, Speed grade rob_fast).
 - The speed grade's review rows SG-1 to SG-3 and the skid rework's SR-1 to SR-5 are closed by R37
   (`doc/design_review.rst`).
+- R38's clean make at ef1642d built all five levels to their final databases, each the same file
+  as its reference by `cmp`; the sign-off runs that had ended when this README was committed passed.
 
 Open:
-- Release 1.3 has not been made: the clean `make signoff` of all five levels from an empty `build/`
-  with the four released databases compared to R31's, `--release` on each, the release record,
-  the README's release section and the tag `v1.3`. R37 signed `rob_fast` off in the working build,
-  whose stages before the change of skid were run at earlier commits, and the grade has not yet
-  been built from an empty `build/`.
+- Release 1.3 is not complete: R38's make had not ended when this README was committed, so not
+  every level's sign-off run, `--release` run, own checks and hand-off folder had ended, and
+  `v1.3` is not tagged. `runs/r38_release_1_3.rst` gives the state.
+- The four released revisions' databases were compared by `cmp` with a rebuild of R31's commit
+  on this machine, not with R31's own files, which a change of machine lost (R38).
 - The DMA skid's spare-entry clock gate of `rob` to `rob_eco3` still clocks its registers up to
   40 ps ahead of the register tree's first percentile (R25). The tree stage reads it level with
   the free registers, so it is not moved there. The SACK queue's gates that were early are moved.
@@ -271,7 +321,8 @@ Open:
   only at `check_views_top`'s top.
 - DRC is judged on the command's sampled windows: each sign-off run checks 48 of the die's 238
   windows, as its report says. 55 further seeded draws on the release 1.0 layouts all passed (R22),
-  and 39 on the release 1.2 candidate layouts (R30). The rest of the die has had no DRC run.
+  39 on the release 1.2 candidate layouts (R30) and 9 on `rob_fast`'s layout (R38). The rest of
+  the die has had no DRC run.
 
 ## Using the repository
 
@@ -289,7 +340,8 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make fast` | The speed grade `rob_fast` from its patched sources to GDS, in `build/fast`; `make fast-stage-STAGE` runs one base stage on it, `make fast-classes` reports the worst path of each class |
 | `make check-pins-rob_fast` | `rob_fast`'s hand-off LEF against `rob`'s, pin for pin |
 | `make check-skids` | `rob_fast`'s DMA and completion skid against the base's, cycle by cycle in Icarus |
-| `make -j2 signoff` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (3 h 11 min for the four revisions from an empty `build/` in R31; the five together have not been run; outside CI). `SIGNOFF_FLAGS="--release"` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make -j3 signoff SIGNOFF_FLAGS="-j 3"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (not ended after 4 h 58 min from an empty `build/` in R38, outside CI). `-j 3` holds each sign-off run to three cores, which keeps the make within 47 GB of memory. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make cell-mix` | A final database's cells by kind (logic, hold, repair, clock tree, spare) and threshold |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
