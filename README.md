@@ -340,7 +340,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make fast` | The speed grade `rob_fast` from its patched sources to GDS, in `build/fast`; `make fast-stage-STAGE` runs one base stage on it, `make fast-classes` reports the worst path of each class |
 | `make check-pins-rob_fast` | `rob_fast`'s hand-off LEF against `rob`'s, pin for pin |
 | `make check-skids` | `rob_fast`'s DMA and completion skid against the base's, cycle by cycle in Icarus |
-| `make -j3 signoff SIGNOFF_FLAGS="-j 3"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (not ended after 4 h 58 min from an empty `build/` in R38, outside CI). `-j 3` holds each sign-off run to three cores, which keeps the make within 47 GB of memory. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make -j3 signoff SIGNOFF_FLAGS="-j 3"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (more than 5 h from an empty `build/`: R38 had not ended after 4 h 58 min; outside CI). `-j 3` holds each sign-off run to three cores, which keeps the make within 47 GB of memory. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make cell-mix` | A final database's cells by kind (logic, hold, repair, clock tree, spare) and threshold |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
