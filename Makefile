@@ -266,8 +266,10 @@ $(addprefix checked-,$(REVISIONS)):
 	  echo $$? > $(CHECKS_DIR)/$(@:checked-%=%).status
 
 # The hand-off is built after every sign-off run, whatever its verdict, so that the record is
-# complete. The target fails if any run, check or folder failed.
-signoff: $(addprefix signoff-,$(REVISIONS)) $(addprefix checked-,$(REVISIONS))
+# complete. The target fails if any run, check or folder failed. Make starts ready jobs in the order of
+# the prerequisites, so eco3 and fast come first: the base and ECO stages are the longest chain, the
+# speed grade's layout the next, and neither then waits for a slot behind a sign-off run.
+signoff: eco3 $(if $(filter build/fast,$(BUILD)),,fast) $(addprefix signoff-,$(REVISIONS)) $(addprefix checked-,$(REVISIONS))
 	@status=0; \
 	  for name in $(REVISIONS); do echo "$$name: signoff exit status $$(cat build/signoff/$$name.status)," \
 	    "own checks exit status $$(cat $(CHECKS_DIR)/$$name.status)"; \
