@@ -400,3 +400,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,391 (base) and 5,734 (``rob_fast``) um2 of cells
      - ``r38_release_1_3.rst``
+   * - R39
+     - fb079fb
+     - release 1.3: one ``make -j3 signoff SIGNOFF_FLAGS="-j 4"`` from an empty ``build/`` in 5 h 49 min (over the 4.5 h aim): all five levels SIGNOFF PASS with ``lock`` and ``record``, every own check passing, five hand-off folders; every database equal by ``cmp`` to a rebuild of c363a8e (four released revisions) and to R37 (``rob_fast``); ``--release`` on each
+     - +5.7 (base), +4.1 (eco1), +4.4 (eco2, eco3), +6.5 (``rob_fast``), signoff
+     - 0.0
+     - +5.9 (base), +5.7 (eco1), +5.3 (eco2, eco3), +6.0 (``rob_fast``), signoff
+     - 0
+     - 0 (routing and drc pass)
+     - 5,391 (base) and 5,734 (``rob_fast``) um2 of cells
+     - ``r39_release_1_3.rst``

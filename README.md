@@ -9,9 +9,8 @@ in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revi
 `rob`, `rob_eco1` (hole-fill ACK), `rob_eco2` (hole-fill ACK and the `STATUS.OVERRUN` flag),
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 (`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
-speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. The clean make of
-release 1.3 (run R38, at ef1642d) had not ended when this README was committed, so release 1.3 is
-not complete (see Release 1.3 below).
+speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. Release 1.3
+(commit fb079fb, run R39) builds and signs off all five in one clean make.
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
@@ -30,8 +29,8 @@ released revisions and their sources do not change.
 
 <img src="doc/images/rob_fast_r37.png" width="320" alt="Routed rob_fast, wiring hidden, with the base's macro placement">
 
-The picture is the routed and filled `rob_fast` of R37, wiring hidden. The release run R38 drew
-the same file from its own final database.
+The picture is the routed and filled `rob_fast` of R37, wiring hidden. R38 and the release run
+R39 drew the same file from their own final databases.
 
 The timing patch, each change answering a placement or sign-off report (R32 to R37):
 
@@ -53,7 +52,7 @@ the second round with a repeater on a long net of a path that the extracted para
 under its margin (`CLOSURE_ECO_REPEATER_UM`). These settings are empty for the other revisions.
 
 `rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build, whose final database
-the release run R38 repeated byte for byte): `SIGNOFF PASS`
+R38 and the release run R39 repeated byte for byte): `SIGNOFF PASS`
 with 28 checks passing, setup +6.5 ps and hold +6.0 ps, port skew 37.4 ps against the 41.65 ps
 bar, power 241.0 mW at TT, static IR drop 1.67% (11.72 mV), utilization 55.1% and SLVT 5.5%.
 Every own check passes on it (four-state, scan shift through 16 chains, own figures, views, views
@@ -64,31 +63,34 @@ the port skew bar, R35 routed at -23.7 ps and R36 read -19.9 ps at global route 
 
 ## Release 1.3
 
-Release 1.3 is not complete and has no tag. Its candidate is commit ef1642d. Run R38
-(`runs/r38_release_1_3.rst`) started one `make -j3 signoff SIGNOFF_FLAGS="-j 3"` at ef1642d from
-an empty `build/`, in a checkout beside the locked limits. It had not ended when this README was
-committed (4 h 58 min after its start), and its state then was:
+Release 1.3 is commit fb079fb, tagged `v1.3` where tags are kept. Run R39
+(`runs/r39_release_1_3.rst`) built all five levels at fb079fb with one
+`make -j3 signoff SIGNOFF_FLAGS="-j 4"` from an empty `build/`, in a checkout beside the locked
+limits, in 5 h 49 min, over the aim of about 4.5 hours, and signed them off. `signoff run
+--release`, run beside the make on each level once its layout and views were built, passed on each:
 
-| Level | `make -j3 signoff` (R38) | `signoff run --release` (R38) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop |
+| Level | `make -j3 signoff` (R39) | `signoff run --release` (R39) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop |
 |---|---|---|---|---|---|---|---|
 | `rob` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks | 943 ps | +5.7 ps | +5.9 ps | 211.09 mW | 1.22% |
-| `rob_eco1` | `SIGNOFF PASS`, 30 checks | not finished | 943 ps | +4.1 ps | +5.7 ps | 211.37 mW | 1.22% |
-| `rob_eco2` | not run | not run | | | | | |
-| `rob_eco3` | not run | not run | | | | | |
+| `rob_eco1` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | 943 ps | +4.1 ps | +5.7 ps | 211.37 mW | 1.22% |
+| `rob_eco2` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | 943 ps | +4.4 ps | +5.3 ps | 211.37 mW | 1.22% |
+| `rob_eco3` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks | 943 ps | +4.4 ps | +5.3 ps | 211.38 mW | 1.22% |
 | `rob_fast` | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks | 833 ps | +6.5 ps | +6.0 ps | 241.00 mW | 1.67% |
 
-Every sign-off run that had ended passed `lock`, `goals` and `record`, and the own checks that
-had ended passed (`runs/r38_release_1_3.rst` lists them). Still to come were the rest of the
-sign-off runs, `--release` runs and own checks, the hand-off folders and the tag `v1.3`. The four
-released revisions' databases, from
+`lock`, `goals` and `record` passed on all five, and `frozen` on each ECO revision. Every own
+check passed on every level (four-state, scan shift through 16 chains, own figures, views, views
+against flat timing at a top, the power grid of each ECO, and `rob_fast`'s footprint and skid
+checks), and the five hand-off folders were built. The four released revisions' databases, from
 each synthesis netlist to each final database, are the same files by `cmp` as those of a rebuild
 of c363a8e (R31's commit) on this machine, whose base signed off with `record` passing against
 R31's figures (R37). R31's own files were lost with a change of machine and could not be
 compared. `rob_fast`'s databases are the same files as R37's working build. Each sign-off run is
-held to three cores because a first attempt, with every sign-off run on all cores, ran out of
-memory in eco1's route (R38).
+held to four cores, and the make's memory peaked at 41.7 GB of the machine's 47 GB. fb079fb
+differs from R38's candidate ef1642d only in the order in which `make signoff` starts its jobs
+(the ECO stages and `rob_fast` first) and in records: R38's make, at ef1642d, ran past 5 h and
+did not end within its session.
 
-`rob_fast` against `rob` (R38):
+`rob_fast` against `rob` (R38, on the final databases that R39 repeated):
 
 | Figure | `rob` | `rob_fast` |
 |---|---|---|
@@ -189,14 +191,14 @@ Changes from release 1.0 (commit 97b12d7, run R21, tag `v1.0`):
 - The window counting script for sign-off's DRC samples is gone (see Open).
 
 RTL freeze is commit 4b138b4; `rtl/` and `design.json` have not changed since, and the ECO
-revisions' RTL changes are patches under `eco/`. The tags `rtl-freeze`, `v1.0`, `v1.1` and `v1.2`
-mark the four commits where tags are kept.
+revisions' RTL changes are patches under `eco/`. The tags `rtl-freeze`, `v1.0`, `v1.1`, `v1.2` and
+`v1.3` mark the five commits where tags are kept.
 
 ## Targets and results
 
-Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R38's databases repeat,
+Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R39's databases repeat,
 unless the last column says otherwise. The `rob_fast` column is from R37 (commits 5ff23ff to
-8287fcf, working build), whose databases R38 at ef1642d repeated byte for byte, unless the
+8287fcf, working build), whose databases R39 at fb079fb repeated byte for byte, unless the
 cell says otherwise, the grade's own limits being those of the base with the clocks at 833 and
 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 
@@ -236,13 +238,13 @@ Closed:
   placement (every macro; the ECO stage lists the standard cells that it removes or moves), and
   `make check-power-grid` compares every VDD and VSS special wire and via with the start.
 - One `make signoff` at one commit, from an empty `build/`, rebuilds every revision and grade,
-  signs them off and builds the hand-off (R38 for release 1.3, R31 for 1.2, R23 for 1.1, R21 for
+  signs them off and builds the hand-off (R39 for release 1.3, R31 for 1.2, R23 for 1.1, R21 for
   1.0). The
   flow repeats: R21 and R20, in two checkouts at different paths, gave byte for byte the same
   databases for every stage of all three revisions then built, R23 repeated R21's base up to
   detailed routing, and R31 repeated the working build of R28 to R30 byte for byte, from the
-  synthesis netlist to each revision's final database. R38 repeated the four released revisions of
-  a rebuild of c363a8e and `rob_fast`'s working build of R37 byte for byte in the same way.
+  synthesis netlist to each revision's final database. R38 and R39 repeated the four released
+  revisions of a rebuild of c363a8e and `rob_fast`'s working build of R37 byte for byte in the same way.
 - Every revision signs off with at least 3 ps of setup and hold (R31). The threshold swaps aim at
   4 ps, from their measured offset to sign-off (0.3 ps setup, 0.4 ps hold), as derived in the
   plan, and take flops when a path's logic is all SLVT.
@@ -301,15 +303,15 @@ Closed:
   tree is gone from it (Killdeer-ROB block plan, Speed grade rob_fast).
 - The speed grade's review rows SG-1 to SG-3 and the skid rework's SR-1 to SR-5 are closed by R37
   (`doc/design_review.rst`).
-- R38's clean make at ef1642d built all five levels to their final databases, each the same file
-  as its reference by `cmp`; the sign-off runs that had ended when this README was committed passed.
+- Release 1.3 (R39): one clean make at fb079fb built and signed off all five levels, with every
+  own check passing and the five hand-off folders built, and `--release` passed on each.
 
 Open:
-- Release 1.3 is not complete: R38's make had not ended when this README was committed, so not
-  every level's sign-off run, `--release` run, own checks and hand-off folder had ended, and
-  `v1.3` is not tagged. `runs/r38_release_1_3.rst` gives the state.
+- The release make took 5 h 49 min, over the aim of about 4.5 hours (R39): every stage ran slower
+  than in R38 on the same inputs, and make still gave freed job slots to views sessions and
+  sign-off runs ahead of ready ECO stages, which waited 14 and 28 min.
 - The four released revisions' databases were compared by `cmp` with a rebuild of R31's commit
-  on this machine, not with R31's own files, which a change of machine lost (R38).
+  on this machine, not with R31's own files, which a change of machine lost (R38, R39).
 - The DMA skid's spare-entry clock gate of `rob` to `rob_eco3` still clocks its registers up to
   40 ps ahead of the register tree's first percentile (R25). The tree stage reads it level with
   the free registers, so it is not moved there. The SACK queue's gates that were early are moved.
@@ -340,7 +342,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make fast` | The speed grade `rob_fast` from its patched sources to GDS, in `build/fast`; `make fast-stage-STAGE` runs one base stage on it, `make fast-classes` reports the worst path of each class |
 | `make check-pins-rob_fast` | `rob_fast`'s hand-off LEF against `rob`'s, pin for pin |
 | `make check-skids` | `rob_fast`'s DMA and completion skid against the base's, cycle by cycle in Icarus |
-| `make -j3 signoff SIGNOFF_FLAGS="-j 3"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (more than 5 h from an empty `build/`: R38 had not ended after 4 h 58 min; outside CI). `-j 3` holds each sign-off run to three cores, which keeps the make within 47 GB of memory. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make -j3 signoff SIGNOFF_FLAGS="-j 4"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (5 h 49 min from an empty `build/` in R39; outside CI). `-j 4` holds each sign-off run to four cores, which kept the make within 41.7 GB of memory. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make cell-mix` | A final database's cells by kind (logic, hold, repair, clock tree, spare) and threshold |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
