@@ -88,7 +88,7 @@ compared. `rob_fast`'s databases are the same files as R37's working build. Each
 held to four cores, and the make's memory peaked at 41.7 GB of the machine's 47 GB. fb079fb
 differs from R38's candidate ef1642d only in the order in which `make signoff` starts its jobs
 (the ECO stages and `rob_fast` first) and in records: R38's make, at ef1642d, ran past 5 h and
-did not end within its session.
+was stopped before it ended.
 
 `rob_fast` against `rob` (R38, on the final databases that R39 repeated):
 
