@@ -565,8 +565,8 @@ reset, and 0x00000403 in ``rob_eco3``. ``CTRL``, ``INIT_PSN`` and
 ``reg_rst_n``. The counters and ``DUP_SEEN`` belong to the core domain and are
 cleared only by ``rst_n``. The counters wrap at 2^32,
 and a read returns the value a counter held at one clock edge during the read.
-Once 16 ``clk`` cycles have passed after the last transfer on any of the four
-streams, every counter includes every event.
+Each counter and sticky bit takes its event within 16 ``clk`` cycles of the
+transfer that causes it (the header's beat, the descriptor or the notice).
 
 A write to ``STATUS`` with ``axil_wstrb[2]`` and ``axil_wdata[16]`` high clears
 ``DUP_SEEN`` with a strobe that lasts exactly one ``clk`` cycle. The strobe is
@@ -576,9 +576,13 @@ edge after that handshake. A duplicate whose event falls in the strobe's
 cycle wins.
 
 A change of ``CTRL`` takes effect for every header accepted 4 or more ``clk``
-cycles after ``axil_bvalid`` of its write is first high, and ``ENABLE`` of 0
-holds ``fab_tready`` low from that point on. Headers accepted earlier may see
-the old or the new value. A change of ``ACK_EVERY`` leaves each flow's count
+cycles after ``axil_bvalid`` of its write is first high. ``ENABLE`` of 0
+holds ``fab_tready`` low from that point on, and ``ENABLE`` of 1 lets it rise
+from that point, unless a reset, the sweep, a credit or a flow-init command
+holds it low. Headers accepted from 4 ``clk`` cycles before ``axil_bvalid``
+rises until that point may see the old or the new value, and earlier ones see
+the old value. No header sees an older value than a header accepted before
+it. A change of ``ACK_EVERY`` leaves each flow's count
 as it is, so a flow whose count already reaches the new value raises an ACK at
 its next arrival. ``ENABLE`` of 0 can stop the input in the middle of a
 packet. The packet then waits, and its remaining beats are taken once
@@ -633,7 +637,9 @@ correct and a testbench must accept both.
      - Each flow keeps its own state. The outcome equals that of the same
        packets far apart.
    * - First header after the sweep, for any flow
-     - Judged on the swept state (``epsn`` 0, count 0, clear bitmap).
+     - Judged on the swept state (``epsn`` 0, count 0, clear bitmap), except
+       for a flow whose flow-init command waited through the sweep, which is
+       judged on that command's state.
    * - Flow-init command against packets of the same flow in flight
      - Packets accepted before the command's cycle use the old state, later
        ones the new state. Packets already in the pipeline finish with their
@@ -660,8 +666,9 @@ correct and a testbench must accept both.
    * - Counter read while its event occurs
      - Order free. The read returns the value before or after the event.
    * - ``CTRL`` written while headers are in flight
-     - Order free for headers accepted within 4 ``clk`` cycles of
-       ``axil_bvalid``, as described under `Registers`_.
+     - Order free for headers accepted from 4 ``clk`` cycles before until 4
+       ``clk`` cycles after ``axil_bvalid`` rises, as described under
+       `Registers`_.
    * - ``ack_ready`` held low
      - Descriptors queue. ``fab_tready`` falls before the queue could
        overflow. No descriptor is lost and the order is kept.
@@ -720,7 +727,9 @@ After ``rst_n`` rises, ``fab_tready`` stays low for at least 128 ``clk``
 cycles and rises no later than 140 ``clk`` cycles after the release, given
 ``ENABLE`` of 1 and no flow-init command pending. The first beat accepted after
 a core reset is always taken as the first beat of a packet. A beat presented
-earlier simply waits for ``fab_tready``.
+earlier simply waits for ``fab_tready``. A flow-init command that waits
+through the sweep takes effect before ``fab_tready`` first rises, and
+``INIT_BUSY`` reads 0 within 16 ``clk`` cycles after ``SWEEP_BUSY`` reads 0.
 
 After ``reg_rst_n`` rises, the AXI4-Lite ready outputs rise within 4
 ``reg_clk`` cycles. A request presented in the first cycle after the release
@@ -831,7 +840,7 @@ valid is low and zero until the first beat after reset, and no input reaches
 them within a cycle; in ``rob_fast`` their clock-to-output time includes the
 select. A counter read follows the rules under
 `Registers`_ unchanged: the read returns a value that the counter held at one
-clock edge, and 16 ``clk`` cycles after the last transfer every counter
-includes every event. Every other figure and rule in this document holds for
+clock edge, and each counter and sticky bit takes its event within 16 ``clk``
+cycles of the transfer that causes it. Every other figure and rule in this document holds for
 both grades.
 
