@@ -116,7 +116,7 @@ if {$core_spread > 0 || $register_spread > 0} {
 # Resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
-# rst_n and reg_rst_n are asserted asynchronously and released through two-flop synchronizers, so each keeps only a bound of one period of its own clock and no hold check.
+# rst_n and reg_rst_n may change at any time. Each reaches only the first flop of its two-flop synchronizer and the clear of the output gate, so it keeps a bound of one period of its own clock and no hold check. The reset tree starts at the second flop and is timed like data.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 1886
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

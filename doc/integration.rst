@@ -456,7 +456,8 @@ Both clocks must run while either reset is asserted and released.
    * - ``reg_rst_n``
      - 2 ``reg_clk`` cycles
      - Configuration returns to its reset values. Reset the AXI4-Lite master
-       with it, because a transaction cut by the reset gets no response.
+       with it, because a transaction in progress or presented at the reset
+       gets no response.
 
 The two can be asserted alone or together. Neither needs the other, and the
 core keeps running through a register reset with the reset configuration.
@@ -469,9 +470,11 @@ A core reset in the middle of traffic puts two rules on the neighbours:
 - The DMA peer must abandon a packet whose ``dma_last`` it never saw, since
   the block sends no further beats of it after the reset.
 
-The transmit scheduler and the completion consumer must likewise accept that a
-descriptor or notice shown at the moment of the reset is withdrawn and never
-sent.
+The block keeps running for two ``clk`` edges after a core reset is asserted
+and clears its outputs at the third, as the interface document gives under
+Resets. A beat, descriptor or notice that is valid at the assertion can still
+be transferred in those edges, whole and correct, and one that is still
+waiting for its ready at the third edge is never sent.
 
 Sender and fabric
 =================
@@ -495,7 +498,7 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched
 by placement. With ``scan_en`` high both clocks shift the chains at up to
 100 MHz. The registers on ``reg_clk`` form chain 15 on their own, so the
-chip's scan controller must clock that chain from ``reg_clk``. The four flops
+chip's scan controller must clock that chain from ``reg_clk``. The eight flops
 of the reset synchronizers are not on any chain, and neither are the 21
 macros. ``scan_en`` is also the test enable of every clock gate.
 

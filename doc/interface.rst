@@ -43,9 +43,9 @@ the periods change (see `Speed grade rob_fast`_).
      - 100 MHz
 
 Every stream and register port is registered inside the block, with one
-exception. The ready outputs ``fab_tready``, ``axil_awready``, ``axil_wready``
-and ``axil_arready`` are gated by the reset of their domain and fall as soon as
-that reset is asserted. In ``rob_fast`` the DMA and completion outputs also
+exception. The outputs ``fab_tready``, ``axil_awready``, ``axil_wready``,
+``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are gated by the reset
+of their domain and fall as soon as that reset is asserted. In ``rob_fast`` the DMA and completion outputs also
 pass a 2:1 select between two registers, switched by a register (see
 `Speed grade rob_fast`_).
 
@@ -404,8 +404,9 @@ Handshakes, flow control and performance
 All four streams follow the AXI4-Stream handshake. On the three output
 streams a valid, once asserted, stays high with its data unchanged until the
 transfer, and every output (valid and data) holds its value in every cycle in
-which its valid is low. A core reset is the only exception: it drops the
-valids at once and clears the data outputs to 0.
+which its valid is low. A core reset is the only exception. From its third
+``clk`` edge the valids are low and the data outputs are 0, as given under
+`Resets`_.
 
 The input is flow-controlled by credits. ``fab_tready`` falls whenever the
 staging buffer (64 beats) or the ACK descriptor queue (12 descriptors) could
@@ -607,12 +608,15 @@ The command produces no DMA beat, no descriptor, no notice and no counter
 event.
 
 ``INIT_BUSY`` reads 1 from the edge at which ``axil_bvalid`` of the write
-rises until 2 to 4 ``clk`` cycles after the command has been written back into
+rises until 1 to 3 ``clk`` cycles after the command has been written back into
 the tracker. Every header accepted once ``INIT_BUSY`` reads 0 is judged on the
 new state. Outside a core reset and the sweep, it reads 0 again within 16
-``clk`` cycles of ``axil_bvalid``. A write to ``INIT_CMD``
-while ``INIT_BUSY`` is 1 is ignored, changes nothing and gets an OKAY
-response. Software should wait for ``INIT_BUSY`` to read 0 before the next
+``clk`` cycles of ``axil_bvalid``. The value of ``INIT_BUSY``
+just before the edge at which ``axil_bvalid`` of an ``INIT_CMD`` write rises
+decides the write. If it is 1, the write is ignored, changes nothing and gets
+an OKAY response. If it is 0, the write starts its command, and a write that
+would be answered at the edge at which the previous command ends gets its
+response one ``reg_clk`` cycle later. Software should wait for ``INIT_BUSY`` to read 0 before the next
 command.
 
 Where requests meet
@@ -683,9 +687,15 @@ correct and a testbench must accept both.
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. A reset shorter than its minimum length may
-leave the domain in an unknown state.
+Each reset may be asserted and released at any time. Its port is sampled on
+the domain's own clock through a two-flop synchronizer, and every register of
+the domain takes the reset from that synchronizer. Counting from the first
+edge of the domain's clock after the assertion, the domain runs normally
+through edges 1 and 2 and its registers take the reset at edge 3. An
+assertion within the setup window of an edge may be taken one edge later. A
+second pair of flip-flops, cleared asynchronously, gates the outputs that must
+fall as soon as the reset is asserted. A reset shorter than its minimum length
+may leave the domain in an unknown state.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -696,18 +706,20 @@ leave the domain in an unknown state.
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - ``fab_tready`` falls at once. ``dma_valid``, ``ack_valid`` and
-       ``cpl_valid`` are low from the first ``clk`` edge of the reset, and the
-       data outputs are 0. Every packet in flight and every queue is lost,
-       with no descriptor and no notice for them. Counters and ``DUP_SEEN``
-       are cleared. ``CTRL``, ``INIT_PSN`` and ``INIT_CMD`` are kept, and
+     - ``fab_tready`` falls at once. A beat, descriptor or notice that is
+       valid can still be transferred at ``clk`` edges 1 to 3, whole and
+       correct, under the usual handshake. From edge 3 ``dma_valid``,
+       ``ack_valid`` and ``cpl_valid`` are low and the data outputs are 0.
+       Every packet in flight and every queue is then lost, with no further
+       beat, descriptor or notice for them. Counters and ``DUP_SEEN`` are
+       cleared. ``CTRL``, ``INIT_PSN`` and ``INIT_CMD`` are kept, and
        AXI4-Lite keeps working. After release, the sweep clears every flow in
        128 cycles while ``SWEEP_BUSY`` reads 1.
    * - ``reg_rst_n``
      - 2 ``reg_clk`` cycles
-     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` fall at once,
-       and ``axil_bvalid`` and ``axil_rvalid`` are low from the first
-       ``reg_clk`` edge of the reset. ``CTRL``, ``INIT_PSN`` and ``INIT_CMD``
+     - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
+       and ``axil_rvalid`` fall at once, so no transaction completes after
+       the assertion. ``CTRL``, ``INIT_PSN`` and ``INIT_CMD``
        return to their reset values, and the core keeps running with them
        (``ENABLE`` 1, ``ACK_EVERY`` 4). A flow-init command that has not
        entered the tracker is dropped, and one that has entered it completes.
@@ -718,7 +730,9 @@ leave the domain in an unknown state.
 
 A flow-init command for which ``INIT_BUSY`` still reads 1 when ``rst_n`` is
 asserted is kept in the register domain and runs after the sweep, even if it
-had already taken effect before the reset.
+had already taken effect before the reset. That is the value returned by a
+read whose data is taken at the first ``reg_clk`` edge after the assertion,
+and ``INIT_BUSY`` then reads 1 until the command has run after the sweep.
 
 First access after a reset
 --------------------------
@@ -736,9 +750,9 @@ After ``reg_rst_n`` rises, the AXI4-Lite ready outputs rise within 4
 waits for its ready and is then served normally.
 
 A core reset alone does not disturb the register port, and a register reset
-alone does not disturb the streams. An AXI4-Lite transaction cut by
-``reg_rst_n`` gets no response, and whether a write cut that way took effect
-is free.
+alone does not disturb the streams. An AXI4-Lite transaction that is in
+progress or presented when ``reg_rst_n`` is asserted gets no response, and
+whether such a write took effect is free.
 
 Packets cut by a core reset
 ---------------------------
@@ -746,14 +760,14 @@ Packets cut by a core reset
 A packet whose beats straddle a core reset is lost. The MAC must discard the
 rest of such a packet and resume with a first beat, since the block parses the
 first beat after the reset as a header. The DMA peer must abandon a packet
-whose ``dma_last`` it never saw. A descriptor or notice that was valid but not
-transferred when the reset began is dropped.
+whose ``dma_last`` it never saw. A beat, descriptor or notice that is still
+valid and not transferred at the third ``clk`` edge of the reset is dropped.
 
 Scan
 ====
 
 With ``scan_en`` high both clocks shift the 16 chains from ``scan_in`` to
-``scan_out`` at up to 100 MHz. Every flip-flop except the four of the reset
+``scan_out`` at up to 100 MHz. Every flip-flop except the eight of the reset
 synchronizers is on a chain, and the registers clocked by ``reg_clk`` form a
 chain of their own (``scan_in[15]`` to ``scan_out[15]``). The macros are not on the
 chains. ``scan_en`` must be low in functional operation.

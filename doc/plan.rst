@@ -284,7 +284,13 @@ either phase of ``reg_clk`` is never lost. The flow-init request crosses as a
 four-phase handshake (``init_request`` and ``init_ack`` with ``u_csr``,
 ``init_req``, ``init_taken`` and ``init_done`` with ``u_in`` and ``u_trk``).
 ``u_stat`` acknowledges once every init slot that entered the tracker has been
-written back, so ``INIT_BUSY`` stays 1 for 2 to 4 ``clk`` cycles past the write-back.
+written back. ``u_csr`` ends the command on that acknowledgement only while
+the core is out of reset, and ``INIT_BUSY`` reads 0 from the cycle in which the
+acknowledgement rises, 1 to 3 ``clk`` cycles past the write-back. A command that
+still reads busy when the core takes a reset therefore stays in ``u_csr`` and
+runs after the sweep. An ``INIT_CMD`` write that meets the acknowledgement is
+performed a ``reg_clk`` cycle later, so that ``init_request`` drops between the
+two commands and ``u_stat`` starts the handshake again.
 
 ``u_cpl`` sends one 64-bit notice for each accepted packet after its last beat
 has left, through its 8-entry FIFO and a two-entry skid.
@@ -303,19 +309,36 @@ test enable.
 Reset and initialization
 ========================
 
-``rst_n`` reaches the core through a two-flop synchronizer on ``clk``, and
-every other core register resets synchronously, since the kit's scan flops
-have no asynchronous reset. After release the tracker sweeps all 128 words of
-its twelve macros with a full mask in 128 cycles. ``fab_tready`` stays low
-through the reset and the sweep. A flow-init command that arrives meanwhile
-waits for the sweep to finish.
+``rst_n`` is sampled on ``clk`` by a two-flop synchronizer with no
+asynchronous clear, and every other core register resets synchronously from
+its output, since the kit's scan flops have no asynchronous reset. The reset is
+therefore asserted and released on a ``clk`` edge, and the reset tree is timed
+like any other path. Counting from the first edge after the assertion, the
+core keeps running through edges 1 and 2 and every register takes the reset at
+edge 3, all on the same edge, so no output and no register read from the
+other domain is ever partly reset. After release the tracker sweeps all 128
+words of its twelve macros with a full mask in 128 cycles. ``fab_tready``
+stays low through the reset and the sweep. A flow-init command that arrives
+meanwhile waits for the sweep to finish.
 
-``reg_rst_n`` has its own two-flop synchronizer on ``reg_clk``. Both minimum
-lengths (4 ``clk`` cycles and 2 ``reg_clk`` cycles) come to 3.8 ns. Since the
-synchronizers assert at once, every register of the domain sees several edges
-in reset, and the other domain sees the reset across at least two
-``reg_clk`` edges, so no handshake between the domains can miss it. What each reset
-does alone is given in the interface document (Resets).
+``reg_rst_n`` has its own synchronizer of the same kind on ``reg_clk``. A
+second pair of flops in each synchronizer, cleared asynchronously, gates only
+the outputs that must fall as soon as the reset is asserted (``fab_tready``,
+the three AXI4-Lite readies, ``axil_bvalid`` and ``axil_rvalid``), and rises
+no earlier than the first pair. The port register behind ``fab_tready`` and
+the AXI4-Lite channel registers may still take a request in edges 1 and 2
+that the neighbour never saw accepted. A fabric beat taken that way is
+cleared at edge 3 before it reaches any output, and a register access taken
+that way gets no response.
+
+Both minimum lengths (4 ``clk`` cycles and 2 ``reg_clk`` cycles) come to
+3.8 ns. The synchronizer holds its output low for as many edges as it sampled
+the port low, so every register of the domain takes the reset on at least one
+edge even when the first sample falls in a setup window. The core's reset then
+lasts at least two ``clk`` cycles and the register domain's at least one
+``reg_clk`` cycle, so each domain sees the other's reset across at least one
+of its own edges and no handshake between the domains can miss it. What each reset does alone is given in the interface
+document (Resets).
 
 Memories and lane interleaving
 ==============================
@@ -394,9 +417,10 @@ Scan
 ====
 
 At floorplan every flip-flop becomes the scan flop of the same drive and
-flavour under the same name, 5,946 in all. The four flops of the two reset
-synchronizers have an asynchronous clear and no scan twin, so they stay
-plain and off the chains. After global placement the flops are stitched into
+flavour under the same name, 5,946 in all. The eight flops of the two reset
+synchronizers stay plain and off the chains, since a synchronizer stage may
+feed only the next one, and four of them have an asynchronous clear and no
+scan twin. After global placement the flops are stitched into
 16 chains. The ``reg_clk`` registers form one chain of their own
 (``scan_in[15]`` to ``scan_out[15]``), and the ``clk`` registers are cut into
 15 vertical strips, each chain running down one half of its strip and back up

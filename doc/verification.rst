@@ -27,8 +27,11 @@ The bench checks these rules in every cycle of every run:
   changes its data before its ready.
 - ``fab_tready`` is low throughout a core reset and for the 128 cycles of the
   sweep, and the AXI4-Lite ready outputs are low throughout a register reset.
-  Both fall in the same instant as their reset.
-- Valids are low and data outputs are 0 from the second edge of a reset.
+  Both fall in the same instant as their reset, and so do ``axil_bvalid`` and
+  ``axil_rvalid``.
+- ``dma_valid``, ``ack_valid`` and ``cpl_valid`` keep to the handshake through
+  the third ``clk`` edge of a core reset, with every transfer checked against
+  the model, and from that edge they are low and the data outputs are 0.
 - Every AXI4-Lite response is OKAY and answers an accepted request.
 - A notice is never sent before, or in the cycle of, the last beat of its
   packet.
@@ -83,8 +86,14 @@ must finish within 40 seconds, because gate-level and mutant runs repeat them.
        (DR-7), and register reads under ``axil_bready`` and ``axil_rready``
        back pressure.
    * - ``resets``
-     - A core reset one to three beats into a packet with zero payload
-       (SR-1), then each reset alone and both together at their minimum
+     - Each reset asserted mid-cycle and 1 ps before an edge while every
+       output is valid with its ready high, the core's transfers at edges 1
+       to 3 compared with a run without the reset, and ``rst_n`` asserted in
+       each of 20 ``clk`` cycles after an ``INIT_CMD`` response, with
+       ``STATUS`` read back to back, where a command read busy at the
+       assertion must run after the sweep and one read idle must not. Then a
+       core reset one to three beats into a packet with zero payload
+       (SR-1), and each reset alone and both together at their minimum
        lengths, on a clock edge or mid-cycle, during traffic and at each
        offset within a register transfer (``INIT_CMD``, a ``STATUS`` clear,
        a counter read, a ``CTRL`` write), followed by an AXI4-Lite read and

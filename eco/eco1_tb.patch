@@ -1,6 +1,6 @@
 --- a/tb/rob_ref.sv
 +++ b/tb/rob_ref.sv
-@@ -180,8 +180,13 @@
+@@ -178,8 +178,13 @@
              bitmap[flow][7'(epsn[flow] + 24'(i))] = 1'b0;
            epsn[flow] = epsn[flow] + 24'(advance);
            count_accept++;
@@ -26,7 +26,7 @@
    realtime last_header_time = 0;
    longint release_cycle = 0;
  
-@@ -298,6 +300,8 @@
+@@ -310,6 +312,8 @@
            fail(fault);
          if (latency > max_latency)
            max_latency = latency;
@@ -35,7 +35,7 @@
          acks_total++;
          last_activity = cycle;
        end
-@@ -945,6 +949,10 @@
+@@ -1019,6 +1023,10 @@
      longint headers;
      longint acks;
      longint mixed_beats;
@@ -46,7 +46,7 @@
      bit saturated;
      set_ack_every(1);
      sender_sync();
-@@ -975,6 +983,23 @@
+@@ -1049,6 +1057,23 @@
        fail("workload input ran dry in the single-beat window");
      $display("workload single-beat window: %0d beats, %0d headers, %0d ACKs in 1000 cycles", beats, headers, acks);
  
@@ -70,7 +70,7 @@
      wait_quiet(4000);
      check_registers();
      $display("workload: %0d packets (%0d accepted, %0d duplicates, %0d old duplicates, %0d overruns), widest SACK %0d ranges",
-@@ -1226,6 +1251,7 @@
+@@ -1300,6 +1325,7 @@
  
    task automatic test_window();
      bit [23:0] base;
@@ -78,7 +78,7 @@
      set_ack_every(1);
  
      // Up to six ranges, and ranges touching offsets 1 and 127
-@@ -1411,6 +1437,185 @@
+@@ -1487,6 +1513,185 @@
      $display("window: widest SACK %0d ranges", reference.max_ranges);
    endtask
  

@@ -1,6 +1,6 @@
 --- a/rtl/rob_csr.sv
 +++ b/rtl/rob_csr.sv
-@@ -47,10 +47,12 @@
+@@ -52,10 +52,12 @@
    // Sticky clear toward u_stat
    output logic        status_write,
    output logic        status_clear_dup,
@@ -13,7 +13,7 @@
    input  logic [31:0] count_pkt,
    input  logic [31:0] count_accept,
    input  logic [31:0] count_dup,
-@@ -124,6 +126,7 @@
+@@ -139,6 +141,7 @@
    end
  
    assign status_clear_dup = write_strobe[2] && write_data[16];
@@ -21,12 +21,12 @@
  
    // Configuration registers
    always_ff @(posedge reg_clk) begin
-@@ -188,7 +191,7 @@
+@@ -206,7 +209,7 @@
    always_comb begin
      case (read_address)
        REG_CTRL:           read_value = {20'd0, cfg_ack_every, 7'd0, cfg_enable};
--      REG_STATUS:         read_value = {15'd0, dup_seen, 14'd0, init_request, sweep_busy};
-+      REG_STATUS:         read_value = {14'd0, overrun_seen, dup_seen, 14'd0, init_request, sweep_busy};
+-      REG_STATUS:         read_value = {15'd0, dup_seen, 14'd0, init_busy, sweep_busy};
++      REG_STATUS:         read_value = {14'd0, overrun_seen, dup_seen, 14'd0, init_busy, sweep_busy};
        REG_INIT_PSN:       read_value = {8'd0, init_psn};
        REG_INIT_CMD:       read_value = {23'd0, init_flow};
        REG_COUNT_PKT:      read_value = count_pkt;
@@ -59,7 +59,7 @@
  
 --- a/rtl/rob_top.sv
 +++ b/rtl/rob_top.sv
-@@ -87,7 +87,9 @@
+@@ -91,7 +91,9 @@
    logic                 init_done;
    logic                 status_write;
    logic                 status_clear_dup;
@@ -69,8 +69,8 @@
    logic [31:0]          count_pkt;
    logic [31:0]          count_accept;
    logic [31:0]          count_dup;
-@@ -305,8 +307,10 @@
-     .init_ack         (init_ack),
+@@ -312,8 +314,10 @@
+     .core_rst_n       (core_rst_n),
      .status_write     (status_write),
      .status_clear_dup (status_clear_dup),
 +    .status_clear_overrun (status_clear_overrun),
@@ -80,7 +80,7 @@
      .count_pkt        (count_pkt),
      .count_accept     (count_accept),
      .count_dup        (count_dup),
-@@ -334,8 +338,10 @@
+@@ -341,8 +345,10 @@
      .count_ack        (count_ack),
      .count_cpl        (count_cpl),
      .dup_seen         (dup_seen),

@@ -8,7 +8,7 @@
      bit        dup_seen_known;
  
      // Expected outputs, oldest first
-@@ -89,6 +90,7 @@
+@@ -87,6 +88,7 @@
        count_ack = 0;
        count_cpl = 0;
        dup_seen = 0;
@@ -16,7 +16,7 @@
        dup_seen_known = 1;
        dma_expected.delete();
        ack_expected.delete();
-@@ -168,6 +170,8 @@
+@@ -166,6 +168,8 @@
        psn = fields[39:16];
        last_verdict = classify(flow, psn);
        verdicts[last_verdict]++;
@@ -25,7 +25,7 @@
        advance = 0;
        count_pkt++;
  
-@@ -286,7 +290,7 @@
+@@ -282,7 +286,7 @@
      function bit [31:0] register(bit [11:0] addr);
        case (addr)
          12'h000: return {20'd0, ack_every, 7'd0, enable};
@@ -36,7 +36,7 @@
          12'h010: return count_pkt;
 --- a/tb/rob_tb.sv
 +++ b/tb/rob_tb.sv
-@@ -383,6 +383,7 @@
+@@ -412,6 +412,7 @@
    int      w_open = 0;
    int      ar_open = 0;
    realtime last_write_time = 0;
@@ -44,7 +44,7 @@
    bit      init_cmd_known = 1'b1;
  
    always @(posedge reg_clk) begin
-@@ -481,9 +482,12 @@
+@@ -513,9 +514,12 @@
          reference.enable = value[0];
          reference.ack_every = value[11:8];
        end
@@ -58,7 +58,7 @@
        INIT_PSN:
          reference.init_psn = value[23:0];
        INIT_CMD:
-@@ -567,8 +571,10 @@
+@@ -599,8 +603,10 @@
        @(posedge reg_clk);
        if (!reg_rst_n)
          return;
@@ -70,7 +70,7 @@
        if (++waited > 400) begin
          fail($sformatf("no write response for %h", addr));
          return;
-@@ -1687,6 +1693,169 @@
+@@ -1763,6 +1769,169 @@
        fail("duplicate and clear offsets did not straddle the clear");
    endtask
  
@@ -240,7 +240,7 @@
    task automatic test_registers();
      bit [31:0] data;
      bit [31:0] other;
-@@ -1858,6 +2027,7 @@
+@@ -1934,6 +2103,7 @@
      wait_quiet(1000);
  
      case_sticky_race();
@@ -248,7 +248,7 @@
  
      // Counters after all of it, and AXI4-Lite backpressure
      bready_pct = 40;
-@@ -2045,7 +2215,7 @@
+@@ -2627,7 +2797,7 @@
          begin
            case (operation)
              0: axil_write(INIT_CMD, 32'd300, 4'hF, 0, 0, ok_write);
@@ -257,7 +257,7 @@
              2: axil_read(COUNT_DUP, 0, data, ok_read);
              default: axil_write(CTRL, reference.register(CTRL), 4'hF, 0, 0, ok_write);
            endcase
-@@ -2079,7 +2249,7 @@
+@@ -2661,7 +2831,7 @@
        wait_quiet(3000);
        check_registers();
        if (!reference.dup_seen_known) begin

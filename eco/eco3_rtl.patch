@@ -1,6 +1,6 @@
 --- a/rtl/rob_csr.sv
 +++ b/rtl/rob_csr.sv
-@@ -36,6 +36,7 @@
+@@ -40,6 +40,7 @@
  
    // Configuration
    output logic        cfg_enable,
@@ -8,7 +8,7 @@
    output logic [3:0]  cfg_ack_every,
  
    // Flow-init command, four-phase with u_stat
-@@ -132,12 +133,14 @@
+@@ -147,12 +148,14 @@
    always_ff @(posedge reg_clk) begin
      if (!reg_rst_n) begin
        cfg_enable <= 1'b1;
@@ -23,18 +23,18 @@
          end
          if (write_strobe[1]) begin
            cfg_ack_every <= write_data[11:8];
-@@ -190,7 +193,7 @@
+@@ -208,7 +211,7 @@
  
    always_comb begin
      case (read_address)
 -      REG_CTRL:           read_value = {20'd0, cfg_ack_every, 7'd0, cfg_enable};
 +      REG_CTRL:           read_value = {20'd0, cfg_ack_every, 6'd0, cfg_holefill_en, cfg_enable};
-       REG_STATUS:         read_value = {14'd0, overrun_seen, dup_seen, 14'd0, init_request, sweep_busy};
+       REG_STATUS:         read_value = {14'd0, overrun_seen, dup_seen, 14'd0, init_busy, sweep_busy};
        REG_INIT_PSN:       read_value = {8'd0, init_psn};
        REG_INIT_CMD:       read_value = {23'd0, init_flow};
 --- a/rtl/rob_top.sv
 +++ b/rtl/rob_top.sv
-@@ -77,6 +77,7 @@
+@@ -81,6 +81,7 @@
  
    // Configuration and status
    logic                 cfg_enable;
@@ -42,7 +42,7 @@
    logic [3:0]           cfg_ack_every;
    logic                 init_request;
    logic                 init_ack;
-@@ -201,6 +202,7 @@
+@@ -206,6 +207,7 @@
      .clk             (clk),
      .rst_n           (core_rst_n),
      .cfg_ack_every   (cfg_ack_every),
@@ -50,7 +50,7 @@
      .slot_packet     (slot_packet),
      .slot_init       (slot_init),
      .slot_sweep      (slot_sweep),
-@@ -300,6 +302,7 @@
+@@ -306,6 +308,7 @@
      .axil_rvalid      (axil_rvalid),
      .axil_rready      (axil_rready),
      .cfg_enable       (cfg_enable),

@@ -253,7 +253,7 @@
    realtime last_header_time = 0;
    longint release_cycle = 0;
  
-@@ -313,6 +318,17 @@
+@@ -325,6 +330,17 @@
          last_activity = cycle;
        end
  
@@ -271,7 +271,7 @@
        // Input transfer
        if (fab_tvalid && fab_tready === 1'b1) begin
          if (!port_in_packet) begin
-@@ -480,6 +496,7 @@
+@@ -512,6 +528,7 @@
      case (addr)
        CTRL: begin
          reference.enable = value[0];
@@ -279,7 +279,7 @@
          reference.ack_every = value[11:8];
        end
        STATUS: begin
-@@ -925,8 +942,12 @@
+@@ -999,8 +1016,12 @@
        fail($sformatf("STATUS.INIT_BUSY still 1 more than 16 cycles after the response for flow %0d", flow));
    endtask
  
@@ -293,7 +293,7 @@
    endtask
  
    // Workload: line rate, 512 flows, ACK_EVERY of 1, every output ready
-@@ -1258,6 +1279,8 @@
+@@ -1332,6 +1353,8 @@
    task automatic test_window();
      bit [23:0] base;
      case_hole_fill_ack();
@@ -302,7 +302,7 @@
      set_ack_every(1);
  
      // Up to six ranges, and ranges touching offsets 1 and 127
-@@ -1624,6 +1647,196 @@
+@@ -1698,6 +1721,196 @@
      check_register(COUNT_ACK, 32'(acks_total));
    endtask
  
@@ -499,7 +499,7 @@
    // Registers
  
    // Sticky DUP_SEEN against a W1C clear at offsets around the clear
-@@ -1865,7 +2078,7 @@
+@@ -1939,7 +2152,7 @@
      bit ok_read;
  
      // Reset values
@@ -508,7 +508,7 @@
      check_register(STATUS, 32'h0);
      check_register(INIT_PSN, 32'h0);
      check_register(INIT_CMD, 32'h0);
-@@ -1873,14 +2086,18 @@
+@@ -1947,14 +2160,18 @@
  
      // Write strobes
      write_register(CTRL, 32'hFFFF_FFFF);
@@ -531,7 +531,7 @@
      axil_write(INIT_PSN, 32'hAABB_CCDD, 4'b0101, 0, 0, ok_write);
      check_register(INIT_PSN, 32'h00BB_00DD);
      axil_write(INIT_PSN, 32'h1122_3344, 4'b1010, 0, 0, ok_write);
-@@ -2242,7 +2459,7 @@
+@@ -2822,7 +3039,7 @@
        if (core)
          expect_equal("COUNT_PKT right after core reset", data, 32'h0);
        else
@@ -540,7 +540,7 @@
        check_register(INIT_PSN, {8'd0, psn_written});
        if (core)
          wait_core_ready(operation == 0);
-@@ -2292,7 +2509,7 @@
+@@ -2872,7 +3089,7 @@
      write_register(INIT_PSN, 32'h0000_1234);
      @(posedge clk);
      apply_reset(1'b0, 1'b1, 1'b0);

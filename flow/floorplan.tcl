@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/reports.tcl
 
 # Scan flops
 # Each DFFHQN becomes the SDFH of the same drive and flavour under the same name, so the netlist still matches the RTL's registers.
-# Flops with an asynchronous clear (the reset synchronizers) have no scan twin and stay plain.
+# The reset synchronizers stay plain and off the chains, since a synchronizer stage may feed only the next one.
 set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -13,6 +13,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if {[string match {u_*rst_sync.*} $name]} {
+    continue
+  }
   set data [[$inst findITerm D] getNet]
   set clock [[$inst findITerm CLK] getNet]
   set output [[$inst findITerm QN] getNet]

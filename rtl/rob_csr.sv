@@ -6,11 +6,15 @@
 // A write-one-to-clear of STATUS is passed on when its response is accepted, and the
 // clk side applies it one clk cycle late, so that a read in flight with that write
 // still returns the bits before the clear.
+// A flow-init command ends only on an acknowledgement from a core that is out of reset, and
+// INIT_BUSY already reads 0 in that cycle. A command that still reads busy when the core
+// takes a reset is kept, so we run it again after the sweep.
 module rob_csr
   import rob_pkg::*;
 (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        gate_n,
 
   // AXI4-Lite
   input  logic [11:0] axil_awaddr,
@@ -43,6 +47,7 @@ module rob_csr
   output logic [8:0]  init_flow,
   output logic [23:0] init_command_psn,
   input  logic        init_ack,
+  input  logic        core_rst_n,
 
   // Sticky clear toward u_stat
   output logic        status_write,
@@ -63,6 +68,8 @@ module rob_csr
   logic        awready_q;
   logic        wready_q;
   logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
   logic [11:0] write_address;
   logic [23:0] write_data;
   logic [2:0]  write_strobe;
@@ -73,10 +80,16 @@ module rob_csr
   logic        read_done;
   logic [23:0] init_psn;
   logic [31:0] read_value;
+  logic        init_end;
+  logic        init_busy;
 
-  assign axil_awready = awready_q && reg_rst_n;
-  assign axil_wready = wready_q && reg_rst_n;
-  assign axil_arready = arready_q && reg_rst_n;
+  // The port handshakes fall as soon as reg_rst_n is asserted, so that a request taken in the
+  // cycles before the registers reset gets no response
+  assign axil_awready = awready_q && gate_n;
+  assign axil_wready = wready_q && gate_n;
+  assign axil_arready = arready_q && gate_n;
+  assign axil_bvalid = bvalid_q && gate_n;
+  assign axil_rvalid = rvalid_q && gate_n;
   assign axil_bresp = 2'b00;
   assign axil_rresp = 2'b00;
 
@@ -91,14 +104,16 @@ module rob_csr
     end
   end
 
-  assign write_perform = !awready_q && !wready_q && !axil_bvalid;
-  assign write_done = axil_bvalid && axil_bready;
+  // A flow-init write that meets the end of the previous command waits one cycle, so that the
+  // request drops between the two commands and u_stat sees the handshake restart
+  assign write_perform = !awready_q && !wready_q && !bvalid_q && !(write_address == REG_INIT_CMD && init_end);
+  assign write_done = bvalid_q && axil_bready;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       awready_q <= 1'b1;
       wready_q <= 1'b1;
-      axil_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       status_write <= 1'b0;
     end else begin
       if (axil_awvalid && awready_q) begin
@@ -114,9 +129,9 @@ module rob_csr
       end
 
       if (write_perform) begin
-        axil_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end else if (write_done) begin
-        axil_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
 
       status_write <= write_done && write_address == REG_STATUS;
@@ -156,6 +171,9 @@ module rob_csr
   end
 
   // Flow-init command
+  assign init_end = init_ack && core_rst_n;
+  assign init_busy = init_request && !init_end;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       init_request <= 1'b0;
@@ -170,14 +188,14 @@ module rob_csr
       if (write_strobe[1]) begin
         init_flow[8] <= write_data[8];
       end
-    end else if (init_ack) begin
+    end else if (init_end) begin
       init_request <= 1'b0;
     end
   end
 
   // Read channel
-  assign read_perform = !arready_q && !axil_rvalid;
-  assign read_done = axil_rvalid && axil_rready;
+  assign read_perform = !arready_q && !rvalid_q;
+  assign read_done = rvalid_q && axil_rready;
 
   always_ff @(posedge reg_clk) begin
     if (arready_q) begin
@@ -188,7 +206,7 @@ module rob_csr
   always_comb begin
     case (read_address)
       REG_CTRL:           read_value = {20'd0, cfg_ack_every, 7'd0, cfg_enable};
-      REG_STATUS:         read_value = {15'd0, dup_seen, 14'd0, init_request, sweep_busy};
+      REG_STATUS:         read_value = {15'd0, dup_seen, 14'd0, init_busy, sweep_busy};
       REG_INIT_PSN:       read_value = {8'd0, init_psn};
       REG_INIT_CMD:       read_value = {23'd0, init_flow};
       REG_COUNT_PKT:      read_value = count_pkt;
@@ -205,7 +223,7 @@ module rob_csr
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       arready_q <= 1'b1;
-      axil_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       axil_rdata <= '0;
     end else begin
       if (axil_arvalid && arready_q) begin
@@ -215,10 +233,10 @@ module rob_csr
       end
 
       if (read_perform) begin
-        axil_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         axil_rdata <= read_value;
       end else if (read_done) begin
-        axil_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end

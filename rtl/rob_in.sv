@@ -11,6 +11,7 @@ module rob_in
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_n,
 
   // Fabric stream
   input  logic         fab_tvalid,
@@ -60,8 +61,10 @@ module rob_in
   logic                      init_insert;
   logic                      credit_ok;
 
-  assign fab_tready = tready_q && rst_n;
-  assign transfer = fab_tvalid && fab_tready;
+  // The port falls as soon as rst_n is asserted, and the beats that the port register still
+  // takes before the reset reaches it are cleared with everything else
+  assign fab_tready = tready_q && gate_n;
+  assign transfer = fab_tvalid && tready_q && rst_n;
 
   // Port register
   always_ff @(posedge clk) begin

@@ -61,18 +61,22 @@ module rob_top
 
   // Reset synchronizers
   logic core_rst_n;
+  logic core_gate_n;
   logic reg_rst_sync_n;
+  logic reg_gate_n;
 
   rob_reset_sync u_rst_sync (
     .clk          (clk),
     .reset_n      (rst_n),
-    .sync_reset_n (core_rst_n)
+    .sync_reset_n (core_rst_n),
+    .gate_n       (core_gate_n)
   );
 
   rob_reset_sync u_reg_rst_sync (
     .clk          (reg_clk),
     .reset_n      (reg_rst_n),
-    .sync_reset_n (reg_rst_sync_n)
+    .sync_reset_n (reg_rst_sync_n),
+    .gate_n       (reg_gate_n)
   );
 
   // Configuration and status
@@ -149,6 +153,7 @@ module rob_top
   rob_in u_in (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .gate_n          (core_gate_n),
     .fab_tvalid      (fab_tvalid),
     .fab_tready      (fab_tready),
     .fab_tdata       (fab_tdata),
@@ -280,6 +285,7 @@ module rob_top
   rob_csr u_csr (
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_sync_n),
+    .gate_n           (reg_gate_n),
     .axil_awaddr      (axil_awaddr),
     .axil_awvalid     (axil_awvalid),
     .axil_awready     (axil_awready),
@@ -303,6 +309,7 @@ module rob_top
     .init_flow        (init_flow),
     .init_command_psn (init_command_psn),
     .init_ack         (init_ack),
+    .core_rst_n       (core_rst_n),
     .status_write     (status_write),
     .status_clear_dup (status_clear_dup),
     .sweep_busy       (sweep_busy),

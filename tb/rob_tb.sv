@@ -72,12 +72,12 @@ module rob_tb;
   longint cycle = 0;
   longint watchdog_limit = 400000;
   real   period_ns = 0.943;
+  int    period_ps;
+  int    high_ps;
 
   // Clocks
   // reg_clk toggles on every rising edge of clk, so each of its rising edges is one of clk.
   initial begin
-    int period_ps;
-    int high_ps;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
@@ -177,6 +177,7 @@ module rob_tb;
 
   // Previous sample of every output
   int      core_reset_edges = 0;
+  bit [2:0] core_reset_history = '0;
   bit      core_checks = 1'b0;
   bit      prev_live = 1'b0;
   logic    prev_dma_valid = 1'b0;
@@ -188,6 +189,11 @@ module rob_tb;
   logic    prev_cpl_valid = 1'b0;
   logic    prev_cpl_ready = 1'b0;
   logic [63:0] prev_cpl = '0;
+
+  // Transfers by cycle from a chosen core reset release, four ports a cycle (dma, ACK, completion, fabric)
+  bit      transfer_log_on = 1'b0;
+  longint  transfer_log_base = 0;
+  logic [640:0] transfer_log [longint];
 
   function automatic bit next_ready(bit current, int percent, bit stall);
     if (stall)
@@ -244,18 +250,11 @@ module rob_tb;
     if (!rst_n) begin
       core_reset_edges++;
       if (core_reset_edges == 1) begin
-        reference.core_reset();
         cut_packet();
         init_watch = 1'b0;
       end
       if (fab_tready === 1'b1)
         fail("fab_tready high during core reset");
-      if (core_checks && core_reset_edges >= 2) begin
-        if (dma_valid !== 1'b0 || ack_valid !== 1'b0 || cpl_valid !== 1'b0)
-          fail($sformatf("valid high in core reset (dma %b ack %b cpl %b)", dma_valid, ack_valid, cpl_valid));
-        if (dma_now !== '0 || ack_desc !== '0 || cpl_data !== '0)
-          fail("dma, ACK or completion data not cleared by core reset");
-      end
     end else begin
       if (core_reset_edges != 0)
         release_cycle = cycle;
@@ -267,7 +266,20 @@ module rob_tb;
         init_watch = 1'b0;
         inits_placed++;
       end
+    end
 
+    // Outputs cleared by a core reset
+    // The registers take the reset at its third edge, which a sample sees three edges after
+    // rst_n was low.
+    if (core_checks && core_reset_history[2]) begin
+      if (dma_valid !== 1'b0 || ack_valid !== 1'b0 || cpl_valid !== 1'b0)
+        fail($sformatf("valid high in core reset (dma %b ack %b cpl %b)", dma_valid, ack_valid, cpl_valid));
+      if (dma_now !== '0 || ack_desc !== '0 || cpl_data !== '0)
+        fail("dma, ACK or completion data not cleared by core reset");
+    end
+
+    // Until then the ports keep to their handshakes
+    if (rst_n || core_reset_edges <= 3) begin
       // Outputs hold while valid is low and until ready
       if (core_checks && prev_live) begin
         if (dma_valid !== 1'b1 && dma_now !== prev_dma)
@@ -324,7 +336,23 @@ module rob_tb;
       end
     end
 
-    prev_live = rst_n;
+    // Model reset after the transfers of the third edge
+    if (core_reset_edges == 3)
+      reference.core_reset();
+
+    if (transfer_log_on) begin
+      if (dma_valid === 1'b1 && dma_ready)
+        transfer_log[4 * (cycle - transfer_log_base)] = dma_now;
+      if (ack_valid === 1'b1 && ack_ready)
+        transfer_log[4 * (cycle - transfer_log_base) + 1] = 641'(ack_desc);
+      if (cpl_valid === 1'b1 && cpl_ready)
+        transfer_log[4 * (cycle - transfer_log_base) + 2] = 641'(cpl_data);
+      if (fab_tvalid && fab_tready === 1'b1)
+        transfer_log[4 * (cycle - transfer_log_base) + 3] = 641'(fab_tdata);
+    end
+
+    prev_live = rst_n || core_reset_edges <= 2;
+    core_reset_history = {core_reset_history[1:0], !rst_n};
     prev_dma_valid = dma_valid;
     prev_dma_ready = dma_ready;
     prev_dma = dma_now;
@@ -363,6 +391,7 @@ module rob_tb;
   int      bready_pct = 100;
   int      rready_pct = 100;
   int      reg_reset_edges = 0;
+  bit [2:0] reg_reset_history = '0;
   bit      reg_checks = 1'b0;
   bit      prev_reg_live = 1'b0;
   logic    prev_bvalid = 1'b0;
@@ -399,12 +428,8 @@ module rob_tb;
       end
       if (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1)
         fail("AXI4-Lite ready high during register reset");
-      if (reg_checks && reg_reset_edges >= 2) begin
-        if (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)
-          fail("bvalid or rvalid high in register reset");
-        if (axil_bresp !== '0 || r_now !== '0)
-          fail("AXI4-Lite response outputs not cleared by register reset");
-      end
+      if (reg_checks && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+        fail("bvalid or rvalid high in register reset");
     end else begin
       if (reg_reset_edges != 0)
         reg_edges_since_release = 0;
@@ -453,7 +478,14 @@ module rob_tb;
         ar_open++;
     end
 
-    prev_reg_live = reg_rst_n;
+    // Responses cleared by a register reset
+    // The registers take the reset at its third edge, which comes after the release of a reset of
+    // the minimum length.
+    if (reg_checks && reg_reset_history[2] && (axil_bresp !== '0 || r_now !== '0))
+      fail("AXI4-Lite response outputs not cleared by register reset");
+
+    prev_reg_live = reg_rst_n && !reg_reset_history[1];
+    reg_reset_history = {reg_reset_history[1:0], !reg_rst_n};
     prev_bvalid = axil_bvalid;
     prev_bready = axil_bready;
     prev_bresp = axil_bresp;
@@ -841,6 +873,16 @@ module rob_tb;
       fail($sformatf("fab_tready rose %0d cycles after core reset release", cycle - release_cycle));
   endtask
 
+  // Gated outputs at the assertion
+  function automatic void check_reset_gates(input bit core, input bit regs);
+    if (core && fab_tready !== 1'b0)
+      fail("fab_tready did not fall when rst_n was asserted");
+    if (regs && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
+      fail("AXI4-Lite ready did not fall when reg_rst_n was asserted");
+    if (regs && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+      fail("axil_bvalid or axil_rvalid did not fall when reg_rst_n was asserted");
+  endfunction
+
   // Both resets are asserted on a clk edge or mid-cycle and held for their minimum length
   task automatic apply_reset(input bit core, input bit regs, input bit mid_cycle);
     @(negedge clk);
@@ -856,10 +898,7 @@ module rob_tb;
     end
     fabric_hold = 1'b0;
     #1ps;
-    if (core && fab_tready !== 1'b0)
-      fail("fab_tready did not fall when rst_n was asserted");
-    if (regs && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
-      fail("AXI4-Lite ready did not fall when reg_rst_n was asserted");
+    check_reset_gates(core, regs);
     if (mid_cycle) begin
       repeat (4) @(negedge clk);
       core_reset_level = 1'b1;
@@ -872,6 +911,41 @@ module rob_tb;
       core_reset_level = 1'b1;
       reg_reset_level = 1'b1;
       @(posedge clk);
+    end
+  endtask
+
+  function automatic string placement_name(input bit before_edge);
+    if (before_edge)
+      return "1 ps before an edge";
+    return "mid-cycle";
+  endfunction
+
+  // From a falling edge of clk, waits until 1 ps before the next rising edge
+  task automatic wait_before_edge();
+    #((period_ps - high_ps - 1) * 1ps);
+  endtask
+
+  // Asserts the resets in this instant, wherever it falls in the cycle, and holds them for
+  // exactly their minimum length of 4 clk cycles
+  task automatic pulse_reset(input bit core, input bit regs);
+    if (core) begin
+      core_reset_level = 1'b0;
+      rst_n = 1'b0;
+    end
+    if (regs) begin
+      reg_reset_level = 1'b0;
+      reg_rst_n = 1'b0;
+    end
+    #1ps;
+    check_reset_gates(core, regs);
+    #((4 * period_ps - 1) * 1ps);
+    if (core) begin
+      core_reset_level = 1'b1;
+      rst_n = 1'b1;
+    end
+    if (regs) begin
+      reg_reset_level = 1'b1;
+      reg_rst_n = 1'b1;
     end
   endtask
 
@@ -1785,6 +1859,507 @@ module rob_tb;
     end
   endtask
 
+  // A core reset while every output is valid with its ready high. A first run without the reset
+  // records every transfer, then two runs from the same start take the reset mid-cycle and 1 ps
+  // before an edge, and must transfer exactly as the first one through the third edge.
+  task automatic case_core_reset_outputs();
+    string port_names [3] = '{"dma", "ACK", "completion"};
+    fabric_beat_t traffic [$];
+    logic [640:0] baseline [longint];
+    longint point;
+    longint first_beat;
+    longint key;
+    bit found;
+    string where;
+
+    set_ack_every(1);
+    flow_base = 0;
+    flow_span = 64;
+    single_pct = 100;
+    dup_pct = 0;
+    overrun_pct = 0;
+    old_pct = 0;
+    gap_pct = 0;
+    point = -1;
+    for (int run = 0; run < 3; run++) begin
+      // Every run starts from a core reset with the same traffic waiting at the port
+      wait_quiet(3000);
+      fabric_hold = 1'b1;
+      @(posedge reg_clk);
+      apply_reset(1'b1, 1'b0, 1'b0);
+      if (run == 0) begin
+        sender_sync();
+        queue_traffic(200);
+        traffic = send_queue;
+      end else begin
+        send_queue = traffic;
+      end
+      wait_cycles(2);
+      transfer_log.delete();
+      transfer_log_base = release_cycle;
+      transfer_log_on = 1'b1;
+
+      if (run == 0) begin
+        wait_quiet(3000);
+        transfer_log_on = 1'b0;
+        baseline = transfer_log;
+
+        // Reset point, with all four ports transferring at the next edge and the outputs at the two after
+        first_beat = -1;
+        foreach (baseline[k])
+          if (first_beat < 0 && k % 4 == 0)
+            first_beat = k / 4;
+        found = 1'b0;
+        for (longint at = first_beat + 20; first_beat >= 0 && at < first_beat + 200 && !found; at++) begin
+          found = baseline.exists(4 * (at + 1) + 3);
+          for (int step = 1; step <= 3; step++)
+            for (int port = 0; port < 3; port++)
+              found &= baseline.exists(4 * (at + step) + port);
+          if (found)
+            point = at;
+        end
+        if (!found) begin
+          fail("no cycle in which every output transferred on three edges in a row");
+          return;
+        end
+        continue;
+      end
+
+      where = placement_name(run == 2);
+      while (cycle - transfer_log_base < point)
+        @(negedge clk);
+      if (run == 2)
+        wait_before_edge();
+      pulse_reset(1'b1, 1'b0);
+      wait_core_ready(1'b0);
+      wait_quiet(3000);
+      transfer_log_on = 1'b0;
+
+      for (int step = 1; step <= 3; step++)
+        for (int port = 0; port < 3; port++) begin
+          key = 4 * (point + step) + port;
+          if (!transfer_log.exists(key))
+            fail($sformatf("core reset %s: no %s transfer at edge %0d, where the run without the reset has one",
+                           where, port_names[port], step));
+          else if (transfer_log[key] !== baseline[key])
+            fail($sformatf("core reset %s: %s transfer at edge %0d differs from the run without the reset",
+                           where, port_names[port], step));
+        end
+      if (transfer_log.exists(4 * (point + 1) + 3))
+        fail($sformatf("core reset %s: fabric beat taken at the first edge", where));
+    end
+    transfer_log.delete();
+  endtask
+
+  // A register reset while a write response and a read response wait with their readies high,
+  // and then with both channels idle and their readies high
+  task automatic case_register_reset_outputs();
+    bit [31:0] data;
+    bit ok_write;
+    bit ok_read;
+    for (int placement = 0; placement < 2; placement++) begin
+      wait_cycles(10);
+      @(posedge reg_clk);
+      fork
+        axil_write(INIT_PSN, 32'h0000_0ABC, 4'hF, 0, 0, ok_write);
+        axil_read(COUNT_PKT, 0, data, ok_read);
+        begin
+          do
+            @(negedge clk);
+          while (axil_bvalid !== 1'b1 || axil_rvalid !== 1'b1);
+          if (placement == 1) begin
+            @(negedge clk);
+            wait_before_edge();
+          end
+          if (!axil_bready || !axil_rready)
+            fail("bready or rready low with both responses waiting");
+          pulse_reset(1'b0, 1'b1);
+        end
+      join
+
+      // Idle channels
+      wait_cycles(10);
+      @(posedge reg_clk);
+      @(negedge clk);
+      if (placement == 1) begin
+        @(negedge clk);
+        wait_before_edge();
+      end
+      if (axil_awready !== 1'b1 || axil_wready !== 1'b1 || axil_arready !== 1'b1)
+        fail("AXI4-Lite ready low with the channels idle");
+      pulse_reset(1'b0, 1'b1);
+    end
+    wait_cycles(10);
+    check_registers();
+  endtask
+
+  // STATUS read back to back, with the reg_clk edge at which each read took its data
+  bit        status_train_stop = 1'b0;
+  realtime   status_taken [$];
+  bit [31:0] status_read [$];
+
+  task automatic status_train(input int delay);
+    realtime taken;
+    repeat (delay) @(posedge reg_clk);
+    while (!status_train_stop) begin
+      @(negedge clk);
+      axil_araddr = STATUS;
+      axil_arvalid = 1'b1;
+      do
+        @(posedge reg_clk);
+      while (axil_arready !== 1'b1);
+      taken = $realtime;
+      @(negedge clk);
+      axil_arvalid = 1'b0;
+      axil_araddr = 12'(random32());
+
+      // rvalid rises at the edge that takes the data
+      forever begin
+        @(posedge reg_clk);
+        if (axil_rvalid === 1'b1)
+          break;
+        taken = $realtime;
+      end
+      status_taken.push_back(taken);
+      status_read.push_back(axil_rdata);
+    end
+  endtask
+
+  // A flow-init command cut by a core reset in each clk cycle from its bvalid to past its end,
+  // mid-cycle and 1 ps before the edge. It must run after the sweep exactly when INIT_BUSY read 1
+  // at the first reg_clk edge after the assertion, and otherwise leave its flow swept.
+  task automatic case_init_reset_sweep();
+    localparam int FLOW = 53;
+    localparam bit [23:0] PSN = 24'h40_0000;
+    bit ok;
+    bit busy;
+    bit sweep_seen;
+    bit ran;
+    bit done;
+    bit [1:0] outcomes;
+    bit [31:0] count;
+    realtime first_edge;
+    realtime sweep_end;
+    int index;
+    int offset;
+    string where;
+
+    set_ack_every(1);
+    write_register(INIT_PSN, {8'd0, PSN});
+    outcomes = '0;
+    for (int point = 0; point < 40; point++) begin
+      offset = point / 2;
+      where = $sformatf("rst_n asserted %s in cycle %0d after bvalid of INIT_CMD",
+                        placement_name(point % 2 == 1), offset);
+      wait_quiet(1000);
+      status_taken.delete();
+      status_read.delete();
+      status_train_stop = 1'b0;
+      index = -1;
+      busy = 1'b0;
+
+      // The write raises bvalid two reg_clk edges after it starts, and the train takes data at
+      // every third edge. The train's start lines a read up with the first edge after the assertion.
+      @(posedge reg_clk);
+      fork
+        axil_write(INIT_CMD, FLOW, 4'hF, 0, 0, ok);
+        status_train((offset + 2) / 2 % 3);
+        begin
+          do
+            @(negedge clk);
+          while (axil_bvalid !== 1'b1);
+          repeat (offset)
+            @(negedge clk);
+          if (point % 2 == 1)
+            wait_before_edge();
+          fork
+            pulse_reset(1'b1, 1'b0);
+            begin
+              @(posedge reg_clk);
+              first_edge = $realtime;
+            end
+          join
+
+          foreach (status_taken[i])
+            if (status_taken[i] == first_edge)
+              index = i;
+          if (index < 0)
+            fail($sformatf("%s: no STATUS read took its data at the first reg_clk edge after it", where));
+          else
+            busy = status_read[index][1];
+          outcomes[busy] = 1'b1;
+
+          // The packet waits at the port through the sweep
+          if (busy)
+            reference.flow_init(FLOW, PSN);
+          queue_single(FLOW, PSN);
+          wait_core_ready(busy);
+
+          // Reads go on until both busy bits read 0 after the sweep
+          for (int waited = 0; waited < 400; waited++) begin
+            sweep_seen = 1'b0;
+            done = 1'b0;
+            foreach (status_read[i])
+              if (status_taken[i] >= first_edge) begin
+                if (status_read[i][0])
+                  sweep_seen = 1'b1;
+                else if (sweep_seen && !status_read[i][1])
+                  done = 1'b1;
+              end
+            if (done)
+              break;
+            @(negedge clk);
+          end
+          status_train_stop = 1'b1;
+        end
+      join
+
+      // INIT_BUSY from the assertion on
+      sweep_seen = 1'b0;
+      sweep_end = -1;
+      ran = 1'b0;
+      for (int i = index; i >= 0 && i < status_read.size(); i++) begin
+        if (status_read[i][0])
+          sweep_seen = 1'b1;
+        else if (sweep_seen && sweep_end < 0)
+          sweep_end = status_taken[i];
+        if (busy && !ran && !status_read[i][1]) begin
+          ran = 1'b1;
+          if (sweep_end < 0)
+            fail($sformatf("%s: INIT_BUSY read 0 before the sweep ended", where));
+        end else if (status_read[i][1] && (!busy || ran)) begin
+          fail($sformatf("%s: INIT_BUSY read 1 after the command had ended", where));
+        end
+        if (busy && !ran && sweep_end >= 0 && $rtoi((status_taken[i] - sweep_end) / period_ns + 0.5) > 16)
+          fail($sformatf("%s: INIT_BUSY still 1 more than 16 cycles after SWEEP_BUSY read 0", where));
+      end
+      if (index >= 0 && (sweep_end < 0 || busy && !ran))
+        fail($sformatf("%s: STATUS reads did not show the end of the sweep and of the command", where));
+
+      // Accepted and placed on the command's state, or an overrun on the swept state
+      wait_quiet(2000);
+      read_register(COUNT_ACCEPT, count);
+      expect_equal($sformatf("%s with INIT_BUSY %0d then: COUNT_ACCEPT after PSN %h", where, busy, PSN),
+                   count, 32'(busy));
+      read_register(COUNT_OVERRUN, count);
+      expect_equal($sformatf("%s with INIT_BUSY %0d then: COUNT_OVERRUN after PSN %h", where, busy, PSN),
+                   count, 32'(!busy));
+    end
+    if (outcomes != 2'b11)
+      fail("the reset points did not straddle the end of the flow-init command");
+  endtask
+
+  // Whole reg_clk cycles from one reg_clk edge to another
+  function automatic int reg_clk_cycles(realtime from, realtime to);
+    return $rtoi((to - from) / (2.0 * period_ns) + (to >= from ? 0.5 : -0.5));
+  endfunction
+
+  // INIT_BUSY in the STATUS reads taken after a response edge. It may fall once, must read 0 from
+  // 9 reg_clk cycles on (16 clk cycles after bvalid), and with starts_high must read 1 for two cycles.
+  function automatic bit busy_shape(realtime response, bit starts_high);
+    bit fell;
+    int offset;
+    fell = 1'b0;
+    foreach (status_taken[i]) begin
+      offset = reg_clk_cycles(response, status_taken[i]);
+      if (offset <= 0)
+        continue;
+      if (status_read[i][1] && (fell || offset >= 9))
+        return 1'b0;
+      if (!status_read[i][1] && starts_high && offset <= 2)
+        return 1'b0;
+      fell |= !status_read[i][1];
+    end
+    return 1'b1;
+  endfunction
+
+  // INIT_BUSY of each STATUS read after a response edge, with its offset in reg_clk cycles
+  function automatic string busy_trace(realtime response);
+    string trace;
+    trace = "";
+    foreach (status_taken[i])
+      if (status_taken[i] > response) begin
+        if (trace != "")
+          trace = {trace, ", "};
+        trace = {trace, $sformatf("%0d at %0d", status_read[i][1], reg_clk_cycles(response, status_taken[i]))};
+      end
+    return trace;
+  endfunction
+
+  // A second INIT_CMD write with its handshakes on each reg_clk edge from the first one at which the
+  // channel is free to well past the end of the first command, and STATUS read at every third edge
+  // in each of three phases. The second write is judged on the INIT_BUSY read taken at its response
+  // edge, or on the latest read before it when that one reads 0, and may go either way otherwise.
+  task automatic case_init_back_to_back();
+    localparam int FIRST = 400;
+    localparam int SECOND = 401;
+    bit ok_first;
+    bit ok_second;
+    bit [23:0] psn;
+    bit [31:0] command;
+    realtime first_response;
+    realtime handshake;
+    realtime response;
+    int latest;
+    int before_handshake;
+    int start;
+    int offset;
+    int end_offset;
+    int earliest_start;
+    int latest_start;
+    bit decided;
+    bit expected;
+    bit placed;
+    bit ran;
+    bit ignored;
+    bit late_start_seen;
+    bit [1:0] outcomes;
+    longint completions;
+    string where;
+    string packet;
+    string outcome;
+
+    end_offset = 1000;
+    earliest_start = 1000;
+    latest_start = -1000;
+    late_start_seen = 1'b0;
+    outcomes = '0;
+    for (int trial = 0; trial < 24; trial++) begin
+      // The packet sent afterwards at this PSN is an overrun unless the second command ran
+      wait_quiet(1000);
+      psn = reference.epsn[SECOND] + 24'h40_0000;
+      if (reference.init_psn != psn)
+        write_register(INIT_PSN, {8'd0, psn});
+      status_taken.delete();
+      status_read.delete();
+      status_train_stop = 1'b0;
+      handshake = 0;
+      response = 0;
+
+      // The second write starts trial / 3 reg_clk edges after the first one completes
+      @(posedge reg_clk);
+      fork
+        begin
+          axil_write(INIT_CMD, FIRST, 4'hF, 0, 0, ok_first);
+          axil_write(INIT_CMD, SECOND, 4'hF, trial / 3, trial / 3, ok_second);
+        end
+        status_train(trial % 3);
+
+        // Handshake and response edges of the second write
+        begin
+          int address_handshakes;
+          int data_handshakes;
+          int responses;
+          bit bvalid_before;
+          realtime edge_before;
+          address_handshakes = 0;
+          data_handshakes = 0;
+          responses = 0;
+          bvalid_before = 1'b0;
+          edge_before = $realtime;
+          for (int edges = 0; edges < 80; edges++) begin
+            @(posedge reg_clk);
+            if (axil_awvalid && axil_awready === 1'b1) begin
+              address_handshakes++;
+              if (address_handshakes == 2 && $realtime > handshake)
+                handshake = $realtime;
+            end
+            if (axil_wvalid && axil_wready === 1'b1) begin
+              data_handshakes++;
+              if (data_handshakes == 2 && $realtime > handshake)
+                handshake = $realtime;
+            end
+            if (axil_bvalid === 1'b1 && !bvalid_before) begin
+              responses++;
+              if (responses == 1)
+                first_response = edge_before;
+              else
+                response = edge_before;
+            end
+            bvalid_before = axil_bvalid === 1'b1;
+            edge_before = $realtime;
+            if (responses == 2 && reg_clk_cycles(response, $realtime) >= 12)
+              break;
+          end
+          if (responses != 2)
+            fail($sformatf("%0d responses to two INIT_CMD writes", responses));
+          status_train_stop = 1'b1;
+        end
+      join
+      if (!ok_first || !ok_second) begin
+        fail("INIT_CMD writes back to back not completed");
+        return;
+      end
+
+      // The read taken at the second response edge, or the latest before it, from the first command on
+      latest = -1;
+      before_handshake = -1;
+      foreach (status_taken[i]) begin
+        if (status_taken[i] <= first_response)
+          continue;
+        if (status_taken[i] <= response)
+          latest = i;
+        if (status_taken[i] <= handshake)
+          before_handshake = i;
+        offset = reg_clk_cycles(first_response, status_taken[i]);
+        if (offset < end_offset && !status_read[i][1])
+          end_offset = offset;
+      end
+      decided = latest >= 0 && (status_taken[latest] == response || !status_read[latest][1]);
+      expected = latest >= 0 && !status_read[latest][1];
+      if (before_handshake >= 0 && !status_read[before_handshake][1]) begin
+        decided = 1'b1;
+        expected = 1'b1;
+      end
+      start = reg_clk_cycles(first_response, handshake);
+      earliest_start = start < earliest_start ? start : earliest_start;
+      latest_start = start > latest_start ? start : latest_start;
+      where = $sformatf("second INIT_CMD write taken %0d and answered %0d reg_clk cycles after the first response, STATUS phase %0d",
+                        start, reg_clk_cycles(first_response, response), trial % 3);
+
+      // Outcome at the ports, then a packet at INIT_PSN for the second flow
+      read_register(INIT_CMD, command);
+      reference.flow_init(FIRST, psn);
+      if (command == SECOND)
+        reference.flow_init(SECOND, psn);
+      // The register shadow took both writes
+      reference.init_cmd = command == SECOND ? 9'(SECOND) : 9'(FIRST);
+      completions = cpls_total;
+      queue_single(SECOND, psn);
+      wait_quiet(1000);
+      placed = cpls_total != completions;
+
+      ran = command == SECOND && placed && busy_shape(response, 1'b1);
+      ignored = command == FIRST && !placed && busy_shape(first_response, 1'b0);
+      packet = "dropped";
+      if (placed)
+        packet = "placed";
+      outcome = "was ignored";
+      if (ran)
+        outcome = "ran";
+      if (!ran && !ignored) begin
+        fail($sformatf("%s: INIT_CMD reads %0d, packet at INIT_PSN %s, INIT_BUSY %s cycles after the first response, neither a run nor an ignored write",
+                       where, command, packet, busy_trace(first_response)));
+        continue;
+      end
+      if (decided && ran != expected)
+        fail($sformatf("%s: INIT_BUSY read %0d at or before the response edge, but the command %s",
+                       where, !expected, outcome));
+      if (decided)
+        outcomes[ran] = 1'b1;
+      if (decided && ran && before_handshake >= 0 && status_read[before_handshake][1])
+        late_start_seen = 1'b1;
+    end
+
+    if (earliest_start > end_offset - 2 || latest_start < end_offset + 2)
+      fail($sformatf("second INIT_CMD writes taken %0d to %0d reg_clk cycles after the first response, INIT_BUSY first read 0 at %0d",
+                     earliest_start, latest_start, end_offset));
+    if (outcomes != 2'b11)
+      fail("second INIT_CMD writes were not both run and ignored where INIT_BUSY decided it");
+    if (!late_start_seen)
+      fail("no second INIT_CMD write taken while INIT_BUSY read 1 was seen to run");
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit ok_write;
@@ -1794,6 +2369,11 @@ module rob_tb;
     int operation;
     int offset;
     bit [23:0] psn_written;
+
+    case_core_reset_outputs();
+    case_register_reset_outputs();
+    case_init_reset_sweep();
+    case_init_back_to_back();
 
     reserved_flow = 300;
     set_ack_every(1);
