@@ -694,8 +694,12 @@ edge of the domain's clock after the assertion, the domain runs normally
 through edges 1 and 2 and its registers take the reset at edge 3. An
 assertion within the setup window of an edge may be taken one edge later. A
 second pair of flip-flops, cleared asynchronously, gates the outputs that must
-fall as soon as the reset is asserted. A reset shorter than its minimum length
-may leave the domain in an unknown state.
+fall as soon as the reset is asserted. A pulse that no edge of the domain's
+clock samples resets nothing. It drops the gated outputs at once, and they rise
+again after the second edge after the pulse. A beat or AXI4-Lite request that
+is presented meanwhile may still be taken inside, although its ready read low,
+and an AXI4-Lite response may be lost. Any other reset shorter than its
+minimum length may leave the domain in an unknown state.
 
 .. list-table:: Resets
    :header-rows: 1

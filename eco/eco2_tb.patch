@@ -248,7 +248,7 @@
  
      // Counters after all of it, and AXI4-Lite backpressure
      bready_pct = 40;
-@@ -2627,7 +2797,7 @@
+@@ -2760,7 +2930,7 @@
          begin
            case (operation)
              0: axil_write(INIT_CMD, 32'd300, 4'hF, 0, 0, ok_write);
@@ -257,7 +257,7 @@
              2: axil_read(COUNT_DUP, 0, data, ok_read);
              default: axil_write(CTRL, reference.register(CTRL), 4'hF, 0, 0, ok_write);
            endcase
-@@ -2661,7 +2831,7 @@
+@@ -2794,7 +2964,7 @@
        wait_quiet(3000);
        check_registers();
        if (!reference.dup_seen_known) begin

@@ -531,7 +531,7 @@
      axil_write(INIT_PSN, 32'hAABB_CCDD, 4'b0101, 0, 0, ok_write);
      check_register(INIT_PSN, 32'h00BB_00DD);
      axil_write(INIT_PSN, 32'h1122_3344, 4'b1010, 0, 0, ok_write);
-@@ -2822,7 +3039,7 @@
+@@ -2955,7 +3172,7 @@
        if (core)
          expect_equal("COUNT_PKT right after core reset", data, 32'h0);
        else
@@ -540,7 +540,7 @@
        check_register(INIT_PSN, {8'd0, psn_written});
        if (core)
          wait_core_ready(operation == 0);
-@@ -2872,7 +3089,7 @@
+@@ -3005,7 +3222,7 @@
      write_register(INIT_PSN, 32'h0000_1234);
      @(posedge clk);
      apply_reset(1'b0, 1'b1, 1'b0);

@@ -2360,6 +2360,139 @@ module rob_tb;
       fail("no second INIT_CMD write taken while INIT_BUSY read 1 was seen to run");
   endtask
 
+  // Readies that a reset gates, three times fab_tready for rst_n
+  function automatic logic [2:0] gated_readies(input bit core);
+    if (core)
+      return {3{fab_tready}};
+    return {axil_awready, axil_wready, axil_arready};
+  endfunction
+
+  function automatic string ready_text(input bit core);
+    if (core)
+      return $sformatf("fab_tready %b", fab_tready);
+    return $sformatf("axil_awready %b, axil_wready %b, axil_arready %b", axil_awready, axil_wready, axil_arready);
+  endfunction
+
+  // A reset pulse from 100 ps after an edge of its domain's clock for a quarter of that clock's
+  // period. No edge samples it, so the gated readies must read 0 at the next two edges and rise
+  // after the second, with the domain running on.
+  task automatic glitch_reset(input bit core);
+    string name;
+    int domain_ps;
+    int width_ps;
+    bit [2:0] history;
+    name = core ? "rst_n" : "reg_rst_n";
+    domain_ps = core ? period_ps : 2 * period_ps;
+    width_ps = domain_ps / 4;
+    if (core)
+      @(posedge clk);
+    else
+      @(posedge reg_clk);
+    #100ps;
+    if (gated_readies(core) !== 3'b111)
+      fail($sformatf("%s before a %s pulse between edges", ready_text(core), name));
+
+    // The port is driven directly, and the edge driver's level stays high
+    if (core)
+      rst_n = 1'b0;
+    else
+      reg_rst_n = 1'b0;
+    #1ps;
+    if (gated_readies(core) !== 3'b000)
+      fail($sformatf("%s 1 ps into a %s pulse between edges", ready_text(core), name));
+    #((width_ps - 1) * 1ps);
+    if (core)
+      rst_n = 1'b1;
+    else
+      reg_rst_n = 1'b1;
+
+    // Readies 1 ps before the next two edges and 1 ps after the second
+    #((domain_ps - 100 - width_ps - 1) * 1ps);
+    if (gated_readies(core) !== 3'b000)
+      fail($sformatf("%s at the first edge after a %s pulse between edges", ready_text(core), name));
+    #(domain_ps * 1ps);
+    if (gated_readies(core) !== 3'b000)
+      fail($sformatf("%s at the second edge after a %s pulse between edges", ready_text(core), name));
+    #2ps;
+    if (gated_readies(core) !== 3'b111)
+      fail($sformatf("%s after the second edge after a %s pulse between edges", ready_text(core), name));
+
+    // The reset monitor must not have counted it at any of the last three edges
+    history = core ? core_reset_history : reg_reset_history;
+    if (history != 3'b000)
+      fail($sformatf("%s pulse between edges was sampled by an edge (%b)", name, history));
+  endtask
+
+  // Each reset pulsed between two edges with the ports idle and the readies high. Nothing may be
+  // reset. The counters, STATUS and the configuration keep their values, and no sweep runs.
+  task automatic case_reset_glitch();
+    localparam int FLOW = 20;
+    localparam bit [23:0] PSN = 24'h5A_5A5A;
+    bit [11:0] watched [8] = '{STATUS, COUNT_PKT, COUNT_ACCEPT, COUNT_DUP, COUNT_OVERRUN, COUNT_HOLEFILL,
+                               COUNT_ACK, COUNT_CPL};
+    bit [31:0] snapshot [8];
+    bit [31:0] data;
+    bit [31:0] control;
+    bit watching;
+    bit sweep_seen;
+    bit ready_dropped;
+
+    // Core pulse after traffic
+    sender_sync();
+    queue_traffic(30);
+    wait_quiet(3000);
+    foreach (watched[i])
+      read_register(watched[i], snapshot[i]);
+    glitch_reset(1'b1);
+
+    // No sweep starts, so fab_tready stays high and SWEEP_BUSY reads 0
+    watching = 1'b1;
+    sweep_seen = 1'b0;
+    ready_dropped = 1'b0;
+    fork
+      begin
+        repeat (SWEEP_CYCLES + 16) begin
+          @(posedge clk);
+          if (fab_tready !== 1'b1)
+            ready_dropped = 1'b1;
+        end
+        watching = 1'b0;
+      end
+      while (watching) begin
+        read_register(STATUS, data);
+        if (data[0])
+          sweep_seen = 1'b1;
+      end
+    join
+    if (ready_dropped)
+      fail("fab_tready fell again after a rst_n pulse between edges");
+    if (sweep_seen)
+      fail("SWEEP_BUSY read 1 after a rst_n pulse between edges");
+    foreach (watched[i]) begin
+      read_register(watched[i], data);
+      expect_equal($sformatf("register %h after a rst_n pulse between edges", watched[i]), data, snapshot[i]);
+    end
+    queue_traffic(30);
+    wait_quiet(3000);
+    check_registers();
+
+    // Register pulse with CTRL, INIT_PSN and INIT_CMD away from their reset values
+    set_ack_every(2);
+    flow_init(FLOW, PSN);
+    sender_sync();
+    control = reference.register(CTRL);
+    wait_cycles(10);
+    glitch_reset(1'b0);
+    check_register(CTRL, control);
+    check_register(INIT_PSN, {8'd0, PSN});
+    check_register(INIT_CMD, FLOW);
+
+    // The core still runs with ACK_EVERY of 2
+    queue_traffic(30);
+    wait_quiet(3000);
+    check_registers();
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit ok_write;
@@ -2503,6 +2636,8 @@ module rob_tb;
       queue_single(12, reference.epsn[12] + 24'(i));
     wait_quiet(1000);
     check_registers();
+
+    case_reset_glitch();
   endtask
 
   // Both resets from time zero, with junk offered on the inputs
