@@ -76,14 +76,14 @@ reason = "the register map has no field above bit 23, so write data byte 3 and i
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.first_stage", "u_rst_sync.sync_reset_n", "u_rst_sync.gate_first_stage", "u_rst_sync.gate_last_stage"]
+to = ["u_rst_sync.first_stage", "u_rst_sync.gate_first_stage", "u_rst_sync.gate_last_stage"]
 modes = ["func"]
 reason = "rst_n may change at any time. u_rst_sync samples it on clk through first_stage and sync_reset_n, which reset every core register on a clk edge, and clears gate_first_stage and gate_last_stage at once, which gate fab_tready only"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_rst_sync.first_stage", "u_reg_rst_sync.sync_reset_n", "u_reg_rst_sync.gate_first_stage", "u_reg_rst_sync.gate_last_stage"]
+to = ["u_reg_rst_sync.first_stage", "u_reg_rst_sync.gate_first_stage", "u_reg_rst_sync.gate_last_stage"]
 modes = ["func"]
 reason = "reg_rst_n may change at any time. u_reg_rst_sync samples it on reg_clk, which is generated from clk, through first_stage and sync_reset_n, which reset every register-domain register on a reg_clk edge, and clears gate_first_stage and gate_last_stage at once, which gate the AXI4-Lite readies, axil_bvalid and axil_rvalid only"
 
