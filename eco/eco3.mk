@@ -4,9 +4,10 @@
 
 ECO_START_eco3 := build/eco2/final/rob.odb
 ECO3_TOP_LAYER := M5
-# A changed net may lose old wires up to M5. A net that only loses a scan input keeps the rest of its
-# wire (flow/trim_wire.py), so the buffered hole-fill net that eco2 routed on M6 keeps it.
-ECO3_REMOVE_TOP_LAYER := M5
+# A changed net may lose old wires up to M6, and none gains one above M5. A net that only loses a scan
+# input keeps the rest of its wire (flow/trim_wire.py). The hole-fill flag, whose loads the edit moves,
+# runs on M6 in eco2's layout of R40, so V5 and M6 change by removal alone.
+ECO3_REMOVE_TOP_LAYER := M6
 ECO3_SETTINGS = $(OPENROAD_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MIN_ROUTING_LAYER) $(ECO3_TOP_LAYER) \
   $(ECO3_REMOVE_TOP_LAYER) $(RCX_RULES) \
   $(CLOSURE_SETUP_MARGIN_PS) $(CLOSURE_HOLD_SWAP_MARGIN_PS)

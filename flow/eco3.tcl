@@ -212,8 +212,9 @@ proc find_polar {what iterm expected bias} {
 }
 
 # Existing nets
-# The CTRL write enable of byte 0 is in the cone of cfg_enable, and the read select of CTRL in the cone
-# of read data bit 0, where cfg_enable is read.
+# The byte 0 write enable and the CTRL write select are in the cone of cfg_enable, and the read select
+# of CTRL in the cone of read data bit 0, where cfg_enable is read. Synthesis folds the CTRL select into
+# the gate that loads cfg_enable, so the two are found apart and joined by spares below.
 proc address_is {prefix value} {
   set result 1
   for {set bit 0} {$bit < 12} {incr bit} {
@@ -222,13 +223,20 @@ proc address_is {prefix value} {
   return $result
 }
 set reg_ctrl 0x000
+set reg_init_cmd 0x00C
 
+# A flow-init write that meets the end of the previous command is held, which the byte enable includes.
 set write_bias [dict merge [address_bias u_csr.write_address $reg_ctrl] \
-  [dict create u_csr.awready_q 0 u_csr.wready_q 0 u_csr.axil_bvalid 0 "u_csr.write_strobe\[0\]" 1]]
-set write_enable [find_net "CTRL byte 0 write enable" [[register u_csr.cfg_enable] findITerm D] {
-  expr {![register_value u_csr.awready_q] && ![register_value u_csr.wready_q] && ![register_value u_csr.axil_bvalid]
-    && [register_value "u_csr.write_strobe\[0\]"] && [address_is u_csr.write_address $reg_ctrl]}
+  [dict create u_csr.awready_q 0 u_csr.wready_q 0 u_csr.bvalid_q 0 "u_csr.write_strobe\[0\]" 1]]
+set write_byte [find_net "byte 0 write enable" [[register u_csr.cfg_enable] findITerm D] {
+  expr {![register_value u_csr.awready_q] && ![register_value u_csr.wready_q] && ![register_value u_csr.bvalid_q]
+    && [register_value "u_csr.write_strobe\[0\]"]
+    && !([address_is u_csr.write_address $reg_init_cmd] && [register_value u_stat.init_ack]
+         && [register_value u_rst_sync.sync_reset_n])}
 } $write_bias]
+set write_ctrl [find_net "CTRL write select" [[register u_csr.cfg_enable] findITerm D] {
+  address_is u_csr.write_address $reg_ctrl
+} [address_bias u_csr.write_address $reg_ctrl]]
 set read_ctrl [find_net "CTRL read select" [[register "u_csr.axil_rdata\[0\]"] findITerm D] {
   address_is u_csr.read_address $reg_ctrl
 } [address_bias u_csr.read_address $reg_ctrl]]
@@ -236,8 +244,8 @@ set read_ctrl [find_net "CTRL read select" [[register "u_csr.axil_rdata\[0\]"] f
 # Read enable of the read data flops, in either polarity
 set read_data [register "u_csr.axil_rdata\[1\]"]
 lassign [find_polar "read enable" [$read_data findITerm D] {
-  expr {![register_value u_csr.arready_q] && ![register_value u_csr.axil_rvalid]}
-} [dict create u_csr.arready_q 0 u_csr.axil_rvalid 0]] read_enable read_enable_inverted
+  expr {![register_value u_csr.arready_q] && ![register_value u_csr.rvalid_q]}
+} [dict create u_csr.arready_q 0 u_csr.rvalid_q 0]] read_enable read_enable_inverted
 
 # Write data bit 1, straight from its flop
 set write_data_n [output_net [register "u_csr.write_data\[1\]"]]
@@ -541,7 +549,18 @@ proc move {iterm net} {
 }
 
 # The register domain part sits by the read data flop and the write enable.
-set csr_point [mean_point [list $read_data [driver $write_enable] [driver $read_ctrl]]]
+set csr_point [mean_point [list $read_data [driver $write_byte] [driver $write_ctrl] [driver $read_ctrl]]]
+
+# CTRL byte 0 write enable
+set write_enable_n [new_net eco3_write_enable_n]
+set write_enable [new_net eco3_write_enable]
+set gate [take_spare {NAND2x1_ASAP7_75t_L NAND2xp33_ASAP7_75t_L} $csr_point]
+move [$gate findITerm A] $write_byte
+move [$gate findITerm B] $write_ctrl
+move [$gate findITerm Y] $write_enable_n
+set gate [take_spare {INVx1_ASAP7_75t_L INVxp33_ASAP7_75t_L} $csr_point]
+move [$gate findITerm A] $write_enable_n
+move [$gate findITerm Y] $write_enable
 
 # HOLEFILL_EN flop on reg_clk, in the register block. It keeps its scan chain (SI, QN, SE) and clock
 # leaf, and its D leaves the tie. Like every other flop it stores the value and gives QN, so its output

@@ -13,8 +13,8 @@ gds = "build/eco3/final/rob.gds"
 [frozen]
 start = "build/eco2/final/rob.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7"]
-reason = "the change is made on metal only and keeps V5, M6, V6 and M7 so that it needs the fewest new masks, and every net that the edit does not change keeps its wires"
+layers = ["V6", "M7"]
+reason = "the change is made on metal only and keeps V6 and M7 so that it needs fewer new masks, and every net that the edit does not change keeps its wires; V5 and M6 lose the old wire of the hole-fill flag, whose loads the edit moves, and gain nothing"
 
 [[mode]]
 name = "func"
