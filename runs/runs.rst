@@ -410,3 +410,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,391 (base) and 5,734 (``rob_fast``) um2 of cells
      - ``r39_release_1_3.rst``
+   * - R40
+     - f26a63b to d153caa
+     - every level laid out again after the reset change, in the working build, with ``signoff run --record`` and every own check: ``rob`` to ``rob_eco3`` SIGNOFF PASS, ``rob_fast`` fails ``clocks`` (port skew 48.8 ps against 41.65 ps); eco3's script found the CTRL write enable in two parts and removed an M6 wire
+     - +5.9 (base), +5.3 (eco1), +4.9 (eco2), +5.2 (eco3), +10.0 (``rob_fast``), signoff
+     - 0.0
+     - +6.0 (base), +6.0 (eco1), +5.7 (eco2), +5.9 (eco3), +6.0 (``rob_fast``), signoff
+     - 0
+     - 0 (routing and drc pass)
+     - 5,396 (base) um2 of cells
+     - ``r40_reset_repair.rst``

@@ -10,12 +10,58 @@ in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revi
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 (`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
 speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. Release 1.3
-(commit fb079fb, run R39) builds and signs off all five in one clean make.
+(commit fb079fb, run R39) builds and signs off all five in one clean make. Since then the resets
+of every level are asserted on a clock edge (below). Run R40 laid out all five again from that RTL
+and signed off `rob` to `rob_eco3`, and `rob_fast` misses its port-skew bar there.
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
 The picture is the routed and filled base of the release run R31 (`runs/runs.rst`), wiring
 hidden.
+
+## Resets after release 1.3
+
+Each reset port is now sampled on its own clock by a two-flop synchronizer with no asynchronous
+clear, and every register of the domain takes the reset from the second flop. A reset is
+therefore asserted on a clock edge, the third after the port falls, and the reset tree is timed
+like any other path, so no output and no register that the other domain reads is ever partly
+reset. A second pair of flops in each synchronizer, cleared asynchronously, gates only the
+outputs that must fall at once: `fab_tready`, the three AXI4-Lite readies, `axil_bvalid` and
+`axil_rvalid`. `dma_valid`, `ack_valid` and `cpl_valid` keep to the handshake through the
+third edge and are low, with their data 0, from it. A flow-init command whose `INIT_BUSY` reads
+1 when the core takes a reset is kept and runs after the sweep, and an `INIT_CMD` write that
+meets the end of the previous command is answered a `reg_clk` cycle later. The interface
+document gives the behaviour under Resets, and the bench's `resets` run checks it, including a
+reset in each of 20 cycles of a flow-init command and a pulse that no clock edge samples. The
+change is in the RTL of every level (commits f26a63b to d153caa).
+
+<img src="doc/images/rob_r40.png" width="320" alt="Routed base of rob after the reset change, wiring hidden, with release 1.3's macro placement">
+
+The picture is the routed and filled base of R40, wiring hidden.
+
+Run R40 (`runs/r40_reset_repair.rst`) laid out every level again from the changed RTL, in the
+working build at d153caa, and ran `signoff run --record` and every own check on each. Each
+level's figures replace release 1.3's rows in `runs/signoff.csv`:
+
+| Level | `signoff run --record` (R40) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop | Own checks |
+|---|---|---|---|---|---|---|---|
+| `rob` | `SIGNOFF PASS`, 28 checks | 943 ps | +5.9 ps | +6.0 ps | 211.16 mW | 1.45% | pass |
+| `rob_eco1` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.3 ps | +6.0 ps | 211.43 mW | 1.46% | pass |
+| `rob_eco2` | `SIGNOFF PASS`, 29 checks | 943 ps | +4.9 ps | +5.7 ps | 211.44 mW | 1.46% | pass |
+| `rob_eco3` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.2 ps | +5.9 ps | 211.44 mW | 1.46% | pass |
+| `rob_fast` | `SIGNOFF FAIL` (`clocks`), 27 checks pass | 833 ps | +10.0 ps | +6.0 ps | 240.94 mW | 1.81% | pass |
+
+`rob_fast` fails one check, `clocks`: its port skew is 48.8 ps against the bar of 41.65 ps. One
+DMA skid register sits alone on a leaf buffer of the tree, 48.8 ps ahead of the reference
+register, and 32 `u_in.in_hdr` registers lie 0.2 to 1.8 ps past the late side of the bar. R37
+met the bar at 37.4 ps with the same flow. The grade is not signed off at d153caa, and its row
+in `runs/signoff.csv` is R40's. Release 1.3's `rob_fast` (fb079fb) is unchanged by this.
+
+The three ECOs were made again on the new base with their own scripts: eco1 adds 90 cells and
+moves 2, eco2 adds 13, and eco3 wires in 14 spares and changes 29 nets. In this layout eco3 removes the old
+M6 wire of the hole-fill flag, whose loads it moves, so V5 and M6 change by removal and V6 and
+M7 are held (at release 1.2 and 1.3 V5 and M6 were held too). No clean-checkout `make signoff`
+and no `--release` run have been made at d153caa, and it is not a release.
 
 ## Speed grade rob_fast
 
@@ -51,7 +97,7 @@ repair, global route skips buffer removal in repair (GRT-0228), and the closure 
 the second round with a repeater on a long net of a path that the extracted parasitics still read
 under its margin (`CLOSURE_ECO_REPEATER_UM`). These settings are empty for the other revisions.
 
-`rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build, whose final database
+At release 1.3 `rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build, whose final database
 R38 and the release run R39 repeated byte for byte): `SIGNOFF PASS`
 with 28 checks passing, setup +6.5 ps and hold +6.0 ps, port skew 37.4 ps against the 41.65 ps
 bar, power 241.0 mW at TT, static IR drop 1.67% (11.72 mV), utilization 55.1% and SLVT 5.5%.
@@ -196,7 +242,8 @@ revisions' RTL changes are patches under `eco/`. The tags `rtl-freeze`, `v1.0`, 
 
 ## Targets and results
 
-Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R39's databases repeat,
+This table holds release 1.3's figures. R40's, for the reset change on main, are under Resets
+after release 1.3 above. Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R39's databases repeat,
 unless the last column says otherwise. The `rob_fast` column is from R37 (commits 5ff23ff to
 8287fcf, working build), whose databases R39 at fb079fb repeated byte for byte, unless the
 cell says otherwise, the grade's own limits being those of the base with the clocks at 833 and
@@ -252,7 +299,8 @@ Closed:
   simulation on RTL and final netlist, scan shift through the 16 chains, the figures that
   `signoff` does not measure, the views check, the views against flat timing at a top, and the
   power grid of each ECO. `make check-negatives` shows each failing on a faulty input (14 cases, all
-  failing as they must, in 16 min 18 s at a43474f on the base rebuilt at c363a8e).
+  failing as they must, in 16 min 18 s at a43474f on the base rebuilt at c363a8e, and in 12 min at
+  d153caa on R40's base).
 - Hand-off: `make handoff` (run by `make signoff`) builds `build/handoff/NAME/` for each revision
   with the final database, GDS, LEF, netlist, SPEF, late and early Liberty at SS, TT and FF, SDC,
   timing, IR and power reports and a SHA-256 manifest. At a top with a register on every port the
@@ -270,8 +318,8 @@ Closed:
   base signed off at +5.7 ps of setup and +5.9 ps of hold (R28).
 - `rob_eco3` signs off as a metal-only change of `rob_eco2` (R28 to R30): 13 spare cells wired in,
   no cell added, moved, removed or resized, `nets_rerouted` equal to the 29 nets that the edit
-  changed, `rtl` and `equiv` passing. Since R30 it changes only M1 to M5 and V1 to V4, and V5, M6,
-  V6 and M7 are held: a net that only loses a scan input keeps the rest of its wire.
+  changed, `rtl` and `equiv` passing. From R30 to release 1.3 it changes only M1 to M5 and V1 to
+  V4, and V5, M6, V6 and M7 are held: a net that only loses a scan input keeps the rest of its wire.
 - Every ECO revision repairs hold after its route (R29). The threshold swaps run first, then
   delay cells go where hold is still under the swaps' 4 ps margin, their nets are routed alone
   with the fill taken out and put back, and the swaps run again. R28's eco2 signed off at +1.05 ps
@@ -305,8 +353,22 @@ Closed:
   (`doc/design_review.rst`).
 - Release 1.3 (R39): one clean make at fb079fb built and signed off all five levels, with every
   own check passing and the five hand-off folders built, and `--release` passed on each.
+- Resets asserted on a clock edge, and a flow-init command kept across a core reset (f26a63b to
+  d153caa): RTL, constraints' reasons and documents of every level, the bench's new `resets`
+  cases, each seen to fail on the RTL before the change, and the layouts of all five levels
+  (R40). `rob` to `rob_eco3` sign off at R40 with every own check passing, and CI passed 8 of 8
+  at d153caa in 18 min 12 s in a clean clone with an empty HOME.
 
 Open:
+- `rob_fast` misses its port-skew bar after the reset change (R40): 48.8 ps against 41.65 ps,
+  from one DMA skid register alone on a leaf buffer and 32 `u_in.in_hdr` registers up to 1.8 ps
+  late. No ECO of the tree has been tried.
+- The reset change has had no clean-checkout `make signoff` and no `--release` run, so R40's
+  databases are not yet repeated and no release carries the change. `make handoff` built the
+  folders of `rob` to `rob_eco3` from R40 (`HANDOFF PASS`, 33 files each), and refused
+  `rob_fast`'s, whose sign-off failed.
+- In R40's layout `rob_eco3` removes an old M6 wire, so only V6 and M7 are held, where release
+  1.3 held V5 and M6 as well.
 - The release make took 5 h 49 min, over the aim of about 4.5 hours (R39): every stage ran slower
   than in R38 on the same inputs, and make still gave freed job slots to views sessions and
   sign-off runs ahead of ready ECO stages, which waited 14 and 28 min.
