@@ -140,6 +140,32 @@ against 4.0%, and static IR drop of 1.45% against 1.22%. The worst setup path is
    spare         116     1160        0     1276      145.5      0.0
    function cells 39084, SLVT 1998 (5.1%)
 
+Reset tree in the netlists
+--------------------------
+
+No zero-delay simulation shows the reset tree's skew, so ``scripts/reset_tree`` reads each final
+netlist (``runs/r40_reset_tree.txt``). On every level each reset port reaches only the first flop
+of its synchronizer and the clears of the two gate flops, and those four gate flops are the only
+ones with an asynchronous pin. Every register whose next state depends on a reset takes it from
+``sync_reset_n`` of a synchronizer, itself a register. The core's reaches registers on ``clk``
+and, through the flow-init end (the held ``INIT_CMD`` write and ``INIT_BUSY``), 65 or 66
+registers on ``reg_clk``, a path that sign-off times as one between the two synchronous clocks.
+The register domain's reaches registers on ``reg_clk`` only. The other 160 registers that
+synthesis maps with a synchronous reset take it from their own logic (the sweep and the tracker's
+write-back), outside both cones. The base:
+
+.. code-block:: text
+
+   core reset: \u_rst_sync.sync_reset_n$_DFF_P_ clocked by clk; its forward cone reaches 1213 registers and macros:
+       1148 D pins of registers on clk
+         65 D pins of registers on reg_clk
+   register reset: \u_reg_rst_sync.sync_reset_n$_DFF_P_ clocked by reg_clk; its forward cone reaches 101 registers and macros:
+        101 D pins of registers on reg_clk
+   port rst_n reaches: u_rst_sync.first_stage$_DFF_P_/D, u_rst_sync.gate_first_stage$_DFF_PN0_/RESETN, u_rst_sync.gate_last_stage$_DFF_PN0_/RESETN
+   port reg_rst_n reaches: u_reg_rst_sync.first_stage$_DFF_P_/D, u_reg_rst_sync.gate_first_stage$_DFF_PN0_/RESETN, u_reg_rst_sync.gate_last_stage$_DFF_PN0_/RESETN
+   flops with asynchronous set or reset pins: 4: u_reg_rst_sync.gate_first_stage$_DFF_PN0_, u_reg_rst_sync.gate_last_stage$_DFF_PN0_, u_rst_sync.gate_first_stage$_DFF_PN0_, u_rst_sync.gate_last_stage$_DFF_PN0_
+   registers with a synchronous reset outside both cones: 160: u_parse.slot_psn[]$_SDFF_PP0_ (24), u_trk.bitmap_write[]$_SDFF_PN0_ (128), u_trk.every_last[]$_SDFF_PP0_ (4), u_trk.state_word[]$_SDFF_PP0_ (4)
+
 ``rob_fast``
 ------------
 
