@@ -175,8 +175,15 @@ write-back), outside both cones. The base:
 (``clkbuf_6_59__f_clk_regs``), 48.8 ps ahead of the reference register. The other 32 are
 ``u_in.in_hdr`` registers, 0.2 to 1.8 ps past the late side of the bar. R37's layout met the bar at
 37.4 ps with the same flow, so the miss comes from where this placement and tree put those
-registers. It is open: no ECO for the tree was tried, and the grade is not signed off at this
-commit. Every other check of the grade passes, setup at +10.0 ps and hold at +6.0 ps.
+registers. It is open: no ECO of the tree was made, and the grade is not signed off at d153caa.
+Every other check of the grade passes, setup at +10.0 ps and hold at +6.0 ps.
+
+A scratch session of the flow's own timing on the final database (its arrivals are offset from
+sign-off's) tried two edits without writing them back. Swapping the 26 BUFx8 leaves that clock
+``u_in.in_hdr`` from RVT to LVT took the latest ``in_hdr`` arrival 12 ps earlier. Resizing the
+lone leaf's BUFx16f to a BUFx8 took ``entry_1[436]`` 10 ps later, which is what the bar needs,
+but it changes the buffer's footprint, so both of its nets would be routed again, and the later
+clock eats into the 6 ps of hold on scan paths into that leaf's registers.
 
 Other checks, and what was not run
 ----------------------------------
