@@ -1310,3 +1310,19 @@ the grade one rebuffered ``dma_ready`` net came back from its route 33 um long
 and the closed block read -33.1 ps (R34), so the grade runs the closure ECO,
 its route and the threshold swaps a second time on the closed database
 (``build/fast/closure2``) before fill.
+
+The grade's tree is edited once more on the closed database, ahead of the
+second closure round (``flow/tree_eco.tcl``, ``build/fast/tree``). After the
+reset change one DMA skid register sat on a branch buffer of its own, beside
+nine leaf buffers, 48.8 ps before the mean clock arrival of the port
+registers, and ``u_in``'s header registers stood up to 43.4 ps after it,
+against sign-off's 41.65 ps (R40). The stage measures every port register's
+arrival as the constraints' helper does, on sign-off's parasitics at both
+corners. A leaf buffer of a register more than ``FAST_TREE_SKEW_PS`` (36 ps)
+late takes the next faster threshold of its own size, which keeps every wire;
+a register more than 36 ps early moves its clock pin to the nearest leaf net
+whose port registers all lie within 18 ps of the mean, and the two nets are
+routed again alone. The 5.65 ps left under the bar cover the second closure
+round and the moved pin's new wire, which the stage times with no
+parasitics. The stage stops with an error if any register is still more
+than 36 ps from the mean.

@@ -61,6 +61,39 @@ fast-place: fast-sources build/fast/synth/rob.v
 fast-stage-%: fast-sources build/fast/synth/rob.v
 	$(FAST_MAKE) $*
 
+# Clock tree ECO
+# After the reset change the tree left one DMA skid register 48.8 ps before the port registers' mean
+# arrival and u_in's header registers up to 43.4 ps after it, against sign-off's 41.65 ps (R40). The edit
+# holds them to FAST_TREE_SKEW_PS ahead of the second closure round, which repairs on the edited tree.
+TREE := build/fast/tree
+FAST_TREE_SKEW_PS := 36
+# Clock, reset and scan-enable ports carry no port budget of clk
+TREE_SKIP_PORTS := clk reg_clk rst_n reg_rst_n scan_en
+$(TREE)/spef_inputs.sha256: build/fast/closure/rob.odb FORCE
+	@mkdir -p $(@D)/reports
+	@scripts/stamp $@ "$(strip $(OPENROAD_SETTINGS) $(RCX_RULES))" flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
+
+$(TREE)/route.spef: $(TREE)/spef_inputs.sha256
+	STAGE_INPUT=build/fast/closure/rob.odb SPEF=$@ $(OPENROAD_STAGE) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || (tail -20 $(@D)/extract.log; exit 1)
+
+$(TREE)/inputs.sha256: build/fast/closure/rob.odb $(TREE)/route.spef FORCE
+	@mkdir -p $(@D)/reports
+	@scripts/stamp $@ "$(strip $(OPENROAD_SETTINGS) $(CTS_CORNERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
+	  $(ROUTING_ADJUSTMENT) $(RCX_RULES) $(FAST_TREE_SKEW_PS) $(TREE_SKIP_PORTS))" flow/tree_eco.tcl flow/reroute.tcl \
+	  flow/eco_route.tcl scripts/route_retry flow/unroute_pins.tcl flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
+
+# The edit writes rob.odb itself when no net changed, and else the database with the changed nets unrouted.
+$(TREE)/rob.odb: $(TREE)/inputs.sha256
+	rm -f $(@D)/rob.odb $(@D)/eco_guides.odb
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=build/fast/closure/rob.odb SPEF=$(@D)/route.spef \
+	  TREE_CLOCK=clk TREE_PORT_SKEW_PS=$(FAST_TREE_SKEW_PS) TREE_SKIP_PORTS="$(TREE_SKIP_PORTS)" \
+	  REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) flow/tree_eco.tcl > $(@D)/tree_eco.log 2>&1 \
+	  || (tail -20 $(@D)/tree_eco.log; exit 1)
+	[ -f $(@D)/rob.odb ] || scripts/route_retry $(@D)/eco_guides.odb $(@D)/eco_route.log $(@D)/retry_pins.txt env \
+	  STAGE_INPUT=$(@D)/eco_guides.odb STAGE_OUTPUT=$(@D)/rob.odb ROUTE_DRC=$(@D)/reports/tree_eco_drc.rpt \
+	  ROUTE_SUMMARY=$(@D)/reports/tree_eco.txt ROUTE_CLEAN=1 REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) flow/eco_route.tcl
+
 # Second closure round
 # The closure ECO's repair reads estimated wires on the nets that it changes, and on the grade one
 # rebuffered dma_ready net came back from the route 33 um long (R34). The closure ECO, its route and
@@ -69,22 +102,22 @@ CLOSURE2 := build/fast/closure2
 # Its repair times changed nets on placement estimates too, so the long nets of paths that sign-off's
 # parasitics still read under the margin take a repeater first (R37).
 FAST_REPEATER_UM := 50
-$(CLOSURE2)/spef_inputs.sha256: build/fast/closure/rob.odb FORCE
+$(CLOSURE2)/spef_inputs.sha256: $(TREE)/rob.odb FORCE
 	@mkdir -p $(@D)/reports
-	@scripts/stamp $@ "$(strip $(OPENROAD_SETTINGS) $(RCX_RULES))" flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
+	@scripts/stamp $@ "$(strip $(OPENROAD_SETTINGS) $(RCX_RULES))" flow/extract.tcl $(FLOW_SCRIPTS) $(TREE)/rob.odb
 
 $(CLOSURE2)/route.spef: $(CLOSURE2)/spef_inputs.sha256
-	STAGE_INPUT=build/fast/closure/rob.odb SPEF=$@ $(OPENROAD_STAGE) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	STAGE_INPUT=$(TREE)/rob.odb SPEF=$@ $(OPENROAD_STAGE) flow/extract.tcl > $(@D)/extract.log 2>&1 \
 	  || (tail -20 $(@D)/extract.log; exit 1)
 
-$(CLOSURE2)/eco_inputs.sha256: build/fast/closure/rob.odb $(CLOSURE2)/route.spef FORCE
+$(CLOSURE2)/eco_inputs.sha256: $(TREE)/rob.odb $(CLOSURE2)/route.spef FORCE
 	@mkdir -p $(@D)/reports
 	@scripts/stamp $@ "$(strip $(CLOSURE_ECO_SETTINGS) $(FAST_REPEATER_UM))" flow/closure_eco.tcl flow/reroute.tcl flow/eco_route.tcl \
-	  scripts/route_retry flow/unroute_pins.tcl flow/extract.tcl $(FLOW_SCRIPTS) build/fast/closure/rob.odb
+	  scripts/route_retry flow/unroute_pins.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(TREE)/rob.odb
 
 $(CLOSURE2)/eco.odb: $(CLOSURE2)/eco_inputs.sha256
 	rm -f $(@D)/eco.odb $(@D)/eco_guides.odb
-	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=build/fast/closure/rob.odb SPEF=$(@D)/route.spef \
+	CORNERS="$(CTS_CORNERS)" STAGE_DIR=$(@D) STAGE_INPUT=$(TREE)/rob.odb SPEF=$(@D)/route.spef \
 	  CLOSURE_ECO_REPEATER_UM=$(FAST_REPEATER_UM) \
 	  REPORT_DIR=$(@D)/reports $(OPENROAD_STAGE) flow/closure_eco.tcl > $(@D)/closure_eco.log 2>&1 \
 	  || (tail -20 $(@D)/closure_eco.log; exit 1)
