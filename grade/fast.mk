@@ -184,3 +184,14 @@ cell-mix:
 check-skids: fast-sources
 	@mkdir -p $(CHECKS_DIR)/rob_fast
 	set -o pipefail; grade/check_skids --out $(CHECKS_DIR)/rob_fast/skids 2>&1 | tee $(CHECKS_DIR)/rob_fast/check_skids.log
+
+# Clock wiring of a final database, drawn with every other net hidden
+CLOCK_PICTURE_INPUT ?= build/fast/final/rob.odb
+CLOCK_PICTURE_OUT ?= build/fast/reports/final_clock.png
+.PHONY: clock-picture
+clock-picture:
+	@mkdir -p $(dir $(CLOCK_PICTURE_OUT))
+	rm -f $(CLOCK_PICTURE_OUT)
+	CLOCK_PICTURE_INPUT=$(CLOCK_PICTURE_INPUT) CLOCK_PICTURE_OUT=$(CLOCK_PICTURE_OUT) $(OPENROAD) scripts/clock_picture.tcl \
+	  > $(CLOCK_PICTURE_OUT:.png=.log) 2>&1 || (tail -20 $(CLOCK_PICTURE_OUT:.png=.log); exit 1)
+	test -s $(CLOCK_PICTURE_OUT)

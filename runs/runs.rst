@@ -420,3 +420,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,396 (base) um2 of cells
      - ``r40_reset_repair.rst``
+   * - R41
+     - 3ee2e6c
+     - ``rob_fast``'s clock tree edited on the closed database (7 leaf buffers to LVT, one clock pin moved, 2 nets routed again), then its second closure round: SIGNOFF PASS with ``--record``, port skew 34.6 ps against 41.65 ps, every own check
+     - +7.1 (``rob_fast``), signoff
+     - 0.0
+     - +6.0 (``rob_fast``), signoff
+     - 0
+     - 0 (routing and drc pass)
+     - 5,790 (``rob_fast``) um2 of cells
+     - ``r41_fast_tree.rst``

@@ -79,7 +79,7 @@ rob_fast,bench_ack_per_kcycle,1000
 rob_fast,bench_beat_per_kcycle,1000
 rob_fast,bench_cycles,4860
 rob_fast,bench_hdr_per_kcycle,1000
-rob_fast,cell_area_um2,5790.21
+rob_fast,cell_area_um2,5790.3
 rob_fast,core_area_um2,20605.6
 rob_fast,die_area_um2,21870
 rob_fast,excepted_endpoints,24
@@ -87,8 +87,8 @@ rob_fast,exceptions,5
 rob_fast,hold_slack_ns,0.006043
 rob_fast,max_delays_ns,2.499
 rob_fast,period_ns,0.833
-rob_fast,power_mw,240.939
-rob_fast,setup_slack_ns,0.010034
+rob_fast,power_mw,240.947
+rob_fast,setup_slack_ns,0.007056
 rob_fast,synth_cells,33971
 rob_fast,timed_endpoints,31526
-rob_fast,wire_length_um,369905
+rob_fast,wire_length_um,369911

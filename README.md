@@ -12,7 +12,7 @@ each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. Release 1.3
 (commit fb079fb, run R39) builds and signs off all five in one clean make. Since then the resets
 of every level are asserted on a clock edge (below). Run R40 laid out all five again from that RTL
-and signed off `rob` to `rob_eco3`, and `rob_fast` misses its port-skew bar there.
+and signed off `rob` to `rob_eco3`, and R41 signed off `rob_fast` after an edit of its clock tree.
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
@@ -40,22 +40,30 @@ change is in the RTL of every level (commits f26a63b to d153caa).
 The picture is the routed and filled base of R40, wiring hidden.
 
 Run R40 (`runs/r40_reset_repair.rst`) laid out every level again from the changed RTL, in the
-working build at d153caa, and ran `signoff run --record` and every own check on each. Each
-level's figures replace release 1.3's rows in `runs/signoff.csv`:
+working build at d153caa, and ran `signoff run --record` and every own check on each. `rob_fast`
+missed its port-skew bar there, and R41 (`runs/r41_fast_tree.rst`) signed it off at 3ee2e6c with
+a tree stage of its own. Each level's figures replace release 1.3's rows in `runs/signoff.csv`:
 
-| Level | `signoff run --record` (R40) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop | Own checks |
+| Level | `signoff run --record` (R40, R41) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop | Own checks |
 |---|---|---|---|---|---|---|---|
 | `rob` | `SIGNOFF PASS`, 28 checks | 943 ps | +5.9 ps | +6.0 ps | 211.16 mW | 1.45% | pass |
 | `rob_eco1` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.3 ps | +6.0 ps | 211.43 mW | 1.46% | pass |
 | `rob_eco2` | `SIGNOFF PASS`, 29 checks | 943 ps | +4.9 ps | +5.7 ps | 211.44 mW | 1.46% | pass |
 | `rob_eco3` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.2 ps | +5.9 ps | 211.44 mW | 1.46% | pass |
-| `rob_fast` | `SIGNOFF FAIL` (`clocks`), 27 checks pass | 833 ps | +10.0 ps | +6.0 ps | 240.94 mW | 1.81% | pass |
+| `rob_fast` | `SIGNOFF PASS`, 28 checks (R41) | 833 ps | +7.1 ps | +6.0 ps | 240.95 mW | 1.81% | pass |
 
-`rob_fast` fails one check, `clocks`: its port skew is 48.8 ps against the bar of 41.65 ps. One
-DMA skid register sits alone on a leaf buffer of the tree, 48.8 ps ahead of the reference
-register, and 32 `u_in.in_hdr` registers lie 0.2 to 1.8 ps past the late side of the bar. R37
-met the bar at 37.4 ps with the same flow. The grade is not signed off at d153caa, and its row
-in `runs/signoff.csv` is R40's. Release 1.3's `rob_fast` (fb079fb) is unchanged by this.
+In R40 `rob_fast` failed one check, `clocks`, with a port skew of 48.8 ps against its bar of
+41.65 ps. One DMA skid register hung alone on a branch buffer of the tree, and 32 `u_in.in_hdr`
+registers lay up to 1.8 ps past the late side. The grade now edits its tree on the closed
+database before its second closure round (`flow/tree_eco.tcl`). Leaf buffers of late port
+registers take a faster threshold, and an early register's clock pin moves to a nearby leaf
+that is near the mean. On R40's layout that took 7 leaves to LVT and moved one pin, and R41
+signs the grade off with a port skew of 34.6 ps, setup +7.1 ps and hold +6.0 ps.
+
+<img src="doc/images/rob_fast_r41_clock.png" width="320" alt="rob_fast's clock wiring after the tree edit, every other net hidden">
+
+The picture is `rob_fast`'s clock wiring in R41's final database, drawn by `make clock-picture`
+with every other net hidden.
 
 The three ECOs were made again on the new base with their own scripts: eco1 adds 90 cells and
 moves 2, eco2 adds 13, and eco3 wires in 14 spares and changes 29 nets. In this layout eco3 removes the old
@@ -95,7 +103,9 @@ The timing patch, each change answering a placement or sign-off report (R32 to R
 The tree stage puts the cones of `dma_ready`, `ack_ready` and `cpl_ready` on SLVT before its
 repair, global route skips buffer removal in repair (GRT-0228), and the closure ECO runs twice,
 the second round with a repeater on a long net of a path that the extracted parasitics still read
-under its margin (`CLOSURE_ECO_REPEATER_UM`). These settings are empty for the other revisions.
+under its margin (`CLOSURE_ECO_REPEATER_UM`). Between the two rounds the grade's clock tree is
+edited until every port register lies within 36 ps of the mean arrival (`build/fast/tree`,
+since R41). These settings and stages are not used by the other revisions.
 
 At release 1.3 `rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build, whose final database
 R38 and the release run R39 repeated byte for byte): `SIGNOFF PASS`
@@ -358,11 +368,11 @@ Closed:
   cases, each seen to fail on the RTL before the change, and the layouts of all five levels
   (R40). `rob` to `rob_eco3` sign off at R40 with every own check passing, and CI passed 8 of 8
   at d153caa in 18 min 12 s in a clean clone with an empty HOME.
+- `rob_fast` signs off after the reset change (R41, 3ee2e6c): a tree stage on the closed
+  database holds its port registers within 36 ps of the mean, and the port skew is 34.6 ps
+  against 41.65 ps. Every own check passes on it.
 
 Open:
-- `rob_fast` misses its port-skew bar after the reset change (R40): 48.8 ps against 41.65 ps,
-  from one DMA skid register alone on a leaf buffer and 32 `u_in.in_hdr` registers up to 1.8 ps
-  late. No ECO of the tree has been tried.
 - The reset change has had no clean-checkout `make signoff` and no `--release` run, so R40's
   databases are not yet repeated and no release carries the change. `make handoff` built the
   folders of `rob` to `rob_eco3` from R40 (`HANDOFF PASS`, 33 files each), and refused
@@ -406,6 +416,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make check-skids` | `rob_fast`'s DMA and completion skid against the base's, cycle by cycle in Icarus |
 | `make -j3 signoff SIGNOFF_FLAGS="-j 4"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (5 h 49 min from an empty `build/` in R39; outside CI). `-j 4` holds each sign-off run to four cores, which kept the make within 41.7 GB of memory. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make cell-mix` | A final database's cells by kind (logic, hold, repair, clock tree, spare) and threshold |
+| `make clock-picture` | A final database's clock wiring with every other net hidden, `build/fast/reports/final_clock.png` by default |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
 | `make handoff` | The hand-off folders from built revisions and their sign-off runs |
 | `make own-checks`, `make own-checks-NAME` | Four-state, scan shift, figures, views and views-at-a-top checks of every revision or of one |
