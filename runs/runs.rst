@@ -430,3 +430,13 @@ corner named. Areas are standard-cell area plus macros.
      - 0 (routing and drc pass)
      - 5,790 (``rob_fast``) um2 of cells
      - ``r41_fast_tree.rst``
+   * - R42
+     - fcb79f9
+     - release 1.4: every level rebuilt from an empty ``build/`` in a fresh clone (``make -j3 gds eco3``, ``make fast``), each database equal by ``cmp`` to R40's and R41's working build, then ``signoff run --release`` and every own check on each level beside the locked limits: all five SIGNOFF PASS with ``lock`` and ``record``; five hand-off folders
+     - +5.9 (base), +5.3 (eco1), +4.9 (eco2), +5.2 (eco3), +7.1 (``rob_fast``), signoff
+     - 0.0
+     - +6.0 (base), +6.0 (eco1), +5.7 (eco2), +5.9 (eco3), +6.0 (``rob_fast``), signoff
+     - 0
+     - 0 (routing and drc pass)
+     - 5,396 (base) and 5,790 (``rob_fast``) um2 of cells
+     - ``r42_release_1_4.rst``

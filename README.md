@@ -9,15 +9,39 @@ in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revi
 `rob`, `rob_eco1` (hole-fill ACK), `rob_eco2` (hole-fill ACK and the `STATUS.OVERRUN` flag),
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 (`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
-speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. Release 1.3
-(commit fb079fb, run R39) builds and signs off all five in one clean make. Since then the resets
-of every level are asserted on a clock edge (below). Run R40 laid out all five again from that RTL
-and signed off `rob` to `rob_eco3`, and R41 signed off `rob_fast` after an edit of its clock tree.
+speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. Release 1.4
+(commit fcb79f9, run R42) carries resets that are asserted on a clock edge on all five levels,
+each rebuilt from a clean checkout and signed off with `--release`.
 
 <img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
 The picture is the routed and filled base of the release run R31 (`runs/runs.rst`), wiring
 hidden.
+
+## Release 1.4
+
+Release 1.4 is commit fcb79f9, tagged `v1.4` where tags are kept. Run R42
+(`runs/r42_release_1_4.rst`) rebuilt every level from an empty `build/` in a fresh clone beside
+the locked limits, with `make -j3 gds eco3` and `make fast`, found every database the same file
+by `cmp` as the working build's of R40 and R41, and signed each level off with
+`make signoff-NAME checked-NAME SIGNOFF_FLAGS="--release -j 3"` at fcb79f9:
+
+| Level | `signoff run --release` (R42) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop | Port skew | Own checks |
+|---|---|---|---|---|---|---|---|---|
+| `rob` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.9 ps | +6.0 ps | 211.16 mW | 1.45% | 26.5 ps | pass |
+| `rob_eco1` | `SIGNOFF PASS`, 30 checks | 943 ps | +5.3 ps | +6.0 ps | 211.43 mW | 1.46% | 26.3 ps | pass |
+| `rob_eco2` | `SIGNOFF PASS`, 30 checks | 943 ps | +4.9 ps | +5.7 ps | 211.44 mW | 1.46% | 24.8 ps | pass |
+| `rob_eco3` | `SIGNOFF PASS`, 30 checks | 943 ps | +5.2 ps | +5.9 ps | 211.44 mW | 1.46% | 25.1 ps | pass |
+| `rob_fast` | `SIGNOFF PASS`, 29 checks | 833 ps | +7.1 ps | +6.0 ps | 240.95 mW | 1.81% | 34.6 ps | pass |
+
+`lock` and `record` passed on every level, `record` against the figures that R40 and R41 wrote
+into `runs/signoff.csv` with `--record`, and `frozen` on each ECO revision. Every own check
+passed on every level (four-state, scan shift through 16 chains, own figures, views, views at a
+top, the power grid of each ECO, and `rob_fast`'s footprint and skid checks), and `make handoff`
+built the five folders (`HANDOFF PASS`, 33 files each, commit fcb79f9 clean). Unlike releases 1.1 to 1.3, the release was not
+one `make signoff` from an empty `build/`: the layouts were made by two clean makes that started
+before the last records landed, and each level was then signed off in the same clone, so no run
+time of the whole make is given. R42 records the commits and times.
 
 ## Resets after release 1.3
 
@@ -68,8 +92,8 @@ with every other net hidden.
 The three ECOs were made again on the new base with their own scripts: eco1 adds 90 cells and
 moves 2, eco2 adds 13, and eco3 wires in 14 spares and changes 29 nets. In this layout eco3 removes the old
 M6 wire of the hole-fill flag, whose loads it moves, so V5 and M6 change by removal and V6 and
-M7 are held (at release 1.2 and 1.3 V5 and M6 were held too). No clean-checkout `make signoff`
-and no `--release` run have been made at d153caa, and it is not a release.
+M7 are held (at release 1.2 and 1.3 V5 and M6 were held too). Release 1.4 (R42) repeats these
+layouts from a clean checkout and signs them off with `--release`.
 
 ## Speed grade rob_fast
 
@@ -252,8 +276,8 @@ revisions' RTL changes are patches under `eco/`. The tags `rtl-freeze`, `v1.0`, 
 
 ## Targets and results
 
-This table holds release 1.3's figures. R40's, for the reset change on main, are under Resets
-after release 1.3 above. Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R39's databases repeat,
+This table holds release 1.3's figures. Release 1.4's, for the reset change, are under Release
+1.4 above. Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R39's databases repeat,
 unless the last column says otherwise. The `rob_fast` column is from R37 (commits 5ff23ff to
 8287fcf, working build), whose databases R39 at fb079fb repeated byte for byte, unless the
 cell says otherwise, the grade's own limits being those of the base with the clocks at 833 and
@@ -371,12 +395,13 @@ Closed:
 - `rob_fast` signs off after the reset change (R41, 3ee2e6c): a tree stage on the closed
   database holds its port registers within 36 ps of the mean, and the port skew is 34.6 ps
   against 41.65 ps. Every own check passes on it.
+- Release 1.4 (R42, fcb79f9): every level rebuilt from a clean checkout, each database the same
+  file as the working build's, and `--release` passing on all five.
 
 Open:
-- The reset change has had no clean-checkout `make signoff` and no `--release` run, so R40's
-  databases are not yet repeated and no release carries the change. `make handoff` built the
-  folders of `rob` to `rob_eco3` from R40 (`HANDOFF PASS`, 33 files each), and refused
-  `rob_fast`'s, whose sign-off failed.
+- Release 1.4 was laid out by two clean makes and signed off level by level in the same clone
+  (R42), not by one `make signoff` from an empty `build/`, so the whole make's run time at 1.4
+  is not measured.
 - In R40's layout `rob_eco3` removes an old M6 wire, so only V6 and M7 are held, where release
   1.3 held V5 and M6 as well.
 - The release make took 5 h 49 min, over the aim of about 4.5 hours (R39): every stage ran slower
