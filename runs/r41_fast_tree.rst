@@ -118,5 +118,6 @@ The same make ran the grade's own checks on the final database, and all passed:
 What was not run
 ----------------
 
-The stage and the sign-off ran in the working build only. The other levels are not changed by
-this stage.
+The stage and the sign-off ran in the working build. R42 later made the grade again from a clean
+checkout, with the same final database, and signed it off with ``--release``. The other levels are
+not changed by this stage.

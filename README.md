@@ -93,7 +93,9 @@ The three ECOs were made again on the new base with their own scripts: eco1 adds
 moves 2, eco2 adds 13, and eco3 wires in 14 spares and changes 29 nets. In this layout eco3 removes the old
 M6 wire of the hole-fill flag, whose loads it moves, so V5 and M6 change by removal and V6 and
 M7 are held (at release 1.2 and 1.3 V5 and M6 were held too). Release 1.4 (R42) repeats these
-layouts from a clean checkout and signs them off with `--release`.
+layouts from a clean checkout and signs them off with `--release`. The ECO scripts in the tree make
+release 1.4's layouts. Those that made release 1.3's, eco3's script before this change among
+them, run at fb079fb (tag `v1.3`).
 
 ## Speed grade rob_fast
 
