@@ -398,7 +398,8 @@ Closed:
   database holds its port registers within 36 ps of the mean, and the port skew is 34.6 ps
   against 41.65 ps. Every own check passes on it.
 - Release 1.4 (R42, fcb79f9): every level rebuilt from a clean checkout, each database the same
-  file as the working build's, and `--release` passing on all five.
+  file as the working build's, and `--release` passing on all five. CI passed 8 of 8 at 7492f9f in 20 min 20 s,
+  in a clean clone with an empty HOME.
 
 Open:
 - Release 1.4 was laid out by two clean makes and signed off level by level in the same clone
