@@ -45,9 +45,11 @@ instances on a chip are of the same revision.
 
 ``rob_eco3`` is a metal-only change of ``rob_eco2``: it uses spare cells
 that the base already holds, so its cells, their places and the fill are
-exactly eco2's. Its wires differ from eco2's on M1 to M5 and V1 to V4 only.
-V5, M6, V6 and M7 are eco2's, which sign-off holds (R30). A chip that has
-taped out with eco2 takes eco3 with new masks for M1 to M5 and V1 to V4. The tracker takes the new bit
+exactly eco2's. In release 1.4 its wires differ from eco2's on M1 to M6 and
+V1 to V5, because the edit removes an M6 wire of the hole-fill flag whose
+loads it moves. V6 and M7 are eco2's, which sign-off holds (R42). A chip that
+has taped out with release 1.4's eco2 takes eco3 with new masks for M1 to M6
+and V1 to V5. The tracker takes the new bit
 one ``clk`` cycle after the register block, on a spare flop of its own, which
 the ``CTRL`` rule allows for (Changing ``HOLEFILL_EN``, in the interface
 document).
@@ -137,7 +139,7 @@ The block comes in two speed grades. The revisions above run ``clk`` at
 placed and routed anew, so nothing but its outline and pins is shared with
 ``rob``. Choose it for a port whose fabric runs ``clk`` above 1.06 GHz, and
 one of the 1.06 GHz revisions otherwise, since ``rob_fast`` draws more power
-(241.0 against 211.1 mW at TT on the testbench's workload, R37 against R31)
+(240.95 against 211.16 mW at TT on the testbench's workload, R42)
 and takes one more cycle of ACK latency (10 against 9 cycles in the
 testbench). Its DMA and completion outputs pass a 2:1 select after their
 registers, which its views' clock-to-output figures include.
@@ -206,7 +208,8 @@ sign-off run are the ones the chip expects, because the reports belong to
 that run and not to a later rebuild. The ECO stage repeats byte for byte
 from one checkout to another (R19, and every stage of all three
 revisions in R20 and R21, release 1.0; every database of all four revisions
-in R31, release 1.2, against the working build), but a revision rebuilt at another commit
+in R31, release 1.2, and of all five levels in R42, release 1.4, against the
+working build), but a revision rebuilt at another commit
 still needs a sign-off run of its own before its reports apply.
 
 Each corner has a late and an early Liberty view, written in one OpenROAD
@@ -262,40 +265,56 @@ extraction.
 Figures at hand-off
 -------------------
 
-All four revisions gave ``SIGNOFF PASS`` in the release run R31, one
-``make -j2 signoff`` from an empty build folder at commit c363a8e (release
-1.2), with nothing pending. Setup and hold were checked in both modes at SS,
-TT and FF, with extracted parasitics and 5% OCV.
+Every level of release 1.4 gave ``SIGNOFF PASS`` with the release bars in
+run R42, at commit fcb79f9, from a clean checkout, with nothing pending.
+Setup and hold were checked in both modes at SS, TT and FF, with extracted
+parasitics and 5% OCV. The static IR drop is fed at the M7 pins, and the
+worse rail is VDD in every level.
 
-.. list-table:: Sign-off figures (R31)
+.. list-table:: Sign-off figures (R42)
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 14 14 14 20 22
 
-   * - Revision
+   * - Level
+     - Clock
      - Setup WNS
      - Hold WNS
      - Power at TT, workload
+     - Static IR drop, VDD
    * - ``rob``
-     - +5.7 ps
+     - 943 ps
      - +5.9 ps
-     - 211.1 mW
+     - +6.0 ps
+     - 211.16 mW
+     - 1.45% (10.18 mV)
    * - ``rob_eco1``
-     - +4.1 ps
-     - +5.7 ps
-     - 211.4 mW
+     - 943 ps
+     - +5.3 ps
+     - +6.0 ps
+     - 211.43 mW
+     - 1.46% (10.25 mV)
    * - ``rob_eco2``
-     - +4.4 ps
-     - +5.3 ps
-     - 211.4 mW
+     - 943 ps
+     - +4.9 ps
+     - +5.7 ps
+     - 211.44 mW
+     - 1.46% (10.25 mV)
    * - ``rob_eco3``
-     - +4.4 ps
-     - +5.3 ps
-     - 211.4 mW
+     - 943 ps
+     - +5.2 ps
+     - +5.9 ps
+     - 211.44 mW
+     - 1.46% (10.25 mV)
+   * - ``rob_fast``
+     - 833 ps
+     - +7.1 ps
+     - +6.0 ps
+     - 240.95 mW
+     - 1.81% (12.70 mV)
 
-The static IR drop in R31 is at most 1.22% (8.56 mV) on VDD and 1.10%
-(7.68 mV) on VSS in all four revisions, fed at the M7 pins. The timing slack is a few
-picoseconds in all four revisions, so the limits under `Clocks`_ and `Port
-budgets`_ must be met as stated and leave nothing to trade.
+The timing slack is a few picoseconds in every level, so the limits under
+`Clocks`_ and `Port budgets`_ must be met as stated and leave nothing to
+trade.
 
 Figures that are estimates
 --------------------------
@@ -308,8 +327,8 @@ rest on it and are estimates:
 - Setup and hold slack at SS and FF on any path that starts or ends at a
   macro pin. These are the tracker and staging read and write paths, and the
   worst slack of a revision includes them.
-- The power figure at TT, of which 187.7 mW is the macros' Liberty power
-  (R31).
+- The power figure at TT, of which 187.7 mW is the macros' power in the
+  1.06 GHz revisions and 212.1 mW in ``rob_fast`` (R42).
 - The static IR drop, which rests on that power and on the specification's
   power for each macro (see `Power`_).
 
@@ -470,10 +489,10 @@ A core reset in the middle of traffic puts two rules on the neighbours:
 - The DMA peer must abandon a packet whose ``dma_last`` it never saw, since
   the block sends no further beats of it after the reset.
 
-The block keeps running for two ``clk`` edges after a core reset is asserted
-and clears its outputs at the third, as the interface document gives under
-Resets. A beat, descriptor or notice that is valid at the assertion can still
-be transferred in those edges, whole and correct, and one that is still
+The block runs normally through the first two ``clk`` edges after a core
+reset is asserted and takes the reset at the third, as the interface document
+gives under Resets. A beat, descriptor or notice that is valid can still be
+transferred at ``clk`` edges 1 to 3, whole and correct, and one that is still
 waiting for its ready at the third edge is never sent.
 
 Sender and fabric

@@ -954,7 +954,9 @@ to the buffer's input net, and ``flow/trim_wire.py`` removes only the branch
 to that ``SI`` from the buffer's wire. In R28 the edit moved the ACK load
 ``eco1_cell_41/A2`` instead. It sits 31 um from its buffer, on a net that eco2
 had routed on M6, so moving it removed that M6 wire. With the trim, V5 to M7
-stay as eco2 drew them (R30).
+stayed as eco2 drew them from R30 to release 1.3. In release 1.4's layout the
+hole-fill flag itself runs on M6, and the edit moves its loads, so eco3
+removes that wire and four V5 vias. V6 and M7 are held (R42).
 
 Spare cells
 -----------
@@ -1246,9 +1248,9 @@ swaps for 3 ps at sign-off). Faster cells shorten the short paths, so hold at
 FF is watched at every stage, and the closure ECO adds delay cells where the
 swaps leave hold under its margin.
 
-In the base's core (130.68 x 157.68 um) the grade's netlist starts at 50.9%
-utilization after the scan swap, against 48.1% for the base, and the flow's
-ceiling of 70% still leaves room for repair.
+In the base's core (130.68 x 157.68 um) the grade's netlist starts at 49.7%
+utilization after the scan swap, against 48.1% for the base (R42), and the
+flow's ceiling of 70% still leaves room for repair.
 
 Power and IR drop
 -----------------
@@ -1256,14 +1258,14 @@ Power and IR drop
 The macro powers scale with the clock: 3.5 x 943 / 833 = 3.96 mW per
 128x64 macro and 2.83 mW per 64x64 macro, 73.0 mW in all, or 104 mA at
 0.70 V. Against the 21 mV limit the grid must then stay below about
-0.20 ohm effective, against 0.23 ohm in the base. The released base reads
-1.22% on VDD, so the grade is expected near 1.4 to 1.5%, still well inside
-3%. The grid is the base's.
+0.20 ohm effective, against 0.23 ohm in the base. The base read 1.22% on
+VDD at release 1.3, so the grade was expected near 1.4 to 1.5%, still well
+inside 3%. The grid is the base's.
 
-Signed off, the grade reads 1.67% (11.72 mV) on the worse rail and 241.0 mW
-at TT on the testbench's workload, 212.1 mW of it the macros' (R37). The
-drop came out above the estimate of 1.4 to 1.5%, and the difference has not
-been traced. With the skid entries on the free clock (691 registers that the
+Signed off at release 1.4, the grade reads 1.81% (12.70 mV) on the worse
+rail and 240.95 mW at TT on the testbench's workload, 212.1 mW of it the
+macros' (R42), where the base reads 1.45%. The grade's drop came out above
+the estimate (1.67% in R37), and the difference has not been traced. With the skid entries on the free clock (691 registers that the
 base gates) the power is level with R34's 241.1 mW, which had the gated
 spare entry and the heads' late clock.
 

@@ -127,6 +127,7 @@ Against release 1.3 (R39) the base has 116 more function cells (39,084 against 3
 spare cells (1,276 in 58 clusters, since the clusters follow the placed cells), SLVT at 5.1%
 against 4.0%, and static IR drop of 1.45% against 1.22%. The worst setup path is still
 ``dma_ready`` into the DMA skid's head registers, and the worst hold path a scan input.
+``doc/images/rob_r40.png`` is the base's ``final_cells.png`` from this run.
 
 ``make cell-mix`` on the base's final database:
 

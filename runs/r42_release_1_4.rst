@@ -71,6 +71,9 @@ skid checks. ``make handoff`` then built the five folders:
 
 The sign-off runs and own checks took from 23:04 to 01:13.
 
+The base's ``final_cells.png`` is the same file by ``cmp`` as ``doc/images/rob_r40.png``, which R40
+drew, and ``doc/images/rob_fast_r42.png`` is ``rob_fast``'s ``final_cells.png`` from this run.
+
 What was not run
 ----------------
 

@@ -9,93 +9,47 @@ in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revi
 `rob`, `rob_eco1` (hole-fill ACK), `rob_eco2` (hole-fill ACK and the `STATUS.OVERRUN` flag),
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 (`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
-speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. Release 1.4
-(commit fcb79f9, run R42) carries resets that are asserted on a clock edge on all five levels,
-each rebuilt from a clean checkout and signed off with `--release`.
+speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. The current
+release of all five levels is 1.4 (commit fcb79f9, run R42).
 
-<img src="doc/images/layout.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
+<img src="doc/images/rob_r40.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
-The picture is the routed and filled base of the release run R31 (`runs/runs.rst`), wiring
-hidden.
+The picture is the routed and filled base that release 1.4 delivers, wiring hidden. R40 drew it,
+and R42's clean rebuild wrote the same final database and the same picture.
 
 ## Release 1.4
 
-Release 1.4 is commit fcb79f9, tagged `v1.4` where tags are kept. Run R42
-(`runs/r42_release_1_4.rst`) rebuilt every level from an empty `build/` in a fresh clone beside
-the locked limits, with `make -j3 gds eco3` and `make fast`, found every database the same file
-by `cmp` as the working build's of R40 and R41, and signed each level off with
-`make signoff-NAME checked-NAME SIGNOFF_FLAGS="--release -j 3"` at fcb79f9:
+Release 1.4 is commit fcb79f9, tagged `v1.4` where tags are kept. Its figures are those under
+Targets and results. Run R42 (`runs/r42_release_1_4.rst`) rebuilt every level from an empty
+`build/` in a fresh clone beside the locked limits, with `make -j3 gds eco3` and `make fast`,
+found every database the same file by `cmp` as the working build's of R40 and R41, and signed
+each level off with `make signoff-NAME checked-NAME SIGNOFF_FLAGS="--release -j 3"` at fcb79f9:
 
-| Level | `signoff run --release` (R42) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop | Port skew | Own checks |
-|---|---|---|---|---|---|---|---|---|
-| `rob` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.9 ps | +6.0 ps | 211.16 mW | 1.45% | 26.5 ps | pass |
-| `rob_eco1` | `SIGNOFF PASS`, 30 checks | 943 ps | +5.3 ps | +6.0 ps | 211.43 mW | 1.46% | 26.3 ps | pass |
-| `rob_eco2` | `SIGNOFF PASS`, 30 checks | 943 ps | +4.9 ps | +5.7 ps | 211.44 mW | 1.46% | 24.8 ps | pass |
-| `rob_eco3` | `SIGNOFF PASS`, 30 checks | 943 ps | +5.2 ps | +5.9 ps | 211.44 mW | 1.46% | 25.1 ps | pass |
-| `rob_fast` | `SIGNOFF PASS`, 29 checks | 833 ps | +7.1 ps | +6.0 ps | 240.95 mW | 1.81% | 34.6 ps | pass |
+| Level | `signoff run --release` (R42) | `frozen` | Own checks | `make handoff` |
+|---|---|---|---|---|
+| `rob` | `SIGNOFF PASS`, 29 checks | n/a | pass | `HANDOFF PASS`, 33 files |
+| `rob_eco1` | `SIGNOFF PASS`, 30 checks | pass | pass | `HANDOFF PASS`, 33 files |
+| `rob_eco2` | `SIGNOFF PASS`, 30 checks | pass | pass | `HANDOFF PASS`, 33 files |
+| `rob_eco3` | `SIGNOFF PASS`, 30 checks | pass (V6 and M7 held) | pass | `HANDOFF PASS`, 33 files |
+| `rob_fast` | `SIGNOFF PASS`, 29 checks | n/a | pass | `HANDOFF PASS`, 33 files |
 
 `lock` and `record` passed on every level, `record` against the figures that R40 and R41 wrote
-into `runs/signoff.csv` with `--record`, and `frozen` on each ECO revision. Every own check
-passed on every level (four-state, scan shift through 16 chains, own figures, views, views at a
-top, the power grid of each ECO, and `rob_fast`'s footprint and skid checks), and `make handoff`
-built the five folders (`HANDOFF PASS`, 33 files each, commit fcb79f9 clean). Unlike releases 1.1 to 1.3, the release was not
-one `make signoff` from an empty `build/`: the layouts were made by two clean makes that started
-before the last records landed, and each level was then signed off in the same clone, so no run
-time of the whole make is given. R42 records the commits and times.
+into `runs/signoff.csv` with `--record`. The own checks are four-state, scan shift through 16
+chains, own figures, views, views at a top, the power grid of each ECO, and `rob_fast`'s
+footprint and skid checks. The hand-off folders were built at fcb79f9 with a clean checkout.
+The release was not one `make signoff` from an empty `build/` (see Open).
 
-## Resets after release 1.3
+Changes from release 1.3 (commit fb079fb, run R39, tag `v1.3`), built in R40 and R41:
 
-Each reset port is now sampled on its own clock by a two-flop synchronizer with no asynchronous
-clear, and every register of the domain takes the reset from the second flop. A reset is
-therefore asserted on a clock edge, the third after the port falls, and the reset tree is timed
-like any other path, so no output and no register that the other domain reads is ever partly
-reset. A second pair of flops in each synchronizer, cleared asynchronously, gates only the
-outputs that must fall at once: `fab_tready`, the three AXI4-Lite readies, `axil_bvalid` and
-`axil_rvalid`. `dma_valid`, `ack_valid` and `cpl_valid` keep to the handshake through the
-third edge and are low, with their data 0, from it. A flow-init command whose `INIT_BUSY` reads
-1 when the core takes a reset is kept and runs after the sweep, and an `INIT_CMD` write that
-meets the end of the previous command is answered a `reg_clk` cycle later. The interface
-document gives the behaviour under Resets, and the bench's `resets` run checks it, including a
-reset in each of 20 cycles of a flow-init command and a pulse that no clock edge samples. The
-change is in the RTL of every level (commits f26a63b to d153caa).
-
-<img src="doc/images/rob_r40.png" width="320" alt="Routed base of rob after the reset change, wiring hidden, with release 1.3's macro placement">
-
-The picture is the routed and filled base of R40, wiring hidden.
-
-Run R40 (`runs/r40_reset_repair.rst`) laid out every level again from the changed RTL, in the
-working build at d153caa, and ran `signoff run --record` and every own check on each. `rob_fast`
-missed its port-skew bar there, and R41 (`runs/r41_fast_tree.rst`) signed it off at 3ee2e6c with
-a tree stage of its own. Each level's figures replace release 1.3's rows in `runs/signoff.csv`:
-
-| Level | `signoff run --record` (R40, R41) | Clock | Setup WNS | Hold WNS | Power at TT | Static IR drop | Own checks |
-|---|---|---|---|---|---|---|---|
-| `rob` | `SIGNOFF PASS`, 28 checks | 943 ps | +5.9 ps | +6.0 ps | 211.16 mW | 1.45% | pass |
-| `rob_eco1` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.3 ps | +6.0 ps | 211.43 mW | 1.46% | pass |
-| `rob_eco2` | `SIGNOFF PASS`, 29 checks | 943 ps | +4.9 ps | +5.7 ps | 211.44 mW | 1.46% | pass |
-| `rob_eco3` | `SIGNOFF PASS`, 29 checks | 943 ps | +5.2 ps | +5.9 ps | 211.44 mW | 1.46% | pass |
-| `rob_fast` | `SIGNOFF PASS`, 28 checks (R41) | 833 ps | +7.1 ps | +6.0 ps | 240.95 mW | 1.81% | pass |
-
-In R40 `rob_fast` failed one check, `clocks`, with a port skew of 48.8 ps against its bar of
-41.65 ps. One DMA skid register hung alone on a branch buffer of the tree, and 32 `u_in.in_hdr`
-registers lay up to 1.8 ps past the late side. The grade now edits its tree on the closed
-database before its second closure round (`flow/tree_eco.tcl`). Leaf buffers of late port
-registers take a faster threshold, and an early register's clock pin moves to a nearby leaf
-that is near the mean. On R40's layout that took 7 leaves to LVT and moved one pin, and R41
-signs the grade off with a port skew of 34.6 ps, setup +7.1 ps and hold +6.0 ps.
-
-<img src="doc/images/rob_fast_r41_clock.png" width="320" alt="rob_fast's clock wiring after the tree edit, every other net hidden">
-
-The picture is `rob_fast`'s clock wiring in R41's final database, drawn by `make clock-picture`
-with every other net hidden.
-
-The three ECOs were made again on the new base with their own scripts: eco1 adds 90 cells and
-moves 2, eco2 adds 13, and eco3 wires in 14 spares and changes 29 nets. In this layout eco3 removes the old
-M6 wire of the hole-fill flag, whose loads it moves, so V5 and M6 change by removal and V6 and
-M7 are held (at release 1.2 and 1.3 V5 and M6 were held too). Release 1.4 (R42) repeats these
-layouts from a clean checkout and signs them off with `--release`. The ECO scripts in the tree make
-release 1.4's layouts. Those that made release 1.3's, eco3's script before this change among
-them, run at fb079fb (tag `v1.3`).
+- Each reset is synchronized on its own clock and takes effect on a clock edge, and a flow-init
+  command whose `INIT_BUSY` reads 1 at a core reset runs after the sweep. The behaviour is
+  given in the Killdeer-ROB interface, under Resets. The change is in the RTL of every level,
+  and the bench's `resets` run has four new cases.
+- Every level was laid out again. The ECO scripts in the tree make release 1.4's layouts. Those
+  that made release 1.3's, eco3's script among them, run at fb079fb.
+- `rob_fast` has a clock tree stage of its own on the closed database (`flow/tree_eco.tcl`),
+  which holds its port registers within 36 ps of the mean clock arrival.
+- `make clock-picture` draws a final database's clock wiring.
 
 ## Speed grade rob_fast
 
@@ -105,12 +59,12 @@ pins, macros, floorplan, scan and spare plans, modes, uncertainty and port budge
 (Killdeer-ROB block plan, Speed grade rob_fast). It is built from `rtl/` with the three ECO RTL
 patches and a timing patch of its own (`grade/fast_rtl.patch`) in `build/fast/src`, with
 `rob.sdc`'s periods set to 833 and 1666 ps (`grade/rob_fast_sdc.sed`), by `make fast`. The
-released revisions and their sources do not change.
+released revisions and their sources do not change. Its sign-off figures are in the `rob_fast`
+column under Targets and results.
 
-<img src="doc/images/rob_fast_r37.png" width="320" alt="Routed rob_fast, wiring hidden, with the base's macro placement">
+<img src="doc/images/rob_fast_r42.png" width="320" alt="Routed rob_fast, wiring hidden, with the base's macro placement">
 
-The picture is the routed and filled `rob_fast` of R37, wiring hidden. R38 and the release run
-R39 drew the same file from their own final databases.
+The picture is the routed and filled `rob_fast` that release 1.4 delivers (R42), wiring hidden.
 
 The timing patch, each change answering a placement or sign-off report (R32 to R37):
 
@@ -130,18 +84,8 @@ The tree stage puts the cones of `dma_ready`, `ack_ready` and `cpl_ready` on SLV
 repair, global route skips buffer removal in repair (GRT-0228), and the closure ECO runs twice,
 the second round with a repeater on a long net of a path that the extracted parasitics still read
 under its margin (`CLOSURE_ECO_REPEATER_UM`). Between the two rounds the grade's clock tree is
-edited until every port register lies within 36 ps of the mean arrival (`build/fast/tree`,
-since R41). These settings and stages are not used by the other revisions.
-
-At release 1.3 `rob_fast` signs off (R37, commits 5ff23ff to 8287fcf, in the working build, whose final database
-R38 and the release run R39 repeated byte for byte): `SIGNOFF PASS`
-with 28 checks passing, setup +6.5 ps and hold +6.0 ps, port skew 37.4 ps against the 41.65 ps
-bar, power 241.0 mW at TT, static IR drop 1.67% (11.72 mV), utilization 55.1% and SLVT 5.5%.
-Every own check passes on it (four-state, scan shift through 16 chains, own figures, views, views
-at a top, footprint, skid comparison), and `make handoff-rob_fast` builds its folder. Its figures are in
-`runs/signoff.csv`, written by `--record`. Three earlier attempts kept `dma_ready` as the last
-select before 650 skid head registers and missed: R34 signed off at -24.1 ps with 37 heads past
-the port skew bar, R35 routed at -23.7 ps and R36 read -19.9 ps at global route (`runs/runs.rst`).
+edited until every port register lies within 36 ps of the mean arrival (`build/fast/tree`).
+These settings and stages are not used by the other revisions.
 
 ## Release 1.3
 
@@ -272,146 +216,126 @@ Changes from release 1.0 (commit 97b12d7, run R21, tag `v1.0`):
   stages up to detailed routing are byte for byte those of R21.
 - The window counting script for sign-off's DRC samples is gone (see Open).
 
-RTL freeze is commit 4b138b4; `rtl/` and `design.json` have not changed since, and the ECO
-revisions' RTL changes are patches under `eco/`. The tags `rtl-freeze`, `v1.0`, `v1.1`, `v1.2` and
-`v1.3` mark the five commits where tags are kept.
+RTL freeze is commit 4b138b4. `design.json` has not changed since, and `rtl/` changed once, for
+the reset change of release 1.4 (f26a63b). The ECO revisions' RTL changes are patches under
+`eco/`. The tags `rtl-freeze`, `v1.0`, `v1.1`, `v1.2`, `v1.3` and `v1.4` mark the six commits
+where tags are kept.
 
 ## Targets and results
 
-This table holds release 1.3's figures. Release 1.4's, for the reset change, are under Release
-1.4 above. Every figure of `rob` to `rob_eco3` is from R31 (commit c363a8e), which R39's databases repeat,
-unless the last column says otherwise. The `rob_fast` column is from R37 (commits 5ff23ff to
-8287fcf, working build), whose databases R39 at fb079fb repeated byte for byte, unless the
-cell says otherwise, the grade's own limits being those of the base with the clocks at 833 and
-1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
+The table gives the figures of release 1.4 as it is delivered. They are from R42's
+`signoff run --release` and own checks at fcb79f9, whose databases are those of R40 and R41 byte
+for byte, unless the last column says otherwise. `rob_fast` is held to the base's limits with
+the clocks at 833 and 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 
 | Target (specification) | Limit | Measured, `rob` to `rob_eco3` | `rob_fast` | From |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps (833 ps for `rob_fast`) | base +5.7 ps, eco1 +4.1 ps, eco2 +4.4 ps, eco3 +4.4 ps, both modes at SS, TT and FF on `signoff`'s extraction | +6.5 ps at 833 ps, both modes at SS, TT and FF | R31, R37 |
-| Hold at SS and FF | >= 0 | base +5.9 ps, eco1 +5.7 ps, eco2 +5.3 ps, eco3 +5.3 ps, both modes, every corner | +6.0 ps, both modes, every corner | R31, R37 |
-| Register clock | clk/2, synchronous (530 MHz, 600 MHz for `rob_fast`) | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -25.1 ps | generated clock; `clk` to `reg_clk` skew -15.0 ps (`make own-figures-rob_fast`) | R31, R37 (`make own-figures`) |
-| Headers accepted per 1000 cycles | 1000 | 1000 | 1000 | R31, R37 (bench) |
-| Payload beats per 1000 cycles | 1000 | 1000 | 1000 | R31, R37 (bench) |
-| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | 1000 | R31, R37 (bench) |
-| ACK latency, uncontended | <= 11 cycles | 9 cycles | 10 cycles | R31, R37 (bench) |
-| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% of the synthesized area at RTL freeze | the base's outline; 50.9% of the core at the floorplan (R32) | R31, R37 |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes in CI | `make ci`, R31, R37 |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass | routing and grid pass | R31, R37 |
-| Static IR drop | 3% per rail | 1.22% (8.53 mV) on the base, at most 1.22% (8.56 mV) on the ECOs, fed at the M7 pins; power 211.1 mW at TT on the workload, 187.7 mW of it the macros' Liberty (estimate) | 1.67% (11.72 mV) on the worse rail, with the macros at 3.96 and 2.83 mW; power 241.0 mW at TT, 212.1 mW of it the macros' (estimate) | R31, R37 |
-| SLVT share | <= 35% of cells | 4.0% (base), 4.1% (ECOs); utilization 53.4% | 5.5%; utilization 55.1% | R31, R37 (`make own-figures`) |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 31,206 after synthesis; 38,968 function cells and 1,320 spare cells placed and routed, plus 4,845 taps | 33,903 after synthesis; 41,388 function cells and 1,276 spare cells routed, plus 4,845 taps | R31, R37 |
-| ECO size | <= 300 cells each | eco1 79 (78 added, 1 moved; 54 removed), eco2 17 (17 added; 7 removed), eco3 0 (13 spares wired in) | n/a | R31 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches | 100% lines (630 of 630), 99.2% branches (244 of 246) | R31, R37, `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | 30 of 30, 20 of 20 | R31, R37, `make ci` |
+| Core clock, setup at SS with OCV and uncertainty | WNS >= 0 at 943 ps (833 ps for `rob_fast`) | base +5.9 ps, eco1 +5.3 ps, eco2 +4.9 ps, eco3 +5.2 ps, both modes at SS, TT and FF on `signoff`'s extraction | +7.1 ps at 833 ps, both modes at SS, TT and FF | R42 |
+| Hold at SS and FF | >= 0 | base +6.0 ps, eco1 +6.0 ps, eco2 +5.7 ps, eco3 +5.9 ps, both modes, every corner | +6.0 ps, both modes, every corner | R42 |
+| Port skew at the port registers of `clk` | 5% of the period (47.15 ps, 41.65 ps for `rob_fast`) | base 26.5 ps, eco1 26.3 ps, eco2 24.8 ps, eco3 25.1 ps, at SS | 34.6 ps at SS | R42 |
+| Register clock | clk/2, synchronous (530 MHz, 600 MHz for `rob_fast`) | generated clock; the reset crossings pass; `clk` to `reg_clk` skew -4.9 ps | generated clock; `clk` to `reg_clk` skew -13.5 ps | R42 (`make own-figures`) |
+| Headers accepted per 1000 cycles | 1000 | 1000 | 1000 | R42 (bench) |
+| Payload beats per 1000 cycles | 1000 | 1000 | 1000 | R42 (bench) |
+| ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | 1000 | R42 (bench) |
+| ACK latency, uncontended | <= 11 cycles | 9 cycles | 10 cycles | R42 (bench) |
+| Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% utilization at the floorplan | the base's outline; 49.7% at the floorplan | R42 (floorplan logs) |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes | R42; `check_floorplan` in `make ci` (7492f9f) |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass; eco3 changes M1 to M6 and V1 to V5 of eco2 and holds V6 and M7 | routing and grid pass | R42 |
+| Static IR drop | 3% per rail | 1.45% (10.18 mV) on the base, at most 1.46% (10.25 mV) on the ECOs, fed at the M7 pins; power 211.16 mW at TT on the workload (211.44 mW at most on the ECOs), 187.7 mW of it the macros' (estimate) | 1.81% (12.70 mV) on the worse rail, with the macros at 3.96 and 2.83 mW; power 240.95 mW at TT, 212.1 mW of it the macros' (estimate) | R42 |
+| SLVT share | <= 35% of cells | 5.1% (base), 5.2% (ECOs); utilization 53.5% | 4.9%; utilization 55.4% | R42 (`make own-figures`) |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 31,299 after synthesis; 39,084 function cells and 1,276 spare cells placed and routed, plus 4,845 taps | 33,971 after synthesis; 41,957 function cells and 1,276 spare cells routed, plus 4,845 taps | R42 (`make cell-mix`) |
+| ECO size | <= 300 cells each | eco1 92 (90 added, 2 moved; 68 removed), eco2 13 (13 added; 6 removed), eco3 0 (14 spares wired in, 29 nets changed) | n/a | R42 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches (base 578 of 578 lines, 220 of 222 branches) | 100% lines (633 of 633), 99.2% branches (244 of 246) | R42, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (100% each) | 30 of 30, 20 of 20 | R42, `make ci` |
 
 ## Status
 
 Closed:
 - Full-size RTL with all 21 macros behind wrappers, `N_EF` of 8, frozen at 4b138b4 with a core
-  of 130.68 x 157.68 um (48.1% of the synthesized area).
+  of 130.68 x 157.68 um (48.1% of the synthesized area). Its one change since is the reset change
+  of release 1.4.
 - Self-checking testbench of seven runs with a packet-level reference model; coverage and mutants
   pass in CI. Protocol models of the message exchange and of the tracker pipeline (`make model`).
+- Resets that take effect on a clock edge, and a flow-init command kept across a core reset, in
+  every level (Killdeer-ROB interface, Resets). Each of the bench's four new `resets` cases was
+  seen to fail on the RTL before the change.
 - Flow from synthesis to GDS: scan stitched into 16 chains with a buffered scan enable, a clock
   tree with the macro clock pins fed ahead of the registers and the reg_clk root matched, global
   and detailed routing with no overflow and no router markers, a closure stage (a closure ECO
   that repairs slew, setup and hold on extracted parasitics and routes again on the routed
   database's guides, then threshold swaps timed as sign-off times them), fill and GDS.
-- Both ECO revisions made on the routed database, with macros, pins, clock tree and power grid
+- The ECO revisions made on the routed database, with macros, pins, clock tree and power grid
   held: sign-off's `[frozen]` check keeps ports, pins, pin order, outline, clock tree and
   placement (every macro; the ECO stage lists the standard cells that it removes or moves), and
   `make check-power-grid` compares every VDD and VSS special wire and via with the start.
-- One `make signoff` at one commit, from an empty `build/`, rebuilds every revision and grade,
-  signs them off and builds the hand-off (R39 for release 1.3, R31 for 1.2, R23 for 1.1, R21 for
-  1.0). The
-  flow repeats: R21 and R20, in two checkouts at different paths, gave byte for byte the same
-  databases for every stage of all three revisions then built, R23 repeated R21's base up to
-  detailed routing, and R31 repeated the working build of R28 to R30 byte for byte, from the
-  synthesis netlist to each revision's final database. R38 and R39 repeated the four released
-  revisions of a rebuild of c363a8e and `rob_fast`'s working build of R37 byte for byte in the same way.
-- Every revision signs off with at least 3 ps of setup and hold (R31). The threshold swaps aim at
-  4 ps, from their measured offset to sign-off (0.3 ps setup, 0.4 ps hold), as derived in the
-  plan, and take flops when a path's logic is all SLVT.
-- Own checks on every revision in `make signoff`, each with a PASS or FAIL line: four-state reset
-  simulation on RTL and final netlist, scan shift through the 16 chains, the figures that
-  `signoff` does not measure, the views check, the views against flat timing at a top, and the
-  power grid of each ECO. `make check-negatives` shows each failing on a faulty input (14 cases, all
-  failing as they must, in 16 min 18 s at a43474f on the base rebuilt at c363a8e, and in 12 min at
-  d153caa on R40's base).
-- Hand-off: `make handoff` (run by `make signoff`) builds `build/handoff/NAME/` for each revision
-  with the final database, GDS, LEF, netlist, SPEF, late and early Liberty at SS, TT and FF, SDC,
-  timing, IR and power reports and a SHA-256 manifest. At a top with a register on every port the
-  views read within 0.4 ps of flat timing on every port, at every corner of every revision (R23),
-  and within the check's 5 ps on all four revisions in R31.
-  `doc/integration.rst` says how to choose and integrate a revision and how to read the views.
-- DR-2 is closed: sign-off's gate-level runs start the macro models from random contents.
 - Every ECO keeps the wires of the nets that it doesn't change (R26, R27). Only nets whose pins
   changed or that touch a new, moved or resized cell lose their wires, the clock nets' rules are
   off during the route, and a pin that kept wires box in gets its net rerouted too.
+- Every ECO revision repairs hold after its route (R29). The threshold swaps run first, then
+  delay cells go where hold is still under the swaps' 4 ps margin, their nets are routed alone
+  with the fill taken out and put back, and the swaps run again.
+- `rob_eco3` signs off as a metal-only change of `rob_eco2`: spare cells wired in, no cell added,
+  moved, removed or resized, `nets_rerouted` equal to the nets that the edit changed, `rtl` and
+  `equiv` passing, and the layers above the edit held. A net that only loses a scan input keeps
+  the rest of its wire.
+- Spare cells in the base, counted apart from the function's cells (R25, R27, R28).
+- Every level signs off with at least 3 ps of setup and hold (R42). The threshold swaps aim at
+  4 ps, from their measured offset to sign-off (0.3 ps setup, 0.4 ps hold), as derived in the
+  plan, and take flops when a path's logic is all SLVT.
 - The closure ECO times the routed database as sign-off does: its own extraction session, the
   SPEF read for each corner, `scan_en` low. On release 1.1's rebuilt base its reading and
   sign-off's agreed within 0.3 ps on the worst setup and hold paths (R26).
-- Spare cells in the base, counted apart from the function's cells (R25, R27, R28), with the
-  base signed off at +5.7 ps of setup and +5.9 ps of hold (R28).
-- `rob_eco3` signs off as a metal-only change of `rob_eco2` (R28 to R30): 13 spare cells wired in,
-  no cell added, moved, removed or resized, `nets_rerouted` equal to the 29 nets that the edit
-  changed, `rtl` and `equiv` passing. From R30 to release 1.3 it changes only M1 to M5 and V1 to
-  V4, and V5, M6, V6 and M7 are held: a net that only loses a scan input keeps the rest of its wire.
-- Every ECO revision repairs hold after its route (R29). The threshold swaps run first, then
-  delay cells go where hold is still under the swaps' 4 ps margin, their nets are routed alone
-  with the fill taken out and put back, and the swaps run again. R28's eco2 signed off at +1.05 ps
-  of hold, because its route had shortened an input wire that the edit never changed. With the
-  repair (one delay cell) it signs off at +5.3 ps, and eco3 with it.
-- The flow's port budgets now read as sign-off's: a flow session loads both corners and takes
+- The flow's port budgets read as sign-off's: a flow session loads both corners and takes
   the reference register nearest the mean at both, sign-off takes the one nearest at each
   corner alone, and the stages widen every port window by the difference (R28).
-
-- `rob_fast`'s sources, constraints and build (`make fast`): the timing patch, with the locked
-  testbench passing on it unchanged at 833 ps (1000 headers, beats and ACKs per 1000 cycles, ACK
-  latency 10 cycles), coverage and mutants; placement within the plan's gate (+0.3 ps, R32); the
-  worst path of each class by threshold (`make fast-classes`, `runs/r32_place_classes.txt`).
-- CI covers `rob_fast` as the others: `lock`, `design`, `bench`, coverage and mutants on its
-  patched sources, its floorplan and placement held to the floorplan and scan targets, and
-  `signoff run --early` on its placed database (8 of 8 steps in 31 min 48 s at 934b28a, in a clean
-  clone with an empty HOME, beside two layout runs and a sign-off run).
+- Own checks on every level in `make signoff`, each with a PASS or FAIL line: four-state reset
+  simulation on RTL and final netlist, scan shift through the 16 chains, the figures that
+  `signoff` does not measure, the views check, the views against flat timing at a top, the
+  power grid of each ECO, and `rob_fast`'s footprint and skid checks. `make check-negatives`
+  shows each failing on a faulty input (14 cases, all failing as they must, in 12 min at
+  d153caa on R40's base).
+- Hand-off: `make handoff` (run by `make signoff`) builds `build/handoff/NAME/` for each level
+  with the final database, GDS, LEF, netlist, SPEF, late and early Liberty at SS, TT and FF, SDC,
+  timing, IR and power reports and a SHA-256 manifest. At a top with a register on every port the
+  views read within 0.4 ps of flat timing on every port, at every corner of every revision (R23),
+  and within the check's 5 ps on all five levels in R42. `doc/integration.rst` says how to
+  choose and integrate a level and how to read the views.
+- DR-2 is closed: sign-off's gate-level runs start the macro models from random contents.
+- The flow repeats byte for byte. R21 and R20, in two checkouts at different paths, gave the
+  same databases for every stage of all three revisions then built, R31 repeated the working
+  build of R28 to R30 from the synthesis netlist to each revision's final database, and R42
+  repeated the working build of R40 and R41 for all five levels in the same way. One
+  `make signoff` at one commit, from an empty `build/`, rebuilt every level, signed it off and
+  built the hand-off for releases 1.0 to 1.3 (R21, R23, R31, R39).
+- `rob_fast`: the timing patch, with the locked testbench passing on it unchanged at 833 ps,
+  coverage and mutants; placement within the plan's gate (+0.3 ps, R32); the worst path of each
+  class by threshold (`make fast-classes`); the clock tree stage on the closed database; the
+  review rows SG-1 to SG-3 and the skid rework's SR-1 to SR-5 (R37, `doc/design_review.rst`).
+  The grade's DMA skid has no gated entry.
 - The footprint check (`make check-pins-rob_fast`, `scripts/check_pins`) compares `rob_fast`'s
   hand-off LEF with `rob`'s pin for pin, and fails on a moved pin in `make check-negatives`.
 - `make check-skids` compares `rob_fast`'s skid with the base's in Icarus, at 641 and 50 bits,
   three seeds of 20,000 cycles each under random traffic, back-pressure and resets: every output
   equal and known in every cycle. It runs in CI and among the grade's own checks, and fails on a
   skid whose pointer also moves on a stalled transfer, a case of `make check-negatives`.
-- `rob_fast` signs off (R37): `SIGNOFF PASS`, setup +6.5 ps and hold +6.0 ps, its row in
-  `runs/signoff.csv` written by `--record`, every own check passing on it (four-state on RTL and
-  netlist, scan shift through 16 chains with 6,334 flops, own figures, views, views at a top and
-  the footprint check) and its hand-off folder built (`HANDOFF PASS`, 33 files). The grade's DMA
-  skid has no gated entry, so the spare-entry gate that the grade was to move onto the register
-  tree is gone from it (Killdeer-ROB block plan, Speed grade rob_fast).
-- The speed grade's review rows SG-1 to SG-3 and the skid rework's SR-1 to SR-5 are closed by R37
-  (`doc/design_review.rst`).
-- Release 1.3 (R39): one clean make at fb079fb built and signed off all five levels, with every
-  own check passing and the five hand-off folders built, and `--release` passed on each.
-- Resets asserted on a clock edge, and a flow-init command kept across a core reset (f26a63b to
-  d153caa): RTL, constraints' reasons and documents of every level, the bench's new `resets`
-  cases, each seen to fail on the RTL before the change, and the layouts of all five levels
-  (R40). `rob` to `rob_eco3` sign off at R40 with every own check passing, and CI passed 8 of 8
-  at d153caa in 18 min 12 s in a clean clone with an empty HOME.
-- `rob_fast` signs off after the reset change (R41, 3ee2e6c): a tree stage on the closed
-  database holds its port registers within 36 ps of the mean, and the port skew is 34.6 ps
-  against 41.65 ps. Every own check passes on it.
+- CI covers every level: `design`, `bench`, coverage and mutants on each level's sources,
+  `lock` on `rob` and `rob_fast`, the floorplan and placement of `rob` and `rob_fast` held to the floorplan and scan
+  targets, and `signoff run --early` on each placed database. It passed 8 of 8 at 7492f9f in
+  20 min 20 s, in a clean clone with an empty HOME.
 - Release 1.4 (R42, fcb79f9): every level rebuilt from a clean checkout, each database the same
-  file as the working build's, and `--release` passing on all five. CI passed 8 of 8 at 7492f9f in 20 min 20 s,
-  in a clean clone with an empty HOME.
+  file as the working build's, `--release` passing on all five, and the five hand-off folders
+  built.
 
 Open:
 - Release 1.4 was laid out by two clean makes and signed off level by level in the same clone
   (R42), not by one `make signoff` from an empty `build/`, so the whole make's run time at 1.4
-  is not measured.
-- In R40's layout `rob_eco3` removes an old M6 wire, so only V6 and M7 are held, where release
-  1.3 held V5 and M6 as well.
-- The release make took 5 h 49 min, over the aim of about 4.5 hours (R39): every stage ran slower
-  than in R38 on the same inputs, and make still gave freed job slots to views sessions and
-  sign-off runs ahead of ready ECO stages, which waited 14 and 28 min.
-- The four released revisions' databases were compared by `cmp` with a rebuild of R31's commit
-  on this machine, not with R31's own files, which a change of machine lost (R38, R39).
+  is not measured. The last such make, release 1.3's, took 5 h 49 min, over the aim of about
+  4.5 hours (R39).
+- In release 1.4's layout `rob_eco3` changes M6 and V5 of `rob_eco2` as well, since it removes
+  the hole-fill flag's old M6 wire, so only V6 and M7 are held, where release 1.3 held V5 and
+  M6 as well.
+- Release 1.3's four revisions were compared by `cmp` with a rebuild of R31's commit on this
+  machine, not with R31's own files, which a change of machine lost (R38, R39).
 - The DMA skid's spare-entry clock gate of `rob` to `rob_eco3` still clocks its registers up to
   40 ps ahead of the register tree's first percentile (R25). The tree stage reads it level with
   the free registers, so it is not moved there. The SACK queue's gates that were early are moved.
