@@ -261,7 +261,10 @@ serious faults. The plan was changed for each.
      - pass in R30 and in the release run R31: ``frozen`` 11 of 11 with ``base_layers``,
        ``clock_tree`` and V5, M6, V6 and M7 held, ``nets_rerouted`` 29
        against the edit's 28 routed nets and one trimmed net. In R28 one
-       changed net lost the M6 wire that eco2 routed, so M6 was not held
+       changed net lost the M6 wire that eco2 routed, so M6 was not held.
+       Release 1.4 (R40, R42): ``frozen`` passes with V6 and M7 held and
+       ``nets_rerouted`` 29, but the edit removes the hole-fill flag's M6
+       wire and four V5 vias, so M6 and V5 are not held (open)
    * - SP-2
      - A clean release make fails sign-off's ``record`` check, because
        ``runs/signoff.csv`` has no row for ``rob_eco3`` and the base's cell
@@ -286,7 +289,8 @@ serious faults. The plan was changed for each.
      - pass in R29 and in the release run R31: ``equiv`` and ``rtl`` pass, no cell is added, setup
        +4.4 ps with the bit taken into ``clk`` at the tracker on a spare flop
        (13 spares), hold +5.3 ps. In R28 its hold was eco2's +1.17 ps, which
-       eco2's hold repair after its route mended.
+       eco2's hold repair after its route mended. Release 1.4 (R42): 14
+       spares, no cell added, setup +5.2 ps, hold +5.9 ps
    * - SP-4
      - The base's closure ECO runs before fill and sign-off, so no sign-off
        SPEF exists for it in a clean make, and any SPEF found would belong to
@@ -337,7 +341,8 @@ in the setup budgets, and the plan was changed for each.
        by threshold), then its sign-off setup
      - pass: placed +0.3 ps with 15 logic cells, 4 RVT, 8 LVT, 3 SLVT
        (R32); +6.5 ps with 18 logic cells, 7 LVT and 11 SLVT on R37's final
-       database with its extraction, where the grade signs off
+       database with its extraction, where the grade signs off. Release 1.4
+       signs off at +7.1 ps (R42)
    * - SG-2
      - The DMA row covered only the outputs. ``dma_ready`` has the same
        285 ps inside the block at 833 ps, and its path to the skid head took
@@ -354,7 +359,8 @@ in the setup budgets, and the plan was changed for each.
      - pass: SIGNOFF PASS on R37 with +6.5 ps of setup; ``dma_ready`` has
        +27.8 ps on its final database, port skew is 37.4 ps, the
        testbench's back-pressure runs pass, and ``make check-skids`` finds
-       the skid's outputs equal to the base's in every cycle
+       the skid's outputs equal to the base's in every cycle. Release 1.4
+       signs off at +7.1 ps, its worst path still from ``dma_ready`` (R42)
    * - SG-3
      - The block's worst paths (tracker ACK request to the SACK edge
        registers, and the queue grant to the ACK counter) had no budget row
@@ -410,10 +416,14 @@ five below.
        copy), and two of them were clocked 48 and 67 ps after the
        reference register on the global-route database, past the 41.65 ps
        port skew bar. Moderate.
-     - None in the tree: the entries stand on the register tree with the
-       free registers, and the bar is judged on the routed block.
+     - The entries stand on the register tree with the free registers, and
+       the bar is judged on the routed block. From R41 a tree stage on the
+       closed database (``flow/tree_eco.tcl``) holds every port register
+       within 36 ps of the mean arrival.
      - Sign-off's ``clocks`` on ``rob_fast``
-     - pass: port skew 37.4 ps on R37's final database
+     - pass: port skew 37.4 ps on R37's final database. After the reset
+       change it read 48.8 ps (R40), with one entry register alone on a
+       branch buffer, and 34.6 ps with the tree stage (R41, R42)
    * - SR-3
      - ``rob_select`` and ``rob_copy_bit`` shared files with other modules.
        Minor.
@@ -434,4 +444,5 @@ five below.
      - Kept, because a gated entry would leave the port registers on a
        branch of their own. The power at TT is given in R37 against R34's.
      - Sign-off's ``power`` on ``rob_fast``
-     - pass: 241.0 mW at TT against R34's 241.1 mW
+     - pass: 241.0 mW at TT against R34's 241.1 mW, and 240.95 mW in
+       release 1.4 (R42)

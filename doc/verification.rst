@@ -200,31 +200,33 @@ write-strobe case and read it back as 0.
      - Commit
    * - ``rob_eco1``
      - 7 runs pass
-     - 576 of 576
+     - 579 of 579
      - 222 of 224
      - 30 of 30, 20 of 20
-     - f5bbbf1
+     - fcb79f9
    * - ``rob_eco2``
      - 7 runs pass
-     - 576 of 576
+     - 581 of 581
      - 222 of 224
      - 30 of 30, 20 of 20
-     - f5bbbf1
+     - fcb79f9
    * - ``rob_eco3``
      - 7 runs pass
-     - 585 of 585
+     - 588 of 588
      - 224 of 226
      - 30 of 30, 20 of 20
-     - f5d681e
+     - fcb79f9
    * - ``rob_fast``
      - 7 runs pass
-     - 630 of 630
+     - 633 of 633
      - 244 of 246
      - 30 of 30, 20 of 20
-     - 8287fcf
+     - fcb79f9
 
-The figures come from ``signoff run signoff/rob_ecoN.toml --only
-design,bench,coverage,mutants`` at the commit shown, which is what CI runs.
+The figures come from release 1.4's ``signoff run --release`` on each level
+(R42, at the commit shown). CI runs the same checks with ``--only
+design,bench,coverage,mutants``.
+
 The two branches left are the ``else`` arms of the ``INIT_CMD`` byte strobes
 in ``rob_csr``. At a19db0e eco3's draw put one control mutant on the new
 register (``cfg_holefill_en`` stuck at 0), and the ``review`` run caught it.
