@@ -71,6 +71,11 @@ skid checks. ``make handoff`` then built the five folders:
 
 The sign-off runs and own checks took from 23:04 to 01:13.
 
+``make cell-mix`` on the clone's final databases of ``rob`` and ``rob_fast`` prints the tables of R40
+and R41 unchanged (39,084 and 41,957 function cells, 1,276 spare cells each, SLVT 5.1% and 4.9%).
+Each final database also holds 4,845 tap cells (``TAPCELL*`` masters, counted in an OpenROAD
+session).
+
 The base's ``final_cells.png`` is the same file by ``cmp`` as ``doc/images/rob_r40.png``, which R40
 drew, and ``doc/images/rob_fast_r42.png`` is ``rob_fast``'s ``final_cells.png`` from this run.
 
