@@ -266,7 +266,8 @@ Figures at hand-off
 -------------------
 
 Every level of release 1.4 gave ``SIGNOFF PASS`` with the release bars in
-run R42, at commit fcb79f9, from a clean checkout, with nothing pending.
+run R42, at commit fcb79f9, from a clean checkout, with nothing pending. The
+release make R43 repeated every database and every figure.
 Setup and hold were checked in both modes at SS, TT and FF, with extracted
 parasitics and 5% OCV. The static IR drop is fed at the M7 pins, and the
 worse rail is VDD in every level.
@@ -339,8 +340,9 @@ What was not checked
 --------------------
 
 - DRC is judged on the sign-off command's sampled windows, 48 of the die's
-  238 in each sign-off run, as its report says. 55 further seeded draws on the
-  release 1.0 layouts all passed (R22). The rest of the die has had no DRC run.
+  238 in each sign-off run, as its report says. Further seeded draws on
+  release 1.4's ``rob`` and ``rob_fast`` all passed and cover about 55% and
+  51% of the die (R43). The rest of the die has had no DRC run.
 - The views hold to flat timing at the top that ``check-views-top`` builds:
   a ``DFFHQNx1_ASAP7_75t_R`` on every port, ``BUFx4_ASAP7_75t_R`` on every
   input. Other drivers and loads were not tried. An input edge slower than

@@ -84,5 +84,5 @@ What was not run
 
 The release is not one ``make signoff`` from an empty ``build/``. The layouts came from the two
 clean makes above and the sign-off runs from later makes in the same clone, so R42 gives no run
-time for the whole make. The working build's ``fast/tree/rob.odb`` was not compared, for the
+time for the whole make. R43 later ran that make at fcb79f9. The working build's ``fast/tree/rob.odb`` was not compared, for the
 reason above. DRC ran on sign-off's 48 sampled windows of each level, as in every earlier run.

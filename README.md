@@ -10,22 +10,24 @@ in SystemVerilog, with its own Yosys and OpenROAD flow. It is handed off in revi
 each an ECO on the routed database before it, and, from release 1.2, `rob_eco3`
 (`CTRL.HOLEFILL_EN`), a metal-only change of `rob_eco2` made on the base's spare cells. A second
 speed grade, `rob_fast`, runs `rob_eco3`'s function at 1.2 GHz in the same footprint. The current
-release of all five levels is 1.4 (commit fcb79f9, run R42).
+release of all five levels is 1.4 (commit fcb79f9, run R43).
 
 <img src="doc/images/rob_r40.png" width="320" alt="Routed base of rob, wiring hidden: staging macros along the north edge, tracker macros in four columns near the south edge">
 
 The picture is the routed and filled base that release 1.4 delivers, wiring hidden. R40 drew it,
-and R42's clean rebuild wrote the same final database and the same picture.
+and the clean rebuilds R42 and R43 wrote the same final database and the same picture.
 
 ## Release 1.4
 
 Release 1.4 is commit fcb79f9, tagged `v1.4` where tags are kept. Its figures are those under
-Targets and results. Run R42 (`runs/r42_release_1_4.rst`) rebuilt every level from an empty
-`build/` in a fresh clone beside the locked limits, with `make -j3 gds eco3` and `make fast`,
-found every database the same file by `cmp` as the working build's of R40 and R41, and signed
-each level off with `make signoff-NAME checked-NAME SIGNOFF_FLAGS="--release -j 3"` at fcb79f9:
+Targets and results. Run R43 (`runs/r43_release_1_4_make.rst`) built, signed off and handed off
+all five levels at fcb79f9 with one `make -j3 signoff SIGNOFF_FLAGS="--release -j 4"` from an
+empty `build/`, in a fresh clone beside the locked limits, in 4 h 22 min. Every database it
+wrote is the same file by `cmp` as those of R42 (`runs/r42_release_1_4.rst`), which had made the
+layouts with two clean makes and signed each level off on its own, and as the working build's of
+R40 and R41:
 
-| Level | `signoff run --release` (R42) | `frozen` | Own checks | `make handoff` |
+| Level | `signoff run --release` (R43) | `frozen` | Own checks | `make handoff` |
 |---|---|---|---|---|
 | `rob` | `SIGNOFF PASS`, 29 checks | n/a | pass | `HANDOFF PASS`, 33 files |
 | `rob_eco1` | `SIGNOFF PASS`, 30 checks | pass | pass | `HANDOFF PASS`, 33 files |
@@ -37,7 +39,7 @@ each level off with `make signoff-NAME checked-NAME SIGNOFF_FLAGS="--release -j 
 into `runs/signoff.csv` with `--record`. The own checks are four-state, scan shift through 16
 chains, own figures, views, views at a top, the power grid of each ECO, and `rob_fast`'s
 footprint and skid checks. The hand-off folders were built at fcb79f9 with a clean checkout.
-The release was not one `make signoff` from an empty `build/` (see Open).
+Every sign-off figure of R43 equals R42's.
 
 Changes from release 1.3 (commit fb079fb, run R39, tag `v1.3`), built in R40 and R41:
 
@@ -64,7 +66,8 @@ column under Targets and results.
 
 <img src="doc/images/rob_fast_r42.png" width="320" alt="Routed rob_fast, wiring hidden, with the base's macro placement">
 
-The picture is the routed and filled `rob_fast` that release 1.4 delivers (R42), wiring hidden.
+The picture is the routed and filled `rob_fast` that release 1.4 delivers (R42, the same file in
+R43), wiring hidden.
 
 The timing patch, each change answering a placement or sign-off report (R32 to R37):
 
@@ -225,7 +228,8 @@ where tags are kept.
 
 The table gives the figures of release 1.4 as it is delivered. They are from R42's
 `signoff run --release` and own checks at fcb79f9, whose databases are those of R40 and R41 byte
-for byte, unless the last column says otherwise. `rob_fast` is held to the base's limits with
+for byte, unless the last column says otherwise. The release make R43 wrote the same databases
+and the same sign-off figures. `rob_fast` is held to the base's limits with
 the clocks at 833 and 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 
 | Target (specification) | Limit | Measured, `rob` to `rob_eco3` | `rob_fast` | From |
@@ -240,7 +244,7 @@ the clocks at 833 and 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 | ACK latency, uncontended | <= 11 cycles | 9 cycles | 10 cycles | R42 (bench) |
 | Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% utilization at the floorplan | the base's outline; 49.7% at the floorplan | R42 (floorplan logs) |
 | Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes | R42; `check_floorplan` in `make ci` (7492f9f) |
-| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass; eco3 changes M1 to M6 and V1 to V5 of eco2 and holds V6 and M7 | routing and grid pass | R42 |
+| Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass; eco3 changes M1 to M6 and V1 to V5 of eco2 and holds V6 and M7 | routing and grid pass | R42, R43 (eco3's layers) |
 | Static IR drop | 3% per rail | 1.45% (10.18 mV) on the base, at most 1.46% (10.25 mV) on the ECOs, fed at the M7 pins; power 211.16 mW at TT on the workload (211.44 mW at most on the ECOs), 187.7 mW of it the macros' (estimate) | 1.81% (12.70 mV) on the worse rail, with the macros at 3.96 and 2.83 mW; power 240.95 mW at TT, 212.1 mW of it the macros' (estimate) | R42 |
 | SLVT share | <= 35% of cells | 5.1% (base), 5.2% (ECOs); utilization 53.5% | 4.9%; utilization 55.4% | R42 (`make own-figures`) |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 31,299 after synthesis; 39,084 function cells and 1,276 spare cells placed and routed, plus 4,845 taps | 33,971 after synthesis; 41,957 function cells and 1,276 spare cells routed, plus 4,845 taps | R42 (`make cell-mix`) |
@@ -304,9 +308,10 @@ Closed:
 - The flow repeats byte for byte. R21 and R20, in two checkouts at different paths, gave the
   same databases for every stage of all three revisions then built, R31 repeated the working
   build of R28 to R30 from the synthesis netlist to each revision's final database, and R42
-  repeated the working build of R40 and R41 for all five levels in the same way. One
-  `make signoff` at one commit, from an empty `build/`, rebuilt every level, signed it off and
-  built the hand-off for releases 1.0 to 1.3 (R21, R23, R31, R39).
+  and R43 repeated the working build of R40 and R41 for all five levels in the same way. One
+  `make signoff` at one commit, from an empty `build/`, rebuilds every level, signs it off and
+  builds the hand-off, for release 1.4 in 4 h 22 min (R43; R21, R23, R31 and R39 for releases
+  1.0 to 1.3).
 - `rob_fast`: the timing patch, with the locked testbench passing on it unchanged at 833 ps,
   coverage and mutants; placement within the plan's gate (+0.3 ps, R32); the worst path of each
   class by threshold (`make fast-classes`); the clock tree stage on the closed database; the
@@ -322,15 +327,11 @@ Closed:
   `lock` on `rob` and `rob_fast`, the floorplan and placement of `rob` and `rob_fast` held to the floorplan and scan
   targets, and `signoff run --early` on each placed database. It passed 8 of 8 at 7492f9f in
   20 min 20 s, in a clean clone with an empty HOME.
-- Release 1.4 (R42, fcb79f9): every level rebuilt from a clean checkout, each database the same
-  file as the working build's, `--release` passing on all five, and the five hand-off folders
-  built.
+- Release 1.4 (fcb79f9): one clean `make signoff` with `--release` built and signed off all five
+  levels, with every own check passing and the five hand-off folders built, within the aim of
+  about 4.5 hours (R43).
 
 Open:
-- Release 1.4 was laid out by two clean makes and signed off level by level in the same clone
-  (R42), not by one `make signoff` from an empty `build/`, so the whole make's run time at 1.4
-  is not measured. The last such make, release 1.3's, took 5 h 49 min, over the aim of about
-  4.5 hours (R39).
 - In release 1.4's layout `rob_eco3` changes M6 and V5 of `rob_eco2` as well, since it removes
   the hole-fill flag's old M6 wire, so only V6 and M7 are held, where release 1.3 held V5 and
   M6 as well.
@@ -346,9 +347,10 @@ Open:
   input edge is assumed) and hold up to 12 ps on inputs with long port wires. They were tried
   only at `check_views_top`'s top.
 - DRC is judged on the command's sampled windows: each sign-off run checks 48 of the die's 238
-  windows, as its report says. 55 further seeded draws on the release 1.0 layouts all passed (R22),
-  39 on the release 1.2 candidate layouts (R30) and 9 on `rob_fast`'s layout (R38). The rest of
-  the die has had no DRC run.
+  windows, as its report says. On release 1.4's layouts 6 further seeded draws on `rob` and 5 on
+  `rob_fast` passed, which cover about 55% and 51% of the die (R43). The rest of the die, and
+  the ECO revisions beyond their sign-off runs' windows, have had no DRC run. Earlier layouts had
+  55 passing draws (R22, release 1.0), 39 (R30, release 1.2) and 9 (R38, `rob_fast`).
 
 ## Using the repository
 
@@ -366,7 +368,7 @@ Verilator 5.046, Icarus Verilog 13, KLayout, and the ASAP7 platform under `$FLOW
 | `make fast` | The speed grade `rob_fast` from its patched sources to GDS, in `build/fast`; `make fast-stage-STAGE` runs one base stage on it, `make fast-classes` reports the worst path of each class |
 | `make check-pins-rob_fast` | `rob_fast`'s hand-off LEF against `rob`'s, pin for pin |
 | `make check-skids` | `rob_fast`'s DMA and completion skid against the base's, cycle by cycle in Icarus |
-| `make -j3 signoff SIGNOFF_FLAGS="-j 4"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (5 h 49 min from an empty `build/` in R39; outside CI). `-j 4` holds each sign-off run to four cores, which kept the make within 41.7 GB of memory. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make -j3 signoff SIGNOFF_FLAGS="-j 4"` | Every stage from synthesis, GDS, views, the three ECO revisions and `rob_fast`, `signoff run` on all five, the own checks of each as it is built, the hand-off folders and the spare picture (4 h 22 min from an empty `build/` in R43, with `--release`; outside CI). `-j 4` holds each sign-off run to four cores. The machine's memory peaked at 44.8 GB of 47 GB in R43. `--release` in `SIGNOFF_FLAGS` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make cell-mix` | A final database's cells by kind (logic, hold, repair, clock tree, spare) and threshold |
 | `make clock-picture` | A final database's clock wiring with every other net hidden, `build/fast/reports/final_clock.png` by default |
 | `make spare-picture` | The final base drawn with its spare gates and flops marked, `build/flow/reports/final_spares.png` |
