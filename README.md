@@ -243,7 +243,7 @@ the clocks at 833 and 1666 ps and the macro powers scaled to 3.96 and 2.83 mW.
 | ACK descriptors per 1000 cycles (ACK_EVERY 1) | 500 | 1000 | 1000 | R42 (bench) |
 | ACK latency, uncontended | <= 11 cycles | 9 cycles | 10 cycles | R42 (bench) |
 | Outline | rectangle, height 1.2 x width, 48% starting utilization | die 135 x 162 um (21,870 um2, the locked goal; aspect 1.200), core 130.68 x 157.68 um, 48.1% utilization at the floorplan | the base's outline; 49.7% at the floorplan | R42 (floorplan logs) |
-| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes | R42; `check_floorplan` in `make ci` (7492f9f) |
+| Pins | fabric W, DMA E, ACK and completion S, AXI4-Lite N | placed so; `check_floorplan` passes; frozen in the three ECOs | `rob`'s pins: `make check-pins-rob_fast` passes (1,563 pins); `check_floorplan` passes | R42; `check_floorplan` in `make ci` (36e9521) |
 | Layers | M1 to M7 | signals M2 to M7, grid M1, M2, M5, M6, M7; routing and grid pass; eco3 changes M1 to M6 and V1 to V5 of eco2 and holds V6 and M7 | routing and grid pass | R42, R43 (eco3's layers) |
 | Static IR drop | 3% per rail | 1.45% (10.18 mV) on the base, at most 1.46% (10.25 mV) on the ECOs, fed at the M7 pins; power 211.16 mW at TT on the workload (211.44 mW at most on the ECOs), 187.7 mW of it the macros' (estimate) | 1.81% (12.70 mV) on the worse rail, with the macros at 3.96 and 2.83 mW; power 240.95 mW at TT, 212.1 mW of it the macros' (estimate) | R42 |
 | SLVT share | <= 35% of cells | 5.1% (base), 5.2% (ECOs); utilization 53.5% | 4.9%; utilization 55.4% | R42 (`make own-figures`) |
@@ -325,8 +325,8 @@ Closed:
   skid whose pointer also moves on a stalled transfer, a case of `make check-negatives`.
 - CI covers every level: `design`, `bench`, coverage and mutants on each level's sources,
   `lock` on `rob` and `rob_fast`, the floorplan and placement of `rob` and `rob_fast` held to the floorplan and scan
-  targets, and `signoff run --early` on each placed database. It passed 8 of 8 at 7492f9f in
-  20 min 20 s, in a clean clone with an empty HOME.
+  targets, and `signoff run --early` on each placed database. It passed 8 of 8 at 36e9521 in
+  22 min 44 s, in a clean clone with an empty HOME.
 - Release 1.4 (fcb79f9): one clean `make signoff` with `--release` built and signed off all five
   levels, with every own check passing and the five hand-off folders built, within the aim of
   about 4.5 hours (R43).
