@@ -341,8 +341,9 @@ What was not checked
 
 - DRC is judged on the sign-off command's sampled windows, 48 of the die's
   238 in each sign-off run, as its report says. Further seeded draws on
-  release 1.4's ``rob`` and ``rob_fast`` all passed and cover about 55% and
-  51% of the die (R43). The rest of the die has had no DRC run.
+  release 1.4's ``rob`` and ``rob_fast`` all passed and cover about 73% and
+  74% of the die outside the macros (R43). The rest of the die has had no
+  DRC run.
 - The views hold to flat timing at the top that ``check-views-top`` builds:
   a ``DFFHQNx1_ASAP7_75t_R`` on every port, ``BUFx4_ASAP7_75t_R`` on every
   input. Other drivers and loads were not tried. An input edge slower than

@@ -73,12 +73,13 @@ and ``doc/images/rob_fast_r42.png``.
 Seeded DRC draws
 ----------------
 
-Each sign-off run checks 48 of the die's 238 windows of 10 um. Beside the make, further draws ran
-on R42's final databases of ``rob`` and ``rob_fast``, the same files as R43's, one at a time:
+Each sign-off run checks 48 of the die's 238 windows of 10 um. Further draws ran on R42's final
+databases of ``rob`` and ``rob_fast``, the same files as R43's: one at a time beside the make, at
+the lowest priority, and four at a time after it (rob 4307 to 4310, rob_fast 4308 to 4311):
 
 .. code-block:: text
 
-   signoff run signoff/NAME.toml --only drc --seed N -j 3 --out DIR     (nice 19; seed 4301 at -j 4)
+   signoff run signoff/NAME.toml --only drc --seed N -j 3 --out DIR     (seed 4301 at -j 4, normal priority)
 
 .. list-table::
    :header-rows: 1
@@ -88,23 +89,24 @@ on R42's final databases of ``rob`` and ``rob_fast``, the same files as R43's, o
      - Result
      - Time a draw
    * - ``rob``
-     - 4301 to 4306
+     - 4301 to 4310
      - ``PASS drc 3 of 3`` in each
      - 440 to 804 s
    * - ``rob_fast``
-     - 4303 to 4307
+     - 4303 to 4311
      - ``PASS drc 3 of 3`` in each
      - 605 to 803 s
 
 Seed 4302 did not run on ``rob_fast``: the checkout lacked the generated file
 ``designs/rob_fast.json``, and the command stopped with an error before any DRC. Seed 4307 on
-``rob`` and seed 4308 on ``rob_fast`` were ended before they finished, as said above, and give no
-result. Each draw's markers lay only in the rules that stock blocks break too, which the command
+``rob`` and seed 4308 on ``rob_fast`` were ended beside the make, as said above, and ran again in
+full after it. Each draw's markers lay only in the rules that stock blocks break too, which the command
 does not judge.
 
-Taking each drawn window as the 10 um square around the centre of its cells' extent, the six
-draws on ``rob`` cover about 55% of the die and the five on ``rob_fast`` about 51%, since draws
-overlap. The rest of release 1.4's die area has had no DRC run beyond the sign-off runs' own
+Taking each drawn window as the 10 um square around the centre of its cells' extent, the ten
+draws on ``rob`` cover about 59% of the die and the nine on ``rob_fast`` about 59%, since draws
+overlap. The 21 macros take 25% of the die, and of the area outside them the draws cover about
+73% and 74%. The rest of release 1.4's die area has had no DRC run beyond the sign-off runs' own
 windows.
 
 What was not run

@@ -442,7 +442,7 @@ corner named. Areas are standard-cell area plus macros.
      - ``r42_release_1_4.rst``
    * - R43
      - fcb79f9
-     - release 1.4 as one ``make -j3 signoff SIGNOFF_FLAGS="--release -j 4"`` from an empty ``build/`` in a fresh clone beside the locked limits, 4 h 21 min 55 s: all five SIGNOFF PASS with the release bars, every own check, five hand-off folders, every database equal by ``cmp`` to R42's; 11 seeded DRC draws on ``rob`` and ``rob_fast`` pass
+     - release 1.4 as one ``make -j3 signoff SIGNOFF_FLAGS="--release -j 4"`` from an empty ``build/`` in a fresh clone beside the locked limits, 4 h 21 min 55 s: all five SIGNOFF PASS with the release bars, every own check, five hand-off folders, every database equal by ``cmp`` to R42's; 19 seeded DRC draws on ``rob`` and ``rob_fast`` pass
      - +5.9 (base), +5.3 (eco1), +4.9 (eco2), +5.2 (eco3), +7.1 (``rob_fast``), signoff
      - 0.0
      - +6.0 (base), +6.0 (eco1), +5.7 (eco2), +5.9 (eco3), +6.0 (``rob_fast``), signoff

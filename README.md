@@ -347,8 +347,8 @@ Open:
   input edge is assumed) and hold up to 12 ps on inputs with long port wires. They were tried
   only at `check_views_top`'s top.
 - DRC is judged on the command's sampled windows: each sign-off run checks 48 of the die's 238
-  windows, as its report says. On release 1.4's layouts 6 further seeded draws on `rob` and 5 on
-  `rob_fast` passed, which cover about 55% and 51% of the die (R43). The rest of the die, and
+  windows, as its report says. On release 1.4's layouts 10 further seeded draws on `rob` and 9 on
+  `rob_fast` passed, which cover about 73% and 74% of the die outside the macros (R43). The rest of the die, and
   the ECO revisions beyond their sign-off runs' windows, have had no DRC run. Earlier layouts had
   55 passing draws (R22, release 1.0), 39 (R30, release 1.2) and 9 (R38, `rob_fast`).
 
